@@ -1,0 +1,29 @@
+# Fiber partition limits
+
+kind = "block"
+kit = "ihp-sg13g2"
+cells = 32000
+
+[limits]
+ir_drop_pct = 1.5
+
+[routing]
+top_layer = "Metal5"
+top_supply_layer = "TopMetal1"
+
+[[timing.clock]]
+name = "clk"
+modes = ["func"]
+period_ns = 11.764
+uncertainty_ns = [0.05, 0.35]
+
+[[timing.clock]]
+name = "*"
+modes = ["shift"]
+period_ns = 50.0
+uncertainty_ns = [0.05, 0.35]
+
+# Correlate 256 gratings within the fastest sweep of 139,264 cycles
+[[goal]]
+figure = "bench_grating_cycles"
+max = 544
