@@ -1,0 +1,174 @@
+Integration notes
+=================
+
+``fbg_top`` is the correlation subsystem of the four-channel FBG interrogator,
+a hard block of about 3,750 x 4,136 um in IHP SG13G2. It contains its own
+logic, two SRAMs and four placed copies of the partition ``fbg_fiber``, and
+every one of its 556 ports lies on its north edge, where the acquisition block
+abuts. Its ports, registers and behaviour are given in the interface
+specification, and its floorplan, budgets and their derivations in the design
+plan.
+
+Clocks
+------
+
+The block has two clock pins. ``clk`` runs at 85 MHz (11.764 ns). ``axi_clk``
+is ``clk`` divided by two, and its rising edges must coincide with every second
+rising edge of ``clk`` at the pins. Which edges of ``clk`` they meet does not
+matter. Derive both from one source, for example ``axi_clk`` from a divider on
+``clk`` whose output your tree balances to ``clk`` at the pins.
+
+There is no synchronizer between the two domains. Every path between them is a
+single-cycle synchronous path of 11.764 ns, and was timed with the two pins in
+phase and a 50% duty cycle on both. An offset between the pins comes straight
+off the slack of those paths, so include it when you time the chip.
+
+The block builds its own clock tree from each pin. The Liberty views give the
+insertion delay from the pin to the registers, and you balance your tree to the
+pins. In ``shift`` both clocks run at 50 ns (20 MHz), in phase.
+
+Resets
+------
+
+``rst_n`` resets the ``clk`` domain (the top and all partitions) and
+``axi_rst_n`` the ``axi_clk`` domain. Both are active low. Each must be held
+low for at least its minimum length, 16 ``clk`` cycles for ``rst_n`` and 8
+``axi_clk`` cycles for ``axi_rst_n`` (188.2 ns each), derived in the interface
+specification, section Clocks and resets.
+
+Both edges of each reset are synchronized inside, and a reset therefore acts
+only while its clock runs. Keep both clocks running for the whole minimum
+length, at power-up too. Until then the registers and outputs are unknown. You
+may assert and release the pins at any time, and either reset may be applied
+alone. What the other domain does meanwhile is given in the interface
+specification, section Reset of one domain alone.
+
+When ``scan_mode`` is 1 the synchronizers pass the pins straight to the
+registers' clears. Hold both pins at 1 throughout scan shift and capture.
+
+Modes
+-----
+
+In functional operation hold ``scan_en``, ``scan_mode``, all 18 bits of
+``mbist_en`` and the strobes ``mbist_men``, ``mbist_wen`` and ``mbist_ren`` at
+0. Timing in ``func`` holds them at 0, and timing in ``shift`` holds the values
+given in the interface specification, section Modes. Memory test and scan
+capture are described below. Neither is a signed-off timing mode.
+
+Memory test
+-----------
+
+The 18 SRAMs are tested from a memory-test controller of your own through the
+``mbist_`` pins. Their numbering, the broadcast and the read-back latency are
+given in the interface specification, section Memory test. The address, data,
+mask and strobes reach each SRAM through buffers only, and each SRAM samples
+them on ``clk``.
+
+Before a test, set ``CTRL.run`` to 0 and wait until ``STATUS.running``, every
+``STATUS.busy`` bit and the result-buffer bit (``STATUS[5]``) read 0. Keep
+``scan_mode`` at 0. After the test, write the gate table again, because the
+test overwrites SRAM 16 and the table has no other copy. The templates and dark
+offsets are registers and are not touched.
+
+Run the controller with ``clk`` at 20 MHz (50 ns) or slower. The BIST paths are
+removed from both signed-off modes by case analysis, and the timing run that
+covers them at 50 ns is planned and not yet made. Until it is, no timing report
+covers those paths at any clock.
+
+Scan chains
+-----------
+
+The block has 20 chains, chain n running from ``scan_in[n]`` to
+``scan_out[n]``, with the numbering of the interface specification, section
+Scan chains. Chain 3 holds the ``axi_clk`` registers and shifts on ``axi_clk``,
+and every other chain shifts on ``clk``. The scan registers are mux-D flops
+(sg13g2_sdfrbp_1) with asynchronous clears, and the clock gates open while
+``scan_en`` is 1.
+
+To shift, set ``scan_en`` and ``scan_mode`` to 1, hold both resets at 1 and the
+BIST strobes at 0, and run both clocks at 50 ns. The ports ``scan_in`` and
+``scan_out`` have 10 ns each outside the block in ``shift``.
+
+The chains are stitched by the flow. The RTL drives ``scan_out`` at 0, so
+generate and simulate your patterns on the final netlists, where the flow's
+scan step also reports each chain's length. Capture uses the functional paths,
+which are timed in ``func``, with ``scan_en`` at 0 and ``scan_mode`` at 1. The
+reset pins then act directly and no timing run covers them, which is why they
+must stay at 1.
+
+Pins and ports
+--------------
+
+All ports lie on Metal4 on the north edge, in the order of the interface
+specification, section North-edge pin order. The design plan, section Top
+level, gives their pitch and span, and the LEF view gives the exact positions.
+
+Each input is timed as driven by a sg13g2_buf_4 and each output with a 10 fF
+load. If the acquisition block differs, time the assembly with its own drivers
+and loads. The budgets outside the block (for example 4.7 ns on ``adc_data``
+and 11.8 ns on ``s_axil_`` against ``axi_clk``) are listed in the Timing
+budgets document, section Top-level ports. They count from the mean clock
+arrival at the block's port registers, and every minimum delay is 0 ns.
+
+The block uses every routing layer up to TopMetal2, so route nothing across it.
+
+Power
+-----
+
+The block has one supply, VDD at 1.20 V typical, and ground VSS. The SRAMs'
+array supply is joined to VDD inside. The top's grid has TopMetal2 straps
+running east to west across the die. Connect your grid to both ends of every
+such strap, on the west and east edges. These points are the sources of the
+block's IR-drop analysis, and fewer of them, or a feed on another layer, makes
+its figure invalid.
+
+The block keeps its static IR drop within 3% of the supply from those points,
+1.5% in the partitions and 1.5% at the top. Any drop in your grid up to the
+points comes on top. On TopMetal2, keep your lines at least 5 um from the
+block's straps where both are wider than 5 um and run side by side for over 50
+um.
+
+No power figure exists yet. It will come from sign-off's power check on the
+workload run of the top-level bench.
+
+Hand-off views
+--------------
+
+The Makefile builds these views for each level (``make handoff``), for the
+frozen design and again after the ECO. Use the views from after the ECO. The
+README says whether they come from a signed-off run.
+
+============  ==============================================  =============================================
+View          Files                                           Content
+============  ==============================================  =============================================
+GDS           ``fbg_top.gds``, ``fbg_fiber.gds``              layout, the partitions merged into the top
+LEF           ``fbg_top.lef``, ``fbg_fiber.lef``              abstract with pins, obstructions, supply pins
+Liberty       ``LEVEL_slow.lib``, ``LEVEL_fast.lib``          ``func`` timing, slow (1.08 V), fast (1.32 V)
+Netlist       ``fbg_top.v``, ``fbg_fiber.v``                  final netlists with scan chains and spares
+SPEF          ``LEVEL_slow.spef``, ``LEVEL_fast.spef``        parasitics, maximum and minimum RC
+SDC           ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``         the committed constraints of each mode
+============  ==============================================  =============================================
+
+The Liberty view of ``fbg_top`` leaves out the paths inside the partitions, so
+it is not enough to time the chip. Time the assembly flat instead. Read both
+levels' netlists, and read each level's SPEF, the partition's once for each of
+``u_fiber0`` to ``u_fiber3``. Flat timing is the judge for this block too.
+
+What you must do
+----------------
+
+#. Abut the acquisition block on the north edge in the stated pin order, and
+   meet the port budgets with its own drivers and loads.
+#. Deliver ``clk`` and ``axi_clk`` from one source, in phase at the pins, and
+   include any offset between them in your timing.
+#. Hold each reset low for at least its minimum length with its clock running,
+   at power-up too.
+#. Hold the scan and BIST control pins at 0 in functional operation.
+#. Test the memories at 20 MHz or slower with the logic idle, and write the gate
+   table again afterwards.
+#. Shift the 20 chains at 50 ns with both resets at 1, using patterns made on
+   the final netlists.
+#. Connect the supply at both ends of every TopMetal2 strap, keep the TopMetal2
+   spacing, and budget your own drop up to those points.
+#. Route nothing across the block.
+#. Time the chip flat with both levels' netlists and parasitics.
