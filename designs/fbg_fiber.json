@@ -22,8 +22,20 @@
     "files": ["tb/fbg_fiber_tb.sv"],
     "inc": [],
     "data": ["tests/cases/fiber"],
-    "seconds": 30,
-    "plusargs": ["+test=workload"]
+    "seconds": 20,
+    "plusargs": [
+      "+test=workload",
+      "+test=stalls +seed=1",
+      "+test=stalls +seed=2",
+      "+test=swap +seed=1",
+      "+test=limits +seed=1",
+      "+test=flags +seed=1",
+      "+test=flags +seed=2",
+      "+test=reset +seed=1",
+      "+test=reset +seed=2",
+      "+test=control +seed=1",
+      "+test=control +seed=2"
+    ]
   },
   "spec": "doc/interface.rst",
   "model": "model/fiber_model.py",

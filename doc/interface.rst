@@ -440,11 +440,13 @@ point (``feed_grating``, ``feed_step``) of the acquisition buffer, or writes it
 there when ``feed_first`` is 1, and sets the grating's saturated flag when
 ``feed_sat`` is 1. A beat with ``feed_swap`` = 1 ends the sweep. If
 ``feed_invalid`` is 1 it marks gratings ``feed_grating`` and above as invalid.
-Beats may come in every cycle. Two beats with the same grating and step are at
-least 64 cycles apart. The marker comes after the last sum of its sweep, and the
-first sum of the next sweep may follow it in the next cycle. Sums that follow
-the marker go to the other buffer, and the finished buffer is correlated only
-after its last write is done.
+Beats may come in every cycle. Within a pulse the gratings come in increasing
+order, so consecutive beats alternate between the two banks, and two beats with
+the same grating and step are at least 64 cycles apart. The marker comes after
+the last sum of its sweep. The first sum of the next sweep follows it by at
+least 18 cycles (see `Sweeps`_), possibly while write-backs of the old sweep are
+still queued. Sums that follow the marker go to the other buffer, and the
+finished buffer is correlated only after its last write is done.
 
 Sweeps
 ~~~~~~
@@ -478,7 +480,8 @@ A request is a one-cycle pulse on ``cfg_req``. A write (``cfg_we`` = 1) stores
 ``cfg_rdata``, which is valid from 2 cycles after ``cfg_req`` at the pin and
 holds until the next read. Entries 96 to 127 do not exist: writes are ignored
 and reads return 0. Requests are at least 4 cycles apart, and only come while
-``ctl_busy`` is 0.
+``ctl_busy`` is 0. Should a write arrive while ``ctl_busy`` is 1, it is
+ignored, and a read then returns an unspecified value.
 
 Spectrum memory
 ~~~~~~~~~~~~~~~

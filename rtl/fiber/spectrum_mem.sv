@@ -75,10 +75,7 @@ module spectrum_mem (
         assign din  = {4{wr_data[BANK]}};
 
         // Mask the write to the one 16-bit field
-        always_comb begin
-            bm = '0;
-            bm[16*wr_field[BANK] +: 16] = 16'hffff;
-        end
+        assign bm = 64'(16'hffff) << (16 * wr_field[BANK]);
 
         sram_2048x64 u_sram (
             .clk      (clk),
