@@ -222,6 +222,8 @@ The next trigger includes the end of the sweep.
 
 For correct operation the offsets must satisfy
 start[c][g+1] >= start[c][g] + W[c] and start[c][N-1] + W[c] <= 2 PERIOD.
+When they break this rule, the gratings concerned are still flagged as
+described below, but their values are unspecified.
 
 Accumulation. Point (g, s) of fiber c is the sum of the values v of gate g over
 the P pulses of step s: 16 bits signed, which cannot overflow. A faulty gate
@@ -293,7 +295,7 @@ Register map
 ~~~~~~~~~~~~
 
 Registers are 32 bits at word addresses. Unlisted bits read as 0 and are
-ignored on write. An access to an address not listed here returns SLVERR (a
+ignored on write. Writes to read-only registers are ignored and return OKAY. An access to an address not listed here returns SLVERR (a
 read returns 0) and sets ``STICKY.decode``. "Stop only" registers accept a
 write only while ``STATUS.running`` is 0. A write to them while it is 1, or a
 template write refused as described below, has no effect, returns SLVERR and
@@ -344,9 +346,14 @@ cycle, the write is carried out first, so a read of the same address returns the
 new value. No order between a write and a read that arrive in different cycles
 is guaranteed beyond AXI4-Lite's.
 
-A register operation takes at most 9 ``clk`` cycles once it reaches the ``clk``
-side: gate table reads wait for a free reader cycle (at most 4 cycles), and
-template reads go to the partition and back. There is no other ordering rule.
+While the sequencer is stopped, a register operation takes at most 9 ``clk``
+cycles once it reaches the ``clk`` side: gate table reads wait for a free
+reader cycle (at most 4 cycles), and template reads go to the partition and
+back. While the sequencer runs, a gate table read can wait up to one pulse
+period, because the reader may use every cycle while gates are dense. A reset
+of one side during such a long operation behaves as described above; the first
+access after the reset is then only answered later. There is no other ordering
+rule.
 
 Conflicts on one resource
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -357,7 +364,7 @@ Requests that meet                                     Outcome
 Gate table reader and a register read of the table     The reader goes first; the register read waits (at most 4 cycles).
 Gate table reader and a register write                 Cannot meet: writes are stop only.
 Template write or read and the MAC lanes               Cannot meet: refused with SLVERR while the partition is busy.
-Result buffer write and stream read in one cycle       Both take effect; the buffer holds at most 1024 words.
+Result buffer write and stream read in one cycle       Both take effect; the buffer holds at most 1024 words and 8 sweep ends.
 AXI write and read in the same cycle                   The write is carried out first.
 STICKY set and clear in the same cycle                 The bit stays set.
 Register write while running                           Stop-only registers: refused, SLVERR, ``STICKY.refused``.
