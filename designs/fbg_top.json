@@ -61,9 +61,19 @@
     "data": [
       "tests/cases/top"
     ],
-    "seconds": 30,
+    "seconds": 20,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=r2",
+      "+test=r3",
+      "+test=r5 +seed=5",
+      "+test=r6",
+      "+test=r7",
+      "+test=r8",
+      "+test=r9",
+      "+test=mix",
+      "+test=limits",
+      "+test=resets +seed=5"
     ]
   },
   "spec": "doc/interface.rst",
@@ -71,6 +81,7 @@
   "macros": [
     "RM_IHPSG13_1P_256x48_c2_bm_bist",
     "RM_IHPSG13_1P_1024x64_c2_bm_bist",
+    "RM_IHPSG13_1P_2048x64_c2_bm_bist",
     "fbg_fiber"
   ],
   "platform": "ihp-sg13g2",

@@ -380,8 +380,8 @@ partition's table below), 16 for the gate table and 17 for the result buffer.
 ``mbist_en[n]`` = 1 gives SRAM n to the BIST pins. The strobes, address, data
 and mask reach the SRAMs through buffers only, and the SRAM samples them on its
 own clock (``clk``). For a BIST read whose strobes are at the pins in cycle T,
-``mbist_dout`` shows the word read from cycle T+4 on, provided ``mbist_sel``
-holds the SRAM number from cycle T to T+4. ``mbist_dout`` holds its value until
+``mbist_dout`` shows the word read from cycle T+5 on, provided ``mbist_sel``
+holds the SRAM number from cycle T to T+5. ``mbist_dout`` holds its value until
 the next read. SRAMs narrower than 64 bits return their width in the low bits
 and 0 above.
 

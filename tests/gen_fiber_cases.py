@@ -106,7 +106,7 @@ class Case:
             print(f"  {os.path.relpath(path, ROOT)}: {len(lines)} words")
 
 
-# Point and pulse helpers
+# Point and pulse functions
 
 def split_point(rng, total, repeat):
     """Split a point into repeat gate values that add up to it."""

@@ -42,15 +42,37 @@ module mbist_port (
     assign table_bist_en  = mbist_en[16];
     assign buffer_bist_en = mbist_en[17];
 
+    // Register each partition's read-back where it enters the band, because
+    // the partitions' words come from the far ends of the spines
+    logic [3:0][63:0] fiber_dout_q;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            fiber_dout_q <= '0;
+        else
+            fiber_dout_q <= fiber_dout;
+    end
+
+    // Register the select at the pins, so that the pin's budget and the
+    // multiplexer share no cycle
+    logic [4:0] select_q;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            select_q <= '0;
+        else
+            select_q <= mbist_sel;
+    end
+
     // Register the selected read-back
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             mbist_dout <= '0;
         end else begin
-            case (mbist_sel)
+            case (select_q)
                 5'd16:   mbist_dout <= {16'd0, table_dout};
                 5'd17:   mbist_dout <= buffer_dout;
-                default: mbist_dout <= mbist_sel[4] ? 64'd0 : fiber_dout[mbist_sel[3:2]];
+                default: mbist_dout <= select_q[4] ? 64'd0 : fiber_dout_q[select_q[3:2]];
             endcase
         end
     end

@@ -84,17 +84,34 @@ module result_collect (
     logic give_last;
     assign can_write      = (used != 11'd1024) && (end_used != 4'(END_DEPTH));
     assign take           = pick_valid && can_write;
-    assign sweep_complete = take && res_last[pick] && ((fiber_done | (4'b0001 << pick)) == 4'b1111);
+    assign sweep_complete = take && last_q[pick] && ((fiber_done | (4'b0001 << pick)) == 4'b1111);
     assign out_room       = ({1'b0, out_count} + {2'b00, read_issued} + {2'b00, read_data_valid}) < 4'(OUT_DEPTH);
     assign give           = !take && (used != 11'd0) && out_room;
     assign give_last      = (end_used != 4'd0) && (end_position[end_head] == read_pointer);
 
-    // Sample the request toggles at the top edge
+    // Sample each partition's result port at the top edge. The partitions sit
+    // at the ends of the spines, so their words are registered here before
+    // the arbiter's multiplexer, and the grant only sees registered requests.
+    // The fiber field and the reserved bits are constant in the partition, so
+    // only the other 60 bits are registered
+    logic [3:0][31:0] peak_q;
+    logic [3:0][27:0] fields_q;
+    logic [3:0]       last_q;
+
     always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n)
-            req_q <= '0;
-        else
-            req_q <= res_req;
+        if (!rst_n) begin
+            req_q    <= '0;
+            peak_q   <= '0;
+            fields_q <= '0;
+            last_q   <= '0;
+        end else begin
+            req_q  <= res_req;
+            last_q <= res_last;
+            for (int f = 0; f < 4; f++) begin
+                peak_q[f]   <= res_data[f][63:32];
+                fields_q[f] <= res_data[f][29:2];
+            end
+        end
     end
 
     // Take results and track sweep ends per fiber
@@ -113,7 +130,7 @@ module result_collect (
                 write_pointer <= write_pointer + 10'd1;
                 if (sweep_complete)
                     fiber_done <= '0;
-                else if (res_last[pick])
+                else if (last_q[pick])
                     fiber_done[pick] <= 1'b1;
             end
             if (give)
@@ -158,18 +175,16 @@ module result_collect (
     );
 
     // Fill the fiber field from the port the result came from
-    logic [63:0] picked;
     logic [31:0] picked_peak;
-    logic [29:0] picked_fields;
-    assign picked        = res_data[pick];
-    assign picked_peak   = picked[63:32];
-    assign picked_fields = picked[29:0];
+    logic [27:0] picked_fields;
+    assign picked_peak   = peak_q[pick];
+    assign picked_fields = fields_q[pick];
 
     always_ff @(posedge data_clk or negedge rst_n) begin
         if (!rst_n)
             mem_din <= '0;
         else if (take)
-            mem_din <= {picked_peak, pick, picked_fields};
+            mem_din <= {picked_peak, pick, picked_fields, 2'b00};
     end
 
     // Drive the memory from registers

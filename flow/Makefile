@@ -1,0 +1,142 @@
+# Physical flow through placement
+
+FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+export PROJECT_ROOT := $(abspath $(FLOW_DIR)/..)
+export FLOW_DIR
+
+LEVEL ?= fbg_fiber
+CONFIG := $(FLOW_DIR)/$(LEVEL)/config.mk
+include $(CONFIG)
+
+export BUILD_ROOT ?= $(PROJECT_ROOT)/build
+export BUILD := $(BUILD_ROOT)/$(LEVEL)
+export LEVEL
+export THREADS = 8
+export NUM_CORES = 8
+
+OPENROAD = openroad -exit -no_init -no_splash -threads $(THREADS)
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CONFIG) \
+  WORK_HOME=$(BUILD)/orfs FLOW_VARIANT=base NUM_CORES=$(NUM_CORES)
+ORFS_RESULTS = $(BUILD)/orfs/results/ihp-sg13g2/$(DESIGN_NAME)/base
+SCRIPTS = $(FLOW_DIR)/scripts
+COMMON = $(SCRIPTS)/setup.tcl $(CONFIG)
+
+# Run one stage: script, log name and any variable settings
+define stage
+	@mkdir -p $(BUILD)/logs
+	@echo "== $(LEVEL): $(2)"
+	$(3) $(OPENROAD) $(1) > $(BUILD)/logs/$(2).log 2>&1 || (tail -30 $(BUILD)/logs/$(2).log; exit 1)
+	@grep -h "^\[stage\]" $(BUILD)/logs/$(2).log || true
+endef
+
+.PHONY: synth floorplan scan pdn place resize spares placed views ci check-floorplan \
+  check-floorplan-bad picture fiber top clean-level
+.DELETE_ON_ERROR:
+
+synth: $(BUILD)/synth.v
+floorplan: $(BUILD)/floorplan.odb
+scan: $(BUILD)/scan.odb
+pdn: $(BUILD)/pdn.odb
+place: $(BUILD)/place.odb
+resize: $(BUILD)/resize.odb
+spares: $(BUILD)/spares.odb
+placed: $(BUILD)/placed.odb
+
+# Synthesis in ORFS
+$(BUILD)/synth.v: $(VERILOG_FILES) $(SDC_FILE) $(SYNTH_DEPENDS)
+	@mkdir -p $(BUILD)/logs
+	@echo "== $(LEVEL): synth"
+	$(ORFS) clean_synth > /dev/null
+	$(ORFS) $(ORFS_RESULTS)/1_2_yosys.v > $(BUILD)/logs/synth.log 2>&1 || (tail -30 $(BUILD)/logs/synth.log; exit 1)
+	cp $(ORFS_RESULTS)/1_2_yosys.v $@
+	cp $(BUILD)/orfs/reports/ihp-sg13g2/$(DESIGN_NAME)/base/synth_stat.txt $(BUILD)/synth_stat.txt
+
+# Port-only partition module for the top's synthesis
+FIBER_FILES = $(shell python3 -c "import json; print(' '.join('$(PROJECT_ROOT)/' + f for f in json.load(open('$(PROJECT_ROOT)/designs/fbg_fiber.json'))['files']))")
+IHP_LIB = $(FLOW_HOME)/platforms/ihp-sg13g2/lib
+$(BUILD_ROOT)/fbg_top/fbg_fiber_stub.v: $(FIBER_FILES)
+	@mkdir -p $(dir $@)
+	yosys -q -p "read_liberty -lib $(IHP_LIB)/sg13g2_stdcell_slow_1p08V_125C.lib; \
+	  read_liberty -lib $(IHP_LIB)/RM_IHPSG13_1P_2048x64_c2_bm_bist_slow_1p08V_125C.lib; \
+	  read_slang --top fbg_fiber $(FIBER_FILES); hierarchy -top fbg_fiber; proc; \
+	  delete fbg_fiber/c:*; opt_clean -purge; write_verilog -noattr $@"
+
+# Own stages, each from its predecessor's database
+$(BUILD)/floorplan.odb: $(BUILD)/synth.v $(FLOW_DIR)/$(LEVEL)/floorplan.tcl $(COMMON)
+	$(call stage,$(FLOW_DIR)/$(LEVEL)/floorplan.tcl,floorplan)
+
+$(BUILD)/scan.odb: $(BUILD)/floorplan.odb $(SCRIPTS)/scan.tcl $(COMMON)
+	$(call stage,$(SCRIPTS)/scan.tcl,scan)
+
+$(BUILD)/pdn.odb: $(BUILD)/scan.odb $(FLOW_DIR)/$(LEVEL)/pdn.tcl $(COMMON)
+	$(call stage,$(FLOW_DIR)/$(LEVEL)/pdn.tcl,pdn)
+
+$(BUILD)/place.odb: $(BUILD)/pdn.odb $(SCRIPTS)/place.tcl $(SCRIPTS)/stitch.tcl $(COMMON)
+	$(call stage,$(SCRIPTS)/place.tcl,place)
+
+$(BUILD)/resize.odb: $(BUILD)/place.odb $(SCRIPTS)/resize.tcl $(COMMON)
+	$(call stage,$(SCRIPTS)/resize.tcl,resize)
+
+$(BUILD)/spares.odb: $(BUILD)/resize.odb $(SCRIPTS)/spares.tcl $(COMMON)
+	$(call stage,$(SCRIPTS)/spares.tcl,spares)
+
+# Last placed database of the level
+PLACED_FROM_fbg_fiber = spares
+PLACED_FROM_fbg_top = resize
+$(BUILD)/placed.odb: $(BUILD)/$(PLACED_FROM_$(LEVEL)).odb
+	cp $< $@
+
+# Abstract and timing views, one session a corner
+views: $(BUILD)/$(DESIGN_NAME).lef $(BUILD)/$(DESIGN_NAME)_slow.lib $(BUILD)/$(DESIGN_NAME)_fast.lib
+
+$(BUILD)/$(DESIGN_NAME).lef: $(BUILD)/placed.odb $(SCRIPTS)/abstract.tcl
+	$(call stage,$(SCRIPTS)/abstract.tcl,abstract)
+
+$(BUILD)/$(DESIGN_NAME)_%.lib: $(BUILD)/placed.odb $(SCRIPTS)/timing_view.tcl
+	$(call stage,$(SCRIPTS)/timing_view.tcl,timing_view_$*,VIEW_CORNER=$*)
+
+# Floorplan and scan check
+CHECK = openroad -exit -no_init -no_splash $(PROJECT_ROOT)/tests/check_floorplan.tcl
+BAD_CASE = $(PROJECT_ROOT)/tests/cases/floorplan/fbg_fiber_bad
+
+# CI: the level through global placement, its constraint, macro and supply
+# checks, and the floorplan check on that database and on its bad case
+ci: $(BUILD)/place.odb $(SCRIPTS)/ci_checks.tcl
+	$(call stage,$(SCRIPTS)/ci_checks.tcl,ci_checks,CHECK_DB=$(BUILD)/place.odb)
+	FLOORPLAN_LEVEL=$(LEVEL) FLOORPLAN_CONFIG=$(CONFIG) FLOORPLAN_DB=$(BUILD)/place.odb $(CHECK) \
+	  > $(BUILD)/logs/check_floorplan.log 2>&1 || (grep "^MISS\|check_floorplan" $(BUILD)/logs/check_floorplan.log; exit 1)
+	@grep "^check_floorplan" $(BUILD)/logs/check_floorplan.log
+	$(MAKE) --no-print-directory -f $(FLOW_DIR)/Makefile LEVEL=$(LEVEL) check-floorplan-bad
+
+# Floorplan and scan targets on the placed database
+check-floorplan: $(BUILD)/placed.odb
+	FLOORPLAN_LEVEL=$(LEVEL) FLOORPLAN_CONFIG=$(CONFIG) FLOORPLAN_DB=$(BUILD)/placed.odb $(CHECK)
+
+# The check must reject a layout with a lower SRAM unmirrored and a pin on the north edge
+check-floorplan-bad:
+	@echo "== check_floorplan on $(BAD_CASE).def, which must fail"
+	@FLOORPLAN_LEVEL=fbg_fiber FLOORPLAN_CONFIG=$(BAD_CASE).mk FLOORPLAN_DEF=$(BAD_CASE).def \
+	  $(CHECK) > $(BUILD_ROOT)/check_floorplan_bad.log 2>&1; \
+	status=$$?; grep "^MISS" $(BUILD_ROOT)/check_floorplan_bad.log | grep -v "no port"; \
+	if [ $$status -ne 1 ]; then echo "FAIL: check_floorplan exited $$status on the bad case"; exit 1; fi; \
+	for expected in "SRAM_LOWER_ORIENT is 'R0'" "lower_west in the lower row has orientation R0" \
+	    "rst_n is not on the west edge"; do \
+	  grep -q "$$expected" $(BUILD_ROOT)/check_floorplan_bad.log || \
+	    { echo "FAIL: no miss for $$expected"; exit 1; }; \
+	done; echo "PASS: check_floorplan rejected the bad case"
+
+# Layout picture of the placed level, drawn by the GUI without a display
+PICTURE = $(PROJECT_ROOT)/runs/$(LEVEL)_placed.png
+picture: $(BUILD)/placed.odb $(SCRIPTS)/layout_image.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_PNG=$(PICTURE) PICTURE_WIDTH=480 \
+	  openroad -no_init -no_splash -gui -exit $(SCRIPTS)/layout_image.tcl > $(BUILD)/logs/picture.log 2>&1
+	@ls -l $(PICTURE)
+
+# Both levels
+fiber:
+	$(MAKE) -f $(FLOW_DIR)/Makefile LEVEL=fbg_fiber placed views
+top: fiber
+	$(MAKE) -f $(FLOW_DIR)/Makefile LEVEL=fbg_top placed
+
+clean-level:
+	rm -rf $(BUILD)

@@ -1,0 +1,193 @@
+# Common stage setup
+
+set ::platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set ::build $::env(BUILD)
+set_thread_count $::env(THREADS)
+
+# The kit's SRAM views give A_DOUT a max_capacitance of 6.4e-14 in a library
+# whose unit is 1 pF, which stops repair_design (RSZ-0169). Read a copy with the
+# intended 0.064 pF instead.
+proc sram_view { lib } {
+  if { ![string match RM_IHPSG13_* [file tail $lib]] } {
+    return $lib
+  }
+  file mkdir $::build/lib
+  set copy $::build/lib/[file tail $lib]
+  set in [open $lib]
+  set text [read $in]
+  close $in
+  regsub -all {max_capacitance\s*:\s*"6.4e-14"} $text {max_capacitance : 0.064} text
+  set out [open $copy w]
+  puts -nonewline $out $text
+  close $out
+  return $copy
+}
+
+# Read Liberty for every corner
+proc read_corner_libraries {} {
+  define_corners {*}$::env(CORNERS)
+  foreach corner $::env(CORNERS) {
+    switch $corner {
+      slow { set cells $::platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib }
+      fast { set cells $::platform_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib }
+    }
+    read_liberty -corner $corner $cells
+    foreach lib $::env(ADDITIONAL_[string toupper $corner]_LIBS) {
+      read_liberty -corner $corner [sram_view $lib]
+    }
+  }
+}
+
+# Load the previous stage with its constraints
+proc load_stage { previous } {
+  read_corner_libraries
+  read_db $::build/$previous.odb
+  read_sdc $::env(SDC_FILE)
+  source $::platform_dir/setRC.tcl
+}
+
+# Move cells that placement or repair dropped on a hard blockage, over a macro
+# or a channel, to the blockage's nearest edge, so that legalizing stays local
+proc evict_blocked_cells {} {
+  set block [ord::get_db_block]
+  set moved 0
+  foreach blockage [$block getBlockages] {
+    if { [$blockage isSoft] } { continue }
+    set box [$blockage getBBox]
+    foreach inst [$block getInsts] {
+      if { [[$inst getMaster] isBlock] || ![$inst isPlaced] || [$inst isFixed] } { continue }
+      lassign [$inst getLocation] x y
+      set width [[$inst getMaster] getWidth]
+      set height [[$inst getMaster] getHeight]
+      if { $x >= [$box xMax] || $x + $width <= [$box xMin] ||
+           $y >= [$box yMax] || $y + $height <= [$box yMin] } { continue }
+      set choices [list \
+        [list [expr { $x + $width - [$box xMin] }] [expr { [$box xMin] - $width }] $y] \
+        [list [expr { [$box xMax] - $x }] [$box xMax] $y] \
+        [list [expr { $y + $height - [$box yMin] }] $x [expr { [$box yMin] - $height }]] \
+        [list [expr { [$box yMax] - $y }] $x [$box yMax]]]
+      set core [$block getCoreArea]
+      set best {}
+      foreach choice [lsort -integer -index 0 $choices] {
+        lassign $choice distance new_x new_y
+        if { $new_x >= [$core xMin] && $new_x + $width <= [$core xMax] &&
+             $new_y >= [$core yMin] && $new_y + $height <= [$core yMax] } {
+          set best $choice
+          break
+        }
+      }
+      if { $best ne {} } {
+        $inst setLocation [lindex $best 1] [lindex $best 2]
+        incr moved
+      }
+    }
+  }
+  puts "moved $moved cells off hard blockages"
+}
+
+# Ports of one name, a bus from bit 0 upwards, or a range 'name[first:last]'
+proc bus_bits { name } {
+  if { [regexp {^(\w+)\[(\d+):(\d+)\]$} $name -> bus first last] } {
+    set bits {}
+    foreach bterm [bus_bits $bus] {
+      regexp {\[(\d+)\]$} [$bterm getName] -> index
+      if { $index >= $first && $index <= $last } {
+        lappend bits $bterm
+      }
+    }
+    return $bits
+  }
+  set bits {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set bterm_name [$bterm getName]
+    if { $bterm_name eq $name } {
+      lappend bits [list -1 $bterm]
+    } elseif { [regexp "^[string map {[ \\[ ] \\]} $name]\\\[(\\d+)\\\]$" $bterm_name -> index] } {
+      lappend bits [list $index $bterm]
+    }
+  }
+  if { $bits eq {} } {
+    error "no port $name"
+  }
+  set ordered {}
+  foreach bit [lsort -integer -index 0 $bits] {
+    lappend ordered [lindex $bit 1]
+  }
+  return $ordered
+}
+
+# Save the stage and print its figures
+proc save_stage { stage args } {
+  write_db $::build/$stage.odb
+  report_stage $stage {*}$args
+}
+
+# Area free for standard cells: rows less hard placement blockages
+proc free_area_um2 {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set blockages {}
+  foreach blockage [$block getBlockages] {
+    if { ![$blockage isSoft] } {
+      lappend blockages [$blockage getBBox]
+    }
+  }
+  set area 0.0
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    set y0 [$box yMin]
+    set y1 [$box yMax]
+    set spans [list [list [$box xMin] [$box xMax]]]
+    foreach blocked $blockages {
+      if { [$blocked yMax] <= $y0 || [$blocked yMin] >= $y1 } { continue }
+      set cut {}
+      foreach span $spans {
+        lassign $span a b
+        if { [$blocked xMax] <= $a || [$blocked xMin] >= $b } {
+          lappend cut $span
+          continue
+        }
+        if { [$blocked xMin] > $a } { lappend cut [list $a [$blocked xMin]] }
+        if { [$blocked xMax] < $b } { lappend cut [list [$blocked xMax] $b] }
+      }
+      set spans $cut
+    }
+    foreach span $spans {
+      set area [expr { $area + double([lindex $span 1] - [lindex $span 0]) * ($y1 - $y0) }]
+    }
+  }
+  return [expr { $area / $dbu / $dbu }]
+}
+
+# Standard-cell area, fill and macros left out
+proc cell_area_um2 {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set area 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if { [$master isBlock] || [$master isFiller] } { continue }
+    set area [expr { $area + double([$master getWidth]) * [$master getHeight] }]
+  }
+  return [expr { $area / $dbu / $dbu }]
+}
+
+# Print one line of figures and append it to the level's table
+proc report_stage { stage args } {
+  estimate_parasitics -placement
+  set wns [sta::worst_slack_cmd max]
+  set tns [sta::total_negative_slack_cmd max]
+  set hold [sta::worst_slack_cmd min]
+  set cells [llength [get_cells -hierarchical *]]
+  set area [cell_area_um2]
+  set util [expr { 100.0 * $area / [free_area_um2] }]
+  set overflow [expr { [llength $args] ? [lindex $args 0] : "" }]
+  set line [format "%s,%s,%.3f,%.2f,%.3f,%s,%d,%.0f,%.1f" $::env(LEVEL) $stage \
+    [expr { $wns / 1e-9 }] [expr { $tns / 1e-9 }] [expr { $hold / 1e-9 }] \
+    $overflow $cells $area $util]
+  puts "\[stage\] level,stage,wns_ns,tns_ns,hold_ns,overflow,cells,cell_area_um2,util_pct"
+  puts "\[stage\] $line"
+  set table [open $::build/stages.csv a]
+  puts $table "[clock format [clock seconds] -format %Y-%m-%dT%H:%M:%S],$line"
+  close $table
+}

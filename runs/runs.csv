@@ -1,0 +1,27 @@
+run,level,stage,wns_ns,tns_ns,hold_ns,overflow,cells,cell_area_um2,util_pct,note
+fiber-1,fbg_fiber,floorplan,,,,,39276,551229,44.4,first RTL; outline fitted to 1630 x 2087 um; slack before placement not meaningful
+fiber-1,fbg_fiber,scan,,,,,39276,650083,52.3,4953 scan flops
+fiber-1,fbg_fiber,place,1.548,0.00,-0.265,0.192 gpl,43733,691560,55.6,stage slack without wire parasitics
+fiber-1,fbg_fiber,resize,1.576,0.00,-0.553,0 grt,43991,693767,55.8,stage slack after global route estimate
+fiber-1,fbg_fiber,spares,1.634,0.00,-0.575,,44871,706041,56.8,stage slack without wire parasitics
+fiber-2,fbg_fiber,floorplan,,,,,29672,434514,43.5,RTL at 29672 cells; outline fitted to 1630 x 1932 um
+fiber-2,fbg_fiber,scan,,,,,29672,520974,52.2,
+fiber-2,fbg_fiber,place,1.487,0.00,-0.356,0.192 gpl,33753,554805,55.6,stage slack without wire parasitics
+fiber-2,fbg_fiber,resize,1.107,0.00,-0.488,0 grt,34095,558873,56.0,slack from the stage's own report with placement parasitics
+fiber-2,fbg_fiber,spares,1.634,0.00,-0.575,,34777,568350,57.0,stage slack without wire parasitics
+top-1,fbg_top,place,-4.815,-269.08,-0.573,0.194 gpl,20319,367293,11.3,views of fiber-2; die 3810 x 4373 um
+top-1,fbg_top,resize,-4.708,-161.98,-0.584,14276 grt,21055,380371,11.7,result_collect mem_din and mbist_port read-back paths
+fiber-3,fbg_fiber,floorplan,,,,,29708,435581,43.7,outline 1630 x 1932 um
+fiber-3,fbg_fiber,scan,,,,,29708,522041,52.3,4332 scan flops
+fiber-3,fbg_fiber,place,1.603,0.00,-0.340,0.195 gpl,33781,555994,55.7,placement parasitics from here on
+fiber-3,fbg_fiber,resize,1.599,0.00,-0.390,0 grt,34128,560203,56.1,worst path SRAM read into u_spectrum_mem/dout_q
+fiber-3,fbg_fiber,spares,1.603,0.00,-0.378,,34812,569702,57.1,342 spares; floorplan check and CI checks pass
+top-2,fbg_top,place,-9.246,-251.02,-0.607,0.193 gpl,20481,368964,11.4,views of fiber-3
+top-2,fbg_top,resize,-6.184,-57.16,-0.609,16599 grt,21259,381661,11.8,71 upsized flops left off the chains; stitching fixed after
+top-3,fbg_top,place,-5.463,-315.16,-0.632,0.194 gpl,19818,350181,8.4,band raised from 460 to 700 um; die 3810 x 4615 um
+top-3,fbg_top,resize,-5.637,-129.65,-0.637,7340 grt,20617,366173,8.8,overflow 2343 in the band and 4997 over partitions
+fiber-4,fbg_fiber,place,1.603,0.00,-0.340,0.195 gpl,33781,555994,55.7,cells on blockages moved off after global placement; CI target 3 min 3 s from clean
+fiber-4,fbg_fiber,resize,1.599,0.00,-0.390,0 grt,34128,560194,56.1,
+fiber-4,fbg_fiber,spares,1.603,0.00,-0.378,,34812,569693,57.1,floorplan check pass; 4332 scan flops on 4 chains
+top-4,fbg_top,place,-5.405,-214.01,-0.609,0.194 gpl,20359,391743,9.4,top RTL at 15017 cells with registered partition results
+top-4,fbg_top,resize,-3.701,-164.49,-0.633,6985 grt,21117,403127,9.7,worst paths mbist_sel to u_mbist_port.mbist_dout; 8 unconstrained endpoints
