@@ -46,7 +46,7 @@ Main findings
        it to 13 bits signed. Eight pulses then reach at most 32,760. A
        saturated gate sets the grating's flag and ``STICKY.sat``.
      - fbg_top bench, run r2
-     - planned
+     - passes
    * - R3
      - A fiber with fewer than 256 gratings cannot be set up. 60 gratings with
        6-sample gates still need 256 gates, which do not fit in a
@@ -55,7 +55,7 @@ Main findings
      - A grating count N per fiber drives the gate unit, the partition and the
        collector. The packet holds N[0] + N[1] + N[2] + N[3] words.
      - fbg_top bench, run r3
-     - planned
+     - passes
    * - R4
      - One partition netlist is placed four times and knows no fiber number,
        so all four report the same fiber.
@@ -63,7 +63,7 @@ Main findings
      - The collector fills the fiber field from the port that it took the
        result from.
      - fbg_top bench, every run (fiber field of each word)
-     - planned
+     - passes
    * - R5
      - A same-cycle valid and ready on ``res_`` across registered paths takes
        a result several times. Valid is seen at edge 1, ready returns at edge
@@ -72,14 +72,14 @@ Main findings
      - medium
      - The result port uses a toggle handshake (``res_req``, ``res_ack``).
      - fbg_top bench, run r5, and fbg_fiber bench, run stalls
-     - planned
+     - passes
    * - R6
      - With two words of offset prefetch, four identical dense fibers bring
        every reader phase about and starve a channel for 1 to 4 cycles.
      - medium
      - Three words a channel.
      - fbg_top bench, run r6 (first offsets swept over 0 to 7 samples)
-     - planned
+     - passes
    * - R7
      - A buffer swap sent at the end of the sweep overtakes the last gated sum,
        which arrives about 5 cycles later, so grating 255 of step 63 lands in
@@ -88,7 +88,7 @@ Main findings
      - The end-of-sweep marker travels down the feed behind the last sum of
        its sweep (see also C2).
      - fbg_top bench, run r7, and fbg_fiber bench, run swap
-     - planned
+     - passes
    * - R8
      - A reset of one AXI side breaks the toggle bridge. ``axi_rst_n`` during
        a template read lets the late completion answer the next read with
@@ -100,7 +100,7 @@ Main findings
        ``clk`` side completes the operation in flight and ignores its
        completion. Both minimum reset lengths are specified.
      - fbg_top bench, runs r8 and resets
-     - planned
+     - passes
    * - R9
      - With a synchronous partition reset, registers behind closed clock gates
        keep a pending result through reset and stay unknown at power-up.
@@ -109,7 +109,7 @@ Main findings
        as the asynchronous clear of its registers.
      - fbg_top bench, run r9, fbg_fiber bench, run reset, and the four-state
        reset simulation
-     - planned
+     - bench passes; four-state run planned
    * - R10
      - Holding ``mbist_en`` at 0 idles nothing in timing. A_BIST_EN has no
        arc, every BIST check is conditioned on the three BIST strobes and
@@ -121,7 +121,7 @@ Main findings
        read-back is registered (see also C4).
      - CI placement run and sign-off early run with no unconstrained
        endpoint, and sign-off constrained, both modes
-     - planned
+     - passes in CI
    * - R11
      - In scan shift, a shifted 0 through a reset synchronizer resets every
        top register and clears the chains.
@@ -162,15 +162,15 @@ Lesser findings
      - low
      - Lags of 32 and above are masked, and LANES is one of 4, 5, 6, 7, 8
        and 11.
-     - fbg_fiber bench, run template
-     - planned
+     - fbg_fiber bench, run control
+     - passes
    * - L2
      - A tie C[p] = C[p+1] gives an offset of exactly +0.5, and equal maxima
        need a rule.
      - low
      - The first maximum is kept, and the fraction holds +1024/2048.
      - fbg_fiber bench, run limits
-     - planned
+     - passes
    * - L3
      - A path from an ``s_axil_`` input to an output needs 11.8 + 11.8 ns of
        the 23.528 ns period, and a combinational stream output eats into its
@@ -188,14 +188,14 @@ Lesser findings
      - Those writes are refused with SLVERR unless the unit is idle, and the
        interface specification gives every outcome.
      - fbg_top bench, run mix
-     - planned
+     - passes
    * - L5
      - A gate still open at the next trigger runs on into the next pulse.
      - low
      - It is closed at the trigger, its partial sum is used, and the grating
        is flagged (see C5).
      - fbg_top bench, run limits
-     - planned
+     - passes
    * - L6
      - The order of the two samples of a cycle and the place of sample 0
        against ``laser_trig`` were unstated, so gate offsets were open by a
@@ -203,7 +203,7 @@ Lesser findings
      - low
      - The interface specification fixes both.
      - fbg_top bench, run workload, against the model
-     - planned
+     - passes
    * - L7
      - Partition hold budgets taken from the far route would be too
        optimistic for the near partition.
@@ -219,7 +219,7 @@ Lesser findings
      - The outline is fixed at RTL freeze from the area after scan
        replacement.
      - CI floorplan check (utilization in the channel)
-     - planned
+     - passes in CI
 
 Cases from the second reading
 -----------------------------
@@ -244,7 +244,7 @@ Cases from the second reading
        takes none of its results until all four fibers have finished the
        sweep.
      - fbg_top bench, run mix
-     - planned
+     - passes
    * - C2
      - With P = 4 and gates spread to the end of a 544-cycle period, a new
        sweep follows its marker closely, and its first sums can be read, added
@@ -253,7 +253,7 @@ Cases from the second reading
      - Each sum carries its buffer select through read, add and write-back,
        and a buffer is handed to correlation only after its last write.
      - fbg_fiber bench, run swap, and fbg_top bench, run r7
-     - planned
+     - passes
    * - C3
      - A reset of one domain, asserted asynchronously, can clear a bridge
        register between two edges of the other domain's clock. No timing
@@ -264,7 +264,7 @@ Cases from the second reading
        minimum reset lengths include these cycles.
      - fbg_top bench, run resets, and sign-off slack (recovery, removal),
        ``func``, both corners
-     - planned
+     - bench passes; sign-off planned
    * - C4
      - Case analysis removes every BIST check in both modes. The BIST paths
        are therefore never timed or hold-repaired.
@@ -282,7 +282,7 @@ Cases from the second reading
        invalid through the end-of-sweep marker, which is sent at the end of
        every sweep.
      - fbg_top bench, run limits, and fbg_fiber bench, run flags
-     - planned
+     - passes
    * - C6
      - A grating count written after a stop, while the last sweep is still in
        correlation, changes N for that sweep, its result count and its
@@ -292,4 +292,4 @@ Cases from the second reading
        with the sweep, to the partitions with ``ctl_start`` and
        ``ctl_count``, and back to the collector as ``res_last``.
      - fbg_top bench, run mix
-     - planned
+     - passes

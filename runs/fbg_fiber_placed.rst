@@ -3,7 +3,7 @@ Fiber partition placed
 
 This run (fiber-4 in the table of runs, the same figures as fiber-3) took the
 partition's RTL (29,708 cells after ABC's buffers were
-removed, LANES = 8) through synthesis, floorplan, scan replacement, power grid,
+removed, LANES = 4) through synthesis, floorplan, scan replacement, power grid,
 global placement, repair with detailed placement, and spare cells. Timing is at
 the slow corner with every register a scan flop, the two clock gates, 5% OCV,
 0.35 ns setup uncertainty, ideal clocks and placement parasitics.

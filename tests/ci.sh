@@ -47,8 +47,9 @@ fiber_place() {
     verdict build/ci/so-fbg_fiber-early.txt PARTIAL
 }
 
-# Top synthesis, then the early sign-off run on its netlist
+# Partition views, top synthesis, then the early sign-off run on its netlist
 top_early() {
+    make -C flow LEVEL=fbg_fiber views || return 1
     make -C flow LEVEL=fbg_top synth || return 1
     signoff run signoff/fbg_top.toml --early build/fbg_top/synth.v --out build/ci/so-fbg_top-early \
         > build/ci/so-fbg_top-early.txt 2>&1
@@ -70,9 +71,16 @@ model() {
     echo "committed cases equal the generator's output"
 }
 
+# The top's synthesis needs the partition's views, so the two levels run in turn
+levels() {
+    echo "ci: fbg_fiber through global placement"
+    fiber_place || return 1
+    echo "ci: fbg_top synthesis on the partition's views"
+    top_early
+}
+
 start model model
-start fbg_fiber_place fiber_place
-start fbg_top_early top_early
+start flow levels
 start fbg_fiber_bench bench fbg_fiber
 start fbg_top_bench bench fbg_top
 

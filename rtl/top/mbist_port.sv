@@ -42,19 +42,8 @@ module mbist_port (
     assign table_bist_en  = mbist_en[16];
     assign buffer_bist_en = mbist_en[17];
 
-    // Register each partition's read-back where it enters the band, because
-    // the partitions' words come from the far ends of the spines
-    logic [3:0][63:0] fiber_dout_q;
-
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n)
-            fiber_dout_q <= '0;
-        else
-            fiber_dout_q <= fiber_dout;
-    end
-
     // Register the select at the pins, so that the pin's budget and the
-    // multiplexer share no cycle
+    // read-back multiplexer share no cycle
     logic [4:0] select_q;
 
     always_ff @(posedge clk or negedge rst_n) begin
@@ -64,17 +53,31 @@ module mbist_port (
             select_q <= mbist_sel;
     end
 
-    // Register the selected read-back
+    // Register each partition's read-back where it enters the band, cleared
+    // unless selected. The partitions' words come from the far ends of the
+    // spines, so the final stage is only an OR of registered words.
+    logic [3:0][63:0] fiber_dout_q;
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            mbist_dout <= '0;
+            fiber_dout_q <= '0;
         end else begin
-            case (select_q)
-                5'd16:   mbist_dout <= {16'd0, table_dout};
-                5'd17:   mbist_dout <= buffer_dout;
-                default: mbist_dout <= select_q[4] ? 64'd0 : fiber_dout_q[select_q[3:2]];
-            endcase
+            for (int f = 0; f < 4; f++)
+                fiber_dout_q[f] <= (select_q[4:2] == 3'(f)) ? fiber_dout[f] : 64'd0;
         end
+    end
+
+    // Register the selected read-back
+    logic [63:0] table_word;
+    logic [63:0] buffer_word;
+    assign table_word  = (select_q == 5'd16) ? {16'd0, table_dout} : 64'd0;
+    assign buffer_word = (select_q == 5'd17) ? buffer_dout : 64'd0;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            mbist_dout <= '0;
+        else
+            mbist_dout <= fiber_dout_q[0] | fiber_dout_q[1] | fiber_dout_q[2] | fiber_dout_q[3] | table_word | buffer_word;
     end
 
 endmodule

@@ -89,28 +89,42 @@ module result_collect (
     assign give           = !take && (used != 11'd0) && out_room;
     assign give_last      = (end_used != 4'd0) && (end_position[end_head] == read_pointer);
 
-    // Sample each partition's result port at the top edge. The partitions sit
-    // at the ends of the spines, so their words are registered here before
-    // the arbiter's multiplexer, and the grant only sees registered requests.
-    // The fiber field and the reserved bits are constant in the partition, so
-    // only the other 60 bits are registered
+    // Relay each partition's result port through two registers. The
+    // partitions sit at the far ends of the spines, so the first register can
+    // stand near the partition and the second near the arbiter, and the grant
+    // and its multiplexer only see registered requests and words. The toggle
+    // handshake allows any number of registers on the way. The fiber field
+    // and the reserved bits are constant in the partition, so only the other
+    // 60 bits are relayed.
+    logic [3:0]       spine_req;
+    logic [3:0][31:0] spine_peak;
+    logic [3:0][27:0] spine_fields;
+    logic [3:0]       spine_last;
     logic [3:0][31:0] peak_q;
     logic [3:0][27:0] fields_q;
     logic [3:0]       last_q;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            req_q    <= '0;
-            peak_q   <= '0;
-            fields_q <= '0;
-            last_q   <= '0;
+            spine_req    <= '0;
+            spine_peak   <= '0;
+            spine_fields <= '0;
+            spine_last   <= '0;
+            req_q        <= '0;
+            peak_q       <= '0;
+            fields_q     <= '0;
+            last_q       <= '0;
         end else begin
-            req_q  <= res_req;
-            last_q <= res_last;
+            spine_req  <= res_req;
+            spine_last <= res_last;
             for (int f = 0; f < 4; f++) begin
-                peak_q[f]   <= res_data[f][63:32];
-                fields_q[f] <= res_data[f][29:2];
+                spine_peak[f]   <= res_data[f][63:32];
+                spine_fields[f] <= res_data[f][29:2];
             end
+            req_q    <= spine_req;
+            peak_q   <= spine_peak;
+            fields_q <= spine_fields;
+            last_q   <= spine_last;
         end
     end
 

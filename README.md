@@ -1,0 +1,72 @@
+# FBG correlation subsystem
+
+This repository holds the correlation subsystem of a four-channel ultra-weak
+FBG array interrogator in IHP SG13G2 at 85 MHz. The top level `fbg_top` takes
+the 96-bit ADC bus, gates and averages each grating's returns, sequences the
+laser, and streams one 64-bit result per grating on AXI4-Stream, with an
+AXI4-Lite register port at 42.5 MHz. Each fiber has its own partition
+`fbg_fiber`, placed four times, which accumulates a double-buffered spectrum
+matrix in four 2048x64 SRAMs and correlates each grating's 64-point spectrum
+with its fiber's template over 32 lags, with a peak search and a parabolic
+divider.
+
+<img src="runs/fbg_fiber_placed.png" width="240" alt="fbg_fiber placed: 2 x 2 SRAM array with the logic channel">
+
+The specification is in doc/: `plan.rst` (architecture, floorplan, clocking,
+budgets), `interface.rst` (ports, registers and behaviour of both levels),
+`budgets.rst` (port budgets), `design_review.rst` (review findings and their
+tests) and `integration.rst` (notes for chip integration).
+
+## Targets and measured results
+
+Figures from the runs named, at commit `2c95625` unless the run record says
+otherwise. Timing is at the slow corner (1.08 V, 125 C) with scan flops, clock
+gates, 5% OCV and 0.35 ns setup uncertainty, ideal clocks and placement
+parasitics, on the kit's SRAM Liberty views.
+
+| Target | Limit | Measured | Run |
+|---|---|---|---|
+| Partition placed WNS, slow | >= -0.59 ns | +1.603 ns | fiber-4 (runs/fbg_fiber_placed.rst) |
+| Top placed WNS, slow | >= -0.59 ns | see the table of runs (not met) | top-5 (runs/runs.csv) |
+| Correlation throughput | <= 544 cycles a grating | 512 (LANES = 4) | fbg_fiber bench, run workload |
+| Partition size | 16,000 cells planned | 29,672 synthesized, 34,812 placed | fiber-2, fiber-4 (runs/fbg_fiber_lanes.rst) |
+| Top size, own cells | 11,000 planned | 20,178 placed | top-5 |
+| Partition outline | from 52% utilization | 1,630 x 1,932 um | fiber-4 (runs/fbg_fiber_outline.rst) |
+| Sample latency | <= 6 cycles | 5 register stages by design | not yet measured by a script |
+| Fiber bench | every run passes | 11 of 11 | `make bench` |
+| Top bench | every run passes | 11 of 11 | `make bench` |
+| Fiber mutants | 85% and 70% | 29 of 30, 19 of 20 | `make mutants` |
+| Top mutants | 85% and 70% | 24 of 30 (missed), 16 of 20 | `make mutants`, listed in tb/pending |
+
+## What is closed and what is open
+
+Closed: the specification and review table, the reference model and the
+generated cases, the RTL of both levels at full size, both testbenches, the
+SDC of both levels in both modes, and the flow through placement of both
+levels with scan replacement, chains stitched by placement, power grid and
+spare cells.
+
+Open, and not signed off: the clock trees, routing, GDS and the full sign-off
+run at both levels have not been made; the top's placed timing misses its
+target; the top's mutant score is below the bar; the BIST timing run, the scan
+shift simulation, the four-state reset simulation, flat timing and the other
+own checks are not written yet. Open items stand in `signoff/pending` and
+`tb/pending`.
+
+## Tools
+
+The project needs the installed `signoff` command, which is its sign-off, and
+OpenROAD, OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys with `read_slang`,
+Verilator, Python 3 and the IHP SG13G2 kit (`$PDK_ROOT/ihp-sg13g2`).
+
+## Use
+
+| Command | What it does |
+|---|---|
+| `make ci` | The test command, as CI runs it: benches and mutants at both levels, the partition through global placement with its checks and `signoff run --early`, the top's synthesis with `signoff run --early`, the model self-tests and the cases against their generator. |
+| `make bench`, `make mutants`, `make coverage` | `signoff run --only` on both levels. |
+| `make cases` | Regenerates tests/cases/ from the model. |
+| `make fiber`, `make top` | The flow through placement, with the partition's views for the top. |
+| `make early`, `make check-floorplan`, `make pictures` | Early sign-off runs, the floorplan and scan check, layout pictures. |
+
+Build products go to build/, which you can make a link to a cache folder.
