@@ -30,7 +30,8 @@ define stage
 endef
 
 .PHONY: synth floorplan scan pdn place resize spares placed views ci check-floorplan \
-  check-floorplan-bad picture fiber top clean-level
+  check-floorplan-bad picture fiber top clean-level cts grt route fill final gds \
+  check-clock check-clock-bad
 .DELETE_ON_ERROR:
 
 synth: $(BUILD)/synth.v
@@ -85,6 +86,69 @@ PLACED_FROM_fbg_fiber = spares
 PLACED_FROM_fbg_top = resize
 $(BUILD)/placed.odb: $(BUILD)/$(PLACED_FROM_$(LEVEL)).odb
 	cp $< $@
+
+# Clock tree, routing and the final layout, each from its predecessor
+cts: $(BUILD)/cts.odb
+grt: $(BUILD)/grt.odb
+route: $(BUILD)/route.odb
+fill: $(BUILD)/fill.odb
+final: $(BUILD)/final.odb
+gds: $(BUILD)/final.gds
+
+$(BUILD)/cts.odb: $(BUILD)/placed.odb $(SCRIPTS)/cts.tcl $(COMMON)
+	$(call stage,$(SCRIPTS)/cts.tcl,cts)
+
+$(BUILD)/grt.odb: $(BUILD)/cts.odb $(SCRIPTS)/grt.tcl $(COMMON)
+	$(call stage,$(SCRIPTS)/grt.tcl,grt)
+
+$(BUILD)/route.odb: $(BUILD)/grt.odb $(SCRIPTS)/route.tcl $(COMMON)
+	$(call stage,$(SCRIPTS)/route.tcl,route)
+
+$(BUILD)/fill.odb: $(BUILD)/route.odb $(SCRIPTS)/fill.tcl $(COMMON)
+	$(call stage,$(SCRIPTS)/fill.tcl,fill)
+
+$(BUILD)/final.odb $(BUILD)/final.def $(BUILD)/final.v &: $(BUILD)/fill.odb $(SCRIPTS)/final.tcl $(COMMON)
+	$(call stage,$(SCRIPTS)/final.tcl,final)
+
+# Stream the routed layout with the kit's cells and SRAM. The technology file
+# names its LEFs relative to the DEF's folder, or the GDS loses its vias.
+$(BUILD)/klayout.lyt: $(CONFIG)
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(FLOW_HOME)/platforms/$(PLATFORM)/sg13g2.lyt \
+	  --output $@ --lef-files $(FLOW_HOME)/platforms/$(PLATFORM)/lef/sg13g2_tech.lef \
+	  $(FLOW_HOME)/platforms/$(PLATFORM)/lef/sg13g2_stdcell.lef $(ADDITIONAL_LEFS) --reference-dir $(BUILD)
+
+# The kit's SRAM views name empty bit-cell placeholders
+GDS_ALLOW_EMPTY = RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
+$(BUILD)/final.gds: $(BUILD)/final.def $(BUILD)/klayout.lyt $(GDS_FILES)
+	@echo "== $(LEVEL): gds"
+	cd $(BUILD) && GDS_ALLOW_EMPTY='$(GDS_ALLOW_EMPTY)' klayout -zz -rd design_name=$(DESIGN_NAME) \
+	  -rd in_def=$(BUILD)/final.def -rd in_files="$(GDS_FILES)" -rd seal_file="" \
+	  -rd out_file=$@ -rd tech_file=$(BUILD)/klayout.lyt -rd layer_map="" \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(BUILD)/logs/gds.log 2>&1 || (tail -30 $(BUILD)/logs/gds.log; exit 1)
+	@grep -h "ERROR\|WARN" $(BUILD)/logs/gds.log | head -20 || true
+	@ls -l $@
+
+# Clock tree figures at each corner and mode, judged against the bounds in
+# clock_check.tcl. CLOCK_DB picks another stage's database.
+CLOCK_DB ?= $(BUILD)/cts.odb
+CLOCK_RUN = CLOCK_DB=$(CLOCK_DB) $(OPENROAD) $(SCRIPTS)/clock_check.tcl
+check-clock: $(CLOCK_DB) $(SCRIPTS)/clock_check.tcl
+	@mkdir -p $(BUILD)/logs
+	@status=0; for corner in slow fast; do for mode in func shift; do \
+	  CLOCK_CORNER=$$corner CLOCK_MODE=$$mode CLOCK_SDC=$(PROJECT_ROOT)/constraints/$(LEVEL)_$$mode.sdc \
+	    CLOCK_REPORT=$(BUILD)/clock_$${corner}_$$mode.rpt $(CLOCK_RUN) > $(BUILD)/logs/clock_$${corner}_$$mode.log 2>&1 || status=1; \
+	  grep -h "^clock\|rror" $(BUILD)/logs/clock_$${corner}_$$mode.log; \
+	done; done; exit $$status
+
+# The check must fail on a skew bound of 1 ps
+check-clock-bad: $(CLOCK_DB) $(SCRIPTS)/clock_check.tcl
+	@echo "== clock check with a 1 ps skew bound, which must fail"
+	@CLOCK_CORNER=slow CLOCK_MODE=func CLOCK_SDC=$(PROJECT_ROOT)/constraints/$(LEVEL)_func.sdc \
+	  CLOCK_REPORT=$(BUILD)/clock_bad.rpt CLOCK_SKEW_SLOW_NS=0.001 $(CLOCK_RUN) > $(BUILD)/logs/clock_bad.log 2>&1; \
+	status=$$?; grep -h "MISS\|rror" $(BUILD)/logs/clock_bad.log; \
+	if [ $$status -ne 1 ]; then echo "FAIL: clock_check exited $$status with a 1 ps skew bound"; exit 1; fi; \
+	grep -q "skew at the registers .*MISS" $(BUILD)/logs/clock_bad.log || { echo "FAIL: no skew miss"; exit 1; }; \
+	echo "PASS: clock_check rejected a 1 ps skew bound"
 
 # Abstract and timing views, one session a corner
 views: $(BUILD)/$(DESIGN_NAME).lef $(BUILD)/$(DESIGN_NAME)_slow.lib $(BUILD)/$(DESIGN_NAME)_fast.lib

@@ -25,3 +25,9 @@ fiber-4,fbg_fiber,resize,1.599,0.00,-0.390,0 grt,34128,560194,56.1,
 fiber-4,fbg_fiber,spares,1.603,0.00,-0.378,,34812,569693,57.1,floorplan check pass; 4332 scan flops on 4 chains
 top-4,fbg_top,place,-5.405,-214.01,-0.609,0.194 gpl,20359,391743,9.4,top RTL at 15017 cells with registered partition results
 top-4,fbg_top,resize,-3.701,-164.49,-0.633,6985 grt,21117,403127,9.7,worst paths mbist_sel to u_mbist_port.mbist_dout; 8 unconstrained endpoints
+top-5,fbg_top,place,-8.648,-406.49,-0.623,0.191 gpl,20178,382058,9.2,partition results relayed once; read-back select not registered
+top-5,fbg_top,resize,-4.021,-120.80,-0.637,5622 grt,21036,398916,9.6,worst path mbist select to u_mbist_port.mbist_dout across the die
+top-6,fbg_top,place,-4.968,-53.99,-0.632,0.193 gpl,20549,401877,9.7,read-back select registered and words cleared unless selected; results relayed twice
+top-6,fbg_top,resize,-1.186,-2.18,-0.637,8119 grt,21589,417798,10.0,only failing group req_q to u_result_collect.mem_din through the grant and a die-wide multiplexer
+top-7,fbg_top,place,-1.937,-17.27,-0.617,0.193 gpl,20801,402058,9.7,grant registered and the word selected a cycle later by AND-OR
+top-7,fbg_top,resize,0.077,0.00,-0.620,6744 grt,21826,417778,10.0,slow-corner target met; overflow over the partitions left for routing

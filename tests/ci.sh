@@ -32,7 +32,7 @@ verdict() {
 # Bench and mutants of one level
 bench() {
     local level=$1
-    signoff run "signoff/$level.toml" --only lock,design,bench,mutants --out "build/ci/so-$level-bench" \
+    signoff run "signoff/$level.toml" --only lock,design,bench,coverage,mutants --out "build/ci/so-$level-bench" \
         > "build/ci/so-$level-bench.txt" 2>&1
     cat "build/ci/so-$level-bench.txt"
     verdict "build/ci/so-$level-bench.txt" PARTIAL

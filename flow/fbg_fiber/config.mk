@@ -73,3 +73,42 @@ export SETUP_SLACK_MARGIN = 0.0
 export SPARE_FRACTION = 0.01
 export SPARE_MASTERS = sg13g2_nand2_2 sg13g2_nor2_2 sg13g2_inv_4 sg13g2_buf_4 \
   sg13g2_mux2_2 sg13g2_xor2_1 sg13g2_a21oi_2 sg13g2_sdfrbp_1
+
+# Clock tree
+# Ports held by case analysis get their buffers and repair in this stage
+export HELD_PORTS = scan_en mbist_en* mbist_men mbist_wen mbist_ren
+export HELD_PORT_BUF = sg13g2_buf_4
+export SLEW_MARGIN = 10
+export CAP_MARGIN = 10
+# The kit's fanout limit of 8 binds the tree too. The SRAMs branch off at the
+# port, and the register tree is delayed at its root until they lead it by
+# SRAM_CLOCK_LEAD (slow, fast) plus the margin.
+export CTS_ROOT_BUF = sg13g2_buf_16
+export CTS_BUF_LIST = sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
+export CTS_CLUSTER_SIZE = 8
+export CTS_CLUSTER_DIAMETER = 60
+export CTS_BUF_DISTANCE = 100
+export SRAM_CLOCK_PINS = A_CLK A_BIST_CLK
+export SRAM_CLOCK_BUF = sg13g2_buf_16
+export SRAM_CLOCK_DELAY_BUF = sg13g2_buf_4
+export SRAM_CLOCK_LEAD = 1.0 0.45
+export SRAM_CLOCK_LEAD_MARGIN = 0.1
+export SRAM_CLOCK_LEAD_MAX_BUFFERS = 12
+
+# Global route
+# Layer adjustments that leave Metal2 free for pin access, as at resize
+export ROUTING_LAYER_ADJUSTMENT = Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15
+export GRT_CONGESTION_ITERATIONS = 30
+export ANTENNA_DIODE = sg13g2_antennanp
+export ANTENNA_ITERATIONS = 5
+export ANTENNA_MARGIN = 10
+
+# Detailed route, only from a global route without overflow and nearly met
+export ROUTE_MIN_SETUP_NS = -0.1
+export ROUTE_MIN_HOLD_NS = -0.05
+export DETAIL_ROUTE_ITERATIONS = 64
+export ANTENNA_ROUTE_ROUNDS = 3
+
+# Fill and stream
+export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
+export GDS_FILES = $(IHP_DIR)/gds/sg13g2_stdcell.gds $(IHP_DIR)/gds/$(SRAM).gds

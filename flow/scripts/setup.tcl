@@ -172,9 +172,18 @@ proc cell_area_um2 {} {
   return [expr { $area / $dbu / $dbu }]
 }
 
-# Print one line of figures and append it to the level's table
+# Print one line of figures and append it to the level's table. A routed
+# stage sets ::stage_parasitics to -global_routing, to extract, or to none
+# once extracted. Extraction drops the router's patches, so it follows the write.
 proc report_stage { stage args } {
-  estimate_parasitics -placement
+  if { ![info exists ::stage_parasitics] } {
+    set ::stage_parasitics -placement
+  }
+  switch -- $::stage_parasitics {
+    none {}
+    extract { extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules }
+    default { estimate_parasitics $::stage_parasitics }
+  }
   set wns [sta::worst_slack_cmd max]
   set tns [sta::total_negative_slack_cmd max]
   set hold [sta::worst_slack_cmd min]

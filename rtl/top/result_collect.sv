@@ -49,6 +49,11 @@ module result_collect (
     logic [9:0]  mem_addr;
     logic [63:0] mem_din;
 
+    // Delayed write
+    logic       take_q;
+    logic [3:0] grant_q;
+    logic [9:0] take_address;
+
     // Read pipeline
     logic        read_issued;
     logic        read_issued_last;
@@ -86,7 +91,7 @@ module result_collect (
     assign take           = pick_valid && can_write;
     assign sweep_complete = take && last_q[pick] && ((fiber_done | (4'b0001 << pick)) == 4'b1111);
     assign out_room       = ({1'b0, out_count} + {2'b00, read_issued} + {2'b00, read_data_valid}) < 4'(OUT_DEPTH);
-    assign give           = !take && (used != 11'd0) && out_room;
+    assign give           = !take_q && (used != 11'd0) && out_room;
     assign give_last      = (end_used != 4'd0) && (end_position[end_head] == read_pointer);
 
     // Relay each partition's result port through two registers. The
@@ -149,9 +154,9 @@ module result_collect (
             end
             if (give)
                 read_pointer <= read_pointer + 10'd1;
-            if (take)
+            if (take && !give)
                 used <= used + 11'd1;
-            else if (give)
+            else if (give && !take)
                 used <= used - 11'd1;
         end
     end
@@ -183,22 +188,42 @@ module result_collect (
     logic data_clk;
     clk_gate u_data_gate (
         .clk        (clk),
-        .enable     (take || !rst_n),
+        .enable     (take_q || !rst_n),
         .test_enable(scan_en),
         .gated_clk  (data_clk)
     );
 
-    // Fill the fiber field from the port the result came from
-    logic [31:0] picked_peak;
-    logic [27:0] picked_fields;
-    assign picked_peak   = peak_q[pick];
-    assign picked_fields = fields_q[pick];
+    // Fill the fiber field from the port the result came from. The words of
+    // the four partitions arrive from both sides of the die, so the grant is
+    // registered first and the word is selected a cycle later by an AND-OR of
+    // registered inputs. The partition holds its word until it sees the
+    // acknowledge, which is several cycles after the grant.
+    logic [63:0] granted;
+    always_comb begin
+        granted = '0;
+        for (int f = 0; f < 4; f++)
+            if (grant_q[f])
+                granted = granted | {peak_q[f], 2'(f), fields_q[f], 2'b00};
+    end
 
     always_ff @(posedge data_clk or negedge rst_n) begin
         if (!rst_n)
             mem_din <= '0;
-        else if (take)
-            mem_din <= {picked_peak, pick, picked_fields, 2'b00};
+        else if (take_q)
+            mem_din <= granted;
+    end
+
+    // Register the grant, and write the word one cycle later
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            take_q       <= 1'b0;
+            grant_q      <= '0;
+            take_address <= '0;
+        end else begin
+            take_q       <= take;
+            grant_q      <= take ? (4'b0001 << pick) : 4'b0000;
+            take_address <= write_pointer;
+        end
     end
 
     // Drive the memory from registers
@@ -213,11 +238,11 @@ module result_collect (
             read_data_valid  <= 1'b0;
             read_data_last   <= 1'b0;
         end else begin
-            mem_enable <= take || give;
-            mem_write  <= take;
+            mem_enable <= take_q || give;
+            mem_write  <= take_q;
             mem_read   <= give;
-            if (take)
-                mem_addr <= write_pointer;
+            if (take_q)
+                mem_addr <= take_address;
             else if (give)
                 mem_addr <= read_pointer;
             read_issued      <= give;

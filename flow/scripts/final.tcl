@@ -1,0 +1,25 @@
+# Final database, DEF and netlist
+
+source $::env(FLOW_DIR)/scripts/setup.tcl
+set ::clock_tree_built 1
+load_stage fill
+
+# Write the database and the DEF before extraction, which drops the router's patches
+write_db $::build/final.odb
+write_def $::build/final.def
+write_verilog $::build/final.v
+
+# Report the routed timing at both corners
+extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+report_tns -digits 3
+report_checks -path_delay max -corner slow -group_path_count 10 -format end -digits 3
+report_checks -path_delay max -corner slow -fields {fanout cap slew} -digits 3
+report_checks -path_delay min -corner slow -group_path_count 5 -format end -digits 3
+report_checks -path_delay min -corner fast -group_path_count 5 -format end -digits 3
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_clock_skew -digits 3
+
+set ::stage_parasitics none
+report_stage final

@@ -1,0 +1,76 @@
+# Global route, repair and antennas
+
+source $::env(FLOW_DIR)/scripts/setup.tcl
+set ::clock_tree_built 1
+load_stage cts
+
+# Route signals on Metal2 to Metal5, with the channel's layer adjustments
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+foreach {layer adjustment} $::env(ROUTING_LAYER_ADJUSTMENT) {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# Keep the last overflow figure of a global route
+proc route_globally { args } {
+  utl::teeStringBegin
+  global_route {*}$args
+  set log [utl::teeStringEnd]
+  set overflow ""
+  regexp {Total\s+\d+\s+\d+\s+[0-9.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)} $log -> overflow
+  if { $overflow ne "" } {
+    set ::overflow $overflow
+  }
+}
+
+# Route once, and stop before repair if the channel overflows
+set overflow ""
+route_globally -congestion_iterations $::env(GRT_CONGESTION_ITERATIONS) \
+  -congestion_report_file $::build/grt_congestion.rpt -allow_congestion -verbose
+puts "global route overflow: $overflow"
+if { $overflow eq "" } {
+  error "no overflow figure in the global router's report"
+}
+
+# Repair slew and capacitance with the routes' parasitics
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+repair_design
+global_route -start_incremental
+detailed_placement -max_displacement $::env(DETAIL_PLACE_MAX_DISPLACEMENT)
+route_globally -end_incremental -congestion_report_file $::build/grt_congestion_design.rpt
+
+# Repair setup, then hold at both corners
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -sequence "unbuffer,sizeup,swap,buffer,clone,split"
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+global_connect
+global_route -start_incremental
+detailed_placement -max_displacement $::env(DETAIL_PLACE_MAX_DISPLACEMENT)
+route_globally -end_incremental -congestion_report_file $::build/grt_congestion_timing.rpt
+
+# Add diodes where a net breaks the antenna ratio
+repair_antennas $::env(ANTENNA_DIODE) -iterations $::env(ANTENNA_ITERATIONS) \
+  -ratio_margin $::env(ANTENNA_MARGIN)
+global_connect
+check_placement -verbose
+check_antennas -report_file $::build/grt_antennas.rpt
+
+# Report the worst paths at both corners
+estimate_parasitics -global_routing
+report_tns -digits 3
+report_checks -path_delay max -corner slow -group_path_count 10 -format end -digits 3
+report_checks -path_delay max -corner slow -fields {fanout cap slew} -digits 3
+report_checks -path_delay min -corner slow -group_path_count 5 -format end -digits 3
+report_checks -path_delay min -corner fast -group_path_count 5 -format end -digits 3
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+# Keep the figures that detailed routing is judged on
+set wns [expr { [sta::worst_slack_cmd max] / 1e-9 }]
+set hold [expr { [sta::worst_slack_cmd min] / 1e-9 }]
+set block [ord::get_db_block]
+odb::dbStringProperty_create $block grt_figures [list $overflow $wns $hold]
+puts [format "global route: overflow %s, setup %.3f ns, hold %.3f ns" $overflow $wns $hold]
+
+set ::stage_parasitics -global_routing
+save_stage grt $overflow

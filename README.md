@@ -19,18 +19,17 @@ tests) and `integration.rst` (notes for chip integration).
 
 ## Targets and measured results
 
-Figures from the runs named, at commit `2c95625` unless the run record says
-otherwise. Timing is at the slow corner (1.08 V, 125 C) with scan flops, clock
+Figures from the runs named, at the commit that adds them to runs/runs.csv. Timing is at the slow corner (1.08 V, 125 C) with scan flops, clock
 gates, 5% OCV and 0.35 ns setup uncertainty, ideal clocks and placement
 parasitics, on the kit's SRAM Liberty views.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Partition placed WNS, slow | >= -0.59 ns | +1.603 ns | fiber-4 (runs/fbg_fiber_placed.rst) |
-| Top placed WNS, slow | >= -0.59 ns | see the table of runs (not met) | top-5 (runs/runs.csv) |
+| Top placed WNS, slow | >= -0.59 ns | +0.077 ns | top-7 (runs/fbg_top_timing.rst) |
 | Correlation throughput | <= 544 cycles a grating | 512 (LANES = 4) | fbg_fiber bench, run workload |
 | Partition size | 16,000 cells planned | 29,672 synthesized, 34,812 placed | fiber-2, fiber-4 (runs/fbg_fiber_lanes.rst) |
-| Top size, own cells | 11,000 planned | 20,178 placed | top-5 |
+| Top size, own cells | 11,000 planned | 21,826 placed | top-7 |
 | Partition outline | from 52% utilization | 1,630 x 1,932 um | fiber-4 (runs/fbg_fiber_outline.rst) |
 | Sample latency | <= 6 cycles | 5 register stages by design | not yet measured by a script |
 | Fiber bench | every run passes | 11 of 11 | `make bench` |
@@ -47,8 +46,7 @@ levels with scan replacement, chains stitched by placement, power grid and
 spare cells.
 
 Open, and not signed off: the clock trees, routing, GDS and the full sign-off
-run at both levels have not been made; the top's placed timing misses its
-target; the top's mutant score is below the bar; the BIST timing run, the scan
+run at both levels have not been made; the top's mutant score is below the bar; the BIST timing run, the scan
 shift simulation, the four-state reset simulation, flat timing and the other
 own checks are not written yet. Open items stand in `signoff/pending` and
 `tb/pending`.
