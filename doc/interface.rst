@@ -361,7 +361,7 @@ Conflicts on one resource
 =====================================================  =============================================================
 Requests that meet                                     Outcome
 =====================================================  =============================================================
-Gate table reader and a register read of the table     The reader goes first; the register read waits (at most 4 cycles).
+Gate table reader and a register read of the table     The reader goes first; the register read waits (see `Register access timing`_).
 Gate table reader and a register write                 Cannot meet: writes are stop only.
 Template write or read and the MAC lanes               Cannot meet: refused with SLVERR while the partition is busy.
 Result buffer write and stream read in one cycle       Both take effect; the buffer holds at most 1024 words and 8 sweep ends.

@@ -196,6 +196,12 @@ than a plain one (sg13g2_dfrbp_1, 52.6 um2), and the tree and repairs add more
 later. Note that sign-off's utilization figure counts the SRAMs too and will
 read about (0.40 + 1.966) / 2.84 = 83% for this outline.
 
+The first placements replaced this estimate with a measurement. After scan
+replacement the cells take 0.522 mm2 (run fiber-4), so the floorplan script
+sets the channel from that area at 52% and the outline comes to 1,630 x
+1,932 um (the record of the partition outline in runs/ gives the arithmetic).
+The outline stays open until RTL freeze.
+
 The partition has 375 signal pins: ``clk`` and ``rst_n``, 32 for the feed, 11
 for ``ctl_``, 41 for ``cfg_``, 67 for ``res_``, 212 for ``mbist_`` and 10 for
 ``scan_``. They lie on Metal3 at 0.84 um (two tracks) in the order of the
@@ -254,6 +260,12 @@ pitch, and turn to the partition pins on Metal3 and Metal5. The band's height
 is set by the 1024x64 SRAM (336.46 um), not by the logic. The top's cells, at
 an estimated 0.275 mm2 (11,000 cells at 25 um2), fill about 22% of the band's
 free rows of 1.27 mm2.
+
+The placed top differs from these estimates in two figures. The partition is
+1,932 um high, not 1,800 um. The band is 700 um high, because a 460 um band left
+only about 65 um of rows above the result buffer, under all 556 north pins, and
+global routing overflowed there (run top-3, recorded with the top's placement in
+runs/). The die is therefore 3,810 x 4,615 um.
 
 The north edge carries all 556 ports: 96 ``adc_``, 3 ``laser_``, 4 clocks and
 resets, ``irq``, 114 ``s_axil_``, 67 ``m_axis_``, 229 ``mbist_`` and 42

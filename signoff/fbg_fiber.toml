@@ -1,5 +1,11 @@
 include = "signoff/fbg_fiber.limits.toml"
 design = "designs/fbg_fiber.json"
+patience = 3
+
+[files]
+synth = "build/fbg_fiber/synth.v"
+odb = "build/fbg_fiber/final.odb"
+gds = "build/fbg_fiber/final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_2048x64_c2_bm_bist"

@@ -31,6 +31,11 @@ foreach port [get_ports $::env(HELD_PORTS)] {
 }
 global_connect
 
+# Give each tied pin its own tie cell. The registers without a reset share
+# one tie-high cell per module, hundreds of loads over the kit's fanout of 8.
+repair_tie_fanout -separation 2 sg13g2_tiehi/L_HI
+repair_tie_fanout -separation 2 sg13g2_tielo/L_LO
+
 # Repair slew, capacitance and fanout with those ports free, then hold them again
 unset_case_analysis [get_ports $::env(HELD_PORTS)]
 estimate_parasitics -placement

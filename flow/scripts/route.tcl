@@ -6,7 +6,7 @@ load_stage grt
 
 # Route only a channel that global routing closed with timing nearly met
 set block [ord::get_db_block]
-set figures [$block findProperty grt_figures]
+set figures [odb::dbStringProperty_find $block grt_figures]
 if { $figures eq "NULL" } {
   error "grt.odb has no global route figures"
 }
@@ -21,8 +21,7 @@ if { ![grt::have_routes] } {
 
 # Route Metal2 to Metal5
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-set route_args [list -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
-  -top_routing_layer $::env(MAX_ROUTING_LAYER) -droute_end_iter $::env(DETAIL_ROUTE_ITERATIONS) \
+set route_args [list -droute_end_iter $::env(DETAIL_ROUTE_ITERATIONS) \
   -output_drc $::build/route_drc.rpt -drc_report_iter_step 10 -verbose 1]
 detailed_route {*}$route_args
 

@@ -19,23 +19,24 @@ tests) and `integration.rst` (notes for chip integration).
 
 ## Targets and measured results
 
-Figures from the runs named, at the commit that adds them to runs/runs.csv. Timing is at the slow corner (1.08 V, 125 C) with scan flops, clock
+Figures from the runs and commits named. Timing is at the slow corner (1.08 V, 125 C) with scan flops, clock
 gates, 5% OCV and 0.35 ns setup uncertainty, ideal clocks and placement
 parasitics, on the kit's SRAM Liberty views.
 
-| Target | Limit | Measured | Run |
-|---|---|---|---|
-| Partition placed WNS, slow | >= -0.59 ns | +1.603 ns | fiber-4 (runs/fbg_fiber_placed.rst) |
-| Top placed WNS, slow | >= -0.59 ns | +0.077 ns | top-7 (runs/fbg_top_timing.rst) |
-| Correlation throughput | <= 544 cycles a grating | 512 (LANES = 4) | fbg_fiber bench, run workload |
-| Partition size | 16,000 cells planned | 29,672 synthesized, 34,812 placed | fiber-2, fiber-4 (runs/fbg_fiber_lanes.rst) |
-| Top size, own cells | 11,000 planned | 21,826 placed | top-7 |
-| Partition outline | from 52% utilization | 1,630 x 1,932 um | fiber-4 (runs/fbg_fiber_outline.rst) |
-| Sample latency | <= 6 cycles | 5 register stages by design | not yet measured by a script |
-| Fiber bench | every run passes | 11 of 11 | `make bench` |
-| Top bench | every run passes | 11 of 11 | `make bench` |
-| Fiber mutants | 85% and 70% | 29 of 30, 19 of 20 | `make mutants` |
-| Top mutants | 85% and 70% | 24 of 30 (missed), 16 of 20 | `make mutants`, listed in tb/pending |
+| Target | Limit | Measured | Run | Commit |
+|---|---|---|---|---|
+| Partition placed WNS, slow | >= -0.59 ns | +1.603 ns | fiber-4 (runs/fbg_fiber_placed.rst) | `2c95625` |
+| Top placed WNS, slow | >= -0.59 ns | +0.077 ns | top-7 (runs/fbg_top_timing.rst) | `214e1d0` |
+| Correlation throughput | <= 544 cycles a grating | 512 (LANES = 4) | fbg_fiber bench, run workload | `214e1d0` |
+| Partition size | 16,000 cells planned | 29,672 synthesized, 34,812 placed | fiber-2, fiber-4 (runs/fbg_fiber_lanes.rst) | `2c95625` |
+| Top size, own cells | 11,000 planned | 21,826 placed | top-7 | `214e1d0` |
+| Partition outline | from 52% utilization | 1,630 x 1,932 um | fiber-4 (runs/fbg_fiber_outline.rst) | `2c95625` |
+| Sample latency | <= 6 cycles | 5 register stages by design | not yet measured by a script | `214e1d0` |
+| Fiber bench | every run passes | 11 of 11 | `make bench` | `214e1d0` |
+| Top bench | every run passes | 11 of 11 | `make bench` | `214e1d0` |
+| Coverage, lines and branches | 90% each | fbg_fiber 100% and 100%, fbg_top 99.1% and 97.0% | `make coverage` | `214e1d0` |
+| Fiber mutants | 85% and 70% | 29 of 30, 19 of 20 | `make mutants` | `214e1d0` |
+| Top mutants | 85% and 70% | 26 of 30, 15 of 20 | `make mutants` | `214e1d0` |
 
 ## What is closed and what is open
 
@@ -46,7 +47,7 @@ levels with scan replacement, chains stitched by placement, power grid and
 spare cells.
 
 Open, and not signed off: the clock trees, routing, GDS and the full sign-off
-run at both levels have not been made; the top's mutant score is below the bar; the BIST timing run, the scan
+run at both levels have not been made; the BIST timing run, the scan
 shift simulation, the four-state reset simulation, flat timing and the other
 own checks are not written yet. Open items stand in `signoff/pending` and
 `tb/pending`.
