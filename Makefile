@@ -64,3 +64,6 @@ pictures: top
 signoff:
 	@echo "make signoff: the flow stops after placement; routing, GDS and the full sign-off run are not built yet"
 	@exit 1
+
+# Own checks: scan shift, four-state reset and sample latency
+include tests/own_checks.mk

@@ -59,13 +59,10 @@ scan-shift-bad: $(SCAN_BAD)/fbg_fiber_swap.v $(SCAN_BAD)/fbg_fiber_cut.v $(SCAN_
 	$(call must_fail,$(SCAN_BAD)/enable.log,bits differ from scan_in delayed by its 1083 flops,\
 	  python3 $(OWN_TESTS)/scan_shift.py --level fbg_fiber --netlist $(SCAN_BAD)/fbg_fiber_enable.v --work $(SCAN_BAD)/enable)
 
-# Four-state reset of both levels' RTL. Icarus cannot read the result
-# collector (last_q is used before its declaration, and a loop index selects
-# a packed array in a nonblocking assignment), so it runs as Yosys elaborates it.
+# Four-state reset of both levels' RTL
 reset-xcheck:
 	python3 $(OWN_TESTS)/reset_xcheck.py --level fbg_fiber --work $(OWN)/reset_xcheck/fbg_fiber
-	python3 $(OWN_TESTS)/reset_xcheck.py --level fbg_top --work $(OWN)/reset_xcheck/fbg_top \
-	  --elaborate rtl/top/result_collect.sv
+	python3 $(OWN_TESTS)/reset_xcheck.py --level fbg_top --work $(OWN)/reset_xcheck/fbg_top
 
 # The partition's result register without the reset of res_last
 RESET_BAD = $(OWN)/reset_xcheck/bad

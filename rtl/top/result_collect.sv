@@ -60,6 +60,43 @@ module result_collect (
     logic        read_data_valid;
     logic        read_data_last;
 
+    // Relay each partition's result port through two registers. The
+    // partitions sit at the far ends of the spines, so the first register can
+    // stand near the partition and the second near the arbiter, and the grant
+    // and its multiplexer only see registered requests and words. The toggle
+    // handshake allows any number of registers on the way. The fiber field
+    // and the reserved bits are constant in the partition, so only the other
+    // 60 bits are relayed.
+    logic [3:0]       spine_req;
+    logic [3:0][31:0] spine_peak;
+    logic [3:0][27:0] spine_fields;
+    logic [3:0]       spine_last;
+    logic [3:0][31:0] peak_q;
+    logic [3:0][27:0] fields_q;
+    logic [3:0]       last_q;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            spine_req    <= '0;
+            spine_peak   <= '0;
+            spine_fields <= '0;
+            spine_last   <= '0;
+            req_q        <= '0;
+            peak_q       <= '0;
+            fields_q     <= '0;
+            last_q       <= '0;
+        end else begin
+            spine_req  <= res_req;
+            spine_last <= res_last;
+            spine_peak   <= {res_data[3][63:32], res_data[2][63:32], res_data[1][63:32], res_data[0][63:32]};
+            spine_fields <= {res_data[3][29:2], res_data[2][29:2], res_data[1][29:2], res_data[0][29:2]};
+            req_q    <= spine_req;
+            peak_q   <= spine_peak;
+            fields_q <= spine_fields;
+            last_q   <= spine_last;
+        end
+    end
+
     // Find fibers with a result to take
     logic [3:0] pending;
     logic [3:0] eligible;
@@ -93,45 +130,6 @@ module result_collect (
     assign out_room       = ({1'b0, out_count} + {2'b00, read_issued} + {2'b00, read_data_valid}) < 4'(OUT_DEPTH);
     assign give           = !take_q && (used != 11'd0) && out_room;
     assign give_last      = (end_used != 4'd0) && (end_position[end_head] == read_pointer);
-
-    // Relay each partition's result port through two registers. The
-    // partitions sit at the far ends of the spines, so the first register can
-    // stand near the partition and the second near the arbiter, and the grant
-    // and its multiplexer only see registered requests and words. The toggle
-    // handshake allows any number of registers on the way. The fiber field
-    // and the reserved bits are constant in the partition, so only the other
-    // 60 bits are relayed.
-    logic [3:0]       spine_req;
-    logic [3:0][31:0] spine_peak;
-    logic [3:0][27:0] spine_fields;
-    logic [3:0]       spine_last;
-    logic [3:0][31:0] peak_q;
-    logic [3:0][27:0] fields_q;
-    logic [3:0]       last_q;
-
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            spine_req    <= '0;
-            spine_peak   <= '0;
-            spine_fields <= '0;
-            spine_last   <= '0;
-            req_q        <= '0;
-            peak_q       <= '0;
-            fields_q     <= '0;
-            last_q       <= '0;
-        end else begin
-            spine_req  <= res_req;
-            spine_last <= res_last;
-            for (int f = 0; f < 4; f++) begin
-                spine_peak[f]   <= res_data[f][63:32];
-                spine_fields[f] <= res_data[f][29:2];
-            end
-            req_q    <= spine_req;
-            peak_q   <= spine_peak;
-            fields_q <= spine_fields;
-            last_q   <= spine_last;
-        end
-    end
 
     // Take results and track sweep ends per fiber
     always_ff @(posedge clk or negedge rst_n) begin
