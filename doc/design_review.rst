@@ -109,7 +109,7 @@ Main findings
        as the asynchronous clear of its registers.
      - fbg_top bench, run r9, fbg_fiber bench, run reset, and the four-state
        reset simulation
-     - bench passes; four-state run planned
+     - passes
    * - R10
      - Holding ``mbist_en`` at 0 idles nothing in timing. A_BIST_EN has no
        arc, every BIST check is conditioned on the three BIST strobes and
@@ -130,7 +130,7 @@ Main findings
        ``shift`` holds both resets at 1.
      - scan shift simulation through every chain, and sign-off crossings,
        both modes
-     - planned
+     - scan shift passes; crossings planned
    * - R12
      - The SRAM input hold is 1.08 ns on A_DIN and A_BM, not 0.85 ns. A 0.9 ns
        clock advance leaves about 20 ps at the slow corner and misses once the

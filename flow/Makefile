@@ -30,7 +30,7 @@ define stage
 endef
 
 .PHONY: synth floorplan scan pdn place resize spares placed views ci check-floorplan \
-  check-floorplan-bad picture fiber top clean-level cts grt route fill final gds \
+  check-floorplan-bad picture fiber top clean-level cts grt route eco fill final gds \
   check-clock check-clock-bad
 .DELETE_ON_ERROR:
 
@@ -91,6 +91,7 @@ $(BUILD)/placed.odb: $(BUILD)/$(PLACED_FROM_$(LEVEL)).odb
 cts: $(BUILD)/cts.odb
 grt: $(BUILD)/grt.odb
 route: $(BUILD)/route.odb
+eco: $(BUILD)/eco.odb
 fill: $(BUILD)/fill.odb
 final: $(BUILD)/final.odb
 gds: $(BUILD)/final.gds
@@ -104,7 +105,15 @@ $(BUILD)/grt.odb: $(BUILD)/cts.odb $(SCRIPTS)/grt.tcl $(COMMON)
 $(BUILD)/route.odb: $(BUILD)/grt.odb $(SCRIPTS)/route.tcl $(COMMON)
 	$(call stage,$(SCRIPTS)/route.tcl,route)
 
-$(BUILD)/fill.odb: $(BUILD)/route.odb $(SCRIPTS)/fill.tcl $(COMMON)
+# Hold repair on the extracted routed layout, which the estimates before
+# routing left short on the fast corner's port and reset paths
+$(BUILD)/route.spef: $(BUILD)/route.odb $(SCRIPTS)/spef.tcl
+	$(call stage,$(SCRIPTS)/spef.tcl,spef_route,SPEF_STAGE=route)
+
+$(BUILD)/eco.odb: $(BUILD)/route.spef $(SCRIPTS)/eco.tcl $(COMMON)
+	$(call stage,$(SCRIPTS)/eco.tcl,eco)
+
+$(BUILD)/fill.odb: $(BUILD)/eco.odb $(SCRIPTS)/fill.tcl $(COMMON)
 	$(call stage,$(SCRIPTS)/fill.tcl,fill)
 
 $(BUILD)/final.odb $(BUILD)/final.def $(BUILD)/final.v &: $(BUILD)/fill.odb $(SCRIPTS)/final.tcl $(COMMON)

@@ -79,7 +79,13 @@ levels() {
     top_early
 }
 
+# Four-state reset and sample latency on the RTL, each also on its bad input
+own() {
+    make --no-print-directory reset-xcheck reset-xcheck-bad sample-latency sample-latency-bad
+}
+
 start model model
+start own own
 start flow levels
 start fbg_fiber_bench bench fbg_fiber
 start fbg_top_bench bench fbg_top

@@ -9,8 +9,10 @@ write_db $::build/final.odb
 write_def $::build/final.def
 write_verilog $::build/final.v
 
-# Report the routed timing at both corners
+# Report the routed timing at both corners, with the budgets read again
+# against the extracted tree
 extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
+read_sdc $::env(SDC_FILE)
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 report_tns -digits 3

@@ -31,7 +31,7 @@ parasitics, on the kit's SRAM Liberty views.
 | Partition size | 16,000 cells planned | 29,672 synthesized, 34,812 placed | fiber-2, fiber-4 (runs/fbg_fiber_lanes.rst) | `2c95625` |
 | Top size, own cells | 11,000 planned | 21,826 placed | top-7 | `214e1d0` |
 | Partition outline | from 52% utilization | 1,630 x 1,932 um | fiber-4 (runs/fbg_fiber_outline.rst) | `2c95625` |
-| Sample latency | <= 6 cycles | 5 register stages by design | not yet measured by a script | `214e1d0` |
+| Sample latency | <= 6 cycles | 5 cycles to every partition | `make sample-latency` | `214e1d0` |
 | Fiber bench | every run passes | 11 of 11 | `make bench` | `214e1d0` |
 | Top bench | every run passes | 11 of 11 | `make bench` | `214e1d0` |
 | Coverage, lines and branches | 90% each | fbg_fiber 100% and 100%, fbg_top 99.1% and 97.0% | `make coverage` | `214e1d0` |
@@ -47,9 +47,12 @@ levels with scan replacement, chains stitched by placement, power grid and
 spare cells.
 
 Open, and not signed off: the clock trees, routing, GDS and the full sign-off
-run at both levels have not been made; the BIST timing run, the scan
-shift simulation, the four-state reset simulation, flat timing and the other
-own checks are not written yet. Open items stand in `signoff/pending` and
+run at both levels have not been made; the BIST timing run, flat timing and
+the own checks that need a routed layout (skew and slew, channel widths, IR
+drop, TopMetal2 spacing) are not written yet. The scan shift simulation, the
+four-state reset simulation and the sample latency check run as make targets
+(`make scan-shift reset-xcheck sample-latency`), each with a `-bad` target
+that shows it failing on a bad input. Open items stand in `signoff/pending` and
 `tb/pending`.
 
 ## Tools
