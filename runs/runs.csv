@@ -31,3 +31,4 @@ top-6,fbg_top,place,-4.968,-53.99,-0.632,0.193 gpl,20549,401877,9.7,read-back se
 top-6,fbg_top,resize,-1.186,-2.18,-0.637,8119 grt,21589,417798,10.0,only failing group req_q to u_result_collect.mem_din through the grant and a die-wide multiplexer
 top-7,fbg_top,place,-1.937,-17.27,-0.617,0.193 gpl,20801,402058,9.7,grant registered and the word selected a cycle later by AND-OR
 top-7,fbg_top,resize,0.077,0.00,-0.620,6744 grt,21826,417778,10.0,slow-corner target met; overflow over the partitions left for routing
+top-8,fbg_top,global route trial,,,,1669 grt,21826,417778,10.0,partitions obstructed on every routing layer; all overflow in the middle of the band
