@@ -232,10 +232,12 @@ top-level signal crosses a partition.
 
 The band along the north edge holds the top's logic and its two SRAMs. Both
 SRAMs are placed MX on the band's south side with their pin edges facing north
-towards the logic. The gate units of channels 0 and 1 sit in the band's west
-part and those of channels 2 and 3 in its east part, over their spines. The
-gate table sits between them, and the result buffer, collector and stream sit
-in the middle under the ``m_axis_`` pins. The top's registers at the partition
+towards the logic. The gate table is centred over the west column and the
+result buffer over the east one, which leaves the middle of the band to the
+north pins and to the turns of both spines' buses (run top-9). The gate units
+of channels 0 and 1 sit in the band's west part and those of channels 2 and 3
+in its east part, over their spines, and the collector and stream sit in the
+middle under the ``m_axis_`` pins. The top's registers at the partition
 ports sit at the north end of each spine.
 
 Each spine carries two partitions' ports. Signals common to both partitions of

@@ -33,5 +33,23 @@ middle 2 mm (x from 1,000 to 2,500 um), where the 556 north pins, the two SRAMs'
 pin edges and the turns of both spines' buses meet. The obstructions over the
 partitions therefore belong in the top's floorplan, and the band needs more
 routing room in its middle (a taller band, or the SRAMs moved apart) before
-the top is routed. Neither change is made yet, and no clock tree or detailed
-route of the top has been run.
+the top is routed.
+
+Run top-9 then moved the two SRAMs apart: the gate table is centred over the
+west column and the result buffer over the east one. The repair stage met
+timing again (+0.298 ns), and the same trial gave::
+
+    Metal3          725984        260026           35.82%             2 /  0 / 60
+    Metal5         1250830        216876           17.34%             3 /  0 / 73
+    Total          3658834       1004301           27.45%             6 /  4 / 161
+
+=====================================  ==============  ==============
+Figure                                 top-8 trial     top-9 trial
+=====================================  ==============  ==============
+Global-route overflow                  1,669           161
+Overflow in the band                   1,669           about 70
+Overflow in the channel between rows   0               about 60
+=====================================  ==============  ==============
+
+The obstructions are still only in this trial script, not in the flow, and no
+clock tree or detailed route of the top has been run.

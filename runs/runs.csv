@@ -32,3 +32,17 @@ top-6,fbg_top,resize,-1.186,-2.18,-0.637,8119 grt,21589,417798,10.0,only failing
 top-7,fbg_top,place,-1.937,-17.27,-0.617,0.193 gpl,20801,402058,9.7,grant registered and the word selected a cycle later by AND-OR
 top-7,fbg_top,resize,0.077,0.00,-0.620,6744 grt,21826,417778,10.0,slow-corner target met; overflow over the partitions left for routing
 top-8,fbg_top,global route trial,,,,1669 grt,21826,417778,10.0,partitions obstructed on every routing layer; all overflow in the middle of the band
+fiber-5,fbg_fiber,cts,1.921,0.00,0.047,,39677,641336,64.3,SRAM lead 1.705 ns slow and 0.644 ns fast; skew 0.234 and 0.153 ns; held ports buffered and ties split
+fiber-5,fbg_fiber,grt,1.533,0.00,0.058,0 grt,40104,643736,64.5,global route parasitics; 0 antenna violations after repair
+fiber-5,fbg_fiber,route,2.998,0.00,-0.188,0 drt,40136,643911,64.5,timed on extraction in the session; the fast corner's hold from it is not trusted
+fiber-5,fbg_fiber,eco,2.341,0.00,0.071,0 drt,40138,643943,64.5,2 hold buffers on the extracted SPEF; 26 nets routed again
+fiber-5,fbg_fiber,final,2.998,0.00,-0.177,,87808,643943,64.5,timed on extraction in the session; sign-off setup 1.732 ns and hold 0.070 ns
+fiber-6,fbg_fiber,grt,1.533,0.00,0.058,0 grt,40111,643851,64.5,repair_design with 10% slew and capacitance margins; port buffers renamed without brackets
+fiber-6,fbg_fiber,route,2.272,0.00,0.015,0 drt,40140,644009,64.5,extracted parasitics through a SPEF from here on
+fiber-6,fbg_fiber,eco,2.272,0.00,0.072,0 drt,40186,644361,64.6,repair_design on the routes added 44 buffers; sign-off then found 6 antenna nets and 44 slew pins; not kept
+fiber-7,fbg_fiber,eco,2.272,0.00,0.072,0 drt,40143,644047,64.5,from the route of fiber-6; 2 hold buffers; antennas repaired after the reroute
+fiber-7,fbg_fiber,fill,2.271,0.00,0.072,,87788,644047,64.5,plain fill cells
+fiber-7,fbg_fiber,final,2.271,0.00,0.072,,87788,644047,64.5,SRAM lead 1.903 ns slow and 0.808 ns fast; skew 0.225 and 0.108 ns (extracted)
+top-9,fbg_top,place,-3.672,-68.29,-0.443,0.194 gpl,20812,404938,9.7,SRAMs centred over the two columns instead of side by side in the middle of the band
+top-9,fbg_top,resize,0.298,0.00,-0.580,4223 grt,21903,421794,10.1,slow-corner target met
+top-9,fbg_top,global route trial,,,,161 grt,21903,421794,10.1,partitions obstructed on every routing layer; 55 in the band and 60 in the channel between the partition rows

@@ -95,7 +95,9 @@ foreach inst $partitions site $sites {
 set band_y [expr { $upper_y + $partition_h }]
 
 # Place the SRAMs at the foot of the band in MX, pin edges north to the logic,
-# the gate table west of the centre line and the result buffer east of it
+# the gate table centred over the west column and the result buffer over the
+# east one. Side by side in the middle they left the band's middle too little
+# room for the north pins and the turns of both spines' buses.
 lassign $::env(SRAM_HALO) pin_halo side_halo
 set centre [expr { $die_w / 2.0 }]
 set sram_y [snap_up [expr { $band_y + $channel }] 0.42]
@@ -103,9 +105,9 @@ foreach inst $srams {
   set master [$inst getMaster]
   set width [microns [$master getWidth]]
   if { [$master getName] eq [lindex $::env(SRAM_MASTERS) 0] } {
-    set x [snap_down [expr { $centre - $channel / 2.0 - $width }] 0.48]
+    set x [snap_down [expr { $west_x + ($partition_w - $width) / 2.0 }] 0.48]
   } else {
-    set x [snap_up [expr { $centre + $channel / 2.0 }] 0.48]
+    set x [snap_down [expr { $east_x + ($partition_w - $width) / 2.0 }] 0.48]
   }
   $inst setOrient $::env(SRAM_ORIENT)
   $inst setLocation [um $x] [um $sram_y]
