@@ -107,10 +107,7 @@ $(BUILD)/route.odb: $(BUILD)/grt.odb $(SCRIPTS)/route.tcl $(COMMON)
 
 # Hold repair on the extracted routed layout, which the estimates before
 # routing left short on the fast corner's port and reset paths
-$(BUILD)/route.spef: $(BUILD)/route.odb $(SCRIPTS)/spef.tcl
-	$(call stage,$(SCRIPTS)/spef.tcl,spef_route,SPEF_STAGE=route)
-
-$(BUILD)/eco.odb: $(BUILD)/route.spef $(SCRIPTS)/eco.tcl $(COMMON)
+$(BUILD)/eco.odb: $(BUILD)/route.odb $(SCRIPTS)/eco.tcl $(COMMON)
 	$(call stage,$(SCRIPTS)/eco.tcl,eco)
 
 $(BUILD)/fill.odb: $(BUILD)/eco.odb $(SCRIPTS)/fill.tcl $(COMMON)
@@ -124,7 +121,8 @@ $(BUILD)/final.odb $(BUILD)/final.def $(BUILD)/final.v &: $(BUILD)/fill.odb $(SC
 $(BUILD)/klayout.lyt: $(CONFIG)
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(FLOW_HOME)/platforms/$(PLATFORM)/sg13g2.lyt \
 	  --output $@ --lef-files $(FLOW_HOME)/platforms/$(PLATFORM)/lef/sg13g2_tech.lef \
-	  $(FLOW_HOME)/platforms/$(PLATFORM)/lef/sg13g2_stdcell.lef $(ADDITIONAL_LEFS) --reference-dir $(BUILD)
+	  $(FLOW_HOME)/platforms/$(PLATFORM)/lef/sg13g2_stdcell.lef $(ADDITIONAL_LEFS) --reference-dir $(BUILD) \
+	  --map-files $(FLOW_HOME)/platforms/$(PLATFORM)/sg13g2.map
 
 # The kit's SRAM views name empty bit-cell placeholders
 GDS_ALLOW_EMPTY = RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)

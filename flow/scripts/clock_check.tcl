@@ -36,7 +36,12 @@ if { $clock_net eq "NULL" } {
   error "no clk net"
 }
 if { [$clock_net getWire] ne "NULL" } {
+  # The timer takes the extraction in full only through a SPEF
   extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
+  set spef $::build/clock_${corner}_$mode.spef
+  write_spef $spef
+  read_spef $spef
+  file delete $spef
   set parasitics "extracted"
 } else {
   estimate_parasitics -placement

@@ -9,7 +9,8 @@ set clock_net [$block findNet clk]
 
 # Buffer the ports that case analysis hides from buffer_ports and from
 # repair: scan enable and the BIST strobes, which switch in other modes.
-# Without this, scan_en drives every SCE pin straight from the port.
+# Without this, scan_en drives every SCE pin straight from the port. The new
+# names carry no brackets, which a SPEF would not match.
 set buffer_master [[ord::get_db] findMaster $::env(HELD_PORT_BUF)]
 foreach port [get_ports $::env(HELD_PORTS)] {
   set bterm [$block findBTerm [get_name $port]]
@@ -17,8 +18,9 @@ foreach port [get_ports $::env(HELD_PORTS)] {
   set loads [$net getITerms]
   if { $loads eq {} } { continue }
   set box [[lindex [$bterm getBPins] 0] getBBox]
-  set buffer [odb::dbInst_create $block $buffer_master "[get_name $port]_port_buffer"]
-  set buffered [odb::dbNet_create $block "[get_name $port]_buffered"]
+  regsub -all {[^A-Za-z0-9_]} [get_name $port] _ base
+  set buffer [odb::dbInst_create $block $buffer_master "${base}_port_buffer"]
+  set buffered [odb::dbNet_create $block "${base}_buffered"]
   foreach iterm $loads {
     $iterm disconnect
     $iterm connect $buffered

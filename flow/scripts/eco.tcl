@@ -29,7 +29,8 @@ proc net_pins {} {
 }
 set before [net_pins]
 
-# Insert hold buffers and legalize them
+# Insert hold buffers and legalize them. Slew repair stays with global
+# routing: here its long-wire buffers drove up to 390 fF once routed.
 global_route -start_incremental
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 global_connect
@@ -51,6 +52,16 @@ global_route -end_incremental
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 detailed_route -droute_end_iter $::env(DETAIL_ROUTE_ITERATIONS) \
   -output_drc $::build/eco_drc.rpt -drc_report_iter_step 10 -verbose 1
+
+# Repair antennas that the new wires break, and route again
+set rounds 0
+while { [check_antennas] && $rounds < $::env(ANTENNA_ROUTE_ROUNDS) } {
+  repair_antennas $::env(ANTENNA_DIODE) -ratio_margin $::env(ANTENNA_MARGIN)
+  global_connect
+  detailed_route -droute_end_iter $::env(DETAIL_ROUTE_ITERATIONS) \
+    -output_drc $::build/eco_drc.rpt -drc_report_iter_step 10 -verbose 1
+  incr rounds
+}
 check_antennas -report_file $::build/eco_antennas.rpt
 
 # Count the router's remaining violations

@@ -2,17 +2,23 @@
 
 source $::env(FLOW_DIR)/scripts/setup.tcl
 set ::clock_tree_built 1
-load_stage fill
+read_corner_libraries
+read_db $::build/fill.odb
+source $::platform_dir/setRC.tcl
 
 # Write the database and the DEF before extraction, which drops the router's patches
 write_db $::build/final.odb
 write_def $::build/final.def
 write_verilog $::build/final.v
 
-# Report the routed timing at both corners, with the budgets read again
-# against the extracted tree
+# Extract, then read the constraints, whose port budgets follow the extracted
+# tree. The timer takes the extraction for every corner only through a SPEF.
 extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
+write_spef $::build/final.spef
+read_spef $::build/final.spef
 read_sdc $::env(SDC_FILE)
+
+# Report the routed timing at both corners
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 report_tns -digits 3
@@ -21,7 +27,6 @@ report_checks -path_delay max -corner slow -fields {fanout cap slew} -digits 3
 report_checks -path_delay min -corner slow -group_path_count 5 -format end -digits 3
 report_checks -path_delay min -corner fast -group_path_count 5 -format end -digits 3
 report_check_types -max_slew -max_capacitance -max_fanout -violators
-report_clock_skew -digits 3
 
 set ::stage_parasitics none
 report_stage final

@@ -35,7 +35,7 @@ if { $overflow eq "" } {
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
-repair_design
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 global_route -start_incremental
 detailed_placement -max_displacement $::env(DETAIL_PLACE_MAX_DISPLACEMENT)
 route_globally -end_incremental -congestion_report_file $::build/grt_congestion_design.rpt

@@ -26,10 +26,10 @@ parasitics, on the kit's SRAM Liberty views.
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
 | Partition placed WNS, slow | >= -0.59 ns | +1.603 ns | fiber-4 (runs/fbg_fiber_placed.rst) | `2c95625` |
-| Top placed WNS, slow | >= -0.59 ns | +0.298 ns | top-9 (runs/fbg_top_grt_trial.rst) | `COMMIT` |
+| Top placed WNS, slow | >= -0.59 ns | +0.298 ns | top-9 (runs/fbg_top_grt_trial.rst) | `7f4f747` |
 | Correlation throughput | <= 544 cycles a grating | 512 (LANES = 4) | fbg_fiber bench, run workload | `214e1d0` |
 | Partition size | 16,000 cells planned | 29,672 synthesized, 34,812 placed | fiber-2, fiber-4 (runs/fbg_fiber_lanes.rst) | `2c95625` |
-| Top size, own cells | 11,000 planned | 21,903 placed | top-9 | `COMMIT` |
+| Top size, own cells | 11,000 planned | 21,903 placed | top-9 | `7f4f747` |
 | Partition outline | from 52% utilization | 1,630 x 1,932 um | fiber-4 (runs/fbg_fiber_outline.rst) | `2c95625` |
 | Sample latency | <= 6 cycles | 5 cycles to every partition | `make sample-latency` | `214e1d0` |
 | Fiber bench | every run passes | 11 of 11 | `make bench` | `214e1d0` |
