@@ -163,9 +163,9 @@ Chain          Registers
 4 + 4f + i     chain i of partition ``u_fiber<f>``
 =============  =========================================
 
-In the RTL the top's own chains are not yet stitched, and ``scan_out[3:0]`` is
-0. Chains 4 to 19 pass through the partitions, whose RTL also drives
-``scan_out`` at 0.
+The chains are stitched in the layout. In functional mode ``scan_out`` shows
+the last register of each chain and has no specified value. The RTL, which has
+no chains, drives it at 0.
 
 North-edge pin order
 ~~~~~~~~~~~~~~~~~~~~

@@ -83,7 +83,30 @@ match, and electrical on five SRAM data pins (0.669 ns against the SRAMs'
 repairs slew and capacitance with a 10% margin. Timing passed, with +1.732 ns
 of setup and +0.070 ns of hold, as did routing, DRC and LVS.
 
-SIGNOFF_RESULTS
+The full run on fiber-7 (``signoff run signoff/fbg_fiber.toml --out
+build/signoff/fbg_fiber-full --record``, 24 minutes) passed 24 checks,
+among them slack, clocks, parasitics, antenna, routing, DRC (1,422 s) and
+LVS, and failed five::
+
+    figures: ... cell_area_um2=6.4405e+05 wire_length_um=2.2707e+06 period_ns=11.764
+      setup_slack_ns=1.6511 hold_slack_ns=0.07073 timed_endpoints=20294
+    SIGNOFF FAIL fbg_fiber (not signed off): 24 passed; failed: gatesim,
+      structure, power, ir, electrical
+
+=============  ==========================================================
+Check          Miss
+=============  ==========================================================
+electrical     3 data pins of SRAM 0 over 0.5952 ns at the slow corner,
+               worst A_DIN[43] at 0.6034 ns, in both modes
+structure      res_data[0], [1], [30] and [31] constant, scan_mode unread
+gatesim        11 of 22 items, the bench's scan_out check at cycle 17
+power, ir      no activity, the workload stops on the same check
+=============  ==========================================================
+
+Each miss has a row in the pending list. The electrical miss belongs to this
+flow: the drivers of the three pins need a size up on the routed layout, or a
+larger slew margin at global route. The others come from the RTL and the
+bench. The figures of this run are recorded in the sign-off record of runs.
 
 Not checked
 -----------

@@ -42,7 +42,7 @@ fiber-6,fbg_fiber,route,2.272,0.00,0.015,0 drt,40140,644009,64.5,extracted paras
 fiber-6,fbg_fiber,eco,2.272,0.00,0.072,0 drt,40186,644361,64.6,repair_design on the routes added 44 buffers; sign-off then found 6 antenna nets and 44 slew pins; not kept
 fiber-7,fbg_fiber,eco,2.272,0.00,0.072,0 drt,40143,644047,64.5,from the route of fiber-6; 2 hold buffers; antennas repaired after the reroute
 fiber-7,fbg_fiber,fill,2.271,0.00,0.072,,87788,644047,64.5,plain fill cells
-fiber-7,fbg_fiber,final,2.271,0.00,0.072,,87788,644047,64.5,SRAM lead 1.903 ns slow and 0.808 ns fast; skew 0.225 and 0.108 ns (extracted)
+fiber-7,fbg_fiber,final,2.271,0.00,0.072,,87788,644047,64.5,SRAM lead 1.903 ns slow and 0.808 ns fast; skew 0.225 and 0.108 ns (extracted); sign-off setup 1.651 ns and hold 0.071 ns
 top-9,fbg_top,place,-3.672,-68.29,-0.443,0.194 gpl,20812,404938,9.7,SRAMs centred over the two columns instead of side by side in the middle of the band
 top-9,fbg_top,resize,0.298,0.00,-0.580,4223 grt,21903,421794,10.1,slow-corner target met
 top-9,fbg_top,global route trial,,,,161 grt,21903,421794,10.1,partitions obstructed on every routing layer; 55 in the band and 60 in the channel between the partition rows

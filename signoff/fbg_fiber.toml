@@ -93,3 +93,14 @@ scheme = "static"
 from = ["rst_n"]
 modes = ["shift"]
 reason = "held high by case analysis while the chains shift"
+
+# Structure
+[[allow]]
+what = "constant_output"
+names = ["res_data[0]", "res_data[1]", "res_data[30]", "res_data[31]"]
+reason = "the result word's reserved bits and its fiber field are 0 in the partition by specification; the top fills the fiber field"
+
+[[allow]]
+what = "unread_input"
+names = ["scan_mode"]
+reason = "declared for the scan interface of both levels; the partition has no reset synchronizer for it to bypass, and its clock gates open on scan_en"

@@ -336,9 +336,6 @@ module fbg_fiber_tb;
         if (in_reset)
             return;
 
-        if (scan_out !== 4'b0)
-            fail($sformatf("scan_out %b, expected 0", scan_out));
-
         if (res_req !== prev_req) begin
             if (prev_req !== res_ack)
                 fail("res_req toggled while a result was pending");

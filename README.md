@@ -27,6 +27,11 @@ parasitics, on the kit's SRAM Liberty views.
 |---|---|---|---|---|
 | Partition placed WNS, slow | >= -0.59 ns | +1.603 ns | fiber-4 (runs/fbg_fiber_placed.rst) | `2c95625` |
 | Top placed WNS, slow | >= -0.59 ns | +0.298 ns | top-9 (runs/fbg_top_grt_trial.rst) | `7f4f747` |
+| Partition sign-off setup, func slow | >= 0 | +1.651 ns | full sign-off run of fiber-7 (runs/fbg_fiber_routed.rst) | `COMMIT` |
+| Partition sign-off hold, fast | >= 0 | +0.071 ns | full sign-off run of fiber-7 | `COMMIT` |
+| Partition DRC and LVS | clean | 0 markers, LVS pass | full sign-off run of fiber-7 | `COMMIT` |
+| SRAM clock lead, slow and fast | >= 1.0 and 0.45 ns | 1.903 and 0.808 ns | fiber-7, `make -f flow/Makefile check-clock` (runs/fbg_fiber_clock.rst) | `COMMIT` |
+| Partition static IR drop | <= 1.5% per rail | 0.07% at 26.3 mW (workload run, typical corner) | sign-off power and ir on fiber-7 | `COMMIT` |
 | Correlation throughput | <= 544 cycles a grating | 512 (LANES = 4) | fbg_fiber bench, run workload | `214e1d0` |
 | Partition size | 16,000 cells planned | 29,672 synthesized, 34,812 placed | fiber-2, fiber-4 (runs/fbg_fiber_lanes.rst) | `2c95625` |
 | Top size, own cells | 11,000 planned | 21,903 placed | top-9 | `7f4f747` |
@@ -44,16 +49,21 @@ Closed: the specification and review table, the reference model and the
 generated cases, the RTL of both levels at full size, both testbenches, the
 SDC of both levels in both modes, and the flow through placement of both
 levels with scan replacement, chains stitched by placement, power grid and
-spare cells.
+spare cells. The partition is also taken through its clock tree, routing, fill
+and GDS, and one full sign-off run of it has been made.
 
-Open, and not signed off: the clock trees, routing, GDS and the full sign-off
-run at both levels have not been made; the BIST timing run, flat timing and
+Open, and not signed off: the partition's full sign-off run ended SIGNOFF FAIL
+with the misses listed in `signoff/pending` (three SRAM data pins up to 8 ps over
+their slew limit). The checks that a bench fault stopped in that run (gate
+simulation, power, IR drop) and the structure check pass in a later run with
+`--only` on the same layout; the
+top's clock tree, routing, GDS and sign-off run have not been made; the BIST
+timing run, flat timing and
 the own checks that need a routed layout (skew and slew, channel widths, IR
 drop, TopMetal2 spacing) are not written yet. The scan shift simulation, the
 four-state reset simulation and the sample latency check run as make targets
 (`make scan-shift reset-xcheck sample-latency`), each with a `-bad` target
-that shows it failing on a bad input. Open items stand in `signoff/pending` and
-`tb/pending`.
+that shows it failing on a bad input. Open items stand in `signoff/pending`.
 
 ## Tools
 
@@ -69,6 +79,7 @@ Verilator, Python 3 and the IHP SG13G2 kit (`$PDK_ROOT/ihp-sg13g2`).
 | `make bench`, `make mutants`, `make coverage` | `signoff run --only` on both levels. |
 | `make cases` | Regenerates tests/cases/ from the model. |
 | `make fiber`, `make top` | The flow through placement, with the partition's views for the top. |
+| `make -f flow/Makefile LEVEL=fbg_fiber gds` | The partition's clock tree, routing, fill, final database and GDS. |
 | `make early`, `make check-floorplan`, `make pictures` | Early sign-off runs, the floorplan and scan check, layout pictures. |
 
 Build products go to build/, which you can make a link to a cache folder.
