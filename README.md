@@ -27,11 +27,11 @@ parasitics, on the kit's SRAM Liberty views.
 |---|---|---|---|---|
 | Partition placed WNS, slow | >= -0.59 ns | +1.603 ns | fiber-4 (runs/fbg_fiber_placed.rst) | `2c95625` |
 | Top placed WNS, slow | >= -0.59 ns | +0.298 ns | top-9 (runs/fbg_top_grt_trial.rst) | `7f4f747` |
-| Partition sign-off setup, func slow | >= 0 | +1.651 ns | full sign-off run of fiber-7 (runs/fbg_fiber_routed.rst) | `COMMIT` |
-| Partition sign-off hold, fast | >= 0 | +0.071 ns | full sign-off run of fiber-7 | `COMMIT` |
-| Partition DRC and LVS | clean | 0 markers, LVS pass | full sign-off run of fiber-7 | `COMMIT` |
-| SRAM clock lead, slow and fast | >= 1.0 and 0.45 ns | 1.903 and 0.808 ns | fiber-7, `make -f flow/Makefile check-clock` (runs/fbg_fiber_clock.rst) | `COMMIT` |
-| Partition static IR drop | <= 1.5% per rail | 0.07% at 26.3 mW (workload run, typical corner) | sign-off power and ir on fiber-7 | `COMMIT` |
+| Partition sign-off setup, func slow | >= 0 | +1.651 ns | full sign-off run of fiber-7 (runs/fbg_fiber_routed.rst) | `c8a9d4b` |
+| Partition sign-off hold, fast | >= 0 | +0.071 ns | full sign-off run of fiber-7 | `c8a9d4b` |
+| Partition DRC and LVS | clean | 0 markers, LVS pass | full sign-off run of fiber-7 | `c8a9d4b` |
+| SRAM clock lead, slow and fast | >= 1.0 and 0.45 ns | 1.903 and 0.808 ns | fiber-7, `make -f flow/Makefile check-clock` (runs/fbg_fiber_clock.rst) | `c8a9d4b` |
+| Partition static IR drop | <= 1.5% per rail | 0.07% at 26.3 mW (workload run, typical corner) | sign-off power and ir on fiber-7 | `c8a9d4b` |
 | Correlation throughput | <= 544 cycles a grating | 512 (LANES = 4) | fbg_fiber bench, run workload | `214e1d0` |
 | Partition size | 16,000 cells planned | 29,672 synthesized, 34,812 placed | fiber-2, fiber-4 (runs/fbg_fiber_lanes.rst) | `2c95625` |
 | Top size, own cells | 11,000 planned | 21,903 placed | top-9 | `7f4f747` |
