@@ -121,7 +121,7 @@ Main findings
        read-back is registered (see also C4).
      - CI placement run and sign-off early run with no unconstrained
        endpoint, and sign-off constrained, both modes
-     - passes in CI
+     - passes in CI; partition sign-off constrained passes
    * - R11
      - In scan shift, a shifted 0 through a reset synchronizer resets every
        top register and clears the chains.
@@ -141,7 +141,7 @@ Main findings
        about 0.9 ns slow.
      - sign-off slack (hold), ``func``, both corners, with the measured advance
        in the run record
-     - planned
+     - partition passes (lead 1.903 and 0.808 ns, run fiber-7); top planned
 
 Lesser findings
 ---------------
