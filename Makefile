@@ -3,7 +3,7 @@
 LEVELS = fbg_fiber fbg_top
 FLOW = $(MAKE) --no-print-directory -f flow/Makefile
 
-.PHONY: all ci bench mutants coverage cases model fiber top placed early check-floorplan pictures signoff
+.PHONY: all ci bench mutants coverage cases model fiber top placed early check-floorplan pictures fiber-routed signoff
 
 all: placed
 
@@ -60,9 +60,19 @@ pictures: top
 	$(FLOW) LEVEL=fbg_fiber picture
 	$(FLOW) LEVEL=fbg_top picture
 
-# Full sign-off needs the routed levels, which this flow does not build yet
+# Partition to GDS
+fiber-routed:
+	$(FLOW) LEVEL=fbg_fiber gds
+
+# Every level to GDS, the sign-off command and the own checks. Each step runs
+# even when an earlier one fails, and the target fails if any did. The top is
+# not routed yet, so the target ends by failing on it.
 signoff:
-	@echo "make signoff: the flow stops after placement; routing, GDS and the full sign-off run are not built yet"
+	-$(FLOW) LEVEL=fbg_fiber gds
+	-signoff run signoff/fbg_fiber.toml --out build/signoff/fbg_fiber
+	-$(FLOW) LEVEL=fbg_fiber check-clock CLOCK_DB=$(CURDIR)/build/fbg_fiber/final.odb
+	-$(MAKE) --no-print-directory scan-shift reset-xcheck sample-latency
+	@echo "make signoff: fbg_top has no clock tree, routing or GDS yet, so its sign-off run and flat timing are not made"
 	@exit 1
 
 # Own checks: scan shift, four-state reset and sample latency

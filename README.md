@@ -79,7 +79,9 @@ Verilator, Python 3 and the IHP SG13G2 kit (`$PDK_ROOT/ihp-sg13g2`).
 | `make bench`, `make mutants`, `make coverage` | `signoff run --only` on both levels. |
 | `make cases` | Regenerates tests/cases/ from the model. |
 | `make fiber`, `make top` | The flow through placement, with the partition's views for the top. |
-| `make -f flow/Makefile LEVEL=fbg_fiber gds` | The partition's clock tree, routing, fill, final database and GDS. |
+| `make fiber-routed` | The partition's clock tree, routing, fill, final database and GDS. |
+| `make signoff` | Every level to GDS, `signoff run` and the own checks, outside CI; it fails while the top is not routed. |
+| `make scan-shift`, `make reset-xcheck`, `make sample-latency` | The own checks, each with a `-bad` target. |
 | `make early`, `make check-floorplan`, `make pictures` | Early sign-off runs, the floorplan and scan check, layout pictures. |
 
 Build products go to build/, which you can make a link to a cache folder.
