@@ -2,22 +2,8 @@
 
 source $::env(FLOW_DIR)/scripts/setup.tcl
 
-# Read the netlist
-read_corner_libraries
-read_lef $::platform_dir/lef/sg13g2_tech.lef
-read_lef $::platform_dir/lef/sg13g2_stdcell.lef
-foreach lef $::env(ADDITIONAL_LEFS) {
-  read_lef $lef
-}
-read_verilog $::build/synth.v
-link_design $::env(DESIGN_NAME)
-read_sdc $::env(SDC_FILE)
-source $::platform_dir/setRC.tcl
-
-# Remove the buffers that ABC left, so that repair sizes the nets afresh
-if { $::env(REMOVE_ABC_BUFFERS) } {
-  remove_buffers
-}
+# Read the synthesized netlist
+load_netlist
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]

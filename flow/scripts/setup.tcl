@@ -38,6 +38,24 @@ proc read_corner_libraries {} {
   }
 }
 
+# Read the synthesized netlist with its constraints, for the floorplan. The
+# buffers that ABC left are removed, so that repair sizes the nets afresh.
+proc load_netlist {} {
+  read_corner_libraries
+  read_lef $::platform_dir/lef/sg13g2_tech.lef
+  read_lef $::platform_dir/lef/sg13g2_stdcell.lef
+  foreach lef $::env(ADDITIONAL_LEFS) {
+    read_lef $lef
+  }
+  read_verilog $::build/synth.v
+  link_design $::env(DESIGN_NAME)
+  read_sdc $::env(SDC_FILE)
+  source $::platform_dir/setRC.tcl
+  if { $::env(REMOVE_ABC_BUFFERS) } {
+    remove_buffers
+  }
+}
+
 # Load the previous stage with its constraints
 proc load_stage { previous } {
   read_corner_libraries
