@@ -19,9 +19,11 @@ tests) and `integration.rst` (notes for chip integration).
 
 ## Targets and measured results
 
-Figures from the runs and commits named. Timing is at the slow corner (1.08 V, 125 C) with scan flops, clock
-gates, 5% OCV and 0.35 ns setup uncertainty, ideal clocks and placement
-parasitics, on the kit's SRAM Liberty views.
+Figures come from the runs and commits named. Placed timing is at the slow
+corner (1.08 V, 125 C) with scan flops, clock gates, 5% OCV and 0.35 ns setup
+uncertainty, ideal clocks and placement parasitics; sign-off figures are the
+sign-off command's, on extracted parasitics. Both rest on the kit's SRAM
+Liberty views.
 
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
@@ -45,37 +47,45 @@ parasitics, on the kit's SRAM Liberty views.
 
 ## What is closed and what is open
 
-Closed: the specification and review table, the reference model and the
-generated cases, the RTL of both levels at full size, both testbenches, the
-SDC of both levels in both modes, and the flow through placement of both
-levels with scan replacement, chains stitched by placement, power grid and
-spare cells. The partition is also taken through its clock tree, routing, fill
-and GDS, and one full sign-off run of it has been made.
+Nothing is signed off yet. Closed so far:
 
-Open, and not signed off: the partition's full sign-off run ended SIGNOFF FAIL
-with the misses listed in `signoff/pending` (three SRAM data pins up to 8 ps over
-their slew limit). The checks that a bench fault stopped in that run (gate
-simulation, power, IR drop) and the structure check pass in a later run with
-`--only` on the same layout; the
-top's clock tree, routing, GDS and sign-off run have not been made; the BIST
-timing run, flat timing and
-the own checks that need a routed layout (skew and slew, channel widths, IR
-drop, TopMetal2 spacing) are not written yet. The scan shift simulation, the
-four-state reset simulation and the sample latency check run as make targets
-(`make scan-shift reset-xcheck sample-latency`), each with a `-bad` target
-that shows it failing on a bad input. Open items stand in `signoff/pending`.
+- the specification and review table, the reference model and the generated
+  cases, the RTL of both levels at full size, both testbenches, and the SDC of
+  both levels in both modes;
+- the flow through placement of both levels, with scan replacement, chains
+  stitched by placement, power grid and spare cells;
+- the partition's clock tree, routing, fill and GDS, with one full sign-off
+  run;
+- the own checks that need no routed top: scan shift through every chain,
+  four-state reset, sample latency and the partition's clock figures, each
+  with a `-bad` target that shows it failing on a bad input.
+
+Open, each with its figure in `signoff/pending` where the sign-off command
+judges it:
+
+- the partition's full sign-off run ended SIGNOFF FAIL; three SRAM data pins
+  stay up to 8 ps over their 0.5952 ns slew limit, and the checks that a bench
+  fault stopped in that run (gate simulation, power, IR drop) and the
+  structure check pass in a later `--only` run on the same layout;
+- the top has no clock tree, routing, GDS or sign-off run yet, and its
+  partitions are not yet obstructed for routing in the flow;
+- flat timing across both levels, the BIST timing run, and the checks of
+  channel widths, pin sides, routing layers, summed IR drop and TopMetal2
+  spacing are not written yet;
+- RTL freeze and the partition's fixed outline are not declared.
 
 ## Tools
 
 The project needs the installed `signoff` command, which is its sign-off, and
 OpenROAD, OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys with `read_slang`,
-Verilator, Python 3 and the IHP SG13G2 kit (`$PDK_ROOT/ihp-sg13g2`).
+Verilator, Icarus Verilog, KLayout, Python 3 and the IHP SG13G2 kit
+(`$PDK_ROOT/ihp-sg13g2`).
 
 ## Use
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command, as CI runs it: benches and mutants at both levels, the partition through global placement with its checks and `signoff run --early`, the top's synthesis with `signoff run --early`, the model self-tests and the cases against their generator. |
+| `make ci` | The test command, as CI runs it: benches, coverage and mutants at both levels, the four-state reset and sample latency checks, the partition through global placement with its checks and `signoff run --early`, the top's synthesis with `signoff run --early`, the model self-tests and the cases against their generator. |
 | `make bench`, `make mutants`, `make coverage` | `signoff run --only` on both levels. |
 | `make cases` | Regenerates tests/cases/ from the model. |
 | `make fiber`, `make top` | The flow through placement, with the partition's views for the top. |
