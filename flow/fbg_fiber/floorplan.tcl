@@ -92,13 +92,7 @@ set sites [list \
   [list $east_x $upper_y $::env(SRAM_UPPER_ORIENT)] \
   [list $west_x $lower_y $::env(SRAM_LOWER_ORIENT)] \
   [list $east_x $lower_y $::env(SRAM_LOWER_ORIENT)]]
-foreach inst $srams site $sites {
-  lassign $site x y orient
-  $inst setOrient $orient
-  $inst setLocation [um $x] [um $y]
-  $inst setPlacementStatus FIRM
-  puts "SRAM [$inst getName] at $x $y $orient"
-}
+place_macros $srams $sites SRAM
 
 # Remove rows under the SRAMs
 cut_rows

@@ -71,13 +71,7 @@ set sites [list \
   [list $west_x $lower_y $::env(FIBER_WEST_ORIENT)] \
   [list $east_x $upper_y $::env(FIBER_EAST_ORIENT)] \
   [list $east_x $lower_y $::env(FIBER_EAST_ORIENT)]]
-foreach inst $partitions site $sites {
-  lassign $site x y orient
-  $inst setOrient $orient
-  $inst setLocation [um $x] [um $y]
-  $inst setPlacementStatus FIRM
-  puts "partition [$inst getName] at $x $y $orient"
-}
+place_macros $partitions $sites partition
 set band_y [expr { $upper_y + $partition_h }]
 
 # Place the SRAMs at the foot of the band in MX, pin edges north to the logic,

@@ -56,6 +56,18 @@ proc load_netlist {} {
   }
 }
 
+# Place macros at fixed sites, each site a list of x and y in um and an orientation
+proc place_macros { insts sites kind } {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  foreach inst $insts site $sites {
+    lassign $site x y orient
+    $inst setOrient $orient
+    $inst setLocation [expr { round($x * $dbu) }] [expr { round($y * $dbu) }]
+    $inst setPlacementStatus FIRM
+    puts "$kind [$inst getName] at $x $y $orient"
+  }
+}
+
 # Load the previous stage with its constraints
 proc load_stage { previous } {
   read_corner_libraries
