@@ -47,10 +47,10 @@ fiber_place() {
     verdict build/ci/so-fbg_fiber-early.txt PARTIAL
 }
 
-# Partition views, top synthesis, then the early sign-off run on its netlist
+# Partition's placed views, top synthesis, then the early sign-off run on its netlist
 top_early() {
-    make -C flow LEVEL=fbg_fiber views || return 1
-    make -C flow LEVEL=fbg_top synth || return 1
+    make -C flow LEVEL=fbg_fiber early-views || return 1
+    make -C flow LEVEL=fbg_top synth FIBER_VIEWS=$PWD/build/fbg_fiber/early || return 1
     signoff run signoff/fbg_top.toml --early build/fbg_top/synth.v --out build/ci/so-fbg_top-early \
         > build/ci/so-fbg_top-early.txt 2>&1
     cat build/ci/so-fbg_top-early.txt

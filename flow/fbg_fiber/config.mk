@@ -16,6 +16,7 @@ export ADDITIONAL_LEFS = $(IHP_DIR)/lef/$(SRAM).lef
 export ADDITIONAL_LIBS = $(IHP_DIR)/lib/$(SRAM)_slow_1p08V_125C.lib
 export ADDITIONAL_SLOW_LIBS = $(IHP_DIR)/lib/$(SRAM)_slow_1p08V_125C.lib
 export ADDITIONAL_FAST_LIBS = $(IHP_DIR)/lib/$(SRAM)_fast_1p32V_m55C.lib
+export ADDITIONAL_TYP_LIBS = $(IHP_DIR)/lib/$(SRAM)_typ_1p20V_25C.lib
 export CORNERS = slow fast
 export LIB_FILES = $(IHP_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(ADDITIONAL_SLOW_LIBS)
 
@@ -28,10 +29,12 @@ export REMOVE_ABC_BUFFERS = 1
 export NUM_CORES = 8
 
 # Floorplan
-# The height follows from the area after scan replacement at the target
-# utilization in the channel until RTL freeze, when DIE_HEIGHT fixes it.
+# The outline is fixed at RTL freeze. The cells take 522,041 um2 after scan
+# replacement, and at 52% of the core left after the SRAMs and keep-outs that
+# needs a 620 um channel, which the rows round to an outline of
+# 1,630 x 1,931.58 um (3,148,475 um2).
 export DIE_WIDTH = 1630
-export DIE_HEIGHT ?=
+export DIE_HEIGHT = 1931.58
 export CORE_MARGIN = 5
 export SRAM_MASTER = $(SRAM)
 export SRAM_EDGE_MARGIN = 0
@@ -108,6 +111,12 @@ export ROUTE_MIN_SETUP_NS = -0.1
 export ROUTE_MIN_HOLD_NS = -0.05
 export DETAIL_ROUTE_ITERATIONS = 64
 export ANTENNA_ROUTE_ROUNDS = 3
+
+# Routed ECO: a buffer in front of macro inputs whose slew at the slow corner
+# exceeds this fraction of their Liberty limit (sign-off reads them slower)
+export MACRO_SLEW_FRACTION = 0.8
+export MACRO_SLEW_MASTERS = $(SRAM)
+export MACRO_SLEW_BUF = sg13g2_buf_4
 
 # Fill and stream
 export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1

@@ -33,6 +33,85 @@ set before [net_pins]
 # routing: here its long-wire buffers drove up to 390 fF once routed.
 global_route -start_incremental
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+
+# Repair hold on the BIST paths as well, with the strobes released at the
+# test clock. Case analysis hides those paths in both signed-off modes.
+if { [info exists ::env(BIST_SDC)] } {
+  read_sdc $::env(BIST_SDC)
+  report_worst_slack -min -digits 3
+  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+  report_worst_slack -min -digits 3
+  read_sdc $::env(SDC_FILE)
+}
+
+# Buffer the macro input pins whose slew at the slow corner comes within
+# MACRO_SLEW_FRACTION of their limit: sign-off's extraction and derates read
+# these pins about 10% slower than the flow. One buffer per net stands just
+# outside the keep-out in front of the pins that it drives.
+proc macro_slew_limit { master } {
+  if { [info exists ::macro_slew_limits($master)] } {
+    return $::macro_slew_limits($master)
+  }
+  set limit ""
+  foreach lib $::env(ADDITIONAL_SLOW_LIBS) {
+    if { ![string match ${master}_* [file tail $lib]] } { continue }
+    set in [open $lib]
+    foreach {match value} [regexp -all -inline {max_transition\s*:\s*"([0-9.eE+-]+)"} [read $in]] {
+      if { $limit eq "" || $value < $limit } { set limit $value }
+    }
+    close $in
+  }
+  set ::macro_slew_limits($master) $limit
+  return $limit
+}
+
+proc macro_slew_buffers {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set fraction $::env(MACRO_SLEW_FRACTION)
+  set loads {}
+  foreach inst [$block getInsts] {
+    if { [[$inst getMaster] getName] ni $::env(MACRO_SLEW_MASTERS) } { continue }
+    foreach iterm [$inst getITerms] {
+      if { ![$iterm isInputSignal] || [$iterm getNet] eq "NULL" } { continue }
+      set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+      set limit [macro_slew_limit [[$inst getMaster] getName]]
+      if { $limit eq "" } { continue }
+      set slew [expr { max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall]) }]
+      if { $slew > $fraction * $limit } {
+        dict lappend loads [[$iterm getNet] getName] $iterm
+        puts [format "%s: slew %.3f ns against %.3f ns" [get_full_name $pin] $slew $limit]
+      }
+    }
+  }
+  set count 0
+  dict for {name iterms} $loads {
+    set x 0
+    set y 0
+    set pins {}
+    foreach iterm $iterms {
+      lassign [$iterm getAvgXY] found px py
+      set x [expr { $x + $px / [llength $iterms] }]
+      set y [expr { $y + $py / [llength $iterms] }]
+      lappend pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    }
+    # The SRAMs' pins face the logic, so the buffer stands outside the keep-out
+    set inst [[lindex $iterms 0] getInst]
+    set box [$inst getBBox]
+    set halo [expr { round(([lindex $::env(SRAM_HALO) 0] + 1) * $dbu) }]
+    if { $y - [$box yMin] < [$box yMax] - $y } {
+      set y [expr { [$box yMin] - $halo - 4 * $dbu }]
+    } else {
+      set y [expr { [$box yMax] + $halo }]
+    }
+    insert_buffer -buffer_cell $::env(MACRO_SLEW_BUF) -net [get_nets -of_objects [lindex $pins 0]] -load_pins $pins \
+      -location [list [expr { $x / double($dbu) }] [expr { $y / double($dbu) }]] \
+      -buffer_name slew_buffer_$count -net_name slew_buffer_net_$count
+    incr count
+  }
+  puts "$count slew buffers at macro inputs"
+}
+macro_slew_buffers
 global_connect
 detailed_placement -max_displacement $::env(DETAIL_PLACE_MAX_DISPLACEMENT)
 check_placement -verbose

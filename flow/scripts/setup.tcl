@@ -30,6 +30,7 @@ proc read_corner_libraries {} {
     switch $corner {
       slow { set cells $::platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib }
       fast { set cells $::platform_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib }
+      typ { set cells $::platform_dir/lib/sg13g2_stdcell_typ_1p20V_25C.lib }
     }
     read_liberty -corner $corner $cells
     foreach lib $::env(ADDITIONAL_[string toupper $corner]_LIBS) {
