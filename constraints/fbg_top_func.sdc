@@ -72,9 +72,10 @@ set_output_delay {*}$outside_axi -min 0.0 $axi_outputs
 
 # Reset pins
 # Both reset pins are asynchronous and reach only the first stage of their own synchronizer. They get a zero
-# arrival on their clock, so that the bound below counts from the pin.
-set_input_delay {*}$outside 0.0 [get_ports rst_n]
-set_input_delay {*}$outside_axi 0.0 [get_ports axi_rst_n]
+# arrival on their clock with no reference pin, since the bound below ignores clock latency and must count from
+# the pin rather than from the tree's mean arrival.
+set_input_delay -clock clk 0.0 [get_ports rst_n]
+set_input_delay -clock axi_clk 0.0 [get_ports axi_rst_n]
 # Bound the pin-to-synchronizer delay to under half a clk period, so that either edge of a reset is sampled at most one
 # cycle late, which the minimum reset lengths allow for
 set_max_delay -ignore_clock_latency 5.0 -from [get_ports {rst_n axi_rst_n}]

@@ -29,9 +29,9 @@ define stage
 	@grep -h "^\[stage\]" $(BUILD)/logs/$(2).log || true
 endef
 
-.PHONY: synth floorplan scan pdn place resize spares placed views ci check-floorplan \
+.PHONY: synth floorplan scan pdn place resize spares placed views early-views ci check-floorplan \
   check-floorplan-bad picture fiber top clean-level cts grt route eco fill final gds \
-  check-clock check-clock-bad
+  check-clock check-clock-bad sources
 .DELETE_ON_ERROR:
 
 synth: $(BUILD)/synth.v
@@ -96,8 +96,9 @@ fill: $(BUILD)/fill.odb
 final: $(BUILD)/final.odb
 gds: $(BUILD)/final.gds
 
-$(BUILD)/cts.odb: $(BUILD)/placed.odb $(SCRIPTS)/cts.tcl $(COMMON)
-	$(call stage,$(SCRIPTS)/cts.tcl,cts)
+CTS_SCRIPT ?= $(SCRIPTS)/cts.tcl
+$(BUILD)/cts.odb: $(BUILD)/placed.odb $(CTS_SCRIPT) $(SCRIPTS)/clock_tree.tcl $(COMMON)
+	$(call stage,$(CTS_SCRIPT),cts)
 
 $(BUILD)/grt.odb: $(BUILD)/cts.odb $(SCRIPTS)/grt.tcl $(COMMON)
 	$(call stage,$(SCRIPTS)/grt.tcl,grt)
@@ -135,6 +136,12 @@ $(BUILD)/final.gds: $(BUILD)/final.def $(BUILD)/klayout.lyt $(GDS_FILES)
 	@grep -h "ERROR\|WARN" $(BUILD)/logs/gds.log | head -20 || true
 	@ls -l $@
 
+# Supply feed points for sign-off, where the chip's grid meets the top's straps
+SOURCES_FILE = $(PROJECT_ROOT)/signoff/$(LEVEL).sources.toml
+sources: $(BUILD)/pdn.odb $(SCRIPTS)/power_sources.tcl
+	$(call stage,$(SCRIPTS)/power_sources.tcl,power_sources,SOURCES_FILE=$(SOURCES_FILE))
+	@head -4 $(SOURCES_FILE)
+
 # Clock tree figures at each corner and mode, judged against the bounds in
 # clock_check.tcl. CLOCK_DB picks another stage's database.
 CLOCK_DB ?= $(BUILD)/cts.odb
@@ -157,14 +164,27 @@ check-clock-bad: $(CLOCK_DB) $(SCRIPTS)/clock_check.tcl
 	grep -q "skew at the registers .*MISS" $(BUILD)/logs/clock_bad.log || { echo "FAIL: no skew miss"; exit 1; }; \
 	echo "PASS: clock_check rejected a 1 ps skew bound"
 
-# Abstract and timing views, one session a corner
-views: $(BUILD)/$(DESIGN_NAME).lef $(BUILD)/$(DESIGN_NAME)_slow.lib $(BUILD)/$(DESIGN_NAME)_fast.lib
+# Abstract and timing views of the routed level, one session a corner
+views: $(BUILD)/$(DESIGN_NAME).lef $(BUILD)/$(DESIGN_NAME)_slow.lib $(BUILD)/$(DESIGN_NAME)_typ.lib \
+  $(BUILD)/$(DESIGN_NAME)_fast.lib
 
-$(BUILD)/$(DESIGN_NAME).lef: $(BUILD)/placed.odb $(SCRIPTS)/abstract.tcl
-	$(call stage,$(SCRIPTS)/abstract.tcl,abstract)
+$(BUILD)/$(DESIGN_NAME).lef: $(BUILD)/final.odb $(SCRIPTS)/abstract.tcl
+	$(call stage,$(SCRIPTS)/abstract.tcl,abstract,VIEW_STAGE=final VIEW_DIR=$(BUILD))
 
-$(BUILD)/$(DESIGN_NAME)_%.lib: $(BUILD)/placed.odb $(SCRIPTS)/timing_view.tcl
-	$(call stage,$(SCRIPTS)/timing_view.tcl,timing_view_$*,VIEW_CORNER=$*)
+$(BUILD)/$(DESIGN_NAME)_%.lib: $(BUILD)/final.odb $(SCRIPTS)/timing_view.tcl
+	$(call stage,$(SCRIPTS)/timing_view.tcl,timing_view_$*,VIEW_STAGE=final VIEW_DIR=$(BUILD) VIEW_CORNER=$*)
+
+# Views of the placed level, enough for the top's synthesis and early checks
+EARLY = $(BUILD)/early
+early-views: $(EARLY)/$(DESIGN_NAME).lef $(EARLY)/$(DESIGN_NAME)_slow.lib $(EARLY)/$(DESIGN_NAME)_fast.lib
+
+$(EARLY)/$(DESIGN_NAME).lef: $(BUILD)/placed.odb $(SCRIPTS)/abstract.tcl
+	@mkdir -p $(EARLY)
+	$(call stage,$(SCRIPTS)/abstract.tcl,abstract_early,VIEW_STAGE=placed VIEW_DIR=$(EARLY))
+
+$(EARLY)/$(DESIGN_NAME)_%.lib: $(BUILD)/placed.odb $(SCRIPTS)/timing_view.tcl
+	@mkdir -p $(EARLY)
+	$(call stage,$(SCRIPTS)/timing_view.tcl,timing_view_early_$*,VIEW_STAGE=placed VIEW_DIR=$(EARLY) VIEW_CORNER=$*)
 
 # Floorplan and scan check
 CHECK = openroad -exit -no_init -no_splash $(PROJECT_ROOT)/tests/check_floorplan.tcl

@@ -4,7 +4,8 @@ TOP_CONFIG_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 export PROJECT_ROOT ?= $(abspath $(TOP_CONFIG_DIR)/../..)
 export BUILD_ROOT ?= $(PROJECT_ROOT)/build
 IHP_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2
-FIBER_VIEWS = $(BUILD_ROOT)/fbg_fiber
+# The partition's routed views; its placed views (early/) serve synthesis in CI
+export FIBER_VIEWS ?= $(BUILD_ROOT)/fbg_fiber
 
 # Design
 export DESIGN_NAME = fbg_top
@@ -24,10 +25,12 @@ export ADDITIONAL_SLOW_LIBS = $(IHP_DIR)/lib/$(TABLE_SRAM)_slow_1p08V_125C.lib \
   $(IHP_DIR)/lib/$(BUFFER_SRAM)_slow_1p08V_125C.lib $(FIBER_VIEWS)/fbg_fiber_slow.lib
 export ADDITIONAL_FAST_LIBS = $(IHP_DIR)/lib/$(TABLE_SRAM)_fast_1p32V_m55C.lib \
   $(IHP_DIR)/lib/$(BUFFER_SRAM)_fast_1p32V_m55C.lib $(FIBER_VIEWS)/fbg_fiber_fast.lib
+export ADDITIONAL_TYP_LIBS = $(IHP_DIR)/lib/$(TABLE_SRAM)_typ_1p20V_25C.lib \
+  $(IHP_DIR)/lib/$(BUFFER_SRAM)_typ_1p20V_25C.lib $(FIBER_VIEWS)/fbg_fiber_typ.lib
 export ADDITIONAL_LIBS = $(ADDITIONAL_SLOW_LIBS)
 export CORNERS = slow fast
 export LIB_FILES = $(IHP_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(ADDITIONAL_SLOW_LIBS)
-SYNTH_DEPENDS = $(FIBER_STUB) $(FIBER_VIEWS)/fbg_fiber.lef $(FIBER_VIEWS)/fbg_fiber_slow.lib $(FIBER_VIEWS)/fbg_fiber_fast.lib
+SYNTH_DEPENDS = $(FIBER_STUB)
 
 # Synthesis
 export SYNTH_HDL_FRONTEND = slang
@@ -86,3 +89,55 @@ export DETAIL_PLACE_MAX_DISPLACEMENT = 200
 export PLACE_DENSITY = 0.55
 export HOLD_SLACK_MARGIN = 0.05
 export SETUP_SLACK_MARGIN = 0.0
+
+# Clock tree
+# Ports held by case analysis get their buffers and repair in this stage
+export HELD_PORTS = scan_en scan_mode mbist_en* mbist_men mbist_wen mbist_ren
+export HELD_PORT_BUF = sg13g2_buf_4
+export SLEW_MARGIN = 10
+export CAP_MARGIN = 10
+export CTS_SCRIPT = $(TOP_CONFIG_DIR)/cts.tcl
+export CTS_ROOT_BUF = sg13g2_buf_16
+export CTS_BUF_LIST = sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
+export CTS_CLUSTER_SIZE = 8
+export CTS_CLUSTER_DIAMETER = 60
+export CTS_BUF_DISTANCE = 100
+# The partitions' clock pins are reached by a buffered branch through the
+# spines, balanced among them within CLOCK_BALANCE_STEP_NS. The registers'
+# trees are then delayed at their roots until they trail those pins by the
+# partition's own insertion delay from its views.
+export CLOCK_BRANCH_BUF = sg13g2_buf_16
+export CLOCK_REPEAT_DISTANCE = 600
+export CLOCK_BALANCE_BUF = sg13g2_buf_4
+export CLOCK_BALANCE_STEP_NS = 0.15
+export CLOCK_DELAY_CELL = sg13g2_dlygate4sd3_1
+export CLOCK_DELAY_CELL_NS = 1.0
+export CLOCK_DELAY_MAX_BUFFERS = 40
+
+# Global route
+# Routing obstructions keep top-level wires off the partitions on the layers
+# above their own
+export ROUTE_OBSTRUCT_MASTERS = fbg_fiber
+export ROUTE_OBSTRUCT_LAYERS = TopMetal1 TopMetal2
+export ROUTING_LAYER_ADJUSTMENT = Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15 TopMetal2 0.15
+export GRT_CONGESTION_ITERATIONS = 30
+export ANTENNA_DIODE = sg13g2_antennanp
+export ANTENNA_ITERATIONS = 5
+export ANTENNA_MARGIN = 10
+
+# Detailed route, only from a global route without overflow and nearly met
+export ROUTE_MIN_SETUP_NS = -0.1
+export ROUTE_MIN_HOLD_NS = -0.05
+export DETAIL_ROUTE_ITERATIONS = 64
+export ANTENNA_ROUTE_ROUNDS = 3
+
+# Routed ECO, with hold also repaired in the BIST timing run's constraints
+export BIST_SDC = $(PROJECT_ROOT)/constraints/fbg_top_bist.sdc
+export MACRO_SLEW_FRACTION = 0.8
+export MACRO_SLEW_MASTERS = $(SRAM_MASTERS)
+export MACRO_SLEW_BUF = sg13g2_buf_4
+
+# Fill and stream
+export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
+export GDS_FILES = $(IHP_DIR)/gds/sg13g2_stdcell.gds $(IHP_DIR)/gds/$(TABLE_SRAM).gds \
+  $(IHP_DIR)/gds/$(BUFFER_SRAM).gds $(FIBER_VIEWS)/final.gds

@@ -63,9 +63,11 @@ set core_y0 [microns [$core yMin]]
 set core_x1 [microns [$core xMax]]
 set core_y1 [microns [$core yMax]]
 set west_x [snap_up [expr { $core_x0 + $spine }] 0.48]
-set east_x [snap_up [expr { $west_x + $partition_w + $channel }] 0.48]
+
+# Snap the east column and the upper row down, so that no channel exceeds 40 um
+set east_x [snap_down [expr { $west_x + $partition_w + $channel }] 0.48]
 set lower_y [snap_up $core_y0 0.42]
-set upper_y [snap_up [expr { $lower_y + $partition_h + $channel }] 0.42]
+set upper_y [snap_down [expr { $lower_y + $partition_h + $channel }] 0.42]
 set sites [list \
   [list $west_x $upper_y $::env(FIBER_WEST_ORIENT)] \
   [list $west_x $lower_y $::env(FIBER_WEST_ORIENT)] \

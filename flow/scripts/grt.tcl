@@ -4,7 +4,23 @@ source $::env(FLOW_DIR)/scripts/setup.tcl
 set ::clock_tree_built 1
 load_stage cts
 
-# Route signals on Metal2 to Metal5, with the channel's layer adjustments
+# Obstruct the named blocks on the layers above their own routing, so that
+# no top-level wire crosses them
+set block [ord::get_db_block]
+if { [info exists ::env(ROUTE_OBSTRUCT_MASTERS)] } {
+  set tech [ord::get_db_tech]
+  foreach inst [$block getInsts] {
+    if { [[$inst getMaster] getName] ni $::env(ROUTE_OBSTRUCT_MASTERS) } { continue }
+    set box [$inst getBBox]
+    foreach layer $::env(ROUTE_OBSTRUCT_LAYERS) {
+      odb::dbObstruction_create $block [$tech findLayer $layer] \
+        [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+    }
+    puts "[$inst getName]: obstructed on $::env(ROUTE_OBSTRUCT_LAYERS)"
+  }
+}
+
+# Route signals with the layer adjustments
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 foreach {layer adjustment} $::env(ROUTING_LAYER_ADJUSTMENT) {
   set_global_routing_layer_adjustment $layer $adjustment
@@ -68,7 +84,6 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators
 # Keep the figures that detailed routing is judged on
 set wns [expr { [sta::worst_slack_cmd max] / 1e-9 }]
 set hold [expr { [sta::worst_slack_cmd min] / 1e-9 }]
-set block [ord::get_db_block]
 odb::dbStringProperty_create $block grt_figures [list $overflow $wns $hold]
 puts [format "global route: overflow %s, setup %.3f ns, hold %.3f ns" $overflow $wns $hold]
 
