@@ -3,7 +3,8 @@
 LEVELS = fbg_fiber fbg_top
 FLOW = $(MAKE) --no-print-directory -f flow/Makefile
 
-.PHONY: all ci bench mutants coverage cases model fiber top placed early check-floorplan pictures fiber-routed signoff
+.PHONY: all ci bench mutants coverage cases model fiber top placed early check-floorplan pictures fiber-routed \
+  routed handoff signoff
 
 all: placed
 
@@ -36,9 +37,9 @@ cases:
 	python3 tests/gen_fiber_cases.py
 	python3 tests/gen_top_cases.py
 
-# Physical flow through placement
+# Physical flow: the partition to GDS with its views, the top through placement
 fiber:
-	$(FLOW) LEVEL=fbg_fiber placed views
+	$(FLOW) LEVEL=fbg_fiber gds views
 
 top: fiber
 	$(FLOW) LEVEL=fbg_top placed
@@ -46,8 +47,9 @@ top: fiber
 placed: top
 
 # Early sign-off runs on the placed partition and the top's netlist
-early: fiber
-	$(FLOW) LEVEL=fbg_top synth
+early:
+	$(FLOW) LEVEL=fbg_fiber placed early-views
+	$(FLOW) LEVEL=fbg_top synth FIBER_VIEWS=$(CURDIR)/build/fbg_fiber/early
 	signoff run signoff/fbg_fiber.toml --early build/fbg_fiber/placed.odb --out build/signoff/fbg_fiber.early
 	signoff run signoff/fbg_top.toml --early build/fbg_top/synth.v --out build/signoff/fbg_top.early
 
@@ -64,16 +66,54 @@ pictures: top
 fiber-routed:
 	$(FLOW) LEVEL=fbg_fiber gds
 
-# Every level to GDS, the sign-off command and the own checks. Each step runs
-# even when an earlier one fails, and the target fails if any did. The top is
-# not routed yet, so the target ends by failing on it.
-signoff:
-	-$(FLOW) LEVEL=fbg_fiber gds
-	-signoff run signoff/fbg_fiber.toml --out build/signoff/fbg_fiber
-	-$(FLOW) LEVEL=fbg_fiber check-clock CLOCK_DB=$(CURDIR)/build/fbg_fiber/final.odb
-	-$(MAKE) --no-print-directory scan-shift reset-xcheck sample-latency
-	@echo "make signoff: fbg_top has no clock tree, routing or GDS yet, so its sign-off run and flat timing are not made"
-	@exit 1
+# Both levels to GDS with their hand-off views
+routed:
+	$(FLOW) LEVEL=fbg_fiber gds views
+	$(FLOW) LEVEL=fbg_top gds
+	$(MAKE) --no-print-directory handoff
 
-# Own checks: scan shift, four-state reset and sample latency
+# Hand-off views of both levels, copied from the build into one folder each
+HANDOFF = build/handoff
+handoff:
+	@for level in $(LEVELS); do mkdir -p $(HANDOFF)/$$level; \
+	  cp build/$$level/final.gds build/$$level/final.v build/$$level/final.spef $(HANDOFF)/$$level/ || exit 1; \
+	  cp constraints/$${level}_func.sdc constraints/$${level}_shift.sdc $(HANDOFF)/$$level/ || exit 1; \
+	done
+	cp build/fbg_fiber/fbg_fiber.lef build/fbg_fiber/fbg_fiber_slow.lib build/fbg_fiber/fbg_fiber_typ.lib \
+	  build/fbg_fiber/fbg_fiber_fast.lib $(HANDOFF)/fbg_fiber/
+	@ls $(HANDOFF)/*
+
+# Every level to GDS, the sign-off command at both levels and the own checks.
+# Each step runs even when an earlier one fails, and the target fails at the
+# end if any did.
+SIGNOFF_FAILED = build/signoff/failed
+define signoff_step
+	@echo "== make signoff: $(1)"
+	@$(2) || echo "$(1)" >> $(SIGNOFF_FAILED)
+endef
+
+signoff:
+	@mkdir -p build/signoff
+	@rm -f $(SIGNOFF_FAILED)
+	$(call signoff_step,fbg_fiber to GDS and views,$(FLOW) LEVEL=fbg_fiber gds views)
+	$(call signoff_step,fbg_fiber sign-off,signoff run signoff/fbg_fiber.toml --out build/signoff/fbg_fiber)
+	$(call signoff_step,fbg_top supply feed points,$(FLOW) LEVEL=fbg_top sources)
+	$(call signoff_step,fbg_top to GDS,$(FLOW) LEVEL=fbg_top gds)
+	$(call signoff_step,fbg_top sign-off,signoff run signoff/fbg_top.toml --out build/signoff/fbg_top)
+	$(call signoff_step,hand-off views,$(MAKE) --no-print-directory handoff)
+	$(call signoff_step,fbg_fiber clock tree,$(FLOW) LEVEL=fbg_fiber check-clock CLOCK_DB=$(CURDIR)/build/fbg_fiber/final.odb)
+	$(call signoff_step,fbg_top clock tree,$(FLOW) LEVEL=fbg_top check-clock CLOCK_DB=$(CURDIR)/build/fbg_top/final.odb)
+	$(call signoff_step,own checks,$(MAKE) --no-print-directory scan-shift reset-xcheck sample-latency)
+	$(call signoff_step,layout checks,$(MAKE) --no-print-directory check-layout)
+	$(call signoff_step,flat timing,$(MAKE) --no-print-directory flat-timing)
+	$(call signoff_step,IR drop of both levels,$(MAKE) --no-print-directory ir-sum)
+	$(call signoff_step,BIST timing,$(MAKE) --no-print-directory bist-timing bist-timing-top)
+	@if [ -f $(SIGNOFF_FAILED) ]; then echo "make signoff: failed:"; sed 's/^/  /' $(SIGNOFF_FAILED); exit 1; fi
+	@echo "make signoff: every step passed"
+
+# Own checks: scan shift, four-state reset, sample latency, layout geometry,
+# flat timing, IR drop of both levels and BIST timing
 include tests/own_checks.mk
+include tests/layout_checks.mk
+include tests/flat_timing.mk
+include tests/bist_timing.mk

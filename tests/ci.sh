@@ -81,7 +81,8 @@ levels() {
 
 # Four-state reset and sample latency on the RTL, each also on its bad input
 own() {
-    make --no-print-directory reset-xcheck reset-xcheck-bad sample-latency sample-latency-bad
+    make --no-print-directory reset-xcheck reset-xcheck-bad sample-latency sample-latency-bad \
+        check-layout-bad ir-sum-bad
 }
 
 start model model

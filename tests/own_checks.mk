@@ -19,19 +19,19 @@ define must_fail
 	echo "PASS: the check failed on its bad input as expected"
 endef
 
-# Placed and stitched databases, from the flow when they are missing
-$(OWN_ROOT)/build/fbg_fiber/spares.odb:
-	$(OWN_FLOW) LEVEL=fbg_fiber spares
-$(OWN_ROOT)/build/fbg_top/resize.odb:
-	$(OWN_FLOW) LEVEL=fbg_top resize
+# Final databases, from the flow when they are missing
+$(OWN_ROOT)/build/fbg_fiber/final.odb:
+	$(OWN_FLOW) LEVEL=fbg_fiber final
+$(OWN_ROOT)/build/fbg_top/final.odb:
+	$(OWN_FLOW) LEVEL=fbg_top final
 
 # Netlists of those databases
-$(OWN)/fbg_fiber.v: $(OWN_ROOT)/build/fbg_fiber/spares.odb $(OWN_TESTS)/scan_shift.tcl
+$(OWN)/fbg_fiber.v: $(OWN_ROOT)/build/fbg_fiber/final.odb $(OWN_TESTS)/scan_shift.tcl
 	@mkdir -p $(OWN)
 	SCAN_DB=$< SCAN_NETLIST=$@.tmp openroad -exit -no_init -no_splash -threads 1 $(OWN_TESTS)/scan_shift.tcl \
 	  > $(OWN)/fbg_fiber_netlist.log 2>&1 || (tail -20 $(OWN)/fbg_fiber_netlist.log; exit 1)
 	mv $@.tmp $@
-$(OWN)/fbg_top.v: $(OWN_ROOT)/build/fbg_top/resize.odb $(OWN_TESTS)/scan_shift.tcl
+$(OWN)/fbg_top.v: $(OWN_ROOT)/build/fbg_top/final.odb $(OWN_TESTS)/scan_shift.tcl
 	@mkdir -p $(OWN)
 	SCAN_DB=$< SCAN_NETLIST=$@.tmp openroad -exit -no_init -no_splash -threads 1 $(OWN_TESTS)/scan_shift.tcl \
 	  > $(OWN)/fbg_top_netlist.log 2>&1 || (tail -20 $(OWN)/fbg_top_netlist.log; exit 1)

@@ -1,4 +1,4 @@
-# Netlist of a placed database
+# Netlist of a database
 
 foreach name {SCAN_DB SCAN_NETLIST} {
   if { ![info exists ::env($name)] } {
