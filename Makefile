@@ -66,21 +66,24 @@ pictures: top
 fiber-routed:
 	$(FLOW) LEVEL=fbg_fiber gds
 
-# Both levels to GDS with their hand-off views
+# Both levels to GDS with their views
 routed:
 	$(FLOW) LEVEL=fbg_fiber gds views
-	$(FLOW) LEVEL=fbg_top gds
-	$(MAKE) --no-print-directory handoff
+	$(FLOW) LEVEL=fbg_top gds views
 
-# Hand-off views of both levels, copied from the build into one folder each
+# Hand-off views of both levels in one folder each. The SPEFs are those of
+# each level's sign-off run, with the corner's maximum or minimum RC.
 HANDOFF = build/handoff
 handoff:
-	@for level in $(LEVELS); do mkdir -p $(HANDOFF)/$$level; \
-	  cp build/$$level/final.gds build/$$level/final.v build/$$level/final.spef $(HANDOFF)/$$level/ || exit 1; \
-	  cp constraints/$${level}_func.sdc constraints/$${level}_shift.sdc $(HANDOFF)/$$level/ || exit 1; \
+	@for level in $(LEVELS); do \
+	  out=$(HANDOFF)/$$level; mkdir -p $$out; \
+	  cp build/$$level/final.gds $$out/$$level.gds && cp build/$$level/final.v $$out/$$level.v && \
+	  cp build/$$level/$$level.lef build/$$level/$${level}_slow.lib build/$$level/$${level}_typ.lib \
+	    build/$$level/$${level}_fast.lib $$out/ && \
+	  cp build/signoff/$$level/parasitics/slow_1p08V_125C.spef $$out/$${level}_slow.spef && \
+	  cp build/signoff/$$level/parasitics/fast_1p32V_m40C.spef $$out/$${level}_fast.spef && \
+	  cp constraints/$${level}_func.sdc constraints/$${level}_shift.sdc $$out/ || exit 1; \
 	done
-	cp build/fbg_fiber/fbg_fiber.lef build/fbg_fiber/fbg_fiber_slow.lib build/fbg_fiber/fbg_fiber_typ.lib \
-	  build/fbg_fiber/fbg_fiber_fast.lib $(HANDOFF)/fbg_fiber/
 	@ls $(HANDOFF)/*
 
 # Every level to GDS, the sign-off command at both levels and the own checks.
@@ -98,7 +101,7 @@ signoff:
 	$(call signoff_step,fbg_fiber to GDS and views,$(FLOW) LEVEL=fbg_fiber gds views)
 	$(call signoff_step,fbg_fiber sign-off,signoff run signoff/fbg_fiber.toml --out build/signoff/fbg_fiber)
 	$(call signoff_step,fbg_top supply feed points,$(FLOW) LEVEL=fbg_top sources)
-	$(call signoff_step,fbg_top to GDS,$(FLOW) LEVEL=fbg_top gds)
+	$(call signoff_step,fbg_top to GDS and views,$(FLOW) LEVEL=fbg_top gds views)
 	$(call signoff_step,fbg_top sign-off,signoff run signoff/fbg_top.toml --out build/signoff/fbg_top)
 	$(call signoff_step,hand-off views,$(MAKE) --no-print-directory handoff)
 	$(call signoff_step,fbg_fiber clock tree,$(FLOW) LEVEL=fbg_fiber check-clock CLOCK_DB=$(CURDIR)/build/fbg_fiber/final.odb)

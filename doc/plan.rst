@@ -196,11 +196,27 @@ than a plain one (sg13g2_dfrbp_1, 52.6 um2), and the tree and repairs add more
 later. Note that sign-off's utilization figure counts the SRAMs too and will
 read about (0.40 + 1.966) / 2.84 = 83% for this outline.
 
-The first placements replaced this estimate with a measurement. After scan
-replacement the cells take 0.522 mm2 (run fiber-4), so the floorplan script
-sets the channel from that area at 52% and the outline comes to 1,630 x
-1,932 um (the record of the partition outline in runs/ gives the arithmetic).
-The outline stays open until RTL freeze.
+The first placements replaced this estimate with a measurement, and the
+outline was fixed at RTL freeze (commit 0185e44) from it. After scan
+replacement the partition's cells take 522,041 um2 (29,704 cells, scan stage
+of run fiber-7), and the outline follows from them.
+
+===============================  ==============================================  =============
+Quantity                         Derivation                                      Result
+===============================  ==============================================  =============
+cell area after scan             29,704 cells, measured                          522,041 um2
+row area at 52%                  522,041 / 0.52                                  1,003,925 um2
+row width                        1,630 - 2 x 5                                   1,620 um
+channel height                   1,003,925 / 1,620                               619.7 um
+outline height                   2 x (5 + 626.7 + 20) + 619.7 + 2 x 3.78,        1,931.58 um
+                                 rounded up to whole rows of 3.78 um
+outline                          1,630 x 1,931.58 um                             3,148,475 um2
+===============================  ==============================================  =============
+
+The floorplan script now takes the height as fixed (``DIE_HEIGHT``). The core
+that is left after the SRAMs and their keep-outs is 1,008,475 um2, so the
+utilization comes to 51.8% (``make check-layout``). The die area of
+3,148,475 um2 is the figure for the partition's outline goal.
 
 The partition has 375 signal pins: ``clk`` and ``rst_n``, 32 for the feed, 11
 for ``ctl_``, 41 for ``cfg_``, 67 for ``res_``, 212 for ``mbist_`` and 10 for
@@ -294,7 +310,16 @@ and no exception, and the two trees are balanced as one.
 
 The top's tree reaches each partition's clock pin early by that partition's
 insertion delay, taken from its timing view, and the partitions' registers are
-then clocked with the top's. Inside the partition, the SRAMs' clock pins are
+then clocked with the top's. The partitions' clock pins are taken off ``clk``
+before the tree is built and get a branch of their own: a buffer at the port,
+a trunk along the band to each spine and down it, and one leg for each
+partition, with a repeater every 600 um. Delay buffers in front of the earlier
+legs balance the four pins. The tree builder then makes the register trees of
+``clk`` and ``axi_clk``, with the top's SRAMs on the ``clk`` tree, and each
+register tree is delayed at its root until the ``clk`` registers trail the
+partition pins by the partition's mean register arrival at the slow corner
+(2.59 ns, written beside each timing view) and the ``axi_clk`` registers match
+the ``clk`` registers. Inside the partition, the SRAMs' clock pins are
 taken from the tree ahead of the registers, with an advance of at least 1.0 ns
 at the slow corner and 0.45 ns at the fast corner, measured at the pins. The
 advance serves the read path, and it is also what meets the SRAMs' input hold
@@ -492,6 +517,10 @@ that:
 * The frozen RTL and scripts stay as they are, and the flow rebuilds the
   frozen database from them. A change is a patch in ``eco/`` and a script on
   the routed database, with its own sign-off configuration.
+
+The RTL is frozen at commit 0185e44, the last change under ``rtl/``. From
+then on an RTL change needs a reason from a report, a review or a failing test,
+and it is made as such a patch.
 
 Because the pins and outline stay fixed, the top is not rebuilt after a
 partition change. Only the partition's views and the flat timing are redone.

@@ -46,3 +46,11 @@ fiber-7,fbg_fiber,final,2.271,0.00,0.072,,87788,644047,64.5,SRAM lead 1.903 ns s
 top-9,fbg_top,place,-3.672,-68.29,-0.443,0.194 gpl,20812,404938,9.7,SRAMs centred over the two columns instead of side by side in the middle of the band
 top-9,fbg_top,resize,0.298,0.00,-0.580,4223 grt,21903,421794,10.1,slow-corner target met
 top-9,fbg_top,global route trial,,,,161 grt,21903,421794,10.1,partitions obstructed on every routing layer; 55 in the band and 60 in the channel between the partition rows
+fiber-8,fbg_fiber,eco,2.272,0.00,0.072,0 drt,40148,644119,64.6,from the route of fiber-7; a buffer in front of 8 SRAM inputs on 5 nets over 80% of their slew limit; 41 nets rerouted
+fiber-8,fbg_fiber,final,2.271,0.00,0.072,,87788,644119,64.6,full sign-off SIGNOFF PASS (setup 1.651 ns func slow; hold 0.071 ns fast); views written from this layout
+top-10,fbg_top,resize,0.433,0.00,-0.561,4544 grt,21838,421135,10.1,partition views from the routed fiber-8; scan_mode buffered and repaired as a held port
+top-10,fbg_top,cts,0.021,0.00,0.024,,25331,510699,12.3,partition branch and register-tree root delays; reset pins' input delay without a reference pin
+top-10,fbg_top,grt,,,,74 grt,,,,partitions obstructed on TopMetal1 and TopMetal2 with the partition's layer adjustments; stopped after repair failed to legalize 44 buffers
+top-11,fbg_top,resize,0.219,0.00,-0.531,4525 grt,22040,425475,10.2,SRAMs 70 um above the partitions; channels snapped down to 39.92 and 39.90 um
+top-11,fbg_top,cts,0.064,0.00,0.030,,25383,511512,12.3,clk registers trail the partition pins by 2.529 ns against 2.587 (slow); axi_clk within 0.013 ns of clk
+top-11,fbg_top,grt,-0.001,0.00,-0.058,0 grt,26397,525717,12.6,layer adjustments 0.3 Metal2 0.2 Metal3 0.1 above; buffers moved off the keep-outs before legalizing

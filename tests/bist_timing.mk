@@ -26,16 +26,7 @@ define bist_run
 	@exit $$(cat $(6)/status)
 endef
 
-# Run a command that must fail with exit status 1 and print the expected text
-# Arguments: log, expected text, command.
-define bist_must_fail
-	@mkdir -p $(dir $(1))
-	@echo "== $(notdir $(basename $(1))), which must fail"
-	@$(3) > $(1) 2>&1; status=$$?; grep "^MISS" $(1) | head -8; tail -1 $(1); \
-	if [ $$status -ne 1 ]; then echo "FAIL: exit status $$status on the bad input, expected 1 (see $(1))"; exit 1; fi; \
-	grep -qF -- "$(2)" $(1) || { echo "FAIL: no '$(2)' in $(1)"; exit 1; }; \
-	echo "PASS: the check failed on its bad input as expected"
-endef
+# Bad inputs use must_fail from own_checks.mk, which the Makefile includes first
 
 # The routed partition comes from the flow when it is missing (see own_checks.mk)
 
@@ -75,15 +66,15 @@ BIST_BAD = $(BIST)/bad
 BIST_BAD_RUN = $(call bist_settings,fbg_fiber,slow,$(BIST_FIBER)/final.odb,$(1),$(2),$(BIST_BAD)/$(3)) $(BIST_OPENROAD)
 
 bist-timing-bad: $(BIST_FIBER)/final.odb
-	$(call bist_must_fail,$(BIST_BAD)/strobes_held.log,MISS: no BIST path found to any of the,\
+	$(call must_fail,$(BIST_BAD)/strobes_held.log,MISS: no BIST path found to any of the,\
 	  $(call BIST_BAD_RUN,$(BIST_FIBER)/final.spef,$(BIST_FIBER_SDC) $(BIST_CASES)/strobes_held.sdc,strobes_held))
-	$(call bist_must_fail,$(BIST_BAD)/fast_clock.log,BIST endpoints miss setup,\
+	$(call must_fail,$(BIST_BAD)/fast_clock.log,BIST endpoints miss setup,\
 	  $(call BIST_BAD_RUN,$(BIST_FIBER)/final.spef,$(BIST_FIBER_SDC) $(BIST_CASES)/fast_clock.sdc,fast_clock))
 	@mkdir -p $(BIST_BAD)
 	patch -s -r - -o $(BIST_BAD)/readback_unbudgeted.sdc $(BIST_FIBER_SDC) $(BIST_CASES)/readback_unbudgeted.patch
-	$(call bist_must_fail,$(BIST_BAD)/readback_unbudgeted.log,unconstrained endpoints,\
+	$(call must_fail,$(BIST_BAD)/readback_unbudgeted.log,unconstrained endpoints,\
 	  $(call BIST_BAD_RUN,$(BIST_FIBER)/final.spef,$(BIST_BAD)/readback_unbudgeted.sdc,readback_unbudgeted))
-	$(call bist_must_fail,$(BIST_BAD)/no_parasitics.log,MISS: missing inputs,\
+	$(call must_fail,$(BIST_BAD)/no_parasitics.log,MISS: missing inputs,\
 	  $(call BIST_BAD_RUN,$(BIST_BAD)/none.spef,$(BIST_FIBER_SDC),no_parasitics))
-	$(call bist_must_fail,$(BIST_BAD)/ports_only.log,drivers with loads have no parasitics,\
+	$(call must_fail,$(BIST_BAD)/ports_only.log,drivers with loads have no parasitics,\
 	  $(call BIST_BAD_RUN,$(BIST_CASES)/ports_only.spef,$(BIST_FIBER_SDC),ports_only))

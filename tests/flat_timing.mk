@@ -26,16 +26,7 @@ IR_TOP_RUN = $(FLAT_ROOT)/build/signoff/fbg_top
 
 .PHONY: flat-timing flat-timing-fiber flat-timing-bad ir-sum ir-sum-bad
 
-# Run a command that must fail with exit status 1 and print the expected text
-# Arguments: log, expected text, command.
-define flat_must_fail
-	@mkdir -p $(dir $(1))
-	@echo "== $(notdir $(basename $(1))), which must fail"
-	@$(3) > $(1) 2>&1; status=$$?; grep "^MISS\|^FAIL:" $(1) | head -8; tail -1 $(1); \
-	if [ $$status -ne 1 ]; then echo "FAIL: exit status $$status on the bad input, expected 1 (see $(1))"; exit 1; fi; \
-	grep -qF -- "$(2)" $(1) || { echo "FAIL: no '$(2)' in $(1)"; exit 1; }; \
-	echo "PASS: the check failed on its bad input as expected"
-endef
+# Bad inputs use must_fail from own_checks.mk, which the Makefile includes first
 
 # Run one session, add its results line to a table and count it if it fails
 # Arguments: session name, table, settings.
@@ -90,10 +81,10 @@ $(FLAT_STANDIN): $(FLAT_ROOT)/build/fbg_top/resize.odb
 
 # The stand-in top without its SPEF, and the partition with clk at 5 ns
 flat-timing-bad: $(FLAT_STANDIN)
-	$(call flat_must_fail,$(FLAT_BUILD)/bad/standin_no_spef.log,FAIL: no SPEF of fbg_top,\
+	$(call must_fail,$(FLAT_BUILD)/bad/standin_no_spef.log,FAIL: no SPEF of fbg_top,\
 	  env FLAT_NETLISTS="$(FLAT_STANDIN) $(FLAT_FIBER_NETLIST)" FLAT_SPEF=$(FLAT_BUILD)/standin/fbg_top.spef \
 	  FLAT_OUT=$(FLAT_BUILD)/bad/standin_no_spef $(FLAT_STA))
-	$(call flat_must_fail,$(FLAT_BUILD)/bad/fbg_fiber_5ns.log,MISS: setup slack -,\
+	$(call must_fail,$(FLAT_BUILD)/bad/fbg_fiber_5ns.log,MISS: setup slack -,\
 	  env FLAT_DESIGN=fbg_fiber FLAT_NETLISTS=$(FLAT_FIBER_NETLIST) FLAT_SPEF=$(FLAT_FIBER_SPEF_slow) FLAT_BLOCK_PATHS= \
 	  FLAT_SDC=$(FLAT_CASES)/fbg_fiber_func_5ns.sdc FLAT_OUT=$(FLAT_BUILD)/bad/fbg_fiber_5ns $(FLAT_STA))
 
@@ -114,7 +105,7 @@ ir-sum-bad:
 	@python3 $(FLAT_ROOT)/tests/ir_sum.py $(IR_CASES)/fiber $(IR_CASES)/top > $(IR_BUILD)/bad/control.log 2>&1 \
 	  || { cat $(IR_BUILD)/bad/control.log; echo "FAIL: the control case failed"; exit 1; }
 	@tail -1 $(IR_BUILD)/bad/control.log
-	$(call flat_must_fail,$(IR_BUILD)/bad/top_over.log,MISS: VDD drops 38.400 mV = 3.200% of 1.2 V,\
+	$(call must_fail,$(IR_BUILD)/bad/top_over.log,MISS: VDD drops 38.400 mV = 3.200% of 1.2 V,\
 	  python3 $(FLAT_ROOT)/tests/ir_sum.py $(IR_CASES)/fiber $(IR_BUILD)/bad/top_over)
-	$(call flat_must_fail,$(IR_BUILD)/bad/top_no_voltage.log,VSS.voltage.csv has no column Voltage,\
+	$(call must_fail,$(IR_BUILD)/bad/top_no_voltage.log,VSS.voltage.csv has no column Voltage,\
 	  python3 $(FLAT_ROOT)/tests/ir_sum.py $(IR_CASES)/fiber $(IR_BUILD)/bad/top_no_voltage)

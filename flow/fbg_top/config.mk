@@ -55,6 +55,8 @@ export FIBER_EAST_ORIENT = MY
 export SRAM_MASTERS = $(TABLE_SRAM) $(BUFFER_SRAM)
 export SRAM_ORIENT = MX
 export SRAM_HALO = 20 5
+# The gap under the SRAMs carries the band's east-west wires past them
+export SRAM_BAND_GAP = 70
 export PARTITION_HALO = 5
 export PIN_EDGE = north
 export PIN_LAYER = Metal4
@@ -119,15 +121,17 @@ export CLOCK_DELAY_MAX_BUFFERS = 40
 # above their own
 export ROUTE_OBSTRUCT_MASTERS = fbg_fiber
 export ROUTE_OBSTRUCT_LAYERS = TopMetal1 TopMetal2
-export ROUTING_LAYER_ADJUSTMENT = Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15 TopMetal2 0.15
+# The top's cells are sparse, so it keeps more of each layer than the partition
+export ROUTING_LAYER_ADJUSTMENT = Metal2 0.3 Metal3 0.2 Metal4 0.1 Metal5 0.1 TopMetal1 0.1 TopMetal2 0.1
 export GRT_CONGESTION_ITERATIONS = 30
 export ANTENNA_DIODE = sg13g2_antennanp
 export ANTENNA_ITERATIONS = 5
 export ANTENNA_MARGIN = 10
 
-# Detailed route, only from a global route without overflow and nearly met
+# Detailed route, only from a global route without overflow and nearly met.
+# Hold is repaired again on the extracted routes.
 export ROUTE_MIN_SETUP_NS = -0.1
-export ROUTE_MIN_HOLD_NS = -0.05
+export ROUTE_MIN_HOLD_NS = -0.1
 export DETAIL_ROUTE_ITERATIONS = 64
 export ANTENNA_ROUTE_ROUNDS = 3
 

@@ -76,13 +76,13 @@ set sites [list \
 place_macros $partitions $sites partition
 set band_y [expr { $upper_y + $partition_h }]
 
-# Place the SRAMs at the foot of the band in MX, pin edges north to the logic,
+# Place the SRAMs near the foot of the band in MX, pin edges north to the logic,
 # the gate table centred over the west column and the result buffer over the
 # east one. Side by side in the middle they left the band's middle too little
 # room for the north pins and the turns of both spines' buses.
 lassign $::env(SRAM_HALO) pin_halo side_halo
 set centre [expr { $die_w / 2.0 }]
-set sram_y [snap_up [expr { $band_y + $channel }] 0.42]
+set sram_y [snap_up [expr { $band_y + $::env(SRAM_BAND_GAP) }] 0.42]
 foreach inst $srams {
   set master [$inst getMaster]
   set width [microns [$master getWidth]]

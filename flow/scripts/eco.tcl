@@ -113,6 +113,7 @@ proc macro_slew_buffers {} {
 }
 macro_slew_buffers
 global_connect
+evict_blocked_cells
 detailed_placement -max_displacement $::env(DETAIL_PLACE_MAX_DISPLACEMENT)
 check_placement -verbose
 

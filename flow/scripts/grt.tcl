@@ -53,6 +53,7 @@ report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 global_route -start_incremental
+evict_blocked_cells
 detailed_placement -max_displacement $::env(DETAIL_PLACE_MAX_DISPLACEMENT)
 route_globally -end_incremental -congestion_report_file $::build/grt_congestion_design.rpt
 
@@ -62,6 +63,7 @@ repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -sequence "unbuffe
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 global_connect
 global_route -start_incremental
+evict_blocked_cells
 detailed_placement -max_displacement $::env(DETAIL_PLACE_MAX_DISPLACEMENT)
 route_globally -end_incremental -congestion_report_file $::build/grt_congestion_timing.rpt
 
