@@ -61,6 +61,8 @@ check-floorplan: top
 pictures: top
 	$(FLOW) LEVEL=fbg_fiber picture
 	$(FLOW) LEVEL=fbg_top picture
+	$(FLOW) LEVEL=fbg_fiber picture PICTURE_STAGE=final
+	$(FLOW) LEVEL=fbg_top picture PICTURE_STAGE=final
 
 # Partition to GDS
 fiber-routed:

@@ -216,10 +216,11 @@ check-floorplan-bad:
 	    { echo "FAIL: no miss for $$expected"; exit 1; }; \
 	done; echo "PASS: check_floorplan rejected the bad case"
 
-# Layout picture of the placed level, drawn by the GUI without a display
-PICTURE = $(PROJECT_ROOT)/runs/$(LEVEL)_placed.png
-picture: $(BUILD)/placed.odb $(SCRIPTS)/layout_image.tcl
-	QT_QPA_PLATFORM=offscreen PICTURE_PNG=$(PICTURE) PICTURE_WIDTH=480 \
+# Layout picture of the placed or final level, drawn by the GUI without a display
+PICTURE_STAGE ?= placed
+PICTURE = $(PROJECT_ROOT)/runs/$(LEVEL)_$(PICTURE_STAGE).png
+picture: $(BUILD)/$(PICTURE_STAGE).odb $(SCRIPTS)/layout_image.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_PNG=$(PICTURE) PICTURE_WIDTH=480 PICTURE_STAGE=$(PICTURE_STAGE) \
 	  openroad -no_init -no_splash -gui -exit $(SCRIPTS)/layout_image.tcl > $(BUILD)/logs/picture.log 2>&1
 	@ls -l $(PICTURE)
 

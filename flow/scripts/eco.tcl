@@ -29,9 +29,11 @@ proc net_pins {} {
 }
 set before [net_pins]
 
-# Insert hold buffers and legalize them. Slew repair stays with global
-# routing: here its long-wire buffers drove up to 390 fF once routed.
+# Repair setup by sizing and buffering, insert hold buffers, and legalize
+# them. Slew repair stays with global routing: here its long-wire buffers
+# drove up to 390 fF once routed.
 global_route -start_incremental
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -sequence "sizeup,swap,buffer"
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 
 # Repair hold on the BIST paths as well, with the strobes released at the

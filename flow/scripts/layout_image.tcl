@@ -1,6 +1,6 @@
-# Layout picture of the placed level
+# Layout picture of a stage of the level
 
-read_db $::env(BUILD)/placed.odb
+read_db $::env(BUILD)/$::env(PICTURE_STAGE).odb
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
