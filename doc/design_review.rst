@@ -272,8 +272,10 @@ Cases from the second reading
      - A separate timing run releases the BIST strobes at a test clock of
        20 MHz (50 ns), and setup and hold are repaired on those paths at
        every corner.
-     - BIST timing run, both corners
-     - planned, not yet built
+     - BIST timing run, both corners (``make bist-timing``,
+       ``make bist-timing-top``)
+     - partition passes (635 endpoints, hold +0.057 ns fast); the top's
+       ECO repairs hold on these paths
    * - C5
      - A gate that has not opened by the next trigger adds nothing, so the
        point keeps stale data from an older sweep, which is reported as valid.

@@ -71,9 +71,11 @@ test overwrites SRAM 16 and the table has no other copy. The templates and dark
 offsets are registers and are not touched.
 
 Run the controller with ``clk`` at 20 MHz (50 ns) or slower. The BIST paths are
-removed from both signed-off modes by case analysis, and the timing run that
-covers them at 50 ns is planned and not yet made. Until it is, no timing report
-covers those paths at any clock.
+removed from both signed-off modes by case analysis. A timing run of its own
+(``make bist-timing bist-timing-top``, constraints ``fbg_fiber_bist.sdc`` and
+``fbg_top_bist.sdc``) releases the strobes with both clocks at 50 ns and times
+those paths at the slow and fast corners, and the top's routed ECO repairs
+hold on them. The sign-off command does not run this mode.
 
 Scan chains
 -----------

@@ -114,6 +114,9 @@ export ANTENNA_ROUTE_ROUNDS = 3
 
 # Routed ECO: a buffer in front of macro inputs whose slew at the slow corner
 # exceeds this fraction of their Liberty limit (sign-off reads them slower)
+# The extraction here is nominal, while sign-off's slow corner has 12% more
+# capacitance, so setup is repaired with a margin
+export ECO_SETUP_MARGIN = 0.15
 export MACRO_SLEW_FRACTION = 0.8
 export MACRO_SLEW_MASTERS = $(SRAM)
 export MACRO_SLEW_BUF = sg13g2_buf_4

@@ -137,6 +137,9 @@ export ANTENNA_ROUTE_ROUNDS = 3
 
 # Routed ECO, with hold also repaired in the BIST timing run's constraints
 export BIST_SDC = $(PROJECT_ROOT)/constraints/fbg_top_bist.sdc
+# The extraction here is nominal, while sign-off's slow corner has 12% more
+# capacitance, so setup is repaired with a margin
+export ECO_SETUP_MARGIN = 0.15
 export MACRO_SLEW_FRACTION = 0.8
 export MACRO_SLEW_MASTERS = $(SRAM_MASTERS)
 export MACRO_SLEW_BUF = sg13g2_buf_4

@@ -33,12 +33,13 @@ set before [net_pins]
 # them. Slew repair stays with global routing: here its long-wire buffers
 # drove up to 390 fF once routed.
 global_route -start_incremental
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -sequence "sizeup,swap,buffer"
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -sequence "unbuffer,sizeup,swap,buffer"
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 
 # Repair hold on the BIST paths as well, with the strobes released at the
 # test clock. Case analysis hides those paths in both signed-off modes.
 if { [info exists ::env(BIST_SDC)] } {
+  unset_case_analysis [get_ports $::env(HELD_PORTS)]
   read_sdc $::env(BIST_SDC)
   report_worst_slack -min -digits 3
   repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
