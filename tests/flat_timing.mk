@@ -79,8 +79,22 @@ $(FLAT_STANDIN): $(FLAT_ROOT)/build/fbg_top/resize.odb
 	  || { tail -5 $(@D)/netlist.log; exit 1; }
 	mv $@.tmp $@
 
-# The stand-in top without its SPEF, and the partition with clk at 5 ns
+# Hand-written top with two copies of a partition whose cell names contain a
+# slash, which must pass, and the same with one partition net left out of its SPEF
+FLAT_CROSSING = env FLAT_DESIGN=crossing_top FLAT_NETLISTS="$(FLAT_CASES)/crossing_top.v $(FLAT_CASES)/crossing_partition.v" \
+  FLAT_SPEF=$(FLAT_CASES)/crossing_top.spef FLAT_BLOCK_PATHS="u_part0 u_part1" FLAT_SDC=$(FLAT_CASES)/crossing_top.sdc FLAT_SRAMS=
+
+# The crossing cases, the stand-in top without its SPEF, and the partition with clk at 5 ns
 flat-timing-bad: $(FLAT_STANDIN)
+	@mkdir -p $(FLAT_BUILD)/bad
+	@echo "== crossing control, which must pass"
+	@$(FLAT_CROSSING) FLAT_BLOCK_SPEF=$(FLAT_CASES)/crossing_partition.spef FLAT_OUT=$(FLAT_BUILD)/bad/crossing_control \
+	  $(FLAT_STA) > $(FLAT_BUILD)/bad/crossing_control.log 2>&1 \
+	  || { grep "^MISS\|^FAIL:" $(FLAT_BUILD)/bad/crossing_control.log; echo "FAIL: the crossing control failed"; exit 1; }
+	@tail -1 $(FLAT_BUILD)/bad/crossing_control.log
+	sed '/^\*D_NET \*1 /,/^\*END/d' $(FLAT_CASES)/crossing_partition.spef > $(FLAT_BUILD)/bad/crossing_partition_no_n1.spef
+	$(call must_fail,$(FLAT_BUILD)/bad/crossing_no_n1.log,MISS: 2 loaded nets have no parasitics,\
+	  $(FLAT_CROSSING) FLAT_BLOCK_SPEF=$(FLAT_BUILD)/bad/crossing_partition_no_n1.spef FLAT_OUT=$(FLAT_BUILD)/bad/crossing_no_n1 $(FLAT_STA))
 	$(call must_fail,$(FLAT_BUILD)/bad/standin_no_spef.log,FAIL: no SPEF of fbg_top,\
 	  env FLAT_NETLISTS="$(FLAT_STANDIN) $(FLAT_FIBER_NETLIST)" FLAT_SPEF=$(FLAT_BUILD)/standin/fbg_top.spef \
 	  FLAT_OUT=$(FLAT_BUILD)/bad/standin_no_spef $(FLAT_STA))

@@ -55,6 +55,38 @@ proc ::flat::spef_names {text} {
     return $names
 }
 
+# Hierarchy divider of a SPEF
+proc ::flat::spef_divider {text} {
+    if {![regexp -line {^\*DIVIDER\s+(\S)\s*$} $text -> divider]} { error "no *DIVIDER in the SPEF header" }
+    return $divider
+}
+
+# Write a SPEF name for a file whose divider is a slash
+# OpenSTA keeps a backslash only in front of the file's own divider, so a slash
+# inside an instance name (u_spectrum_mem/load_slew4375) below a partition path
+# can be told from the hierarchy only where the divider is a slash.
+proc ::flat::slash_name {name divider} {
+    if {$divider eq "/" || ([string first / $name] < 0 && [string first $divider $name] < 0)} { return $name }
+    set result ""
+    set escaped 0
+    foreach char [split $name ""] {
+        if {$escaped} {
+            append result $char
+            set escaped 0
+        } elseif {$char eq "\\"} {
+            append result $char
+            set escaped 1
+        } elseif {$char eq "/"} {
+            append result "\\/"
+        } elseif {$char eq $divider} {
+            append result /
+        } else {
+            append result $char
+        }
+    }
+    return $result
+}
+
 # Nets of a SPEF by name without escapes, each with its token and offset
 proc ::flat::spef_index {text names} {
     set index [dict create]
@@ -111,11 +143,22 @@ proc ::flat::join_crossing {top_spef block_spef crossing file} {
     set top_names [spef_names $top_text]
     set block_index [spef_index $block_text $block_names]
     set top_index [spef_index $top_text $top_names]
+    set block_divider [spef_divider $block_text]
+    set top_divider [spef_divider $top_text]
 
+    # Copy the top's header with a slash as the divider
     set out [open $file w]
-    puts -nonewline $out [string range $top_text 0 [string first "\n*D_NET" $top_text]]
+    foreach line [split [string range $top_text 0 [string first "\n*D_NET" $top_text]] \n] {
+        if {[string match "\\*DIVIDER *" $line]} {
+            set line "*DIVIDER /"
+        } elseif {[regexp {^(\*\d+\s+)(\S+)$} $line -> id name]} {
+            set line $id[slash_name $name $top_divider]
+        }
+        puts $out $line
+    }
     dict for {name pins} $crossing {
         set net [spef_net $top_text $top_index $name]
+        set net [slash_nodes $net $top_divider]
         set token [dict get $net token]
         set total [lindex [dict get $net head] 2]
         set copies 0
@@ -136,7 +179,7 @@ proc ::flat::join_crossing {top_spef block_spef crossing file} {
             if {$pin_node eq ""} { error "*D_NET $token has no connection to $block:$port" }
 
             # Rename the partition's nodes into the top
-            set rename [list $block $port_token $pin_node $block_names $token [expr {1000000 * [incr copies]}]]
+            set rename [list $block $port_token $pin_node $block_names $block_divider $token [expr {1000000 * [incr copies]}]]
             set own [list $pin_node]
             foreach line [dict get $inner CONN] {
                 if {[lindex $line 0] ne "*I"} continue
@@ -184,16 +227,34 @@ proc ::flat::join_crossing {top_spef block_spef crossing file} {
 # net's own nodes are renumbered on the top's net, above the top's own numbers,
 # because the timer counts only part of a net's load where its nodes are named
 # after the partition's net.
-proc ::flat::inner_node {block port_token pin_node names top_token offset node} {
+proc ::flat::inner_node {block port_token pin_node names divider top_token offset node} {
     set port_name [expr {[dict exists $names $port_token] ? [dict get $names $port_token] : $port_token}]
     if {$node eq $port_token || $node eq $port_name} { return $pin_node }
     if {[regexp {^(.+):([^:]+)$} $node -> owner index]} {
         if {$owner eq $port_token || $owner eq $port_name} { return "$top_token:[expr {$offset + $index}]" }
         if {[dict exists $names $owner]} { set owner [dict get $names $owner] }
-        return "$block/[string map {/ \\/} [string map {\\/ /} $owner]]:$index"
+        return "$block/[slash_name $owner $divider]:$index"
     }
     if {[dict exists $names $node]} { set node [dict get $names $node] }
-    return "$block:$node"
+    return "$block:[slash_name $node $divider]"
+}
+
+# Write the nodes of a top net for a file whose divider is a slash
+proc ::flat::slash_nodes {net divider} {
+    if {$divider eq "/"} { return $net }
+    dict set net token [slash_name [dict get $net token] $divider]
+    foreach section {CONN CAP RES} {
+        set lines {}
+        foreach line [dict get $net $section] {
+            set last [expr {$section eq "CONN" ? 1 : [llength $line] - 2}]
+            for {set field 1} {$field <= $last} {incr field} {
+                lset line $field [slash_name [lindex $line $field] $divider]
+            }
+            lappend lines $line
+        }
+        dict set net $section $lines
+    }
+    return $net
 }
 
 proc ::flat::run {} {
