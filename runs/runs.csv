@@ -54,3 +54,7 @@ top-10,fbg_top,grt,,,,74 grt,,,,partitions obstructed on TopMetal1 and TopMetal2
 top-11,fbg_top,resize,0.219,0.00,-0.531,4525 grt,22040,425475,10.2,SRAMs 70 um above the partitions; channels snapped down to 39.92 and 39.90 um
 top-11,fbg_top,cts,0.064,0.00,0.030,,25383,511512,12.3,clk registers trail the partition pins by 2.529 ns against 2.587 (slow); axi_clk within 0.013 ns of clk
 top-11,fbg_top,grt,-0.001,0.00,-0.058,0 grt,26397,525717,12.6,layer adjustments 0.3 Metal2 0.2 Metal3 0.1 above; buffers moved off the keep-outs before legalizing
+top-11,fbg_top,route,-0.160,-0.16,-0.316,0 drt,26769,527742,12.7,detailed route clean after 3 antenna rounds (199; 32; 2 nets)
+top-11,fbg_top,eco,-0.026,-0.03,-0.221,0 drt,27570,538403,12.9,setup sized to a 0.15 ns margin; 13 func and 12 BIST hold buffers; 19 SRAM slew buffers; 2060 nets rerouted
+top-11,fbg_top,final,-0.086,-0.09,-0.094,,296934,538403,12.9,full sign-off SIGNOFF FAIL (setup -0.255 ns; hold -0.076 ns; DRC and LVS clean); misses in the pending list
+top-12,fbg_top,eco,,,,,,,second ECO with repair_design on the routes read 124 slew pins and -2.714 ns once extracted; discarded

@@ -111,3 +111,17 @@ scheme = "static"
 from = ["rst_n", "axi_rst_n"]
 modes = ["shift"]
 reason = "held high by case analysis while the chains shift; the synchronizers pass the pins through in scan mode"
+
+# Outputs and inputs that the interface leaves unused
+[[allow]]
+what = "constant_output"
+names = ["s_axil_bresp[0]", "s_axil_rresp[0]"]
+reason = "the slave answers only OKAY (0) and SLVERR (2), so bit 0 of each response is 0 by specification"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axil_awaddr[0]", "s_axil_awaddr[1]", "s_axil_araddr[0]", "s_axil_araddr[1]",
+  "s_axil_wstrb[0]", "s_axil_wstrb[1]", "s_axil_wstrb[2]", "s_axil_wstrb[3]",
+  "s_axil_wdata[23]", "s_axil_wdata[24]", "s_axil_wdata[25]", "s_axil_wdata[26]", "s_axil_wdata[27]",
+  "s_axil_wdata[28]", "s_axil_wdata[29]", "s_axil_wdata[30]", "s_axil_wdata[31]"]
+reason = "registers are word-addressed and at most 23 bits wide, and every write updates the whole register with wstrb ignored, as the interface specification gives"

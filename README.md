@@ -10,7 +10,7 @@ matrix in four 2048x64 SRAMs and correlates each grating's 64-point spectrum
 with its fiber's template over 32 lags, with a peak search and a parabolic
 divider.
 
-<img src="runs/fbg_fiber_placed.png" width="240" alt="fbg_fiber placed: 2 x 2 SRAM array with the logic channel">
+<img src="runs/fbg_fiber_final.png" width="240" alt="fbg_fiber routed: 2 x 2 SRAM array with the logic channel"> <img src="runs/fbg_top_final.png" width="240" alt="fbg_top routed: four partitions in two columns, the band along the north edge">
 
 The specification is in doc/: `plan.rst` (architecture, floorplan, clocking,
 budgets), `interface.rst` (ports, registers and behaviour of both levels),
@@ -22,57 +22,72 @@ tests) and `integration.rst` (notes for chip integration).
 Figures come from the runs and commits named. Placed timing is at the slow
 corner (1.08 V, 125 C) with scan flops, clock gates, 5% OCV and 0.35 ns setup
 uncertainty, ideal clocks and placement parasitics; sign-off figures are the
-sign-off command's, on extracted parasitics. Both rest on the kit's SRAM
-Liberty views.
+sign-off command's, on extracted parasitics with the corner's maximum or
+minimum RC. All of them rest on the kit's SRAM Liberty views.
 
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
-| Partition placed WNS, slow | >= -0.59 ns | +1.603 ns | fiber-4 (runs/fbg_fiber_placed.rst) | `2c95625` |
-| Top placed WNS, slow | >= -0.59 ns | +0.298 ns | top-9 (runs/fbg_top_grt_trial.rst) | `7f4f747` |
-| Partition sign-off setup, func slow | >= 0 | +1.651 ns | full sign-off run of fiber-7 (runs/fbg_fiber_routed.rst) | `c8a9d4b` |
-| Partition sign-off hold, fast | >= 0 | +0.071 ns | full sign-off run of fiber-7 | `c8a9d4b` |
-| Partition DRC and LVS | clean | 0 markers, LVS pass | full sign-off run of fiber-7 | `c8a9d4b` |
-| SRAM clock lead, slow and fast | >= 1.0 and 0.45 ns | 1.903 and 0.808 ns | fiber-7, `make -f flow/Makefile check-clock` (runs/fbg_fiber_clock.rst) | `c8a9d4b` |
-| Partition static IR drop | <= 1.5% per rail | 0.07% at 26.3 mW (workload run, typical corner) | sign-off power and ir on fiber-7 | `c8a9d4b` |
+| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | full run of fiber-8 (runs/fbg_fiber_eco.rst) | `8e507b9` |
+| Partition setup, func slow | >= 0 | +1.651 ns | full run of fiber-8 | `8e507b9` |
+| Partition hold, fast | >= 0 | +0.071 ns | full run of fiber-8 | `8e507b9` |
+| Partition DRC and LVS | clean | clean | full run of fiber-8 | `8e507b9` |
+| SRAM clock lead, slow and fast | >= 1.0 and 0.45 ns | 1.903 and 0.808 ns | fiber-8, `make -C flow LEVEL=fbg_fiber check-clock` | `8e507b9` |
+| Partition static IR drop | <= 1.5% per rail | 0.07% at 26.3 mW | full run of fiber-8 | `8e507b9` |
+| Partition utilization after scan | 52% | 51.8% (522,041 um2 over 1,008,475 um2) | `make check-layout` on fiber-8 | `8e507b9` |
+| Partition outline | from 52% utilization | 1,630 x 1,931.58 um, 3,148,475 um2 | fixed at RTL freeze (doc/plan.rst, Floorplan) | `8e507b9` |
+| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL, misses below | full run of top-11 (runs/fbg_top_signoff.rst) | `303b56d` |
+| Top setup, func slow | >= 0 | -0.255 ns, 9 endpoints | full run of top-11 | `303b56d` |
+| Top hold, fast | >= 0 | -0.076 ns, 4 endpoints | full run of top-11 | `303b56d` |
+| Flat timing, both levels | >= 0 | setup -0.255 ns, hold -0.076 ns (the top's paths) | `make flat-timing` on top-11 | `303b56d` |
+| Channel widths | <= 40 um | 39.92 and 39.90 um | `make check-layout` on top-11 | `303b56d` |
+| Pin sides and order, routing layers, TopMetal2 spacing | as specified | pass at both levels | `make check-layout` on top-11 and fiber-8 | `303b56d` |
+| Top clock skew at the registers, slow | <= 0.60 ns (own bound) | 1.209 ns | `make -C flow LEVEL=fbg_top check-clock` on top-11 | `303b56d` |
+| Scan shift, every chain | pass | 4 x 1,083 in fbg_fiber; 1,073, 1,073, 1,072, 139 at the top | `make scan-shift` on the final netlists | `303b56d` |
+| BIST timing at 50 ns | >= 0 at both corners | partition passes (hold +0.057 ns); top misses hold on 7 SRAM BIST pins by up to 0.250 ns | `make bist-timing bist-timing-top` | `303b56d` |
 | Correlation throughput | <= 544 cycles a grating | 512 (LANES = 4) | fbg_fiber bench, run workload | `214e1d0` |
 | Partition size | 16,000 cells planned | 29,672 synthesized, 34,812 placed | fiber-2, fiber-4 (runs/fbg_fiber_lanes.rst) | `2c95625` |
-| Top size, own cells | 11,000 planned | 21,903 placed | top-9 | `7f4f747` |
-| Partition outline | from 52% utilization | 1,630 x 1,932 um | fiber-4 (runs/fbg_fiber_outline.rst) | `2c95625` |
+| Top size, own cells | 11,000 planned | 22,040 placed | top-11 | `303b56d` |
 | Sample latency | <= 6 cycles | 5 cycles to every partition | `make sample-latency` | `214e1d0` |
-| Fiber bench | every run passes | 11 of 11 | `make bench` | `214e1d0` |
-| Top bench | every run passes | 11 of 11 | `make bench` | `214e1d0` |
+| Benches | every run passes | fbg_fiber 11 of 11, fbg_top 11 of 11 on RTL | `make bench` | `214e1d0` |
 | Coverage, lines and branches | 90% each | fbg_fiber 100% and 100%, fbg_top 99.1% and 97.0% | `make coverage` | `214e1d0` |
-| Fiber mutants | 85% and 70% | 29 of 30, 19 of 20 | `make mutants` | `214e1d0` |
-| Top mutants | 85% and 70% | 26 of 30, 15 of 20 | `make mutants` | `214e1d0` |
+| Mutants | 85% and 70% | fbg_fiber 29 of 30 and 19 of 20, fbg_top 26 of 30 and 15 of 20 | `make mutants` | `214e1d0` |
+
+## RTL freeze
+
+The RTL is frozen at commit `0185e44`, the last change under rtl/. From then
+on an RTL change needs a reason from a report, a review or a failing test.
+The first such reason is known: the top's gate-level runs found that a
+grating whose gate never opens leaves its spectrum points unwritten (see
+below), and its fix is the first change after freeze.
 
 ## What is closed and what is open
 
-Nothing is signed off yet. Closed so far:
+The partition is signed off (SIGNOFF PASS on fiber-8). The top is routed to
+GDS and has had a full sign-off run, which ended SIGNOFF FAIL. Every miss has
+a row in `signoff/pending` with its figure, and the top's record in runs/
+gives the reports. In short, still open:
 
-- the specification and review table, the reference model and the generated
-  cases, the RTL of both levels at full size, both testbenches, and the SDC of
-  both levels in both modes;
-- the flow through placement of both levels, with scan replacement, chains
-  stitched by placement, power grid and spare cells;
-- the partition's clock tree, routing, fill and GDS, with one full sign-off
-  run;
-- the own checks that need no routed top: scan shift through every chain,
-  four-state reset, sample latency and the partition's clock figures, each
-  with a `-bad` target that shows it failing on a bad input.
+- top setup -0.255 ns on 9 paths from the gate units' grating counters, and
+  hold -0.076 ns on 4 result-buffer data pins at the fast corner;
+- top slew and capacitance on long nets (36 and 103 pins at the slow corner),
+  port skew 0.590 ns against 0.5 ns, and clock-pin slew 272 ps against 150 ps
+  at the typical corner; the top's clock tree spreads 1.2 ns at the slow
+  corner;
+- gate-level simulation of the top, run mix: gratings whose gates never open
+  carry the spectrum memory's earlier content instead of 0, because no sum
+  is written for them. The RTL bench starts from zeroed SRAM models and does
+  not see it;
+- the top's BIST paths miss hold on 7 SRAM pins by up to 0.250 ns at the slow
+  corner after the last reroute;
+- structure at the top: two constant AXI response bits and 17 unread AXI
+  address and data bits are not yet listed under [[allow]].
 
-Open, each with its figure in `signoff/pending` where the sign-off command
-judges it:
-
-- the partition's full sign-off run ended SIGNOFF FAIL; three SRAM data pins
-  stay up to 8 ps over their 0.5952 ns slew limit, and the checks that a bench
-  fault stopped in that run (gate simulation, power, IR drop) and the
-  structure check pass in a later `--only` run on the same layout;
-- the top has no clock tree, routing, GDS or sign-off run yet, and its
-  partitions are not yet obstructed for routing in the flow;
-- flat timing across both levels, the BIST timing run, and the checks of
-  channel widths, pin sides, routing layers, summed IR drop and TopMetal2
-  spacing are not written yet;
-- RTL freeze and the partition's fixed outline are not declared.
+The own checks that the sign-off command does not make stand in `make
+signoff`: scan shift through every chain, four-state reset, sample latency,
+layout geometry (utilization, channels, pin sides, layers, TopMetal2 spacing),
+flat timing across both levels in `sta`, the IR drop of both levels added per
+rail, the BIST timing run and the clock trees of both levels. Each has a
+`-bad` target that shows it failing on a bad input.
 
 ## Tools
 
@@ -88,10 +103,11 @@ Verilator, Icarus Verilog, KLayout, Python 3 and the IHP SG13G2 kit
 | `make ci` | The test command, as CI runs it: benches, coverage and mutants at both levels, the four-state reset and sample latency checks, the partition through global placement with its checks and `signoff run --early`, the top's synthesis with `signoff run --early`, the model self-tests and the cases against their generator. |
 | `make bench`, `make mutants`, `make coverage` | `signoff run --only` on both levels. |
 | `make cases` | Regenerates tests/cases/ from the model. |
-| `make fiber`, `make top` | The flow through placement, with the partition's views for the top. |
-| `make fiber-routed` | The partition's clock tree, routing, fill, final database and GDS. |
-| `make signoff` | Every level to GDS, `signoff run` and the own checks, outside CI; it fails while the top is not routed. |
-| `make scan-shift`, `make reset-xcheck`, `make sample-latency` | The own checks, each with a `-bad` target. |
+| `make fiber`, `make top` | The partition to GDS with its views, and the top through placement. |
+| `make routed`, `make handoff` | Both levels to GDS with their views, and the hand-off views in build/handoff/. |
+| `make signoff` | Every level to GDS, `signoff run` at both levels and every own check, outside CI. |
+| `make scan-shift`, `make reset-xcheck`, `make sample-latency` | Own checks, each with a `-bad` target. |
+| `make check-layout`, `make flat-timing`, `make ir-sum`, `make bist-timing`, `make bist-timing-top` | Own sign-off checks, each with a `-bad` target. |
 | `make early`, `make check-floorplan`, `make pictures` | Early sign-off runs, the floorplan and scan check, layout pictures. |
 
 Build products go to build/, which you can make a link to a cache folder.
