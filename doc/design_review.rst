@@ -275,7 +275,8 @@ Cases from the second reading
      - BIST timing run, both corners (``make bist-timing``,
        ``make bist-timing-top``)
      - partition passes (635 endpoints, hold +0.057 ns fast); the top's
-       ECO repairs hold on these paths
+       ECO repairs hold on these paths, and after its last reroute 7 SRAM
+       BIST pins miss hold by up to 0.250 ns (open)
    * - C5
      - A gate that has not opened by the next trigger adds nothing, so the
        point keeps stale data from an older sweep, which is reported as valid.

@@ -145,7 +145,8 @@ View          Files                                           Content
 ============  ==============================================  =============================================
 GDS           ``fbg_top.gds``, ``fbg_fiber.gds``              layout, the partitions merged into the top
 LEF           ``fbg_top.lef``, ``fbg_fiber.lef``              abstract with pins, obstructions, supply pins
-Liberty       ``LEVEL_slow.lib``, ``LEVEL_fast.lib``          ``func`` timing, slow (1.08 V), fast (1.32 V)
+Liberty       ``LEVEL_slow.lib``, ``LEVEL_typ.lib``,          ``func`` timing, slow (1.08 V), typical
+              ``LEVEL_fast.lib``                              (1.20 V), fast (1.32 V)
 Netlist       ``fbg_top.v``, ``fbg_fiber.v``                  final netlists with scan chains and spares
 SPEF          ``LEVEL_slow.spef``, ``LEVEL_fast.spef``        parasitics, maximum and minimum RC
 SDC           ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``         the committed constraints of each mode
