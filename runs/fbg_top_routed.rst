@@ -100,3 +100,12 @@ ns of setup: the new buffers were sized on estimated wires that the reroute
 made much longer. The slew and capacitance misses need repair at global
 route with wider margins instead, or buffers placed along the long nets'
 routes.
+
+A third attempt (top-13) repeated the ECO of top-11 with a setup margin of
+0.4 ns and a hold margin of 0.12 ns on the nominal extraction. A sign-off run
+limited to parasitics, slack, electrical and clocks on its final layout
+(``--only``, a scratch configuration that is not kept) read setup -0.265 ns
+on 11 endpoints, now led by the result buffer's read-back into
+``u_mbist_port.mbist_dout[43]``, whose wire buffer the resizer could not
+rebuild (RSZ-0075), and hold -0.014 ns on 3 endpoints. Setup was no better,
+so it was discarded too, and top-11 stays the routed top.

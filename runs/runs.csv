@@ -58,3 +58,4 @@ top-11,fbg_top,route,-0.160,-0.16,-0.316,0 drt,26769,527742,12.7,detailed route 
 top-11,fbg_top,eco,-0.026,-0.03,-0.221,0 drt,27570,538403,12.9,setup sized to a 0.15 ns margin; 13 func and 12 BIST hold buffers; 19 SRAM slew buffers; 2060 nets rerouted
 top-11,fbg_top,final,-0.086,-0.09,-0.094,,296934,538403,12.9,full sign-off SIGNOFF FAIL (setup -0.255 ns; hold -0.076 ns; DRC and LVS clean); misses in the pending list
 top-12,fbg_top,eco,,,,,,,second ECO with repair_design on the routes read 124 slew pins and -2.714 ns once extracted; discarded
+top-13,fbg_top,final,-0.106,-0.11,0.050,,296952,541584,13.0,ECO margins 0.4 ns setup and 0.12 ns hold; sign-off --only read setup -0.265 ns and hold -0.014 ns; discarded
