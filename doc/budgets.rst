@@ -43,7 +43,8 @@ Every BIST check of the SRAMs is conditioned on the strobes, which reach the
 SRAM pins through buffers only. Holding them at 0 removes those checks in both
 modes, so the BIST address, data and mask inputs time to no register. The BIST
 read-back path (``mbist_sel`` to ``mbist_dout``) stays timed in both modes.
-Memory test itself is not a timed mode.
+Memory test itself is not a signed-off mode, and a timing run of its own
+covers it (see Memory test timing).
 
 Top-level ports
 ---------------
@@ -191,6 +192,26 @@ register:
 * Minimum: the top's 0.0 ns and a route of at least zero give 0.0 ns.
 * ``scan_in`` and ``scan_out`` in ``shift``: the top's 10.0 ns plus 2.30 ns
   gives 12.30 ns. The budget is 15.0 ns, which leaves the partition 34.65 ns.
+
+Memory test timing
+------------------
+
+The BIST timing run (``constraints/fbg_top_bist.sdc`` and
+``constraints/fbg_fiber_bist.sdc``) leaves the strobes free, runs ``clk`` and
+``axi_clk`` at 50 ns, and holds ``scan_en`` and ``scan_mode`` at 0. The other
+ports keep their ``func`` budgets.
+
+======================  =====  ================  =================
+Ports                   Level  Input (min, max)  Output (min, max)
+======================  =====  ================  =================
+``mbist_``              top    0.0, 10.0 ns      0.0, 10.0 ns
+``mbist_`` inputs       fiber  0.0, 15.0 ns
+``mbist_dout``          fiber                    -0.3, 4.5 ns
+======================  =====  ================  =================
+
+The controller gets a fifth of the 50 ns period at the top, as the scan ports
+do in ``shift``. The partition's inputs add the top's 10.0 ns and a spine
+route of about 5 ns, and its read-back output keeps the functional budget.
 
 What the budgets leave out
 --------------------------

@@ -130,8 +130,11 @@ points comes on top. On TopMetal2, keep your lines at least 5 um from the
 block's straps where both are wider than 5 um and run side by side for over 50
 um.
 
-No power figure exists yet. It will come from sign-off's power check on the
-workload run of the top-level bench.
+Sign-off's power check on the bench's workload gives 26.3 mW for each
+partition (run fiber-8) and 137.5 mW for the block, 105.6 mW of it in the
+partitions and SRAMs (run top-11), at the typical corner. The static drop from
+those figures is 0.07% in the partition and 0.33% at the top, 0.39% in all
+(``make ir-sum``).
 
 Hand-off views
 --------------
