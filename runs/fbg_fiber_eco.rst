@@ -21,7 +21,7 @@ rerouted 41 nets with no router violation.
 ==============================  ==============  ==============
 Figure                          fiber-7         fiber-8
 ==============================  ==============  ==============
-worst SRAM input slew          0.6034 ns       within limit
+worst SRAM input slew           0.6034 ns       within limit
 sign-off setup (func, slow)     +1.651 ns       +1.651 ns
 sign-off hold (fast)            +0.071 ns       +0.071 ns
 router violations after ECO     0               0
