@@ -21,22 +21,8 @@ proc pass { message } {
   puts "ok: $message"
 }
 
-# Read the flow settings: 'export NAME = value' lines with continuations, and
-# 'include FILE' lines with a path from the project's root
-proc read_settings { path } {
-  set settings {}
-  set in [open $path]
-  set text [string map [list "\\\n" " "] [read $in]]
-  close $in
-  foreach line [split $text \n] {
-    if { [regexp {^\s*include\s+(\S+)\s*$} $line -> included] } {
-      set settings [dict merge $settings [read_settings [file join $::root $included]]]
-    } elseif { [regexp {^\s*(?:export\s+)?([A-Z_][A-Z0-9_]*)\s*[?:]?=\s*(.*?)\s*$} $line -> name value] } {
-      dict set settings $name [regsub -all {\s+} $value " "]
-    }
-  }
-  return $settings
-}
+# Read the flow settings
+source [file join [file dirname [info script]] flow_settings.tcl]
 set settings [read_settings $::env(FLOORPLAN_CONFIG)]
 proc setting { name } {
   if { ![dict exists $::settings $name] } {

@@ -48,22 +48,8 @@ set supply_layers [dict create \
   fbg_top {Metal1 Metal4 Metal5 TopMetal1 TopMetal2}]
 set supply_top [dict create fbg_fiber TopMetal1 fbg_top TopMetal2]
 
-# Read the flow settings: 'export NAME = value' lines with continuations, and
-# 'include FILE' lines with a path from the project's root
-proc read_settings { path } {
-  set settings {}
-  set in [open $path]
-  set text [string map [list "\\\n" " "] [read $in]]
-  close $in
-  foreach line [split $text \n] {
-    if { [regexp {^\s*include\s+(\S+)\s*$} $line -> included] } {
-      set settings [dict merge $settings [read_settings [file join $::root $included]]]
-    } elseif { [regexp {^\s*(?:export\s+)?([A-Z_][A-Z0-9_]*)\s*[?:]?=\s*(.*?)\s*$} $line -> name value] } {
-      dict set settings $name [regsub -all {\s+} $value " "]
-    }
-  }
-  return $settings
-}
+# Read the flow settings
+source [file join [file dirname [info script]] flow_settings.tcl]
 proc setting { name } {
   if { ![dict exists $::settings $name] || [dict get $::settings $name] eq "" } {
     miss "setting $name is missing from $::config"
