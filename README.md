@@ -75,12 +75,17 @@ gives the reports. In short, still open:
   corner;
 - gate-level simulation of the top, run mix: gratings whose gates never open
   carry the spectrum memory's earlier content instead of 0, because no sum
-  is written for them. The RTL bench starts from zeroed SRAM models and does
-  not see it;
+  is written for them. The RTL runs start from zeroed memories and do not
+  see it, while the gate-level runs start from random contents;
 - the top's BIST paths miss hold on 7 SRAM pins by up to 0.250 ns at the slow
-  corner after the last reroute;
-- structure at the top: two constant AXI response bits and 17 unread AXI
-  address and data bits are not yet listed under [[allow]].
+  corner after the last reroute.
+
+The run's structure miss (two constant AXI response bits and 17 unread AXI
+address and data bits, unused by specification) is mended by `[[allow]]`
+entries with their reason, and `signoff run --only structure` then passes.
+`make signoff` has not been run end to end in one invocation: each of its
+steps was run on its own on the same databases (the records in runs/ name
+them).
 
 The own checks that the sign-off command does not make stand in `make
 signoff`: scan shift through every chain, four-state reset, sample latency,
