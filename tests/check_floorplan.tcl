@@ -137,35 +137,6 @@ if { [llength $spec_order] < 10 } {
 }
 set flow_order [setting PIN_ORDER]
 
-# Expand the settings' order to bits, buses from bit 0 upwards
-proc port_bits { name } {
-  if { [regexp {^(\w+)\[(\d+):(\d+)\]$} $name -> bus first last] } {
-    set bits {}
-    foreach bterm [port_bits $bus] {
-      regexp {\[(\d+)\]$} [$bterm getName] -> index
-      if { $index >= $first && $index <= $last } {
-        lappend bits $bterm
-      }
-    }
-    return $bits
-  }
-  set bits {}
-  foreach bterm [$::block getBTerms] {
-    set bterm_name [$bterm getName]
-    if { [$bterm getSigType] in {POWER GROUND} } { continue }
-    if { $bterm_name eq $name } {
-      return [list $bterm]
-    }
-    if { [regexp {^(\w+)\[(\d+)\]$} $bterm_name -> bus index] && $bus eq $name } {
-      lappend bits [list $index $bterm]
-    }
-  }
-  set ordered {}
-  foreach bit [lsort -integer -index 0 $bits] {
-    lappend ordered [lindex $bit 1]
-  }
-  return $ordered
-}
 proc expand { order } {
   set bterms {}
   foreach name $order {

@@ -133,32 +133,6 @@ proc box_text { box } {
   return [format "(%.2f %.2f) (%.2f %.2f)" [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
 }
 
-# Expand the order of PIN_ORDER to ports, buses from bit 0 upwards and
-# 'name[first:last]' as a range of bits
-proc port_bits { name } {
-  if { [regexp {^(\w+)\[(\d+):(\d+)\]$} $name -> bus first last] } {
-    set bits {}
-    foreach bterm [port_bits $bus] {
-      regexp {\[(\d+)\]$} [$bterm getName] -> index
-      if { $index >= $first && $index <= $last } {
-        lappend bits $bterm
-      }
-    }
-    return $bits
-  }
-  set bits {}
-  foreach bterm [$::block getBTerms] {
-    if { [$bterm getSigType] in {POWER GROUND} } { continue }
-    set bterm_name [$bterm getName]
-    if { $bterm_name eq $name } {
-      return [list $bterm]
-    }
-    if { [regexp {^(\w+)\[(\d+)\]$} $bterm_name -> bus index] && $bus eq $name } {
-      lappend bits [list $index $bterm]
-    }
-  }
-  return [lmap bit [lsort -integer -index 0 $bits] { lindex $bit 1 }]
-}
 
 # Area of a union of boxes {x0 y0 x1 y1}, by cells of the coordinate grid
 proc union_area { boxes } {
