@@ -58,8 +58,7 @@ proc clock_line { prefix input x0 y0 x1 y1 } {
 # Legalize the new buffers before each measurement, since their first
 # places overlap and stand on keep-outs
 proc settle {} {
-  evict_blocked_cells
-  detailed_placement -max_displacement $::env(DETAIL_PLACE_MAX_DISPLACEMENT)
+  legalize
   estimate_parasitics -placement
 }
 

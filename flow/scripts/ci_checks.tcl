@@ -105,8 +105,7 @@ if { $open_supplies >= 20 } {
   fail "$open_supplies supply pins in all are not on a supply net"
 }
 # Cells lie on the rails only once legal, so legalize in this session alone
-evict_blocked_cells
-detailed_placement -max_displacement $::env(DETAIL_PLACE_MAX_DISPLACEMENT)
+legalize
 foreach net_name {VDD VSS} {
   utl::teeStringBegin
   set status [catch { check_power_grid -net $net_name } message]

@@ -65,8 +65,7 @@ proc pin_centre { iterm } {
 # Legalize the tree's buffers off the keep-outs, read the constraints again,
 # whose port budgets follow the tree, and repair setup, then hold at both corners
 proc repair_after_tree {} {
-  evict_blocked_cells
-  detailed_placement -max_displacement $::env(DETAIL_PLACE_MAX_DISPLACEMENT)
+  legalize
   set ::clock_tree_built 1
   read_sdc $::env(SDC_FILE)
   estimate_parasitics -placement
@@ -78,8 +77,7 @@ proc repair_after_tree {} {
   repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
   global_connect
 
-  evict_blocked_cells
-  detailed_placement -max_displacement $::env(DETAIL_PLACE_MAX_DISPLACEMENT)
+  legalize
   optimize_mirroring
   check_placement -verbose
 }

@@ -75,11 +75,11 @@ proc macro_slew_buffers {} {
   set loads {}
   foreach inst [$block getInsts] {
     if { [[$inst getMaster] getName] ni $::env(MACRO_SLEW_MASTERS) } { continue }
+    set limit [macro_slew_limit [[$inst getMaster] getName]]
+    if { $limit eq "" } { continue }
     foreach iterm [$inst getITerms] {
       if { ![$iterm isInputSignal] || [$iterm getNet] eq "NULL" } { continue }
       set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
-      set limit [macro_slew_limit [[$inst getMaster] getName]]
-      if { $limit eq "" } { continue }
       set slew [expr { max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall]) }]
       if { $slew > $fraction * $limit } {
         dict lappend loads [[$iterm getNet] getName] $iterm
@@ -116,8 +116,7 @@ proc macro_slew_buffers {} {
 }
 macro_slew_buffers
 global_connect
-evict_blocked_cells
-detailed_placement -max_displacement $::env(DETAIL_PLACE_MAX_DISPLACEMENT)
+legalize
 check_placement -verbose
 
 # Drop the wires of every net whose pins changed or moved, and route those nets

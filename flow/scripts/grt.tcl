@@ -53,8 +53,7 @@ report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 global_route -start_incremental
-evict_blocked_cells
-detailed_placement -max_displacement $::env(DETAIL_PLACE_MAX_DISPLACEMENT)
+legalize
 route_globally -end_incremental -congestion_report_file $::build/grt_congestion_design.rpt
 
 # Repair setup, then hold at both corners
@@ -63,8 +62,7 @@ repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -sequence "unbuffe
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 global_connect
 global_route -start_incremental
-evict_blocked_cells
-detailed_placement -max_displacement $::env(DETAIL_PLACE_MAX_DISPLACEMENT)
+legalize
 route_globally -end_incremental -congestion_report_file $::build/grt_congestion_timing.rpt
 
 # Add diodes where a net breaks the antenna ratio

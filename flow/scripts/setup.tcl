@@ -116,6 +116,12 @@ proc evict_blocked_cells {} {
   puts "moved $moved cells off hard blockages"
 }
 
+# Move cells off the hard blockages, then legalize within the flow's displacement
+proc legalize {} {
+  evict_blocked_cells
+  detailed_placement -max_displacement $::env(DETAIL_PLACE_MAX_DISPLACEMENT)
+}
+
 # Ports of one name, a bus from bit 0 upwards, or a range 'name[first:last]'
 proc bus_bits { name } {
   if { [regexp {^(\w+)\[(\d+):(\d+)\]$} $name -> bus first last] } {
