@@ -110,6 +110,7 @@ signoff:
 	$(call signoff_step,fbg_top clock tree,$(FLOW) LEVEL=fbg_top check-clock CLOCK_DB=$(CURDIR)/build/fbg_top/final.odb)
 	$(call signoff_step,own checks,$(MAKE) --no-print-directory scan-shift reset-xcheck sample-latency)
 	$(call signoff_step,layout checks,$(MAKE) --no-print-directory check-layout)
+	$(call signoff_step,strict antenna ratios,$(MAKE) --no-print-directory check-antenna)
 	$(call signoff_step,flat timing,$(MAKE) --no-print-directory flat-timing)
 	$(call signoff_step,IR drop of both levels,$(MAKE) --no-print-directory ir-sum)
 	$(call signoff_step,BIST timing,$(MAKE) --no-print-directory bist-timing bist-timing-top)
@@ -117,8 +118,9 @@ signoff:
 	@echo "make signoff: every step passed"
 
 # Own checks: scan shift, four-state reset, sample latency, layout geometry,
-# flat timing, IR drop of both levels and BIST timing
+# antenna ratios, flat timing, IR drop of both levels and BIST timing
 include tests/own_checks.mk
 include tests/layout_checks.mk
+include tests/antenna_checks.mk
 include tests/flat_timing.mk
 include tests/bist_timing.mk

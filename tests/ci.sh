@@ -79,10 +79,11 @@ levels() {
     top_early
 }
 
-# Four-state reset and sample latency on the RTL, each also on its bad input
+# Four-state reset and sample latency on the RTL, each also on its bad input,
+# and the bad inputs of the layout, IR and antenna checks
 own() {
     make --no-print-directory reset-xcheck reset-xcheck-bad sample-latency sample-latency-bad \
-        check-layout-bad ir-sum-bad
+        check-layout-bad ir-sum-bad check-antenna-bad
 }
 
 start model model

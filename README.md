@@ -93,6 +93,10 @@ layout geometry (utilization, channels, pin sides, layers, TopMetal2 spacing),
 flat timing across both levels in `sta`, the IR drop of both levels added per
 rail, the BIST timing run and the clock trees of both levels. Each has a
 `-bad` target that shows it failing on a bad input.
+`make check-antenna` checks the antenna ratios of both levels' final GDS
+with a stricter copy of the kit's KLayout deck, which also judges the nets
+that cross the partition's edge, but it has not yet been run on the
+full-size layouts.
 
 ## Tools
 
