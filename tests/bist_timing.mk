@@ -34,14 +34,14 @@ endef
 bist-timing: bist-timing-fiber-slow bist-timing-fiber-fast
 
 bist-timing-fiber-slow bist-timing-fiber-fast: bist-timing-fiber-%: $(BIST_FIBER)/final.odb
-	$(call bist_run,fbg_fiber,$*,$(BIST_FIBER)/final.odb,$(BIST_FIBER)/final.spef,$(BIST_FIBER_SDC),$(BIST)/fbg_fiber_$*)
+	$(call bist_run,fbg_fiber,$*,$(BIST_FIBER)/final.odb,$(BIST_FIBER)/final_$*.spef,$(BIST_FIBER_SDC),$(BIST)/fbg_fiber_$*)
 
 # Partition timing views with the BIST checks. The flow's views are made with
 # the strobes held at 0, so they have no check on the BIST inputs.
 $(BIST)/views/fbg_fiber_%.lib: $(BIST_FIBER)/final.odb $(BIST_FIBER_SDC) $(BIST_ROOT)/tests/bist_timing.tcl
 	@mkdir -p $(BIST)/views/work_$*
 	@echo "== BIST timing view, fbg_fiber $*"
-	$(call bist_settings,fbg_fiber,$*,$(BIST_FIBER)/final.odb,$(BIST_FIBER)/final.spef,$(BIST_FIBER_SDC),\
+	$(call bist_settings,fbg_fiber,$*,$(BIST_FIBER)/final.odb,$(BIST_FIBER)/final_$*.spef,$(BIST_FIBER_SDC),\
 	  $(BIST)/views/work_$*) BIST_VIEW=$@.tmp \
 	  $(BIST_OPENROAD) > $(BIST)/views/fbg_fiber_$*.log 2>&1 || (tail -5 $(BIST)/views/fbg_fiber_$*.log; exit 1)
 	mv $@.tmp $@
@@ -51,12 +51,12 @@ $(BIST)/views/fbg_fiber_%.lib: $(BIST_FIBER)/final.odb $(BIST_FIBER_SDC) $(BIST_
 bist-timing-top: bist-timing-top-slow bist-timing-top-fast
 
 bist-timing-top-inputs:
-	@for file in $(BIST_TOP)/final.odb $(BIST_TOP)/final.spef; do \
+	@for file in $(BIST_TOP)/final.odb $(BIST_TOP)/final_slow.spef $(BIST_TOP)/final_fast.spef; do \
 	  [ -f $$file ] || { echo "FAIL: $$file is missing, route the top first"; exit 1; }; \
 	done
 
 bist-timing-top-slow bist-timing-top-fast: bist-timing-top-%: bist-timing-top-inputs $(BIST)/views/fbg_fiber_%.lib
-	$(call bist_run,fbg_top,$*,$(BIST_TOP)/final.odb,$(BIST_TOP)/final.spef,\
+	$(call bist_run,fbg_top,$*,$(BIST_TOP)/final.odb,$(BIST_TOP)/final_$*.spef,\
 	  $(BIST_TOP_SDC),$(BIST)/fbg_top_$*,$(BIST)/views/fbg_fiber_$*.lib)
 
 # The partition at the slow corner with the strobes held at 0, with a 10 ns

@@ -114,8 +114,8 @@ export ANTENNA_ROUTE_ROUNDS = 3
 
 # Routed ECO: a buffer in front of macro inputs whose slew at the slow corner
 # exceeds this fraction of their Liberty limit (sign-off reads them slower)
-# The extraction here is nominal, while sign-off's slow corner has 12% more
-# capacitance, so setup is repaired with a margin
+# The ECO times each corner at sign-off's RC. Setup is repaired with a margin
+# for what is left between the flow's timing and sign-off's.
 export ECO_SETUP_MARGIN = 0.15
 export MACRO_SLEW_FRACTION = 0.8
 export MACRO_SLEW_MASTERS = $(SRAM)

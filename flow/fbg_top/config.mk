@@ -125,6 +125,9 @@ export ROUTE_OBSTRUCT_LAYERS = TopMetal1 TopMetal2
 export ROUTING_LAYER_ADJUSTMENT = Metal2 0.3 Metal3 0.2 Metal4 0.1 Metal5 0.1 TopMetal1 0.1 TopMetal2 0.1
 export GRT_CONGESTION_ITERATIONS = 30
 export ANTENNA_DIODE = sg13g2_antennanp
+# Nets that cross a partition's edge get a diode at the top, since the
+# partition's abstract carries no antenna values
+export PARTITION_DIODES = 1
 export ANTENNA_ITERATIONS = 5
 export ANTENNA_MARGIN = 10
 
@@ -137,11 +140,14 @@ export ANTENNA_ROUTE_ROUNDS = 3
 
 # Routed ECO, with hold also repaired in the BIST timing run's constraints
 export BIST_SDC = $(PROJECT_ROOT)/constraints/fbg_top_bist.sdc
-# The extraction here is nominal, while sign-off's slow corner has 12% more
-# capacitance, so setup is repaired with a margin
-export ECO_SETUP_MARGIN = 0.15
+# The ECO times each corner at sign-off's RC. Setup is repaired with a margin
+# for what is left between the flow's timing and sign-off's.
+export ECO_SETUP_MARGIN = 0.10
 export MACRO_SLEW_FRACTION = 0.8
 export MACRO_SLEW_MASTERS = $(SRAM_MASTERS)
+# Clock buffers are sized until register clock pins slew under this at the
+# slow corner, which reads about 1.25 times the typical corner's slew
+export CLOCK_PIN_SLEW_NS = 0.17
 export MACRO_SLEW_BUF = sg13g2_buf_4
 
 # Fill and stream

@@ -48,8 +48,10 @@ if { $clock_net eq "NULL" } {
   error "no clk net"
 }
 if { [$clock_net getWire] ne "NULL" } {
-  # The timer takes the extraction in full only through a SPEF
+  # Extract at the corner's RC; the timer takes it in full only through a SPEF
   extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
+  set factor $::env(RC_FACTOR_[string toupper $corner])
+  adjust_rc -res_factor $factor -cc_factor $factor -gndc_factor $factor
   set spef $::build/clock_${corner}_$mode.spef
   write_spef $spef
   read_spef $spef

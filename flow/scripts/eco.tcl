@@ -5,9 +5,12 @@ set ::clock_tree_built 1
 load_stage route
 set block [ord::get_db_block]
 
-# Time the routed layout with its extracted parasitics. The port budgets
-# follow the extracted tree, so read the constraints again.
-read_spef $::build/route.spef
+# Time the routed layout with its extracted parasitics, at each corner's
+# RC as sign-off reads them. The port budgets follow the extracted tree, so
+# read the constraints again.
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::build/route_$corner.spef
+}
 read_sdc $::env(SDC_FILE)
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
@@ -21,7 +24,8 @@ proc net_pins {} {
     set signature {}
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
-      lappend signature [$inst getName]/[[$iterm getMTerm] getName] [$inst getLocation] [$inst getOrient]
+      lappend signature [$inst getName]/[[$iterm getMTerm] getName] [[$inst getMaster] getName] \
+        [$inst getLocation] [$inst getOrient]
     }
     dict set pins [$net getName] $signature
   }
@@ -29,10 +33,82 @@ proc net_pins {} {
 }
 set before [net_pins]
 
-# Repair setup by sizing and buffering, insert hold buffers, and legalize
-# them. Slew repair stays with global routing: here its long-wire buffers
-# drove up to 390 fF once routed.
+# The next drive strength of a cell's family, or nothing
+proc next_size { inst } {
+  if { ![regexp {^(.+)_(\d+)$} [[$inst getMaster] getName] -> family drive] } {
+    return ""
+  }
+  set best ""
+  foreach cell [get_lib_cells ${family}_*] {
+    if { [get_property $cell dont_use] } { continue }
+    if { ![regexp {_(\d+)$} [get_name $cell] -> size] || [get_name $cell] ne "${family}_$size" } { continue }
+    if { $size > $drive && ($best eq "" || $size < $best_size) } {
+      set best [get_name $cell]
+      set best_size $size
+    }
+  }
+  return $best
+}
+
+# The instance that drives the net of a pin named inst/pin, unless a port or
+# a block drives it
+proc pin_driver { name } {
+  set block [ord::get_db_block]
+  set split [string last / $name]
+  set inst [$block findInst [string range $name 0 [expr { $split - 1 }]]]
+  if { $inst eq "NULL" } { return "" }
+  set iterm [$inst findITerm [string range $name [expr { $split + 1 }] end]]
+  if { $iterm eq "NULL" || [$iterm getNet] eq "NULL" } { return "" }
+  set driver [[$iterm getNet] getFirstOutput]
+  if { $driver eq "NULL" || [[[$driver getInst] getMaster] isBlock] } { return "" }
+  return [$driver getInst]
+}
+
+# Size up, one step a round, the drivers of nets that break a slew or
+# capacitance limit on the extracted routes, and the clock buffers whose
+# register pins exceed CLOCK_PIN_SLEW_NS at the slow corner. Sizing keeps the
+# routes, while a new buffer would stand on an estimated route that the
+# reroute makes longer.
+proc size_electrical_drivers {} {
+  set sized 0
+  for { set round 0 } { $round < 4 } { incr round } {
+    set drivers {}
+    utl::teeStringBegin
+    report_check_types -max_slew -max_capacitance -violators
+    set report [utl::teeStringEnd]
+    foreach line [split $report \n] {
+      if { [regexp {^(\S+)\s+[-0-9.eE+]+\s+[-0-9.eE+]+\s+[-0-9.eE+]+ \(VIOLATED\)$} $line -> name] } {
+        set driver [pin_driver $name]
+        if { $driver ne "" } { dict set drivers [$driver getName] $driver }
+      }
+    }
+    if { [info exists ::env(CLOCK_PIN_SLEW_NS)] } {
+      foreach pin [all_registers -clock_pins] {
+        set slew [get_property $pin slew_max_rise]
+        if { $slew > $::env(CLOCK_PIN_SLEW_NS) } {
+          set driver [pin_driver [get_full_name $pin]]
+          if { $driver ne "" } { dict set drivers [$driver getName] $driver }
+        }
+      }
+    }
+    set changed 0
+    dict for {name inst} $drivers {
+      set bigger [next_size $inst]
+      if { $bigger eq "" } { continue }
+      puts "size $name: [[$inst getMaster] getName] to $bigger"
+      replace_cell $name $bigger
+      incr changed
+    }
+    incr sized $changed
+    if { $changed == 0 } { break }
+  }
+  puts "$sized drivers sized for slew, capacitance and clock-pin slew"
+}
+
+# Size drivers for slew and capacitance, repair setup by sizing and
+# buffering, insert hold buffers, and legalize them
 global_route -start_incremental
+size_electrical_drivers
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -sequence "unbuffer,sizeup,swap,buffer"
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 
@@ -48,9 +124,9 @@ if { [info exists ::env(BIST_SDC)] } {
 }
 
 # Buffer the macro input pins whose slew at the slow corner comes within
-# MACRO_SLEW_FRACTION of their limit: sign-off's extraction and derates read
-# these pins about 10% slower than the flow. One buffer per net stands just
-# outside the keep-out in front of the pins that it drives.
+# MACRO_SLEW_FRACTION of their limit, which leaves room for the reroute and
+# for sign-off's derates. One buffer per net stands just outside the keep-out
+# in front of the pins that it drives.
 proc macro_slew_limit { master } {
   if { [info exists ::macro_slew_limits($master)] } {
     return $::macro_slew_limits($master)

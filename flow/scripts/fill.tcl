@@ -12,11 +12,9 @@ global_connect
 check_placement -verbose
 write_db $::build/fill.odb
 
-# Extract, then read the constraints, whose port budgets follow the extracted
-# tree. The timer takes the extraction for every corner only through a SPEF.
-extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
-write_spef $::build/fill.spef
-read_spef $::build/fill.spef
+# Extract at each corner's RC, then read the constraints, whose port budgets
+# follow the extracted tree
+extract_corners $::build/fill
 read_sdc $::env(SDC_FILE)
 set ::stage_parasitics none
 report_stage fill

@@ -11,11 +11,11 @@ write_db $::build/final.odb
 write_def $::build/final.def
 write_verilog $::build/final.v
 
-# Extract, then read the constraints, whose port budgets follow the extracted
-# tree. The timer takes the extraction for every corner only through a SPEF.
+# Extract at nominal RC for the typical view, and at each loaded corner's RC,
+# then read the constraints, whose port budgets follow the extracted tree
 extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
 write_spef $::build/final.spef
-read_spef $::build/final.spef
+extract_corners $::build/final
 read_sdc $::env(SDC_FILE)
 
 # Report the routed timing at both corners

@@ -20,6 +20,55 @@ if { [info exists ::env(ROUTE_OBSTRUCT_MASTERS)] } {
   }
 }
 
+# Put a diode beside each partition input and beside each gate that a
+# partition drives. The partition's abstract has no antenna values, so neither
+# the router nor check_antennas judges the wires that cross its edge.
+if { [info exists ::env(PARTITION_DIODES)] && $::env(PARTITION_DIODES) } {
+  set dbu [$block getDbUnitsPerMicron]
+  set diode_master [[ord::get_db] findMaster $::env(ANTENNA_DIODE)]
+  set offset [expr { round(($::env(PARTITION_HALO) + 2) * $dbu) }]
+  set diodes 0
+  foreach inst [$block getInsts] {
+    if { [[$inst getMaster] getName] ne $::env(PARTITION_MASTER) } { continue }
+    set box [$inst getBBox]
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if { $net eq "NULL" || [$net isSpecial] || [$net getSigType] eq "CLOCK" } { continue }
+      if { [[$iterm getMTerm] getSigType] eq "CLOCK" } { continue }
+      set places {}
+      if { [$iterm isInputSignal] } {
+        # Step out of the partition from its nearest edge
+        lassign [$iterm getAvgXY] found x y
+        set edges [list [expr { $x - [$box xMin] }] [expr { [$box xMax] - $x }] \
+          [expr { $y - [$box yMin] }] [expr { [$box yMax] - $y }]]
+        switch [lsearch $edges [tcl::mathfunc::min {*}$edges]] {
+          0 { set x [expr { [$box xMin] - $offset - 2 * $dbu }] }
+          1 { set x [expr { [$box xMax] + $offset }] }
+          2 { set y [expr { [$box yMin] - $offset - 4 * $dbu }] }
+          3 { set y [expr { [$box yMax] + $offset }] }
+        }
+        lappend places $x $y
+      } elseif { [$iterm isOutputSignal] } {
+        foreach load [$net getITerms] {
+          if { [$load isInputSignal] && ![[[$load getInst] getMaster] isBlock] } {
+            lappend places {*}[[$load getInst] getLocation]
+          }
+        }
+      }
+      foreach {x y} $places {
+        set diode [odb::dbInst_create $block $diode_master partition_diode_$diodes]
+        $diode setLocation $x $y
+        $diode setPlacementStatus PLACED
+        [$diode findITerm A] connect $net
+        incr diodes
+      }
+    }
+  }
+  global_connect
+  legalize
+  puts "$diodes diodes at the partitions' edges"
+}
+
 # Route signals with the layer adjustments
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 foreach {layer adjustment} $::env(ROUTING_LAYER_ADJUSTMENT) {

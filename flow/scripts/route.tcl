@@ -46,13 +46,10 @@ if { [file exists $::build/route_drc.rpt] } {
 }
 puts "detailed route: $violations violations after $rounds antenna rounds"
 
-# Save, then time the routed layout with extracted parasitics. Extraction
-# drops the router's patches, so it follows the write, and the timer takes it
-# for every corner only through a SPEF.
+# Save, then time the routed layout with extracted parasitics at each
+# corner's RC. Extraction drops the router's patches, so it follows the write.
 write_db $::build/route.odb
-extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
-write_spef $::build/route.spef
-read_spef $::build/route.spef
+extract_corners $::build/route
 read_sdc $::env(SDC_FILE)
 set ::stage_parasitics none
 report_stage route "$violations drt"

@@ -8,8 +8,14 @@ set ::env(CORNERS) $corner
 read_corner_libraries
 read_db $::build/$::env(VIEW_STAGE).odb
 set routed [expr { $::env(VIEW_STAGE) eq "final" }]
+# The slow and fast views take the extraction at their corner's RC, the
+# typical view the nominal one
 if { $routed } {
-  read_spef $::build/final.spef
+  if { $corner eq "typ" } {
+    read_spef $::build/final.spef
+  } else {
+    read_spef $::build/final_$corner.spef
+  }
 }
 
 # Drop set_driving_cell, which write_timing_model would count into every arc
