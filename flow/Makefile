@@ -13,10 +13,11 @@ export BUILD := $(BUILD_ROOT)/$(LEVEL)
 export LEVEL
 export THREADS = 8
 export NUM_CORES = 8
-# Scale of the nominal extraction at each corner, as sign-off reads them
-export RC_FACTOR_SLOW = 1.11
-export RC_FACTOR_TYP = 1.0
-export RC_FACTOR_FAST = 0.89
+# Scale of the nominal extraction's capacitance at each corner, as sign-off
+# reads them
+export CAP_FACTOR_SLOW = 1.12
+export CAP_FACTOR_TYP = 1.0
+export CAP_FACTOR_FAST = 0.88
 
 OPENROAD = openroad -exit -no_init -no_splash -threads $(THREADS)
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CONFIG) \

@@ -59,3 +59,7 @@ top-11,fbg_top,eco,-0.026,-0.03,-0.221,0 drt,27570,538403,12.9,setup sized to a 
 top-11,fbg_top,final,-0.086,-0.09,-0.094,,296934,538403,12.9,full sign-off SIGNOFF FAIL (setup -0.255 ns; hold -0.076 ns; DRC and LVS clean); misses in the pending list
 top-12,fbg_top,eco,,,,,,,second ECO with repair_design on the routes read 124 slew pins and -2.714 ns once extracted; discarded
 top-13,fbg_top,final,-0.106,-0.11,0.050,,296952,541584,13.0,ECO margins 0.4 ns setup and 0.12 ns hold; sign-off --only read setup -0.265 ns and hold -0.014 ns; discarded
+fiber-9,fbg_fiber,grt,1.533,0.00,0.058,0 grt,40111,643851,64.5,rebuilt from a clean build folder on a new machine; same placement as fiber-8 (34812 cells placed)
+fiber-9,fbg_fiber,route,1.652,0.00,-0.005,0 drt,40140,644009,64.5,timed at sign-off's corner capacitance (x1.12 slow and x0.88 fast of the nominal extraction)
+fiber-9,fbg_fiber,eco,1.651,0.00,0.071,0 drt,40153,644192,64.6,no slew or capacitance violator to size; 10 SRAM slew buffers; 71 nets rerouted
+fiber-9,fbg_fiber,final,1.651,0.00,0.071,,87782,644192,64.6,full sign-off SIGNOFF PASS (setup 1.651 ns func slow; hold 0.071 ns fast); the flow's own figures now equal sign-off's

@@ -40,16 +40,17 @@ proc read_corner_libraries {} {
 }
 
 # Extract the routed layout once for each loaded corner, write
-# STEM_CORNER.spef and read each into its corner. Sign-off times the slow
-# corner with about 11% more RC than nominal and the fast corner with about
-# 11% less, so the nominal extraction is scaled by RC_FACTOR_CORNER. The kit's
-# max and min rule files read several times the nominal capacitance here.
-# Extraction drops the router's patches, so it follows any write of the database.
+# STEM_CORNER.spef and read each into its corner. Sign-off takes the slow
+# corner's capacitance as 1.12 times the nominal extraction and the fast
+# corner's as 0.88 times, so the extraction is scaled by CAP_FACTOR_CORNER.
+# The kit's max and min rule files read several times the nominal capacitance
+# here. Extraction drops the router's patches, so it follows any write of the
+# database.
 proc extract_corners { stem } {
   foreach corner $::env(CORNERS) {
     extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
-    set factor $::env(RC_FACTOR_[string toupper $corner])
-    adjust_rc -res_factor $factor -cc_factor $factor -gndc_factor $factor
+    set factor $::env(CAP_FACTOR_[string toupper $corner])
+    adjust_rc -res_factor 1 -cc_factor $factor -gndc_factor $factor
     write_spef ${stem}_$corner.spef
     # The next extraction would take this scale as its base
     adjust_rc -res_factor 1 -cc_factor 1 -gndc_factor 1
