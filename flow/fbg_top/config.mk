@@ -115,6 +115,10 @@ export CLOCK_BALANCE_STEP_NS = 0.15
 export CLOCK_DELAY_CELL = sg13g2_dlygate4sd3_1
 export CLOCK_DELAY_CELL_NS = 1.0
 export CLOCK_DELAY_MAX_BUFFERS = 40
+# The register tree is balanced in rounds towards the 99th percentile of its
+# registers' arrival
+export CLOCK_TREE_ROUNDS = 12
+export CLOCK_TREE_PERCENTILE = 99
 
 # Global route
 # Routing obstructions keep top-level wires off the partitions on the layers

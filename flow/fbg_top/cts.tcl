@@ -249,6 +249,91 @@ proc tree_centre { loads } {
   return [list $x $y]
 }
 
+# Balance the clk register tree. The tree builder leaves the registers spread
+# over more than 1 ns at the slow corner, with the gated branches and the far
+# ends of the spines late. Each round puts a delay in front of the highest
+# tree cells whose registers all lead the target, so that few cells are added.
+proc clock_input { inst } {
+  foreach name {A CLK} {
+    set iterm [$inst findITerm $name]
+    if { $iterm ne "NULL" } { return $iterm }
+  }
+  return "NULL"
+}
+proc tree_loads { net } {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if { [$iterm isInputSignal] || [[$iterm getMTerm] getSigType] eq "CLOCK" } {
+      if { ![$iterm isOutputSignal] } { lappend loads $iterm }
+    }
+  }
+  return $loads
+}
+# Latest register arrival under a net, and the tree cells and registers under
+# it that lead the target, highest first
+proc early_cells { net target } {
+  set latest -1e9
+  set found {}
+  set cells {}
+  foreach iterm [tree_loads $net] {
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if { [regexp {^sg13g2_s?df} $master] } {
+      set arrival [get_property [get_pins [$inst getName]/CLK] arrival_max_rise]
+      set latest [expr { max($latest, $arrival) }]
+      if { $target - $arrival > $::step / 2.0 } {
+        lappend cells [list $inst [expr { $target - $arrival }]]
+      }
+      continue
+    }
+    set output ""
+    foreach candidate [$inst getITerms] {
+      if { [$candidate isOutputSignal] && [$candidate getNet] ne "NULL" } { set output [$candidate getNet] }
+    }
+    if { $output eq "" || [$inst getName] eq "partition_clk_root" || [clock_input $inst] eq "NULL" } { continue }
+    lassign [early_cells $output $target] below below_cells
+    set latest [expr { max($latest, $below) }]
+    if { $below > -1e9 && $target - $below > $::step / 2.0 } {
+      lappend cells [list $inst [expr { $target - $below }]]
+    } else {
+      lappend found {*}$below_cells
+    }
+  }
+  return [list $latest [concat $cells $found]]
+}
+proc delay_before { inst name master } {
+  set iterm [clock_input $inst]
+  set input [$iterm getNet]
+  $iterm disconnect
+  lassign [$inst getLocation] x y
+  set delayed [clock_buffer $name $master [expr { $x / double($::dbu) }] [expr { $y / double($::dbu) }] $input]
+  $iterm connect $delayed
+}
+set tree_delays 0
+for { set round 0 } { $round < $::env(CLOCK_TREE_ROUNDS) } { incr round } {
+  settle
+  set arrivals [lsort -real [lmap pin $clk_registers { get_property $pin arrival_max_rise }]]
+  set target [lindex $arrivals [expr { ([llength $arrivals] - 1) * $::env(CLOCK_TREE_PERCENTILE) / 100 }]]
+  lassign [early_cells $clock_net $target] latest early
+  puts [format "tree round %d: clk registers %.3f to %.3f ns (slow), target %.3f ns, %d cells early" \
+    $round [lindex $arrivals 0] [lindex $arrivals end] $target [llength $early]]
+  if { $early eq {} } { break }
+  # A gap of several steps gets several buffers at once
+  foreach entry $early {
+    lassign $entry inst gap
+    if { $gap > $::env(CLOCK_DELAY_CELL_NS) } {
+      delay_before $inst clk_tree_delay_$tree_delays $::env(CLOCK_DELAY_CELL)
+      incr tree_delays
+      continue
+    }
+    for { set count [expr { max(1, int($gap / $step / 1.5)) }] } { $count > 0 } { incr count -1 } {
+      delay_before $inst clk_tree_delay_$tree_delays $::env(CLOCK_BALANCE_BUF)
+      incr tree_delays
+    }
+  }
+}
+puts "$tree_delays delay cells in the clk register tree"
+
 # Delay the clk registers' tree until it trails the partition pins by the
 # partition's insertion delay at the slow corner
 set clk_chain {}
