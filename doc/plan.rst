@@ -315,8 +315,11 @@ before the tree is built and get a branch of their own: a buffer at the port,
 a trunk along the band to each spine and down it, and one leg for each
 partition, with a repeater every 600 um. Delay buffers in front of the earlier
 legs balance the four pins. The tree builder then makes the register trees of
-``clk`` and ``axi_clk``, with the top's SRAMs on the ``clk`` tree, and each
-register tree is delayed at its root until the ``clk`` registers trail the
+``clk`` and ``axi_clk``, with the top's SRAMs on the ``clk`` tree. It leaves
+the gated branches and the far ends of the spines late, so the ``clk`` tree is
+balanced in twelve rounds: each puts buffers or a delay cell in front of the
+highest tree cells, or registers, whose registers all lead the 99th percentile
+of the arrivals. Each register tree is then delayed at its root until the ``clk`` registers trail the
 partition pins by the partition's mean register arrival at the slow corner
 (2.59 ns, written beside each timing view) and the ``axi_clk`` registers match
 the ``clk`` registers. Inside the partition, the SRAMs' clock pins are
