@@ -106,10 +106,11 @@ proc size_electrical_drivers {} {
 }
 
 # Size drivers for slew and capacitance, repair setup by sizing and
-# buffering, insert hold buffers, and legalize them
+# buffering, insert hold buffers, and legalize them. Buffer removal is left
+# out: on the routed top it crashed the resizer (stitchTrees).
 global_route -start_incremental
 size_electrical_drivers
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -sequence "unbuffer,sizeup,swap,buffer"
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -sequence "sizeup,swap,buffer"
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 
 # Repair hold on the BIST paths as well, with the strobes released at the

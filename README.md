@@ -27,12 +27,12 @@ minimum RC. All of them rest on the kit's SRAM Liberty views.
 
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
-| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | full run of fiber-8 (runs/fbg_fiber_eco.rst) | `8e507b9` |
-| Partition setup, func slow | >= 0 | +1.651 ns | full run of fiber-8 | `8e507b9` |
-| Partition hold, fast | >= 0 | +0.071 ns | full run of fiber-8 | `8e507b9` |
-| Partition DRC and LVS | clean | clean | full run of fiber-8 | `8e507b9` |
-| SRAM clock lead, slow and fast | >= 1.0 and 0.45 ns | 1.903 and 0.808 ns | fiber-8, `make -C flow LEVEL=fbg_fiber check-clock` | `8e507b9` |
-| Partition static IR drop | <= 1.5% per rail | 0.07% at 26.3 mW | full run of fiber-8 | `8e507b9` |
+| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | full run of fiber-9 (runs/fbg_fiber_corners.rst) | `4445c49` |
+| Partition setup, func slow | >= 0 | +1.651 ns | full run of fiber-9 | `4445c49` |
+| Partition hold, fast | >= 0 | +0.071 ns | full run of fiber-9 | `4445c49` |
+| Partition DRC and LVS | clean | clean | full run of fiber-9 | `4445c49` |
+| SRAM clock lead, slow and fast | >= 1.0 and 0.45 ns | 1.937 and 0.797 ns | fiber-9, `make -C flow LEVEL=fbg_fiber check-clock` (corner capacitance) | `4445c49` |
+| Partition static IR drop | <= 1.5% per rail | 0.07% at 26.3 mW | full run of fiber-9 | `4445c49` |
 | Partition utilization after scan | 52% | 51.8% (522,041 um2 over 1,008,475 um2) | `make check-layout` on fiber-8 | `8e507b9` |
 | Partition outline | from 52% utilization | 1,630 x 1,931.58 um, 3,148,475 um2 | fixed at RTL freeze (doc/plan.rst, Floorplan) | `8e507b9` |
 | Top sign-off | SIGNOFF PASS | SIGNOFF FAIL, misses below | full run of top-11 (runs/fbg_top_signoff.rst) | `303b56d` |
@@ -62,7 +62,8 @@ below), and its fix is the first change after freeze.
 
 ## What is closed and what is open
 
-The partition is signed off (SIGNOFF PASS on fiber-8). The top is routed to
+The partition is signed off (SIGNOFF PASS on fiber-9, rebuilt from a clean
+build folder). The top is routed to
 GDS and has had a full sign-off run, which ended SIGNOFF FAIL. Every miss has
 a row in `signoff/pending` with its figure, and the top's record in runs/
 gives the reports. In short, still open:
