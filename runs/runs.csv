@@ -63,3 +63,9 @@ fiber-9,fbg_fiber,grt,1.533,0.00,0.058,0 grt,40111,643851,64.5,rebuilt from a cl
 fiber-9,fbg_fiber,route,1.652,0.00,-0.005,0 drt,40140,644009,64.5,timed at sign-off's corner capacitance (x1.12 slow and x0.88 fast of the nominal extraction)
 fiber-9,fbg_fiber,eco,1.651,0.00,0.071,0 drt,40153,644192,64.6,no slew or capacitance violator to size; 10 SRAM slew buffers; 71 nets rerouted
 fiber-9,fbg_fiber,final,1.651,0.00,0.071,,87782,644192,64.6,full sign-off SIGNOFF PASS (setup 1.651 ns func slow; hold 0.071 ns fast); the flow's own figures now equal sign-off's
+top-14,fbg_top,resize,0.157,0.00,-0.559,4518 grt,21774,419838,10.1,rebuilt from a clean build folder on fiber-9's views
+top-14,fbg_top,cts,0.266,0.00,0.024,,26131,520580,12.5,clk register tree balanced in 12 rounds with 937 delay cells; first tree of this run read -0.147 ns
+top-14,fbg_top,grt,0.104,0.00,-0.278,0 grt,28165,537320,12.9,1480 diodes at the partitions' edges; hold short on scan and spine paths after the last legalization; routed from -0.3 ns
+top-14,fbg_top,route,-0.300,-0.50,-0.211,0 drt,28555,539443,13.0,timed at sign-off's corner capacitance; 3 antenna rounds
+top-14,fbg_top,eco,-0.086,-0.09,-0.000,0 drt,29159,547916,13.2,79 drivers sized; setup sizing; 133 func and 29 BIST hold buffers; 14 SRAM slew buffers; 1862 nets rerouted; a first try crashed in buffer removal
+top-14,fbg_top,final,-0.086,-0.09,-0.000,,297824,547916,13.2,sign-off setup -0.086 ns (1 endpoint) and hold -0.0003 ns (4); the flow's figures equal sign-off's

@@ -33,20 +33,20 @@ minimum RC. All of them rest on the kit's SRAM Liberty views.
 | Partition DRC and LVS | clean | clean | full run of fiber-9 | `4445c49` |
 | SRAM clock lead, slow and fast | >= 1.0 and 0.45 ns | 1.937 and 0.797 ns | fiber-9, `make -C flow LEVEL=fbg_fiber check-clock` (corner capacitance) | `4445c49` |
 | Partition static IR drop | <= 1.5% per rail | 0.07% at 26.3 mW | full run of fiber-9 | `4445c49` |
-| Partition utilization after scan | 52% | 51.8% (522,041 um2 over 1,008,475 um2) | `make check-layout` on fiber-8 | `8e507b9` |
+| Partition utilization after scan | 52% | 51.8% (522,041 um2 over 1,008,475 um2) | `make check-layout` on fiber-9 | `4445c49` |
 | Partition outline | from 52% utilization | 1,630 x 1,931.58 um, 3,148,475 um2 | fixed at RTL freeze (doc/plan.rst, Floorplan) | `8e507b9` |
-| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL, misses below | full run of top-11 (runs/fbg_top_signoff.rst) | `303b56d` |
-| Top setup, func slow | >= 0 | -0.255 ns, 9 endpoints | full run of top-11 | `303b56d` |
-| Top hold, fast | >= 0 | -0.076 ns, 4 endpoints | full run of top-11 | `303b56d` |
-| Flat timing, both levels | >= 0 | setup -0.255 ns, hold -0.076 ns (the top's paths) | `make flat-timing` on top-11 | `303b56d` |
-| Channel widths | <= 40 um | 39.92 and 39.90 um | `make check-layout` on top-11 | `303b56d` |
-| Pin sides and order, routing layers, TopMetal2 spacing | as specified | pass at both levels | `make check-layout` on top-11 and fiber-8 | `303b56d` |
-| Top clock skew at the registers, slow | <= 0.60 ns (own bound) | 1.209 ns | `make -C flow LEVEL=fbg_top check-clock` on top-11 | `303b56d` |
-| Scan shift, every chain | pass | 4 x 1,083 in fbg_fiber; 1,073, 1,073, 1,072, 139 at the top | `make scan-shift` on the final netlists | `303b56d` |
-| BIST timing at 50 ns | >= 0 at both corners | partition passes (hold +0.057 ns); top misses hold on 7 SRAM BIST pins by up to 0.250 ns | `make bist-timing bist-timing-top` | `303b56d` |
+| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL, misses below | full run of top-14 (runs/fbg_top_corners.rst) | `d8dd969` |
+| Top setup, func slow | >= 0 | -0.086 ns, 1 endpoint | full run of top-14 | `d8dd969` |
+| Top hold, fast | >= 0 | -0.0003 ns, 4 endpoints | full run of top-14 | `d8dd969` |
+| Flat timing, both levels | >= 0 | setup -0.086 ns, hold -0.0003 ns (the top's paths) | `make flat-timing` on top-14 | `d8dd969` |
+| Channel widths | <= 40 um | 39.92 and 39.90 um | `make check-layout` on top-14 | `d8dd969` |
+| Pin sides and order, routing layers, TopMetal2 spacing | as specified | pass at both levels | `make check-layout` on top-14 and fiber-9 | `d8dd969` |
+| Top clock skew at the registers, slow | <= 0.60 ns (own bound) | 0.798 ns (1.209 ns on top-11) | `make -C flow LEVEL=fbg_top check-clock` on top-14 | `d8dd969` |
+| Scan shift, every chain | pass | 4 x 1,083 in fbg_fiber; 1,073, 1,073, 1,072, 139 at the top | `make scan-shift` on fiber-9 and top-14 | `d8dd969` |
+| BIST timing at 50 ns | >= 0 at both corners | partition passes (hold +0.055 ns); top misses hold on 3 SRAM BIST pins by up to 0.214 ns (slow) and 6 by up to 0.112 ns (fast) | `make bist-timing bist-timing-top` on fiber-9 and top-14 | `d8dd969` |
 | Correlation throughput | <= 544 cycles a grating | 512 (LANES = 4) | fbg_fiber bench, run workload | `214e1d0` |
 | Partition size | 16,000 cells planned | 29,672 synthesized, 34,812 placed | fiber-2, fiber-4 (runs/fbg_fiber_lanes.rst) | `2c95625` |
-| Top size, own cells | 11,000 planned | 22,040 placed | top-11 | `303b56d` |
+| Top size, own cells | 11,000 planned | 21,774 placed | top-14 | `d8dd969` |
 | Sample latency | <= 6 cycles | 5 cycles to every partition | `make sample-latency` | `214e1d0` |
 | Benches | every run passes | fbg_fiber 11 of 11, fbg_top 11 of 11 on RTL | `make bench` | `214e1d0` |
 | Coverage, lines and branches | 90% each | fbg_fiber 100% and 100%, fbg_top 99.1% and 97.0% | `make coverage` | `214e1d0` |
@@ -63,27 +63,29 @@ below), and its fix is the first change after freeze.
 ## What is closed and what is open
 
 The partition is signed off (SIGNOFF PASS on fiber-9, rebuilt from a clean
-build folder). The top is routed to
-GDS and has had a full sign-off run, which ended SIGNOFF FAIL. Every miss has
-a row in `signoff/pending` with its figure, and the top's record in runs/
-gives the reports. In short, still open:
+build folder). The top is routed to GDS (top-14) and has had a full sign-off
+run, which ended SIGNOFF FAIL. Every miss has a row in `signoff/pending` with
+its figure, and runs/fbg_top_corners.rst gives the reports. The routed stages
+now time each corner at sign-off's capacitance, and their final figures equal
+sign-off's at both levels. In short, still open at the top:
 
-- top setup -0.255 ns on 9 paths from the gate units' grating counters, and
-  hold -0.076 ns on 4 result-buffer data pins at the fast corner;
-- top slew and capacitance on long nets (36 and 103 pins at the slow corner),
-  port skew 0.590 ns against 0.5 ns, and clock-pin slew 272 ps against 150 ps
-  at the typical corner; the top's clock tree spreads 1.2 ns at the slow
-  corner;
+- setup -0.086 ns on one path, the result buffer's read-back into
+  `u_mbist_port`, and hold -0.0003 ns on 4 SRAM input pins at the fast corner;
+- slew and capacitance on long nets between the partitions and the band (30
+  and 41 pins at the slow corner), and clock-pin slew 216 ps against 150 ps at
+  the typical corner on 15 pins;
+- the top's clock tree spreads 0.798 ns at the slow corner on the extracted
+  layout (1.209 ns on top-11), against an own bound of 0.60 ns; sign-off's
+  port skew now passes;
 - gate-level simulation of the top, run mix: gratings whose gates never open
   carry the spectrum memory's earlier content instead of 0, because no sum
   is written for them. The RTL runs start from zeroed memories and do not
   see it, while the gate-level runs start from random contents;
-- the top's BIST paths miss hold on 7 SRAM pins by up to 0.250 ns at the slow
-  corner after the last reroute.
+- the top's BIST paths miss hold on 3 SRAM pins by up to 0.214 ns at the slow
+  corner and on 6 by up to 0.112 ns at the fast corner;
+- the strict antenna check marks 46 gate shapes in the partition's GDS (worst
+  ratio 248 against 200) and 90 in the top's, partitions included (worst 262).
 
-The run's structure miss (two constant AXI response bits and 17 unread AXI
-address and data bits, unused by specification) is mended by `[[allow]]`
-entries with their reason, and `signoff run --only structure` then passes.
 `make signoff` has not been run end to end in one invocation: each of its
 steps was run on its own on the same databases (the records in runs/ name
 them).
@@ -95,9 +97,11 @@ flat timing across both levels in `sta`, the IR drop of both levels added per
 rail, the BIST timing run and the clock trees of both levels. Each has a
 `-bad` target that shows it failing on a bad input.
 `make check-antenna` checks the antenna ratios of both levels' final GDS
-with a stricter copy of the kit's KLayout deck, which also judges the nets
-that cross the partition's edge, but it has not yet been run on the
-full-size layouts.
+with a stricter copy of the kit's KLayout deck, which does not count a driver
+that only a higher metal joins, and so also judges the nets that cross the
+partition's edge. The top puts a diode beside every partition input and
+every gate that a partition drives, since the partition's abstract carries
+no antenna values.
 
 ## Tools
 
@@ -117,7 +121,7 @@ Verilator, Icarus Verilog, KLayout, Python 3 and the IHP SG13G2 kit
 | `make routed`, `make handoff` | Both levels to GDS with their views, and the hand-off views in build/handoff/. |
 | `make signoff` | Every level to GDS, `signoff run` at both levels and every own check, outside CI. |
 | `make scan-shift`, `make reset-xcheck`, `make sample-latency` | Own checks, each with a `-bad` target. |
-| `make check-layout`, `make flat-timing`, `make ir-sum`, `make bist-timing`, `make bist-timing-top` | Own sign-off checks, each with a `-bad` target. |
+| `make check-layout`, `make check-antenna`, `make flat-timing`, `make ir-sum`, `make bist-timing`, `make bist-timing-top` | Own sign-off checks, each with a `-bad` target. |
 | `make early`, `make check-floorplan`, `make pictures` | Early sign-off runs, the floorplan and scan check, layout pictures. |
 
 Build products go to build/, which you can make a link to a cache folder.
