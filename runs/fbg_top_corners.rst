@@ -36,8 +36,19 @@ ECO. The ECO inserted 133 hold buffers in ``func`` and 29 on the BIST paths,
 Sign-off
 --------
 
-The full run (``signoff run signoff/fbg_top.toml --record -j 8``) read the
-same setup and hold as the flow's final stage::
+The full run (``signoff run signoff/fbg_top.toml --record -j 8``, 57
+minutes, 57 of them until DRC ended) ended::
+
+    figures: ... cell_area_um2=5.4792e+05 wire_length_um=7.0847e+06 power_mw=140.51
+      period_ns=11.764 setup_slack_ns=-0.085715 hold_slack_ns=-0.000308
+    SIGNOFF FAIL fbg_top (not signed off): 25 passed; failed: clocks; open: gatesim,
+      slack, electrical
+
+DRC, LVS, routing, antenna, grid, IR drop, power, placement, macros,
+crossings, equivalence, the bench, coverage, mutants and levels passed. The
+clocks check failed only because the pending row for port skew had nothing
+left under it; the row is removed, and its clock-pin slew miss is pending.
+Setup and hold read the same as the flow's final stage::
 
     fail setup/func/slow_1p08V_125C: -0.085715 ns (at least 0),
       u_result_collect/u_buffer/u_macro/A_DOUT[43] to u_mbist_port.mbist_dout[43]$_DFF_PN0_/D;
@@ -88,6 +99,8 @@ scan shift                     pass: chains of 1,073, 1,073, 1,072 and 139 flops
 BIST timing                    partition passes; the top misses hold on 3 SRAM
                                BIST pins at slow (-0.214 ns) and 6 at fast
                                (-0.112 ns)
+IR drop of both levels         VDD 0.406%, VSS 0.389% (top 4.04 and 4.03 mV,
+                               partition 0.83 and 0.63 mV), limit 3%
 strict antenna                 fbg_fiber 46 markers, worst ratio 248.3
                                against 200 (Ant.b, Metal4 and up); fbg_top,
                                partitions included, 90 markers, worst 261.6

@@ -38,6 +38,8 @@ minimum RC. All of them rest on the kit's SRAM Liberty views.
 | Top sign-off | SIGNOFF PASS | SIGNOFF FAIL, misses below | full run of top-14 (runs/fbg_top_corners.rst) | `d8dd969` |
 | Top setup, func slow | >= 0 | -0.086 ns, 1 endpoint | full run of top-14 | `d8dd969` |
 | Top hold, fast | >= 0 | -0.0003 ns, 4 endpoints | full run of top-14 | `d8dd969` |
+| Top DRC and LVS | clean | clean (partitions and SRAMs as black boxes) | full run of top-14 | `d8dd969` |
+| Static IR drop, both levels added | <= 3% per rail | VDD 0.406%, VSS 0.389% at 140.5 mW (top) | `make ir-sum` on top-14 and fiber-9 | `d8dd969` |
 | Flat timing, both levels | >= 0 | setup -0.086 ns, hold -0.0003 ns (the top's paths) | `make flat-timing` on top-14 | `d8dd969` |
 | Channel widths | <= 40 um | 39.92 and 39.90 um | `make check-layout` on top-14 | `d8dd969` |
 | Pin sides and order, routing layers, TopMetal2 spacing | as specified | pass at both levels | `make check-layout` on top-14 and fiber-9 | `d8dd969` |
