@@ -154,16 +154,21 @@ proc leaf_arrivals {} {
   }
   return $arrivals
 }
-proc delay_in_front { iterm name } {
-  set net [$iterm getNet]
-  set driver [$net getFirstOutput]
-  set inst [$driver getInst]
-  set input [[$inst findITerm A] getNet]
-  [$inst findITerm A] disconnect
+# Put a delay cell in front of a buffer's or a register's clock input
+proc clock_input { inst } {
+  foreach name {A CLK} {
+    set iterm [$inst findITerm $name]
+    if { $iterm ne "NULL" } { return $iterm }
+  }
+  return "NULL"
+}
+proc delay_before { inst name master } {
+  set iterm [clock_input $inst]
+  set input [$iterm getNet]
+  $iterm disconnect
   lassign [$inst getLocation] x y
-  set delayed [clock_buffer $name $::env(CLOCK_BALANCE_BUF) [expr { $x / double($::dbu) }] \
-    [expr { $y / double($::dbu) }] $input]
-  [$inst findITerm A] connect $delayed
+  set delayed [clock_buffer $name $master [expr { $x / double($::dbu) }] [expr { $y / double($::dbu) }] $input]
+  $iterm connect $delayed
 }
 set step $::env(CLOCK_BALANCE_STEP_NS)
 for { set round 0 } { $round < $::env(CLOCK_DELAY_MAX_BUFFERS) } { incr round } {
@@ -175,7 +180,8 @@ for { set round 0 } { $round < $::env(CLOCK_DELAY_MAX_BUFFERS) } { incr round } 
   }
   if { $early eq {} } { break }
   foreach name $early {
-    delay_in_front [dict get $leaves $name] ${name}_clk_delay_$round
+    set leg [[[dict get $leaves $name] getNet] getFirstOutput]
+    delay_before [$leg getInst] ${name}_clk_delay_$round $::env(CLOCK_BALANCE_BUF)
   }
 }
 dict for {name arrival} [leaf_arrivals] {
@@ -253,13 +259,6 @@ proc tree_centre { loads } {
 # over more than 1 ns at the slow corner, with the gated branches and the far
 # ends of the spines late. Each round puts a delay in front of the highest
 # tree cells whose registers all lead the target, so that few cells are added.
-proc clock_input { inst } {
-  foreach name {A CLK} {
-    set iterm [$inst findITerm $name]
-    if { $iterm ne "NULL" } { return $iterm }
-  }
-  return "NULL"
-}
 proc tree_loads { net } {
   set loads {}
   foreach iterm [$net getITerms] {
@@ -300,14 +299,6 @@ proc early_cells { net target } {
     }
   }
   return [list $latest [concat $cells $found]]
-}
-proc delay_before { inst name master } {
-  set iterm [clock_input $inst]
-  set input [$iterm getNet]
-  $iterm disconnect
-  lassign [$inst getLocation] x y
-  set delayed [clock_buffer $name $master [expr { $x / double($::dbu) }] [expr { $y / double($::dbu) }] $input]
-  $iterm connect $delayed
 }
 set tree_delays 0
 for { set round 0 } { $round < $::env(CLOCK_TREE_ROUNDS) } { incr round } {

@@ -48,14 +48,8 @@ if { $clock_net eq "NULL" } {
   error "no clk net"
 }
 if { [$clock_net getWire] ne "NULL" } {
-  # Extract at the corner's RC; the timer takes it in full only through a SPEF
-  extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
-  set factor $::env(CAP_FACTOR_[string toupper $corner])
-  adjust_rc -res_factor 1 -cc_factor $factor -gndc_factor $factor
-  set spef $::build/clock_${corner}_$mode.spef
-  write_spef $spef
-  read_spef $spef
-  file delete $spef
+  extract_corners $::build/clock_$mode
+  file delete $::build/clock_${mode}_$corner.spef
   set parasitics "extracted"
 } else {
   estimate_parasitics -placement
