@@ -27,3 +27,8 @@ uncertainty_ns = [0.05, 0.35]
 [[goal]]
 figure = "bench_grating_cycles"
 max = 544
+
+# Outline fixed at RTL freeze: 1,630 x 1,931.58 um, from 52% standard-cell utilization
+[[goal]]
+figure = "die_area_um2"
+max = 3148476
