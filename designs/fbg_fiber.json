@@ -24,7 +24,8 @@
     "data": ["tests/cases/fiber"],
     "seconds": 20,
     "plusargs": [
-      "+test=workload",
+      "+test=workload +sram_init=random",
+      "+test=unopened +seed=1 +sram_init=random",
       "+test=stalls +seed=1",
       "+test=stalls +seed=2",
       "+test=swap +seed=1",
@@ -32,7 +33,7 @@
       "+test=flags +seed=1",
       "+test=flags +seed=2",
       "+test=reset +seed=1",
-      "+test=reset +seed=2",
+      "+test=reset +seed=2 +sram_init=random",
       "+test=control +seed=1",
       "+test=control +seed=2"
     ]

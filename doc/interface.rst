@@ -223,11 +223,16 @@ The next trigger includes the end of the sweep.
 For correct operation the offsets must satisfy
 start[c][g+1] >= start[c][g] + W[c] and start[c][N-1] + W[c] <= 2 PERIOD.
 When they break this rule, the gratings concerned are still flagged as
-described below, but their values are unspecified.
+described below, and their values are unspecified, except that a gate without
+a value adds nothing to its point (see Accumulation).
 
 Accumulation. Point (g, s) of fiber c is the sum of the values v of gate g over
-the P pulses of step s: 16 bits signed, which cannot overflow. A faulty gate
-that has no value adds nothing.
+the P pulses of step s: 16 bits signed, which cannot overflow. Every point
+starts each sweep at 0, and a faulty gate that has no value adds nothing, so a
+grating whose gate has no value in any pulse of a step has point 0 there. A
+grating whose gate never opens in a sweep has all 64 points 0 and therefore
+C[L] = 0 for every L. Its result has peak lag 0, fraction 0 (b = 0), peak 0,
+pclip 0, sat 0 and inval 1.
 
 Each grating of a sweep carries two status flags:
 
@@ -245,7 +250,8 @@ the partition computes, for L = 0 to 31,
 
 where p[g][i] is point (g, i), without overflow (C is 38 bits signed). The peak
 lag p is the lowest L with the largest C[L]. The neighbours are
-C[p-1] and C[p+1], where C[-1] and C[32] read as 0. With
+C[p-1] and C[p+1], where C[-1] and C[32] read as 0 (after the edge-lag ECO,
+p = 0 and p = 31 are not interpolated, see Edge lags below). With
 a = C[p-1] - C[p+1] and b = 2 (C[p-1] - 2 C[p] + C[p+1]), the fraction is
 
     f = 0 if b = 0, otherwise trunc(2048 a / b) clamped to -2048 to 2047
@@ -262,12 +268,26 @@ Bits       Field  Content
 [31:30]    fiber  Fiber (channel) number.
 [29:22]    grat   Grating g.
 [21:17]    lag    Peak lag p, 0 to 31.
-[16:5]     frac   f, 12 bits signed.
+[16:5]     frac   f, 12 bits signed, or 0 when edge is 1.
 [4]        sat    The grating's saturated flag.
 [3]        inval  The grating's invalid flag.
 [2]        pclip  C[p] did not fit in 32 bits and was clamped.
-[1:0]      resv   Reserved, 0.
+[1]        edge   The peak lag p is 0 or 31 (after the edge-lag ECO).
+[0]        resv   Reserved, 0.
 =========  =====  =========================================================
+
+Edge lags. After the edge-lag ECO, a peak on the first or last lag of the
+window is reported without interpolation, because one of its neighbours lies
+outside the window. When p is 0 or 31, edge is 1, lag carries p and frac is 0.
+For p = 1 to 30, edge is 0 and lag and frac are as described above, with the
+neighbours C[0] and C[31] taken as computed. A flat correlation (every C[L]
+equal, including all zero) has p = 0 and is therefore flagged with frac 0.
+The same holds for a tie between lag 0 and any other lag. A tie between lag 31
+and a lower lag gives the lower lag. The frozen partition, without the ECO,
+leaves bit [1] at 0 and interpolates p = 0 and p = 31 against C[-1] = 0 and
+C[32] = 0. The top fills bits [1:0] of every word on ``m_axis_`` with 0 and is
+not changed by the ECO, so on the stream a flagged grating shows as lag 0 or
+31 with frac 0, and bit [1] is set only in the partition's ``res_data``.
 
 Each sweep produces exactly N[0] + N[1] + N[2] + N[3] words on ``m_axis_``, in
 one packet that ends with ``m_axis_tlast``. Within a packet each fiber's words
@@ -283,7 +303,10 @@ which needs the correlation of the sweep before the previous one to be done.
 When the result buffer is full the partitions hold their results, their
 correlation stops, and the next sweep start waits. Nothing is dropped. If a
 sweep start waits beyond the end of the previous sweep for this reason,
-``STICKY.held`` is set. The count N[c], P and PERIOD are latched at the first
+``STICKY.held`` is set. After ``rst_n`` rises, each partition clears its
+spectrum memory for 2,049 cycles before it can take a sweep, so a first sweep
+whose start falls in that time waits for the clear and also sets
+``STICKY.held``. The count N[c], P and PERIOD are latched at the first
 trigger of a sweep and apply to the whole sweep, to its correlation and to its
 packet, whatever is written later.
 
@@ -469,6 +492,25 @@ being read by correlation nor holding a sweep that awaits it.
 Correlation takes 64 x ceil(32 / LANES) cycles per grating, back to back, and
 stops while a finished result waits to be taken. Results come in increasing
 grating order, and ``res_last`` marks grating N-1.
+
+Correlation leaves its buffer at 0. After the last read of each spectrum word,
+on the grating's last pass, it writes 0 to that word in both SRAMs of the
+buffer, so the buffer is all 0 when it next takes an acquisition. A memory-test
+read of gratings 0 to N-1 of a correlated buffer therefore returns 0.
+
+Reset and memory clear
+~~~~~~~~~~~~~~~~~~~~~~
+
+``ctl_ready`` is 0 while ``rst_n`` is low. When ``rst_n`` is released, the
+partition writes 0 to every word of its four SRAMs, all four in parallel and one
+word per cycle, which takes 2048 cycles. ``ctl_ready`` stays 0 until the clear
+has finished, so no sweep can start before. When ``rst_n`` rises in cycle T,
+``ctl_ready`` is 1 from cycle T+2049. ``ctl_busy`` is 0 during the clear, and
+template access is not affected by it.
+
+Memory BIST keeps priority over the clear, as over every functional access. Once
+BIST has written the SRAMs, they hold whatever it left, and a reset must follow
+before functional use. The reset runs the clear again.
 
 Result handshake
 ~~~~~~~~~~~~~~~~

@@ -18,6 +18,9 @@ module fbg_fiber_tb;
     localparam int BIST_LATENCY = 3;
     localparam int BUSY_FALL = 8;
     localparam int READY_RISE = 16;
+    localparam int CLEAR_CYCLES = 2049;
+    localparam int SRAMS = 4;
+    localparam int SRAM_WORDS = 2048;
     localparam int MAX_SWEEPS = 16;
     localparam int MAX_BEATS = 1 << 18;
     localparam int MAX_RESULTS = 1024;
@@ -138,6 +141,8 @@ module fbg_fiber_tb;
 
     // Run state
     string test = "workload";
+    string data = "fiber";
+    string case_name;
     int seed = 1;
     real period_ns = 11.764;
     int cycle = 0;
@@ -145,6 +150,13 @@ module fbg_fiber_tb;
     bit in_reset = 1'b1;
     int reset_count = 0;
     int watchdog_cycles = 800000;
+    int reset_release = 0;
+    bit early_ready = 1'b0;
+
+    // SRAM start: zero, or random words written through the memory-test
+    // port during the power-up reset
+    string sram_init = "zero";
+    logic [63:0] fill_words [SRAMS][SRAM_WORDS];
 
     // Sweeps issued since the last reset
     int issued = 0;
@@ -307,6 +319,17 @@ module fbg_fiber_tb;
         if (must_idle && ctl_busy)
             fail("ctl_busy is 1 with no sweep in flight");
 
+        // Ready stays low while the memory clear runs, one word a cycle, and
+        // rises 2049 cycles after the release
+        if (cycle - reset_release < CLEAR_CYCLES) begin
+            if (ctl_ready && !early_ready) begin
+                early_ready = 1'b1;
+                fail($sformatf("ctl_ready is 1 %0d cycles after reset, before the memory clear has finished",
+                               cycle - reset_release));
+            end
+            return;
+        end
+
         // Ready follows the buffer that the next sweep would write, checked
         // from 16 cycles after each start and each marker
         last = issued - 1;
@@ -401,6 +424,25 @@ module fbg_fiber_tb;
         #(period_ns / 4.0);
     endtask
 
+    // Random words into every word of the four SRAMs, one write a cycle
+    task automatic fill_srams();
+        for (int sram = 0; sram < SRAMS; sram++) begin
+            mbist_en = 4'(1 << sram);
+            for (int address = 0; address < SRAM_WORDS; address++) begin
+                fill_words[sram][address] = {$urandom, $urandom};
+                mbist_addr = 11'(address);
+                mbist_din = fill_words[sram][address];
+                mbist_bm = '1;
+                mbist_men = 1'b1;
+                mbist_wen = 1'b1;
+                mbist_ren = 1'b0;
+                next_cycle();
+            end
+        end
+        mbist_en = 4'b0000;
+        $display("[%0d] %s: %0d spectrum words filled at random", cycle, test, SRAMS * SRAM_WORDS);
+    endtask
+
     // Reset of the given length; returns in the first cycle after it
     task automatic apply_reset(int length);
         rst_n = 1'b0;
@@ -414,17 +456,35 @@ module fbg_fiber_tb;
         hold_acks = 1'b0;
         ack_issue = -1;
         reset_count++;
-        for (int i = 0; i < length; i++)
+        early_ready = 1'b0;
+        if (sram_init == "random" && reset_count == 1)
+            fill_srams();
+        for (int i = 0; i < length; i++) begin
             next_cycle();
+            if (ctl_ready !== 1'b0 && !early_ready) begin
+                early_ready = 1'b1;
+                fail("ctl_ready is not 0 during reset");
+            end
+        end
         rst_n = 1'b1;
         in_reset = 1'b0;
+        reset_release = cycle;
+        early_ready = 1'b0;
         if (res_req !== 1'b0)
             fail("res_req is not 0 after reset");
         if (ctl_busy !== 1'b0)
             fail("ctl_busy is not 0 after reset");
-        if (ctl_ready !== 1'b1)
-            fail("ctl_ready is not 1 in the first cycle after reset");
         $display("[%0d] %s: reset of %0d cycles released", cycle, test, length);
+    endtask
+
+    // The memory clear after reset holds ctl_ready low
+    task automatic wait_ready();
+        int since = cycle;
+        while (!ctl_ready) begin
+            next_cycle();
+            guard("ctl_ready after the memory clear", since, CLEAR_CYCLES + 100000);
+        end
+        $display("[%0d] %s: ctl_ready %0d cycles after the reset", cycle, test, cycle - reset_release);
     endtask
 
     // Template access, at least 4 cycles apart and only while idle
@@ -496,6 +556,9 @@ module fbg_fiber_tb;
         issue_presented[issued] = 0;
         issue_acked[issued] = 0;
         issue_last_ack[issued] = -1;
+        for (int g = 0; g < GRATINGS; g++)
+            for (int s = 0; s < STEPS; s++)
+                bench_points[(issued - first_live) & 1][g][s] = '0;
         issued++;
         earliest_beat = cycle + START_TO_BEAT;
         $display("[%0d] %s: sweep %0d started, %0d gratings, %0d pulses",
@@ -686,7 +749,7 @@ module fbg_fiber_tb;
         cfg_access(1'b1, 5, template_mem[sweep_template(0) * TEMPLATE_ENTRIES + 5]);
         load_template(sweep_template(0));
 
-        // Reset in mid-correlation, then a sweep start in the first cycle
+        // Reset in mid-correlation, then a sweep start once ctl_ready rises
         run_sweep(0);
         wait_results(2);
         repeat ($urandom_range(300)) next_cycle();
@@ -776,41 +839,74 @@ module fbg_fiber_tb;
         return word;
     endfunction
 
-    // Spectrum words of the last two sweeps through the memory-test port
-    task automatic check_spectrum(int count0, int count1);
-        logic [63:0] word0;
-        logic [63:0] word1;
-        logic [10:0] address;
-
-        // Find which buffer took the first sweep after reset
-        address = 11'h0;
-        word0 = spectrum_word(0, 0, 0, 0);
-        word1 = spectrum_word(1, 0, 0, 0);
-        bist_access(0, 1'b0, address, '0, '0, 1'b0, word0);
-        if (mbist_dout === word0)
-            buffer_of_parity0 = 0;
-        else if (mbist_dout === word1)
-            buffer_of_parity0 = 1;
-        else
-            fail($sformatf("mbist_dout %016h matches neither buffer (%016h, %016h)",
-                           mbist_dout, word0, word1));
-        $display("[%0d] control: first sweep after reset went to buffer %0d", cycle, buffer_of_parity0);
-
-        for (int sram = 0; sram < 4; sram++) begin
-            int parity = (sram >> 1) ^ buffer_of_parity0;
-            int count = parity ? count1 : count0;
+    // Spectrum words of the buffer of the given parity, or zeros once cleared
+    task automatic check_buffer(int parity, int count, bit cleared);
+        int buffer = parity ^ buffer_of_parity0;
+        for (int bank = 0; bank < 2; bank++)
             for (int grating = 0; grating < count; grating++)
                 for (int group = 0; group < 8; group++)
-                    bist_access(sram, 1'b0, {8'(grating), 3'(group)}, '0, '0, 1'b1,
-                                spectrum_word(parity, sram & 1, grating, group));
+                    bist_access(2 * buffer + bank, 1'b0, {8'(grating), 3'(group)}, '0, '0, 1'b1,
+                                cleared ? '0 : spectrum_word(parity, bank, grating, group));
+    endtask
+
+    // Spectrum of a sweep in acquisition through the memory-test port, with
+    // the buffer that it went to found from its first word
+    task automatic check_spectrum(int parity, int count);
+        logic [63:0] word;
+        int group = 0;
+        while (group < 7 && spectrum_word(parity, 0, 0, group) == '0)
+            group++;
+        word = spectrum_word(parity, 0, 0, group);
+        bist_access(0, 1'b0, 11'(group), '0, '0, 1'b0, '0);
+        if (mbist_dout === word) begin
+            buffer_of_parity0 = parity;
+        end else begin
+            bist_access(2, 1'b0, 11'(group), '0, '0, 1'b0, '0);
+            if (mbist_dout === word)
+                buffer_of_parity0 = !parity;
+            else
+                fail($sformatf("word %0d of neither buffer holds %016h", group, word));
         end
+        $display("[%0d] control: first sweep after reset went to buffer %0d", cycle, buffer_of_parity0);
+        check_buffer(parity, count, 1'b0);
+    endtask
+
+    // Every word of the four SRAMs reads 0, with a read in every cycle
+    task automatic check_all_clear(string when);
+        int wrong = 0;
+        logic [10:0] address;
+        bist_active = 1'b0;
+        for (int sram = 0; sram < SRAMS; sram++) begin
+            mbist_en = 4'(1 << sram);
+            mbist_sel = 2'(sram);
+            for (int i = 0; i < SRAM_WORDS + BIST_LATENCY; i++) begin
+                if (i >= BIST_LATENCY && mbist_dout !== '0) begin
+                    address = 11'(i - BIST_LATENCY);
+                    if (wrong < 4)
+                        $display("[%0d] %s: SRAM %0d word %0d is %016h %s", cycle, test, sram,
+                                 address, mbist_dout, when);
+                    wrong++;
+                end
+                if (i < SRAM_WORDS) begin
+                    mbist_addr = 11'(i);
+                    mbist_men = 1'b1;
+                    mbist_wen = 1'b0;
+                    mbist_ren = 1'b1;
+                end
+                next_cycle();
+            end
+        end
+        mbist_en = 4'b0000;
+        if (wrong > 0)
+            fail($sformatf("%0d spectrum words are not 0 %s", wrong, when));
+        else
+            $display("[%0d] %s: all %0d spectrum words are 0 %s", cycle, test, SRAMS * SRAM_WORDS, when);
     endtask
 
     // Masked writes through the memory-test port reach only the enabled SRAM
     task automatic check_bist_writes();
         for (int sram = 0; sram < 4; sram++) begin
             int other = sram ^ 2;
-            int parity = (other >> 1) ^ buffer_of_parity0;
             int group = int'($urandom_range(7));
             logic [10:0] address = {8'(sram), 3'(group)};
             logic [63:0] first = {$urandom, $urandom};
@@ -819,8 +915,7 @@ module fbg_fiber_tb;
             bist_access(sram, 1'b1, address, first, '1, 1'b0, '0);
             bist_access(sram, 1'b1, address, second, mask, 1'b0, '0);
             bist_access(sram, 1'b0, address, '0, '0, 1'b1, (first & ~mask) | (second & mask));
-            bist_access(other, 1'b0, address, '0, '0, 1'b1,
-                        spectrum_word(parity, other & 1, sram, group));
+            bist_access(other, 1'b0, address, '0, '0, 1'b1, '0);
         end
     endtask
 
@@ -886,19 +981,31 @@ module fbg_fiber_tb;
         for (int i = TEMPLATE_ENTRIES; i < CFG_ENTRIES; i++)
             cfg_access(1'b1, i, 16'($urandom));
         run_sweep(2);
-        run_sweep(3);
         drain();
         check_all_taken();
 
-        // Spectrum through the memory-test port, then masked writes
-        check_spectrum(sweep_count(2), sweep_count(3));
+        // Spectrum through the memory-test port while the last sweep awaits
+        // its marker, after its write-backs have settled
+        start_sweep(3);
+        feed_sweep(3, -1);
+        repeat (BEAT_SPACING) next_cycle();
+        parity = (issued - 1 - first_live) & 1;
+        check_spectrum(parity, sweep_count(3));
+        check_buffer(!parity, sweep_count(2), 1'b1);
+        mbist_en = 4'b0000;
+        send_marker(3, 0);
+        drain();
+        check_all_taken();
+
+        // Correlation leaves both buffers clear, then masked writes
+        check_buffer(parity, sweep_count(3), 1'b1);
         check_bist_writes();
 
         // Read a word of the buffer that the next sweep correlates, so that
         // the SRAM output moves on under the held read-back
         parity = (issued - first_live) & 1;
         sram = 2 * (parity ^ buffer_of_parity0) + 1;
-        bist_access(sram, 1'b0, 11'h003, '0, '0, 1'b1, spectrum_word(parity, 1, 0, 3));
+        bist_access(sram, 1'b0, 11'h003, '0, '0, 1'b1, '0);
         mbist_en = 4'b0000;
         $display("[%0d] control: memory-test port checked", cycle);
 
@@ -917,13 +1024,68 @@ module fbg_fiber_tb;
         quiet(600);
     endtask
 
+    task automatic run_unopened();
+        ack_mode = 1;
+        apply_reset(RESET_CYCLES);
+        wait_ready();
+        check_all_clear("after power-up");
+
+        // Memory-test writes, read back in part, and a reset that clears them
+        fill_srams();
+        for (int i = 0; i < 64; i++) begin
+            int sram = int'($urandom_range(SRAMS - 1));
+            int address = int'($urandom_range(SRAM_WORDS - 1));
+            bist_access(sram, 1'b0, 11'(address), '0, '0, 1'b1, fill_words[sram][address]);
+        end
+        mbist_en = 4'b0000;
+        bist_active = 1'b0;
+        apply_reset(RESET_CYCLES);
+        wait_ready();
+        check_all_clear("after a reset that follows a memory test");
+
+        // Sweeps with gates that stay closed or open late, over both buffers twice
+        load_template(sweep_template(0));
+        for (int k = 0; k <= 3; k++)
+            run_sweep(k);
+        drain();
+        check_all_taken();
+
+        // Reset in mid-acquisition of a sweep with every gate open
+        start_sweep(4);
+        feed_sweep(4, int'($urandom_range(2800, 1200)));
+        $display("[%0d] unopened: reset in mid-acquisition", cycle);
+        apply_reset(RESET_CYCLES);
+        wait_ready();
+        check_all_clear("after a reset in acquisition");
+        run_sweep(5);
+        drain();
+        check_all_taken();
+
+        // Reset in mid-correlation, then both buffers taken again
+        run_sweep(6);
+        wait_results(3);
+        repeat ($urandom_range(400)) next_cycle();
+        $display("[%0d] unopened: reset in mid-correlation", cycle);
+        apply_reset(RESET_CYCLES);
+        run_sweep(7);
+        run_sweep(8);
+        drain();
+        check_all_taken();
+        check_all_clear("after correlation");
+        quiet(600);
+    endtask
+
     // Case files and run selection
     initial begin
         string prefix;
         int beats;
         int results;
         void'($value$plusargs("test=%s", test));
+        void'($value$plusargs("data=%s", data));
+        case_name = test;
+        void'($value$plusargs("case=%s", case_name));
         void'($value$plusargs("seed=%d", seed));
+        void'($value$plusargs("sram_init=%s", sram_init));
         void'($urandom(seed));
         for (int i = 0; i < MAX_SWEEPS; i++)
             sweep_mem[i] = '1;
@@ -935,7 +1097,7 @@ module fbg_fiber_tb;
             for (int s = 0; s < STEPS; s++)
                 last_beat[g][s] = -1000;
 
-        prefix = {"tests/cases/fiber/", test};
+        prefix = {"tests/cases/", data, "/", case_name};
         $readmemh({prefix, "_sweeps.hex"}, sweep_mem);
         $readmemh({prefix, "_beats.hex"}, beat_mem);
         $readmemh({prefix, "_templates.hex"}, template_mem);
@@ -953,8 +1115,10 @@ module fbg_fiber_tb;
             fail($sformatf("no sweeps in %s_sweeps.hex", prefix));
             finish_bench();
         end
-        $display("%s: %0d sweeps, %0d beat slots, %0d results, seed %0d",
-                 test, sweep_total, beats, results, seed);
+        $display("%s: %0d sweeps, %0d beat slots, %0d results, seed %0d, SRAM start %s",
+                 test, sweep_total, beats, results, seed, sram_init);
+        if (sram_init != "zero" && sram_init != "random")
+            fail($sformatf("unknown SRAM start %s", sram_init));
 
         case (test)
             "workload": begin watchdog_cycles = 800000; run_workload(); end
@@ -964,6 +1128,7 @@ module fbg_fiber_tb;
             "flags":    begin watchdog_cycles = 400000; run_flags(); end
             "reset":    begin watchdog_cycles = 400000; run_reset(); end
             "control":  begin watchdog_cycles = 400000; run_control(); end
+            "unopened": begin watchdog_cycles = 400000; run_unopened(); end
             default:    fail($sformatf("unknown test %s", test));
         endcase
         finish_bench();

@@ -80,7 +80,6 @@ class Case:
                     for grating in range(count):
                         entry = sweep["pulses"][grating][step][pulse]
                         if entry is None:
-                            assert pulse > 0
                             words["beats"].append(f"{ABSENT_BIT:04x}")
                             continue
                         value, sat = entry if isinstance(entry, tuple) else (entry, False)
@@ -175,9 +174,11 @@ def random_template(rng, extreme=0.05):
 
 def mark_saturated(rng, pulses, gratings):
     for grating in gratings:
-        step = rng.randrange(model.STEPS)
-        pulse = rng.randrange(len(pulses[grating][step]))
-        value = pulses[grating][step][pulse]
+        value = None
+        while value is None:
+            step = rng.randrange(model.STEPS)
+            pulse = rng.randrange(len(pulses[grating][step]))
+            value = pulses[grating][step][pulse]
         pulses[grating][step][pulse] = (value, True)
 
 
@@ -190,6 +191,23 @@ def drop_pulses(rng, pulses, number):
         grating = rng.randrange(len(pulses))
         step = rng.randrange(model.STEPS)
         pulses[grating][step][rng.randrange(1, repeat)] = None
+
+
+def close_gates(rng, pulses, steps, lowest, late=False):
+    """Leave the gates from grating lowest upwards without a value.
+
+    Gates that do not open by the next trigger take all later gratings of
+    the pulse with them, so each pulse loses the top of its gratings. A step
+    loses them in every pulse; a late one only in its first pulses, and the
+    gratings that they held open in a later pulse.
+    """
+    count = len(pulses)
+    repeat = len(pulses[0][0])
+    for step in steps:
+        opened = rng.randrange(1, repeat) if late else repeat
+        for grating in range(lowest, count):
+            pulses[grating][step][:opened] = [None] * opened
+    return lowest if steps else count
 
 
 # Correlation shapes against a delta template
@@ -446,6 +464,38 @@ def control():
     return case
 
 
+def unopened():
+    case = Case("unopened", 808)
+    rng = case.rng
+    template = case.template(gaussian_template(rng, amplitude=25000, centre=46.0))
+
+    # Sweeps 4 and 6 have every gate open and are cut short by a reset, the
+    # first in acquisition and the second in correlation
+    plan = ((24, 2, 21), (24, 3, None), (24, 4, 23), (24, 8, None), (32, 2, None),
+            (32, 3, 30), (16, 2, None), (16, 4, 0), (16, 2, 12))
+    for index, (count, repeat, dark) in enumerate(plan):
+        pulses = grating_pulses(rng, count, repeat)
+        if index in (4, 6):
+            case.sweep(template, pulses, schedule=GAPS)
+            continue
+
+        # Steps that lose their upper gratings in every pulse or only in the
+        # first ones, and gratings from dark upwards with no beat in the sweep
+        lowest = count
+        steps = rng.sample(range(model.STEPS), 30)
+        for step in steps[:12]:
+            lowest = min(lowest, close_gates(rng, pulses, [step], rng.randrange(count // 3, count)))
+        for step in steps[12:]:
+            lowest = min(lowest, close_gates(rng, pulses, [step], rng.randrange(count // 3, count),
+                                            late=True))
+        if dark is not None:
+            lowest = min(lowest, close_gates(rng, pulses, range(model.STEPS), dark))
+        if index == 3:
+            mark_saturated(rng, pulses, [count - 1])
+        case.sweep(template, pulses, schedule=GAPS, invalid_from=lowest)
+    return case
+
+
 # Properties that the limits case must reach
 
 def report_limits(case):
@@ -477,7 +527,8 @@ def report_limits(case):
 
 def main():
     os.makedirs(OUT, exist_ok=True)
-    for build in (workload, stalls, swap, limits, flags, reset, control):
+    for build in (workload, stalls, swap, limits, flags, reset, control,
+                  unopened):
         case = build()
         print(f"{case.name}: {len(case.sweeps)} sweeps")
         case.write()

@@ -16,6 +16,9 @@ module corr_lanes #(
     output logic                   corr_rd_valid,
     output logic                   corr_rd_buf,
     output logic [10:0]            corr_rd_addr,
+    output logic                   clear_valid,
+    output logic                   clear_buf,
+    output logic [10:0]            clear_addr,
     input  logic [3:0][63:0]       dout_q,
 
     output logic                   tmpl_sel,
@@ -33,8 +36,9 @@ module corr_lanes #(
     localparam int GROUPS = (LANES + 3) / 4;
     localparam int STAGES = 6;
 
-    // Stage 1 reads the SRAMs, stage 3 loads the word register, stage 5
-    // multiplies (the broadcast stage) and stage 6 accumulates
+    // Stage 1 reads the SRAMs, stage 2 clears them on the last pass, stage 3
+    // loads the word register, stage 5 multiplies (the broadcast stage) and
+    // stage 6 accumulates
     logic [STAGES:1]       valid;
     logic [STAGES:1]       buffer;
     logic [STAGES:1][7:0]  grating;
@@ -91,6 +95,13 @@ module corr_lanes #(
     assign corr_rd_valid = valid[1] && (index[1][2:0] == 3'd0);
     assign corr_rd_buf   = buffer[1];
     assign corr_rd_addr  = {grating[1], index[1][5:3]};
+
+    // Clear the word in the cycle after its read on the grating's last pass.
+    // The macro holds its read data through a write without a read, and the
+    // buffer's next read comes 8 cycles after the last one at the earliest.
+    assign clear_valid = valid[2] && last_pass[2] && (index[2][2:0] == 3'd0);
+    assign clear_buf   = buffer[2];
+    assign clear_addr  = {grating[2], index[2][5:3]};
 
     // Load the word with steps 0 to 3 of the group low, then shift a point a cycle
     always_ff @(posedge clk) begin

@@ -73,6 +73,7 @@ module fbg_fiber #(
     logic [1:0][15:0] wr_data;
     logic [1:0]       wr_grant;
     logic [3:0][63:0] dout_q;
+    logic             cleared;
 
     // Correlation
     logic                   issue_valid;
@@ -84,6 +85,9 @@ module fbg_fiber #(
     logic                   corr_rd_valid;
     logic                   corr_rd_buf;
     logic [10:0]            corr_rd_addr;
+    logic                   clear_valid;
+    logic                   clear_buf;
+    logic [10:0]            clear_addr;
     logic                   tmpl_sel;
     logic [6:0]             tmpl_addr;
     logic [15:0]            tmpl_data;
@@ -195,6 +199,10 @@ module fbg_fiber #(
         .corr_rd_valid(corr_rd_valid),
         .corr_rd_buf  (corr_rd_buf),
         .corr_rd_addr (corr_rd_addr),
+        .clear_valid  (clear_valid),
+        .clear_buf    (clear_buf),
+        .clear_addr   (clear_addr),
+        .cleared      (cleared),
         .dout_q       (dout_q),
         .mbist_addr   (mbist_addr),
         .mbist_din    (mbist_din),
@@ -239,6 +247,9 @@ module fbg_fiber #(
         .corr_rd_valid  (corr_rd_valid),
         .corr_rd_buf    (corr_rd_buf),
         .corr_rd_addr   (corr_rd_addr),
+        .clear_valid    (clear_valid),
+        .clear_buf      (clear_buf),
+        .clear_addr     (clear_addr),
         .dout_q         (dout_q),
         .tmpl_sel       (tmpl_sel),
         .tmpl_addr      (tmpl_addr),
@@ -305,6 +316,7 @@ module fbg_fiber #(
         .acq_buf        (acq_buf),
         .marker         (marker),
         .drained        (drained),
+        .cleared        (cleared),
         .issue_valid    (issue_valid),
         .issue_buf      (issue_buf),
         .issue_grating  (issue_grating),

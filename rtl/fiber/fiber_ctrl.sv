@@ -17,6 +17,7 @@ module fiber_ctrl #(
     input  logic       acq_buf,
     input  logic       marker,
     input  logic [1:0] drained,
+    input  logic       cleared,
 
     output logic       issue_valid,
     output logic       issue_buf,
@@ -189,17 +190,18 @@ module fiber_ctrl #(
     assign flag_invalid = {1'b0, query_grating} >= first_invalid[query_buf];
     assign flag_last    = query_grating == count[query_buf];
 
-    // Report busy and ready from registers
+    // Report busy and ready from registers, and hold ready low until the
+    // spectrum memory is clear
     assign busy_next = (state[0] != FREE) || (state[1] != FREE) || pending;
     assign busy      = busy_next || ctl_busy;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             ctl_busy  <= 1'b0;
-            ctl_ready <= 1'b1;
+            ctl_ready <= 1'b0;
         end else begin
             ctl_busy  <= busy_next;
-            ctl_ready <= state[in_sweep ? !acq_buf : acq_buf] == FREE;
+            ctl_ready <= cleared && (state[in_sweep ? !acq_buf : acq_buf] == FREE);
         end
     end
 

@@ -20,6 +20,11 @@ module spectrum_mem (
     input  logic             corr_rd_buf,
     input  logic [10:0]      corr_rd_addr,
 
+    input  logic             clear_valid,
+    input  logic             clear_buf,
+    input  logic [10:0]      clear_addr,
+    output logic             cleared,
+
     output logic [3:0][63:0] dout_q,
 
     input  logic [10:0]      mbist_addr,
@@ -38,6 +43,21 @@ module spectrum_mem (
     logic             bist_read_2;
     logic [1:0]       bist_sel_1;
     logic [1:0]       bist_sel_2;
+    logic [11:0]      clear_count;
+    logic             clearing;
+    logic [10:0]      clear_word;
+
+    // Clear all four SRAMs after reset, one word a cycle
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            clear_count <= '0;
+        else if (clearing)
+            clear_count <= clear_count + 12'd1;
+    end
+
+    assign clearing   = !clear_count[11];
+    assign cleared    = clear_count[11];
+    assign clear_word = clearing ? clear_count[10:0] : clear_addr;
 
     // Let a write-back through only where no read takes its SRAM
     for (genvar b = 0; b < 2; b++) begin : g_grant
@@ -57,6 +77,7 @@ module spectrum_mem (
         logic        acq_hit;
         logic        corr_hit;
         logic        wr_hit;
+        logic        clear_hit;
         logic        men;
         logic        wen;
         logic        ren;
@@ -64,18 +85,28 @@ module spectrum_mem (
         logic [63:0] din;
         logic [63:0] bm;
 
-        assign acq_hit  = acq_rd_valid && (acq_rd_buf == BUF) && (acq_rd_bank == BANK);
-        assign corr_hit = corr_rd_valid && (corr_rd_buf == BUF);
-        assign wr_hit   = wr_grant[BANK] && (wr_buf[BANK] == BUF);
+        assign acq_hit   = acq_rd_valid && (acq_rd_buf == BUF) && (acq_rd_bank == BANK);
+        assign corr_hit  = corr_rd_valid && (corr_rd_buf == BUF);
+        assign wr_hit    = wr_grant[BANK] && (wr_buf[BANK] == BUF);
+        assign clear_hit = clearing || (clear_valid && (clear_buf == BUF));
 
         assign ren  = acq_hit || corr_hit;
-        assign wen  = wr_hit;
+        assign wen  = wr_hit || clear_hit;
         assign men  = ren || wen;
-        assign addr = acq_hit ? acq_rd_addr : (corr_hit ? corr_rd_addr : wr_addr[BANK]);
-        assign din  = {4{wr_data[BANK]}};
+        assign addr = acq_hit ? acq_rd_addr : (corr_hit ? corr_rd_addr : (clear_hit ? clear_word : wr_addr[BANK]));
+        assign din  = {4{clear_hit ? 16'd0 : wr_data[BANK]}};
 
-        // Mask the write to the one 16-bit field
-        assign bm = 64'(16'hffff) << (16 * wr_field[BANK]);
+        // Mask the write to the one 16-bit field, or to the whole word for a clear
+        assign bm = clear_hit ? '1 : 64'(16'hffff) << (16 * wr_field[BANK]);
+
+`ifndef SYNTHESIS
+        // Check that a clear write never meets another access
+        always_ff @(posedge clk) begin
+            if (clear_hit)
+                assert (!acq_hit && !corr_hit && !wr_hit)
+                    else $error("spectrum SRAM %0d: clear write meets another access", i);
+        end
+`endif
 
         sram_2048x64 u_sram (
             .clk      (clk),

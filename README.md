@@ -56,11 +56,15 @@ minimum RC. All of them rest on the kit's SRAM Liberty views.
 
 ## RTL freeze
 
-The RTL is frozen at commit `0185e44`, the last change under rtl/. From then
-on an RTL change needs a reason from a report, a review or a failing test.
-The first such reason is known: the top's gate-level runs found that a
-grating whose gate never opens leaves its spectrum points unwritten (see
-below), and its fix is the first change after freeze.
+The RTL was frozen at commit `0185e44`. From then on an RTL change needs a
+reason from a report, a review or a failing test. Changes since the freeze:
+
+| Change | Reason | Files | Commit |
+|---|---|---|---|
+| Every spectrum point starts each sweep at 0: the correlation writes 0 to each word after its last read, and the partition clears its four SRAMs in 2,048 cycles after reset, with `ctl_ready` low until then | gate-level run mix of the top: gratings whose gates never open returned the spectrum memory's earlier content; the new fiber bench runs `unopened` and `reset` from random SRAM content fail on the frozen RTL | rtl/fiber/spectrum_mem.sv, corr_lanes.sv, fiber_ctrl.sv, fbg_fiber.sv | this change |
+
+The edge-lag ECO is not an RTL change of the frozen design: it is kept as a
+patch in eco/ that `make eco-sources` applies to a copy.
 
 ## What is closed and what is open
 
