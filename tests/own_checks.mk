@@ -6,7 +6,8 @@ OWN_TESTS := $(OWN_ROOT)/tests
 OWN_FLOW = $(MAKE) --no-print-directory -C $(OWN_ROOT) -f flow/Makefile
 OWN_COMMA := ,
 
-.PHONY: scan-shift scan-shift-bad reset-xcheck reset-xcheck-bad sample-latency sample-latency-bad
+.PHONY: scan-shift scan-shift-fiber scan-shift-top scan-shift-bad scan-shift-bad-swap scan-shift-bad-cut \
+  scan-shift-bad-bypass scan-shift-bad-enable scan-shift-bad-top reset-xcheck reset-xcheck-bad sample-latency sample-latency-bad
 
 # Run a command that must fail with exit status 1 and print the expected text
 # Arguments: log, expected text, command.
@@ -25,39 +26,53 @@ $(OWN_ROOT)/build/fbg_fiber/final.odb:
 $(OWN_ROOT)/build/fbg_top/final.odb:
 	$(OWN_FLOW) LEVEL=fbg_top final
 
-# Netlists of those databases
-$(OWN)/fbg_fiber.v: $(OWN_ROOT)/build/fbg_fiber/final.odb $(OWN_TESTS)/scan_shift.tcl
-	@mkdir -p $(OWN)
-	SCAN_DB=$< SCAN_NETLIST=$@.tmp openroad -exit -no_init -no_splash -threads 1 $(OWN_TESTS)/scan_shift.tcl \
-	  > $(OWN)/fbg_fiber_netlist.log 2>&1 || (tail -20 $(OWN)/fbg_fiber_netlist.log; exit 1)
-	mv $@.tmp $@
-$(OWN)/fbg_top.v: $(OWN_ROOT)/build/fbg_top/final.odb $(OWN_TESTS)/scan_shift.tcl
-	@mkdir -p $(OWN)
-	SCAN_DB=$< SCAN_NETLIST=$@.tmp openroad -exit -no_init -no_splash -threads 1 $(OWN_TESTS)/scan_shift.tcl \
-	  > $(OWN)/fbg_top_netlist.log 2>&1 || (tail -20 $(OWN)/fbg_top_netlist.log; exit 1)
-	mv $@.tmp $@
+# Scan shift through every chain of both levels, from the routed netlists.
+# The top runs with the partition's netlist in place, so chains 4 to 19 are
+# shifted through the partitions' flops.
+SCAN_FIBER = $(OWN_ROOT)/build/fbg_fiber
+SCAN_TOP = $(OWN_ROOT)/build/fbg_top
+SCAN_WORK = $(OWN)/scan_shift
+SCAN_FIBER_RUN = python3 $(OWN_TESTS)/scan_shift.py --level fbg_fiber --stitch-log $(SCAN_FIBER)/logs/place.log
+SCAN_TOP_RUN = python3 $(OWN_TESTS)/scan_shift.py --level fbg_top --netlist $(SCAN_TOP)/final.v \
+  --stitch-log $(SCAN_TOP)/logs/place.log --partition-stitch-log $(SCAN_FIBER)/logs/place.log
 
-# Scan shift through every chain of both levels. The partitions are black
-# boxes at the top, so the top shifts its own chains 0 to 3.
-scan-shift: $(OWN)/fbg_fiber.v $(OWN)/fbg_top.v
-	python3 $(OWN_TESTS)/scan_shift.py --level fbg_fiber --netlist $(OWN)/fbg_fiber.v --work $(OWN)/scan_shift/fbg_fiber
-	python3 $(OWN_TESTS)/scan_shift.py --level fbg_top --netlist $(OWN)/fbg_top.v --blackbox $(OWN)/fbg_fiber.v \
-	  --work $(OWN)/scan_shift/fbg_top
+scan-shift: scan-shift-fiber scan-shift-top
 
-# The partition's netlist with two SCD connections swapped between chains,
-# with one cut, and with one scan enable tied low
-SCAN_BAD = $(OWN)/scan_shift/bad
-$(SCAN_BAD)/fbg_fiber_%.v: $(OWN)/fbg_fiber.v $(OWN_TESTS)/cases/scan_shift/fbg_fiber_%.json $(OWN_TESTS)/scan_shift.py
+scan-shift-fiber: $(SCAN_FIBER)/final.v
+	$(SCAN_FIBER_RUN) --netlist $< --work $(SCAN_WORK)/fbg_fiber
+
+scan-shift-top: $(SCAN_TOP)/final.v $(SCAN_FIBER)/final.v
+	$(SCAN_TOP_RUN) --partition $(SCAN_FIBER)/final.v --work $(SCAN_WORK)/fbg_top
+
+# The partition's netlist with SCD connections swapped between chains, cut,
+# or moved to skip a flop, and with one scan enable tied low
+SCAN_BAD = $(SCAN_WORK)/bad
+$(SCAN_BAD)/fbg_fiber_%.v: $(SCAN_FIBER)/final.v $(OWN_TESTS)/cases/scan_shift/fbg_fiber_%.json $(OWN_TESTS)/scan_shift.py
 	python3 $(OWN_TESTS)/scan_shift.py --level fbg_fiber --netlist $< --work $(SCAN_BAD) \
 	  --break-case $(OWN_TESTS)/cases/scan_shift/fbg_fiber_$*.json --out $@
 
-scan-shift-bad: $(SCAN_BAD)/fbg_fiber_swap.v $(SCAN_BAD)/fbg_fiber_cut.v $(SCAN_BAD)/fbg_fiber_enable.v
+scan-shift-bad: scan-shift-bad-swap scan-shift-bad-cut scan-shift-bad-bypass scan-shift-bad-enable scan-shift-bad-top
+
+scan-shift-bad-swap: $(SCAN_BAD)/fbg_fiber_swap.v
 	$(call must_fail,$(SCAN_BAD)/swap.log,MISS: chain 1 ends at scan_out[2],\
-	  python3 $(OWN_TESTS)/scan_shift.py --level fbg_fiber --netlist $(SCAN_BAD)/fbg_fiber_swap.v --work $(SCAN_BAD)/swap)
-	$(call must_fail,$(SCAN_BAD)/cut.log,MISS: chain 2 is broken after flop 599,\
-	  python3 $(OWN_TESTS)/scan_shift.py --level fbg_fiber --netlist $(SCAN_BAD)/fbg_fiber_cut.v --work $(SCAN_BAD)/cut)
-	$(call must_fail,$(SCAN_BAD)/enable.log,bits differ from scan_in delayed by its 1083 flops,\
-	  python3 $(OWN_TESTS)/scan_shift.py --level fbg_fiber --netlist $(SCAN_BAD)/fbg_fiber_enable.v --work $(SCAN_BAD)/enable)
+	  $(SCAN_FIBER_RUN) --netlist $< --work $(SCAN_BAD)/swap)
+
+scan-shift-bad-cut: $(SCAN_BAD)/fbg_fiber_cut.v
+	$(call must_fail,$(SCAN_BAD)/cut.log,MISS: chain 2 is broken after 599 flops,\
+	  $(SCAN_FIBER_RUN) --netlist $< --work $(SCAN_BAD)/cut)
+
+scan-shift-bad-bypass: $(SCAN_BAD)/fbg_fiber_bypass.v
+	$(call must_fail,$(SCAN_BAD)/bypass.log,MISS: chain 1 has 1082 flops$(OWN_COMMA) fewer than the 1083 stitched on clk,\
+	  $(SCAN_FIBER_RUN) --netlist $< --work $(SCAN_BAD)/bypass)
+
+scan-shift-bad-enable: $(SCAN_BAD)/fbg_fiber_enable.v
+	$(call must_fail,$(SCAN_BAD)/enable.log,bits differ from scan_in delayed by its stitched 1083 cycles,\
+	  $(SCAN_FIBER_RUN) --netlist $< --work $(SCAN_BAD)/enable)
+
+# The top with that partition in every slot fails on chains 7, 11, 15 and 19
+scan-shift-bad-top: $(SCAN_BAD)/fbg_fiber_enable.v $(SCAN_TOP)/final.v
+	$(call must_fail,$(SCAN_BAD)/top_enable.log,MISS: chain 19:,\
+	  $(SCAN_TOP_RUN) --partition $< --work $(SCAN_BAD)/top_enable)
 
 # Four-state reset of both levels' RTL
 reset-xcheck:

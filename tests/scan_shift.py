@@ -17,6 +17,8 @@ HELD_HIGH = ("rst_n", "axi_rst_n", "scan_en", "scan_mode")
 BUFFER_CELL = re.compile(r"^sg13g2_(buf_\d+|dlygate\w+)$")
 INVERTER_CELL = re.compile(r"^sg13g2_inv_\d+$")
 TIE_CELL = re.compile(r"^sg13g2_tie(lo|hi)$")
+LATCH_CELL = re.compile(r"^sg13g2_dl[hl]r?q?_\d+$")
+STITCH_LINE = re.compile(r"scan chain (\d+) on (\S+): (\d+) flops from scan_in\[(\d+)\] to scan_out\[(\d+)\]")
 TOKEN = re.compile(r"\\\S+|[A-Za-z_][A-Za-z0-9_$]*|\d*'[sS]?[bBdDhHoO][0-9a-fA-FxXzZ_]+|\d+|\S")
 
 # Partition chain i of u_fiber<f> is chain 4 + 4f + i at the top
@@ -222,6 +224,7 @@ class Design:
                 else:
                     self.driver[self.find(bit)] = (None, bit)
         self.scan_flop_set = set(self.scan_flops)
+        self.partition_chains = {}
         if unknown:
             miss(f"no model for cells {', '.join(sorted(unknown))}")
 
@@ -251,102 +254,150 @@ class Design:
         source = self.driver.get(net)
         return source is not None and source[0] is not None and TIE_CELL.match(self.by_name[source[0]][0]) is not None
 
-    # Scan inputs, scan outputs and partition pins reached through buffers and inverters
-    def reach(self, net):
+    # Scan inputs, scan outputs and partition pins reached through buffers,
+    # inverters and lockup latches
+    def reach(self, nets):
         found = []
-        stack = [(net, 0)]
+        stack = [(net, parity, ()) for net, parity in nets]
         seen = set()
         while stack:
-            current, parity = stack.pop()
-            if current in seen:
+            current, parity, latches = stack.pop()
+            if current is None or current in seen:
                 continue
             seen.add(current)
             for instance, pin, index in self.loads.get(current, []):
                 if instance is None:
-                    found.append(("port", pin, parity))
+                    found.append(("port", pin, parity, latches))
                     continue
                 cell = self.by_name[instance][0]
                 if BUFFER_CELL.match(cell) and pin == "A":
-                    stack.append((self.pin_net(instance, "X"), parity))
+                    stack.append((self.pin_net(instance, "X"), parity, latches))
                 elif INVERTER_CELL.match(cell) and pin == "A":
-                    stack.append((self.pin_net(instance, "Y"), parity ^ 1))
+                    stack.append((self.pin_net(instance, "Y"), parity ^ 1, latches))
+                elif LATCH_CELL.match(cell) and pin == "D":
+                    for output, step in (("Q", 0), ("Q_N", 1)):
+                        stack.append((self.pin_net(instance, output), parity ^ step, latches + (instance,)))
                 elif pin == "SCD" and instance in self.scan_flop_set:
-                    found.append(("scd", instance, parity))
+                    found.append(("scd", instance, parity, latches))
                 elif cell in self.blocks:
-                    found.append(("block", (instance, pin, index), parity))
-        return [entry for entry in found if entry[1] is not None]
+                    found.append(("block", (instance, pin, index), parity, latches))
+        return found
+
+    # Nets that carry a flop's state, with their polarity
+    def outputs_of(self, flop):
+        return [(self.pin_net(flop, "Q"), 0), (self.pin_net(flop, "Q_N"), 1)]
 
 
-# Follow one chain from its scan input to a scan output
+# Follow one chain from its scan input to a scan output, through the chains
+# of any partition on the way
 def trace_chain(design, level, chain):
-    start = design.find(f"scan_in[{chain}]")
-    result = {"chain": chain, "flops": [], "parity": 0, "end": None, "partition": None, "ok": False}
-    net = start
-    parity = 0
+    result = {"chain": chain, "flops": [], "length": 0, "parity": 0, "latches": [], "partitions": [],
+              "end": None, "ok": False}
+    nets = [(design.find(f"scan_in[{chain}]"), 0)]
     members = set()
     while True:
-        reached = design.reach(net)
+        reached = design.reach(nets)
         scan_inputs = [entry for entry in reached if entry[0] == "scd"]
         scan_outputs = [entry for entry in reached if entry[0] == "port" and entry[1].startswith("scan_out[")]
         partitions = [entry for entry in reached if entry[0] == "block" and entry[1][1] == "scan_in"]
-        here = f"after flop {len(result['flops'])} ({result['flops'][-1]})" if result["flops"] else "at scan_in"
-        if not result["flops"] and partitions and not scan_inputs:
-            return trace_partition_chain(design, level, chain, partitions, result)
+        if result["length"]:
+            last = result["flops"][-1] if result["flops"] else result["partitions"][-1]
+            here = f"after {result['length']} flops ({last})"
+        else:
+            here = "at scan_in"
         if len(scan_inputs) + len(scan_outputs) + len(partitions) > 1:
             names = [str(entry[1]) for entry in scan_inputs + scan_outputs + partitions]
             miss(f"chain {chain} forks {here} into {', '.join(names[:4])}")
             return result
         if scan_inputs:
-            _, flop, step = scan_inputs[0]
+            _, flop, step, latches = scan_inputs[0]
             if flop in members:
                 miss(f"chain {chain} loops back to {flop} {here}")
                 return result
             members.add(flop)
             result["flops"].append(flop)
-            parity ^= step
-            net = design.pin_net(flop, "Q")
-            if net is None:
-                miss(f"chain {chain} stops at {flop}, whose Q is unconnected")
+            result["length"] += 1
+            result["parity"] ^= step
+            result["latches"] += latches
+            nets = [(net, polarity) for net, polarity in design.outputs_of(flop) if net is not None]
+            if not nets:
+                miss(f"chain {chain} stops at {flop}, whose Q and Q_N are unconnected")
                 return result
             continue
+        if partitions:
+            _, (instance, pin, index), step, latches = partitions[0]
+            segment = enter_partition(design, level, chain, instance, index, members)
+            if segment is None:
+                return result
+            result["partitions"].append(f"{instance} chain {index}")
+            result["length"] += segment["length"]
+            result["parity"] ^= step ^ segment["parity"]
+            result["latches"] += list(latches) + [f"{instance}/{latch}" for latch in segment["latches"]]
+            nets = [(design.pin_net(instance, "scan_out", index), 0)]
+            continue
         if scan_outputs:
-            _, port, step = scan_outputs[0]
-            result["parity"] = parity ^ step
+            _, port, step, latches = scan_outputs[0]
+            result["parity"] ^= step
+            result["latches"] += latches
             result["end"] = port
             if port != f"scan_out[{chain}]":
                 miss(f"chain {chain} ends at {port} {here}")
-            elif not result["flops"]:
+            elif not result["length"]:
                 miss(f"chain {chain} has no flop: scan_in[{chain}] reaches {port} directly")
             else:
                 result["ok"] = True
             return result
-        if result["flops"]:
-            miss(f"chain {chain} is broken {here}: its Q reaches no SCD pin and no scan_out")
+        if result["length"]:
+            miss(f"chain {chain} is broken {here}: it reaches no SCD pin, partition or scan_out")
         else:
-            miss(f"chain {chain} does not exist: scan_in[{chain}] reaches no SCD pin and no scan_out")
+            miss(f"chain {chain} does not exist: scan_in[{chain}] reaches no SCD pin, partition or scan_out")
         return result
 
 
-def trace_partition_chain(design, level, chain, partitions, result):
+# Check a partition chain's place in the top and take its traced length
+def enter_partition(design, level, chain, instance, index, members):
     rule = PARTITION_CHAINS.get(level)
-    instance, pin, index = partitions[0][1]
     if rule is None or chain < rule["first"]:
-        miss(f"chain {chain} enters partition pin {instance}/{pin}[{index}] instead of a flop")
-        return result
+        miss(f"chain {chain} enters partition pin {instance}/scan_in[{index}]")
+        return None
     offset = chain - rule["first"]
     expected = (rule["instance"].format(offset // rule["per_instance"]), offset % rule["per_instance"])
-    if len(partitions) > 1 or (instance, index) != expected:
+    if (instance, index) != expected:
         miss(f"chain {chain} enters {instance}/scan_in[{index}], expected {expected[0]}/scan_in[{expected[1]}]")
-        return result
-    result["partition"] = f"{instance} chain {index}"
-    back = design.pin_net(instance, "scan_out", index)
-    ends = [entry for entry in design.reach(back) if entry[0] == "port"] if back else []
-    if [entry[1] for entry in ends] != [f"scan_out[{chain}]"]:
-        miss(f"chain {chain}: {instance}/scan_out[{index}] reaches {[entry[1] for entry in ends] or 'no port'}, expected scan_out[{chain}]")
-        return result
-    result["end"] = f"scan_out[{chain}]"
-    result["ok"] = True
-    return result
+        return None
+    if (instance, index) in members:
+        miss(f"chain {chain} loops back into {instance}/scan_in[{index}]")
+        return None
+    members.add((instance, index))
+    segment = design.partition_chains.get(index)
+    if segment is None or not segment["ok"]:
+        miss(f"chain {chain} enters {instance}/scan_in[{index}], but the partition's chain {index} was not traced")
+        return None
+    return segment
+
+
+# Stitched chain lengths from the placement log
+def read_stitch_log(path):
+    lengths = {}
+    try:
+        lines = Path(path).read_text().splitlines()
+    except OSError as error:
+        miss(f"stitch log not read: {error}")
+        return lengths
+    for line in lines:
+        match = STITCH_LINE.search(line)
+        if not match:
+            continue
+        chain, clock, length, first, last = match.groups()
+        chain = int(chain)
+        if int(first) != chain or int(last) != chain:
+            miss(f"stitch log line names scan_in[{first}] and scan_out[{last}] for chain {chain}: {line.strip()}")
+        if chain in lengths:
+            miss(f"chain {chain} is stitched twice in {path}")
+        lengths[chain] = {"length": int(length), "clock": clock}
+    if not lengths:
+        miss(f"no stitched chain in {path}")
+    return lengths
 
 
 def scan_width(netlist, port):
@@ -377,8 +428,7 @@ def delayed_cell_models(kit, work):
     return path
 
 
-def write_blackbox(netlist_path, work):
-    blackbox = Netlist(netlist_path)
+def write_blackbox(blackbox, work):
     lines = [f"module {blackbox.name} ({', '.join(blackbox.order)});"]
     for port in blackbox.order:
         kind, msb, lsb = blackbox.ports[port]
@@ -451,20 +501,22 @@ def make_patterns(chains, longest, seed):
     return patterns, cycles
 
 
-def run_simulation(netlist, netlist_path, level, chains, blackbox, work, seed, timeout):
+def run_simulation(netlist, netlist_path, level, chains, partition, work, seed, timeout):
     kit = kit_paths()
     width = scan_width(netlist, "scan_in")
-    longest = max(len(chain["flops"]) for chain in chains.values())
+    longest = max(chain["stitched"] for chain in chains.values())
     patterns, cycles = make_patterns(chains, longest, seed)
     with open(work / "stimulus.txt", "w") as stimulus:
         for n in range(cycles):
             stimulus.write("".join(str(patterns[k][n]) if k in patterns else "0" for k in range(width - 1, -1, -1)) + "\n")
 
     sources = [write_bench(netlist, width, cycles, work), netlist_path]
-    if blackbox:
-        sources.append(blackbox)
+    instances = list(netlist.instances)
+    if partition:
+        sources.append(partition[0])
+        instances += partition[1].instances
     sources += [delayed_cell_models(kit, work), kit / "sg13g2_stdcell" / "verilog" / "sg13g2_udp.v"]
-    macros = sorted({cell for cell, _, _ in netlist.instances if cell.startswith("RM_IHPSG13_")})
+    macros = sorted({cell for cell, _, _ in instances if cell.startswith("RM_IHPSG13_")})
     for macro in macros:
         sources.append(kit / "sg13g2_sram" / "verilog" / f"{macro}.v")
     if macros:
@@ -475,7 +527,7 @@ def run_simulation(netlist, netlist_path, level, chains, blackbox, work, seed, t
         if shutil.which(tool) is None:
             miss(f"{tool} is not installed")
             return None
-    note(f"compiling {level} with Icarus: {len(netlist.instances)} instances, {len(macros)} SRAM models")
+    note(f"compiling {level} with Icarus: {len(instances)} instances, {len(macros)} SRAM models")
     compile_log = work / "compile.log"
     command = ["iverilog", "-g2012", "-DFUNCTIONAL", "-s", "scan_shift_tb", "-o", str(work / "sim.vvp")] + [str(path) for path in sources]
     with open(compile_log, "w") as log:
@@ -511,29 +563,40 @@ def run_simulation(netlist, netlist_path, level, chains, blackbox, work, seed, t
     return patterns, [outputs[n] for n in range(cycles)], width
 
 
-# Compare each chain's output with its input delayed by the traced length
+# Compare each chain's output with its input delayed by the stitched length,
+# in the polarity that the trace found
 def judge(chains, patterns, outputs, width):
     cycles = len(outputs)
     for k, chain in sorted(chains.items()):
-        length = len(chain["flops"])
+        length = chain["stitched"]
         seen = [outputs[n][width - 1 - k] for n in range(cycles)]
-        wanted = [str(bit ^ chain["parity"]) for bit in patterns[k]]
 
-        def mismatches(delay):
-            return [n for n in range(delay - 1, cycles) if seen[n] != wanted[n - delay + 1]]
+        def wanted(n, delay, parity):
+            return str(patterns[k][n - delay + 1] ^ parity)
 
-        wrong = mismatches(length)
+        def fits(delay, parity):
+            return all(seen[n] == wanted(n, delay, parity) for n in range(delay - 1, cycles))
+
+        unknown = [n for n in range(length - 1, cycles) if seen[n] not in "01"]
+        wrong = [n for n in range(length - 1, cycles) if seen[n] != wanted(n, length, chain["parity"])]
+        polarity = "inverted" if chain["parity"] else "true"
         if not wrong:
-            note(f"chain {k}: scan_out[{k}] repeats scan_in[{k}] after {length} cycles, matching its {length} flops")
+            note(f"chain {k}: scan_out[{k}] repeats scan_in[{k}] {polarity} after {length} cycles, "
+                 f"its stitched length, in all {cycles - length + 1} bits")
             continue
+        if unknown:
+            miss(f"chain {k}: scan_out[{k}] is X or Z in {len(unknown)} of {cycles - length + 1} bits after "
+                 f"the chain has filled, first in cycle {unknown[0]}")
         first = wrong[0]
-        fits = [delay for delay in range(1, cycles // 2) if not mismatches(delay)]
-        found = f"scan_out follows scan_in after {fits[0]} cycles" if fits else "no delay fits the output"
+        found = [f"{delay} cycles{', inverted' if parity else ''}"
+                 for delay in range(1, cycles // 2) for parity in (0, 1) if fits(delay, parity)]
+        found = f"scan_out follows scan_in after {found[0]}" if found else "no delay fits the output"
         miss(f"chain {k}: {len(wrong)} of {cycles - length + 1} bits differ from scan_in delayed by its "
-             f"{length} flops, first in cycle {first} ({seen[first]} for {wanted[first - length + 1]}); {found}")
+             f"stitched {length} cycles ({polarity}), first in cycle {first} "
+             f"({seen[first]} for {wanted(first, length, chain['parity'])}); {found}")
 
 
-# Swap or cut SCD connections in a copy of the netlist
+# Swap, cut, reroute or tie scan pins in a copy of the netlist
 def break_netlist(design, level, case_path, netlist_path, out_path):
     case = json.loads(Path(case_path).read_text())
     if case.get("level") != level:
@@ -570,6 +633,15 @@ def break_netlist(design, level, case_path, netlist_path, out_path):
             start, end = pin_span(flop, "SCD")
             text = text[:start] + text[end:]
             note(f"cut the SCD connection of {flop}")
+        elif "bypass" in edit:
+            chain, position = edit["bypass"]
+            skipped, after = flop_at(chain, position), flop_at(chain, position + 1)
+            (a0, a1), (b0, b1) = pin_span(skipped, "SCD"), pin_span(after, "SCD")
+            source = text[a0:a1]
+            edits = sorted([(a0, a1, "1'b0"), (b0, b1, source)], reverse=True)
+            for begin, finish, value in edits:
+                text = text[:begin] + value + text[finish:]
+            note(f"fed {after} from the scan input of {skipped}, and tied the SCD of {skipped} low")
         elif "tie_low" in edit:
             chain, position, pin = edit["tie_low"]
             flop = flop_at(chain, position)
@@ -583,28 +655,33 @@ def break_netlist(design, level, case_path, netlist_path, out_path):
     note(f"wrote {out_path}")
 
 
-def summary(chains, partition_chains, partition):
-    lengths = [len(chains[k]["flops"]) for k in sorted(chains)]
-    if len(set(lengths)) == 1:
-        text = f"{len(lengths)} chains, {lengths[0]} flops each"
-    else:
-        text = f"{len(lengths)} chains of {', '.join(str(n) for n in lengths[:-1])} and {lengths[-1]} flops"
-    if partition_chains:
-        text += f"; {len(partition_chains)} partition chains pass through and are tested in the {partition} run"
-    return text
+def summary(chains):
+    groups = []
+    for k in sorted(chains):
+        length = chains[k]["stitched"]
+        if groups and groups[-1][2] == length and groups[-1][1] == k - 1:
+            groups[-1][1] = k
+        else:
+            groups.append([k, k, length])
+    parts = [f"chain {first}: {length}" if first == last else f"chains {first} to {last}: {length} each"
+             for first, last, length in groups]
+    return f"{len(chains)} chains shifted ({'; '.join(parts)})"
 
 
 def main():
     parser = argparse.ArgumentParser(description="Scan shift simulation of a stitched netlist")
     parser.add_argument("--level", required=True)
     parser.add_argument("--netlist", required=True)
-    parser.add_argument("--blackbox", help="netlist of a partition that the level instantiates")
+    parser.add_argument("--stitch-log", help="placement log with the level's stitched chains")
+    parser.add_argument("--partition", help="netlist of the partition that the level instantiates")
+    parser.add_argument("--partition-stitch-log", help="placement log with the partition's stitched chains")
     parser.add_argument("--work", required=True)
     parser.add_argument("--seed", type=int, default=1)
-    parser.add_argument("--timeout", type=int, default=3600)
+    parser.add_argument("--timeout", type=int, default=7200)
     parser.add_argument("--break-case", help="JSON case whose edits are written into a copy of the netlist: "
-                        "swap [[chain, position], [chain, position]], cut [chain, position] or "
-                        "tie_low [chain, position, pin], with positions counted from scan_in from 1")
+                        "swap [[chain, position], [chain, position]], cut [chain, position], "
+                        "bypass [chain, position] or tie_low [chain, position, pin], with positions "
+                        "counted from scan_in from 1")
     parser.add_argument("--out", help="netlist written by --break-case")
     args = parser.parse_args()
 
@@ -613,6 +690,7 @@ def main():
     note(f"scan_shift {args.level}: reading {args.netlist}")
     try:
         netlist = Netlist(args.netlist)
+        partition = Netlist(args.partition) if args.partition else None
     except (OSError, ValueError) as error:
         print(f"MISS: {error}")
         print(f"scan_shift {args.level}: FAIL, netlist not read")
@@ -624,18 +702,39 @@ def main():
     kit = kit_paths()
     models = [kit / "sg13g2_stdcell" / "verilog" / "sg13g2_stdcell.v"]
     models += sorted((kit / "sg13g2_sram" / "verilog").glob("RM_IHPSG13_1P_*_bm_bist.v"))
-    blackbox = None
+    cell_directions = read_directions(models)
+    directions = dict(cell_directions)
     blocks = set()
-    if args.blackbox:
-        block_name, blackbox = write_blackbox(args.blackbox, work)
-        models.append(blackbox)
-        blocks.add(block_name)
-    design = Design(netlist, read_directions(models), blocks)
-    partition = ", ".join(sorted(blocks))
+    if partition:
+        directions.update(read_directions([write_blackbox(partition, work)[1]]))
+        blocks.add(partition.name)
+    design = Design(netlist, directions, blocks)
 
     if args.break_case:
         break_netlist(design, args.level, args.break_case, args.netlist, args.out)
         return 0
+
+    # Stitched lengths, the partition's chains as the top enters them
+    if not args.stitch_log:
+        miss("no stitch log given")
+    stitched = read_stitch_log(args.stitch_log) if args.stitch_log else {}
+    partition_stitched = {}
+    if partition:
+        note(f"tracing the chains of partition {partition.name} in {args.partition}")
+        inner = Design(partition, cell_directions, set())
+        width = scan_width(partition, "scan_in")
+        for i in range(width):
+            design.partition_chains[i] = trace_chain(inner, partition.name, i)
+            segment = design.partition_chains[i]
+            if segment["ok"]:
+                note(f"partition chain {i}: {segment['length']} flops, {len(segment['latches'])} lockup latches"
+                     f"{', inverted' if segment['parity'] else ''}")
+        if not args.partition_stitch_log:
+            miss("no stitch log given for the partition")
+        else:
+            partition_stitched = read_stitch_log(args.partition_stitch_log)
+        if sorted(partition_stitched) != list(range(width)):
+            miss(f"partition stitch log lists chains {sorted(partition_stitched)}, the partition declares {width}")
 
     # Trace every declared chain
     width = scan_width(netlist, "scan_in")
@@ -643,41 +742,58 @@ def main():
         miss("scan_in and scan_out are missing or differ in width")
         print(f"scan_shift {args.level}: FAIL, {len(misses)} misses")
         return 1
-    note(f"{len(design.scan_flops)} scan flops, {width} declared chains")
+    note(f"{len(design.scan_flops)} scan flops, {width} declared chains, {len(stitched)} stitched in this level")
+    for k in sorted(stitched):
+        if k >= width:
+            miss(f"chain {k} is stitched but scan_in has {width} bits")
     chains = {}
-    partition_chains = {}
     traced = set()
+    rule = PARTITION_CHAINS.get(args.level)
     for k in range(width):
         result = trace_chain(design, args.level, k)
         traced.update(result["flops"])
-        if result["partition"]:
-            partition_chains[k] = result
-            note(f"chain {k}: passes through {result['partition']} to {result['end']}; tested in the {partition} run")
-        elif result["ok"]:
-            chains[k] = result
-            polarity = ", inverted" if result["parity"] else ""
-            note(f"chain {k}: {len(result['flops'])} flops from scan_in[{k}] to {result['end']}{polarity}")
+        if k in stitched:
+            result["stitched"] = stitched[k]["length"]
+            origin = f"stitched on {stitched[k]['clock']}"
+        elif rule and k >= rule["first"] and (k - rule["first"]) % rule["per_instance"] in partition_stitched:
+            result["stitched"] = partition_stitched[(k - rule["first"]) % rule["per_instance"]]["length"]
+            origin = "stitched in the partition"
+        else:
+            miss(f"chain {k} has no stitched length")
+            continue
+        if not result["ok"]:
+            continue
+        route = f" through {', '.join(result['partitions'])}" if result["partitions"] else ""
+        extras = f", {len(result['latches'])} lockup latches" if result["latches"] else ""
+        extras += ", inverted" if result["parity"] else ""
+        note(f"chain {k}: {result['length']} flops from scan_in[{k}]{route} to {result['end']}{extras}; "
+             f"{result['stitched']} {origin}")
+        if result["length"] != result["stitched"]:
+            miss(f"chain {k} has {result['length']} flops, {'fewer' if result['length'] < result['stitched'] else 'more'} "
+                 f"than the {result['stitched']} {origin}")
+        chains[k] = result
 
     # Flops that no scan input reaches, spares with a tied SCD aside
     spares = [flop for flop in design.scan_flops if design.tied(design.pin_net(flop, "SCD"))]
     lost = [flop for flop in design.scan_flops if flop not in traced and flop not in spares]
-    note(f"{len(traced)} flops reached from the scan inputs, {len(spares)} with SCD tied (spares)")
+    note(f"{len(traced)} of the level's own flops reached from the scan inputs, {len(spares)} with SCD tied (spares)")
     if lost:
         miss(f"{len(lost)} scan flops are reached from no scan input and have no tied SCD, such as {', '.join(lost[:3])}")
 
     # Shift through every chain that reaches its scan output
     if chains:
-        result = run_simulation(netlist, Path(args.netlist).resolve(), args.level, chains, blackbox, work,
+        result = run_simulation(netlist, Path(args.netlist).resolve(), args.level, chains,
+                                (Path(args.partition).resolve(), partition) if partition else None, work,
                                 args.seed, args.timeout)
         if result:
             judge(chains, *result)
     else:
-        miss("no chain of the level's own to simulate")
+        miss("no chain to simulate")
 
     if misses:
         print(f"scan_shift {args.level}: FAIL, {len(misses)} misses")
         return 1
-    print(f"scan_shift {args.level}: PASS, {summary(chains, partition_chains, partition)}")
+    print(f"scan_shift {args.level}: PASS, {summary(chains)}")
     return 0
 
 
