@@ -4,7 +4,7 @@ LEVELS = fbg_fiber fbg_top
 FLOW = $(MAKE) --no-print-directory -f flow/Makefile
 
 .PHONY: all ci bench mutants coverage cases model fiber top placed early check-floorplan pictures fiber-routed \
-  routed handoff signoff
+  routed handoff signoff eco-sources eco eco-assembly
 
 all: placed
 
@@ -35,6 +35,7 @@ model:
 
 cases:
 	python3 tests/gen_fiber_cases.py
+	python3 tests/gen_fiber_eco_cases.py
 	python3 tests/gen_top_cases.py
 
 # Physical flow: the partition to GDS with its views, the top through placement
@@ -124,3 +125,33 @@ include tests/layout_checks.mk
 include tests/antenna_checks.mk
 include tests/flat_timing.mk
 include tests/bist_timing.mk
+
+# Partition sources after the edge-lag ECO, rtl/ and tb/ copied and patched.
+# A checksum of rtl/, tb/ and the patch is kept beside the copy, and the copy
+# is redone when it changes. File dates are not compared because every
+# checkout and copy resets them.
+ECO_PATCH = eco/edge_lag.patch
+ECO_SRC = build/eco/src
+
+eco-sources:
+	@[ -f $(ECO_PATCH) ] || { echo "eco-sources: $(ECO_PATCH) is missing"; exit 1; }; \
+	sum=$$(find rtl tb $(ECO_PATCH) -type f | LC_ALL=C sort | xargs sha256sum | sha256sum | cut -d' ' -f1); \
+	if [ -d $(ECO_SRC) ] && [ "$$(cat $(ECO_SRC).sha256 2>/dev/null)" = "$$sum" ]; then \
+	  echo "eco-sources: $(ECO_SRC) is up to date"; \
+	else \
+	  echo "eco-sources: copying rtl/ and tb/ to $(ECO_SRC) and applying $(ECO_PATCH)"; \
+	  rm -rf $(ECO_SRC) $(ECO_SRC).sha256 && mkdir -p $(ECO_SRC) && cp -r rtl tb $(ECO_SRC)/ && \
+	  patch -p1 --batch --fuzz=0 --no-backup-if-mismatch -d $(ECO_SRC) < $(ECO_PATCH) || \
+	    { echo "eco-sources: copy or patch failed"; rm -rf $(ECO_SRC); exit 1; }; \
+	  echo "$$sum" > $(ECO_SRC).sha256; \
+	fi
+
+# The partition after the edge-lag ECO, from the signed-off partition's
+# database, with its netlist, GDS and views in build/fbg_fiber_eco/, and the
+# top's unchanged layout streamed with it in build/fbg_top_eco/
+eco: eco-sources
+	$(FLOW) LEVEL=fbg_fiber gds views
+	$(FLOW) LEVEL=fbg_fiber_eco synth gds views
+
+eco-assembly: eco
+	$(FLOW) LEVEL=fbg_top gds eco-assembly-gds

@@ -36,7 +36,7 @@ endef
 
 .PHONY: synth floorplan scan pdn place resize spares placed views early-views ci check-floorplan \
   check-floorplan-bad picture fiber top clean-level cts grt route eco fill final gds \
-  check-clock check-clock-bad sources
+  check-clock check-clock-bad sources eco-assembly-gds
 .DELETE_ON_ERROR:
 
 synth: $(BUILD)/synth.v
@@ -113,8 +113,14 @@ $(BUILD)/route.odb: $(BUILD)/grt.odb $(SCRIPTS)/route.tcl $(COMMON)
 
 # Hold repair on the extracted routed layout, which the estimates before
 # routing left short on the fast corner's port and reset paths
-$(BUILD)/eco.odb: $(BUILD)/route.odb $(SCRIPTS)/eco.tcl $(COMMON)
+ifdef ECO_START
+# A functional ECO starts from the signed-off database of its level
+$(BUILD)/eco.odb: $(ECO_START) $(ECO_SCRIPT) $(SCRIPTS)/reroute.tcl $(COMMON)
+	$(call stage,$(ECO_SCRIPT),eco)
+else
+$(BUILD)/eco.odb: $(BUILD)/route.odb $(SCRIPTS)/eco.tcl $(SCRIPTS)/reroute.tcl $(COMMON)
 	$(call stage,$(SCRIPTS)/eco.tcl,eco)
+endif
 
 $(BUILD)/fill.odb: $(BUILD)/eco.odb $(SCRIPTS)/fill.tcl $(COMMON)
 	$(call stage,$(SCRIPTS)/fill.tcl,fill)
@@ -132,14 +138,27 @@ $(BUILD)/klayout.lyt: $(CONFIG)
 
 # The kit's SRAM views name empty bit-cell placeholders
 GDS_ALLOW_EMPTY = RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
-$(BUILD)/final.gds: $(BUILD)/final.def $(BUILD)/klayout.lyt $(GDS_FILES)
-	@echo "== $(LEVEL): gds"
+define stream
+	@echo "== $(LEVEL): gds $(1)"
+	@mkdir -p $(dir $(1))
 	cd $(BUILD) && GDS_ALLOW_EMPTY='$(GDS_ALLOW_EMPTY)' klayout -zz -rd design_name=$(DESIGN_NAME) \
-	  -rd in_def=$(BUILD)/final.def -rd in_files="$(GDS_FILES)" -rd seal_file="" \
-	  -rd out_file=$@ -rd tech_file=$(BUILD)/klayout.lyt -rd layer_map="" \
-	  -r $(FLOW_HOME)/util/def2stream.py > $(BUILD)/logs/gds.log 2>&1 || (tail -30 $(BUILD)/logs/gds.log; exit 1)
-	@grep -h "ERROR\|WARN" $(BUILD)/logs/gds.log | head -20 || true
-	@ls -l $@
+	  -rd in_def=$(BUILD)/final.def -rd in_files="$(2)" -rd seal_file="" \
+	  -rd out_file=$(1) -rd tech_file=$(BUILD)/klayout.lyt -rd layer_map="" \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(1).log 2>&1 || (tail -30 $(1).log; exit 1)
+	@grep -h "ERROR\|WARN" $(1).log | head -20 || true
+	@ls -l $(1)
+endef
+
+$(BUILD)/final.gds: $(BUILD)/final.def $(BUILD)/klayout.lyt $(GDS_FILES)
+	$(call stream,$@,$(GDS_FILES))
+
+# The top's routed layout, unchanged, streamed with the partition after its
+# edge-lag ECO
+ECO_FIBER_GDS = $(BUILD_ROOT)/fbg_fiber_eco/final.gds
+ECO_GDS_FILES = $(subst $(FIBER_VIEWS)/final.gds,$(ECO_FIBER_GDS),$(GDS_FILES))
+eco-assembly-gds: $(BUILD_ROOT)/fbg_top_eco/final.gds
+$(BUILD_ROOT)/fbg_top_eco/final.gds: $(BUILD)/final.def $(BUILD)/klayout.lyt $(ECO_GDS_FILES)
+	$(call stream,$@,$(ECO_GDS_FILES))
 
 # Supply feed points for sign-off, where the chip's grid meets the top's straps
 SOURCES_FILE = $(PROJECT_ROOT)/signoff/$(LEVEL).sources.toml

@@ -68,7 +68,7 @@ def fraction(left, centre, right):
     return clamp(quotient, 12)
 
 
-def result_word(fiber, grating, lag, frac, centre, sat, invalid):
+def result_word(fiber, grating, lag, frac, centre, sat, invalid, edge=0):
     value = clamp(centre, 32)
     pclip = int(value != centre)
     word = (value & 0xFFFFFFFF) << 32
@@ -79,17 +79,26 @@ def result_word(fiber, grating, lag, frac, centre, sat, invalid):
     word |= (sat & 1) << 4
     word |= (invalid & 1) << 3
     word |= pclip << 2
+    word |= (edge & 1) << 1
     return word
 
 
-def grating_word(points64, template96, grating, sat=0, invalid=0, fiber=0):
+def grating_word(points64, template96, grating, sat=0, invalid=0, fiber=0,
+                 edge_lag=False):
+    """Result word of one grating.
+
+    With edge_lag, the partition after the edge-lag ECO: a peak on lag 0 or
+    lag 31 sets the edge bit and gives frac 0 in place of an interpolation
+    against a neighbour outside the window.
+    """
     lag, left, centre, right = peak(correlate(points64, template96))
-    frac = fraction(left, centre, right)
-    return result_word(fiber, grating, lag, frac, centre, sat, invalid)
+    edge = int(edge_lag and lag in (0, LAGS - 1))
+    frac = 0 if edge else fraction(left, centre, right)
+    return result_word(fiber, grating, lag, frac, centre, sat, invalid, edge)
 
 
 def sweep_words(points, template96, count, saturated=(), invalid_from=None,
-                fiber=0):
+                fiber=0, edge_lag=False):
     """Result words of one sweep of count gratings.
 
     saturated holds the gratings whose saturated flag is set; invalid_from is
@@ -100,7 +109,7 @@ def sweep_words(points, template96, count, saturated=(), invalid_from=None,
         sat = int(grating in saturated)
         invalid = int(invalid_from is not None and grating >= invalid_from)
         words.append(grating_word(points[grating], template96, grating,
-                                  sat, invalid, fiber))
+                                  sat, invalid, fiber, edge_lag))
     return words
 
 
@@ -159,6 +168,57 @@ def self_test():
     _check("peak clamped low",
            hex(result_word(0, 1, 2, 3, -(1 << 31) - 5, 0, 1)),
            "0x800000000044006c")
+    _check("edge bit alone", hex(result_word(0, 0, 0, 0, 0, 0, 0, 1)), "0x2")
+
+    # Edge-lag ECO against the frozen result word
+    unit = [0] * TEMPLATE_ENTRIES
+    unit[40] = 1
+
+    def shaped(correlation):
+        points = [0] * STEPS
+        for lag, value in enumerate(correlation):
+            points[40 - lag] = value
+        return points
+
+    def fields(word):
+        return dict(lag=(word >> 17) & 0x1F, frac=wrap(word >> 5, 12),
+                    edge=(word >> 1) & 1, peak=wrap(word >> 32, 32))
+
+    def both(correlation, **flags):
+        points = shaped(correlation)
+        assert correlate(points, unit) == correlation
+        return (fields(grating_word(points, unit, 0, **flags)),
+                fields(grating_word(points, unit, 0, edge_lag=True, **flags)))
+
+    frozen, eco = both([10, 4] + [1] * 30)
+    _check("lag 0 frozen", frozen, dict(lag=0, frac=256, edge=0, peak=10))
+    _check("lag 0 flagged", eco, dict(lag=0, frac=0, edge=1, peak=10))
+    frozen, eco = both([1] * 30 + [4, 10])
+    _check("lag 31 frozen", frozen, dict(lag=31, frac=-256, edge=0, peak=10))
+    _check("lag 31 flagged", eco, dict(lag=31, frac=0, edge=1, peak=10))
+    frozen, eco = both([4, 10, 1] + [0] * 29)
+    _check("lag 1 unchanged", eco, frozen)
+    _check("lag 1 interpolated", eco, dict(lag=1, frac=-204, edge=0, peak=10))
+    frozen, eco = both([0] * 29 + [1, 10, 4])
+    _check("lag 30 unchanged", eco, frozen)
+    _check("lag 30 interpolated", eco, dict(lag=30, frac=204, edge=0, peak=10))
+    frozen, eco = both([0] * 32)
+    _check("flat zero flagged", eco, dict(lag=0, frac=0, edge=1, peak=0))
+    frozen, eco = both([-6] * 32)
+    _check("flat frozen", frozen, dict(lag=0, frac=1024, edge=0, peak=-6))
+    _check("flat flagged", eco, dict(lag=0, frac=0, edge=1, peak=-6))
+    frozen, eco = both([7] + [0] * 15 + [7] + [0] * 15)
+    _check("tie of lag 0 and 16 flagged", eco, dict(lag=0, frac=0, edge=1, peak=7))
+    frozen, eco = both([0] * 5 + [9] + [0] * 25 + [9])
+    _check("tie of lag 5 and 31 not flagged", eco, frozen)
+    frozen, eco = both([9] * 2 + [0] * 30)
+    _check("tie of lag 0 and 1 flagged", eco, dict(lag=0, frac=0, edge=1, peak=9))
+    frozen, eco = both([0] * 30 + [9] * 2)
+    _check("tie of lag 30 and 31 not flagged", eco,
+           dict(lag=30, frac=1024, edge=0, peak=9))
+    word = grating_word(shaped([10, 4] + [1] * 30), unit, 0x5A, sat=1,
+                        invalid=1, fiber=0, edge_lag=True)
+    _check("flagged word with sat and inval", hex(word), "0xa1680001a")
     print("fiber model self-test passed")
 
 

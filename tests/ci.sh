@@ -38,6 +38,15 @@ bench() {
     verdict "build/ci/so-$level-bench.txt" PARTIAL
 }
 
+# Partition after the edge-lag ECO: its patched sources, then its bench
+eco_bench() {
+    make --no-print-directory eco-sources || return 1
+    signoff run signoff/fbg_fiber_eco.toml --only lock,design,bench --out build/ci/so-fbg_fiber_eco-bench \
+        > build/ci/so-fbg_fiber_eco-bench.txt 2>&1
+    cat build/ci/so-fbg_fiber_eco-bench.txt
+    verdict build/ci/so-fbg_fiber_eco-bench.txt PARTIAL
+}
+
 # Partition through global placement, its flow checks, then the early sign-off run
 fiber_place() {
     make -C flow LEVEL=fbg_fiber ci || return 1
@@ -65,7 +74,8 @@ model() {
     fresh=$(mktemp -d /tmp/fbg-cases.XXXXXX)
     mkdir -p "$fresh/tree"
     cp -r model tests "$fresh/tree/"
-    (cd "$fresh/tree" && python3 tests/gen_fiber_cases.py && python3 tests/gen_top_cases.py) || return 1
+    (cd "$fresh/tree" && python3 tests/gen_fiber_cases.py && python3 tests/gen_fiber_eco_cases.py \
+        && python3 tests/gen_top_cases.py) || return 1
     diff -r tests/cases "$fresh/tree/tests/cases" || { echo "committed cases differ from their generator's output"; return 1; }
     rm -rf "$fresh"
     echo "committed cases equal the generator's output"
@@ -91,6 +101,7 @@ start own own
 start flow levels
 start fbg_fiber_bench bench fbg_fiber
 start fbg_top_bench bench fbg_top
+start fbg_fiber_eco_bench eco_bench
 
 # Collect the results
 for i in "${!pids[@]}"; do

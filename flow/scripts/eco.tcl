@@ -16,21 +16,7 @@ report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 report_checks -path_delay min -corner fast -group_path_count 5 -format end -digits 3
 
-# Note each net's pins and where their cells stand
-proc net_pins {} {
-  set pins {}
-  foreach net [[ord::get_db_block] getNets] {
-    if { [$net isSpecial] } { continue }
-    set signature {}
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      lappend signature [$inst getName]/[[$iterm getMTerm] getName] [[$inst getMaster] getName] \
-        [$inst getLocation] [$inst getOrient]
-    }
-    dict set pins [$net getName] $signature
-  }
-  return $pins
-}
+source $::env(FLOW_DIR)/scripts/reroute.tcl
 set before [net_pins]
 
 # The next drive strength of a cell's family, or nothing
@@ -111,7 +97,11 @@ proc size_electrical_drivers {} {
 global_route -start_incremental
 size_electrical_drivers
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -sequence "sizeup,swap,buffer"
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+set hold_margin $::env(HOLD_SLACK_MARGIN)
+if { [info exists ::env(ECO_HOLD_MARGIN)] } {
+  set hold_margin $::env(ECO_HOLD_MARGIN)
+}
+repair_timing -hold -hold_margin $hold_margin
 
 # Repair hold on the BIST paths as well, with the strobes released at the
 # test clock. Case analysis hides those paths in both signed-off modes.
@@ -119,7 +109,7 @@ if { [info exists ::env(BIST_SDC)] } {
   unset_case_analysis [get_ports $::env(HELD_PORTS)]
   read_sdc $::env(BIST_SDC)
   report_worst_slack -min -digits 3
-  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+  repair_timing -hold -hold_margin $hold_margin
   report_worst_slack -min -digits 3
   read_sdc $::env(SDC_FILE)
 }
@@ -196,43 +186,10 @@ global_connect
 legalize
 check_placement -verbose
 
-# Drop the wires of every net whose pins changed or moved, and route those nets
-set changed 0
-dict for {name signature} [net_pins] {
-  if { [dict exists $before $name] && [dict get $before $name] eq $signature } { continue }
-  set wire [[$block findNet $name] getWire]
-  if { $wire ne "NULL" } {
-    odb::dbWire_destroy $wire
-  }
-  incr changed
-}
-puts "$changed nets to route again"
-global_route -end_incremental
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-detailed_route -droute_end_iter $::env(DETAIL_ROUTE_ITERATIONS) \
-  -output_drc $::build/eco_drc.rpt -drc_report_iter_step 10 -verbose 1
-
-# Repair antennas that the new wires break, and route again
-set rounds 0
-while { [check_antennas] && $rounds < $::env(ANTENNA_ROUTE_ROUNDS) } {
-  repair_antennas $::env(ANTENNA_DIODE) -ratio_margin $::env(ANTENNA_MARGIN)
-  global_connect
-  detailed_route -droute_end_iter $::env(DETAIL_ROUTE_ITERATIONS) \
-    -output_drc $::build/eco_drc.rpt -drc_report_iter_step 10 -verbose 1
-  incr rounds
-}
+# Route the nets whose pins changed or moved, and repair antennas
+set violations [reroute_changed $before $::build/eco_drc.rpt]
 check_antennas -report_file $::build/eco_antennas.rpt
-
-# Count the router's remaining violations
-set violations 0
-if { [file exists $::build/eco_drc.rpt] } {
-  set in [open $::build/eco_drc.rpt]
-  foreach line [split [read $in] \n] {
-    if { [string match "violation type:*" $line] } { incr violations }
-  }
-  close $in
-}
-puts "hold repair: $violations violations after routing $changed nets"
+puts "hold repair: $violations violations after routing $::rerouted_nets nets"
 
 # Save, then time the result with extracted parasitics
 set ::stage_parasitics extract

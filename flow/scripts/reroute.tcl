@@ -1,0 +1,62 @@
+# Rerouting after a change to a routed database
+
+# Note each net's pins and where their cells stand
+proc net_pins {} {
+  set pins {}
+  foreach net [[ord::get_db_block] getNets] {
+    if { [$net isSpecial] } { continue }
+    set signature {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend signature [$inst getName]/[[$iterm getMTerm] getName] [[$inst getMaster] getName] \
+        [$inst getLocation] [$inst getOrient]
+    }
+    foreach bterm [$net getBTerms] {
+      lappend signature [$bterm getName]
+    }
+    dict set pins [$net getName] $signature
+  }
+  return $pins
+}
+
+# Drop the wires of every net whose pins changed or moved since BEFORE, route
+# those nets, repair the antennas that the new wires break, and return the
+# router's remaining violations. The caller has started the incremental
+# global route before its changes.
+proc reroute_changed { before report } {
+  set block [ord::get_db_block]
+  set changed 0
+  dict for {name signature} [net_pins] {
+    if { [dict exists $before $name] && [dict get $before $name] eq $signature } { continue }
+    set wire [[$block findNet $name] getWire]
+    if { $wire ne "NULL" } {
+      odb::dbWire_destroy $wire
+    }
+    incr changed
+  }
+  puts "$changed nets to route again"
+  set ::rerouted_nets $changed
+  global_route -end_incremental
+  set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+  detailed_route -droute_end_iter $::env(DETAIL_ROUTE_ITERATIONS) \
+    -output_drc $report -drc_report_iter_step 10 -verbose 1
+
+  set rounds 0
+  while { [check_antennas] && $rounds < $::env(ANTENNA_ROUTE_ROUNDS) } {
+    repair_antennas $::env(ANTENNA_DIODE) -ratio_margin $::env(ANTENNA_MARGIN)
+    global_connect
+    detailed_route -droute_end_iter $::env(DETAIL_ROUTE_ITERATIONS) \
+      -output_drc $report -drc_report_iter_step 10 -verbose 1
+    incr rounds
+  }
+
+  set violations 0
+  if { [file exists $report] } {
+    set in [open $report]
+    foreach line [split [read $in] \n] {
+      if { [string match "violation type:*" $line] } { incr violations }
+    }
+    close $in
+  }
+  return $violations
+}
