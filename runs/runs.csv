@@ -69,3 +69,18 @@ top-14,fbg_top,grt,0.104,0.00,-0.278,0 grt,28165,537320,12.9,1480 diodes at the 
 top-14,fbg_top,route,-0.300,-0.50,-0.211,0 drt,28555,539443,13.0,timed at sign-off's corner capacitance; 3 antenna rounds
 top-14,fbg_top,eco,-0.086,-0.09,-0.000,0 drt,29159,547916,13.2,79 drivers sized; setup sizing; 133 func and 29 BIST hold buffers; 14 SRAM slew buffers; 1862 nets rerouted; a first try crashed in buffer removal
 top-14,fbg_top,final,-0.086,-0.09,-0.000,,297824,547916,13.2,sign-off setup -0.086 ns (1 endpoint) and hold -0.0003 ns (4); the flow's figures equal sign-off's
+fiber-10,fbg_fiber,floorplan,-6.318,-5915.49,-0.399,,29785,436924,43.8,memory-clear RTL (every point starts each sweep at 0); +309 cells in generic synthesis
+fiber-10,fbg_fiber,scan,-6.483,-7808.75,-0.345,,29785,523623,52.5,scan replacement
+fiber-10,fbg_fiber,pdn,-6.483,-7808.75,-0.345,,29785,523623,52.5,
+fiber-10,fbg_fiber,place,1.574,0.00,-0.215,0.194,33795,556877,55.8,stage slack without wire parasitics
+fiber-10,fbg_fiber,resize,1.580,0.00,-0.168,0,34123,560606,56.2,
+fiber-10,fbg_fiber,spares,1.574,0.00,-0.166,,34807,570104,57.1,
+fiber-10,fbg_fiber,cts,2.020,0.00,0.049,,39585,639913,64.1,
+fiber-10,fbg_fiber,grt,1.820,0.00,0.054,0,40008,642328,64.4,
+fiber-10,fbg_fiber,route,1.289,0.00,0.024,0 drt,40034,642470,64.4,timed at sign-off corner capacitance
+fiber-10,fbg_fiber,eco,1.283,0.00,0.063,0 drt,40050,642668,64.4,hold repair and SRAM slew buffers on the extracted routes
+fiber-10,fbg_fiber,fill,1.283,0.00,0.064,,87859,642668,64.4,
+fiber-10,fbg_fiber,final,1.283,0.00,0.064,,87859,642668,64.4,flow figures at sign-off corner capacitance
+fiber-eco-1,fbg_fiber_eco,eco,1.283,0.00,0.059,0 drt,87844,642876,64.4,edge-lag ECO on fiber-10 final: 21 cells added, 1 spare flop connected, 36 fillers removed, 43 nets rerouted
+fiber-eco-1,fbg_fiber_eco,fill,1.283,0.00,0.052,,87863,642876,64.4,fillers in the gaps the new cells left
+fiber-eco-1,fbg_fiber_eco,final,1.283,0.00,0.052,,87863,642876,64.4,

@@ -1,17 +1,17 @@
 name,figure,value
 fbg_fiber,bench_grating_cycles,512
-fbg_fiber,cell_area_um2,644192
+fbg_fiber,cell_area_um2,642668
 fbg_fiber,core_area_um2,3.10375e+06
 fbg_fiber,die_area_um2,3.14848e+06
 fbg_fiber,excepted_endpoints,0
 fbg_fiber,exceptions,7
-fbg_fiber,hold_slack_ns,0.07073
+fbg_fiber,hold_slack_ns,0.064232
 fbg_fiber,period_ns,11.764
-fbg_fiber,power_mw,26.3028
-fbg_fiber,setup_slack_ns,1.65117
-fbg_fiber,synth_cells,32119
-fbg_fiber,timed_endpoints,20294
-fbg_fiber,wire_length_um,2.27149e+06
+fbg_fiber,power_mw,26.9389
+fbg_fiber,setup_slack_ns,1.2834
+fbg_fiber,synth_cells,32209
+fbg_fiber,timed_endpoints,20354
+fbg_fiber,wire_length_um,2.28024e+06
 fbg_top,bench_cycles,549102
 fbg_top,cell_area_um2,547916
 fbg_top,core_area_um2,1.74795e+07
