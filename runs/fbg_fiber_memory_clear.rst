@@ -32,7 +32,9 @@ The full run (``signoff run signoff/fbg_fiber.toml --record -j 6``) passed::
 The two surviving mutants are the ones listed before (acc_engine lines 155
 and 186); the bench's mutant scores are 29 of 30 and 19 of 20.
 
-The setup slack fell by 0.37 ns against fiber-9. The worst path is still the
-SRAM read into the correlation's word register, and the new address
-multiplexer of the clear sits on the SRAMs' input side, not on that path;
-the difference comes from placement and was not analysed further.
+The setup slack fell by 0.37 ns against fiber-9. Sign-off's worst paths at
+the slow corner now run from ``u_corr_lanes/valid[5]`` to the template window
+registers (``window[55]`` +1.283 ns, ``window[48]`` +1.382 ns), followed by
+``rst_n`` to the memory-test read-back registers (+1.398 ns). The clear's
+logic is not on them; the change of worst path came with the new placement
+and was not analysed further.
