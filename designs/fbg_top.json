@@ -70,8 +70,9 @@
       "+test=r6",
       "+test=r7",
       "+test=r8",
-      "+test=r9",
+      "+test=r9 +sram_init=random +seed=9",
       "+test=mix",
+      "+test=mix +sram_init=random +seed=3",
       "+test=limits",
       "+test=resets +seed=5"
     ]

@@ -5,7 +5,7 @@
 module fbg_top_tb;
 
     // Case file map, as tests/gen_top_cases.py writes it
-    localparam int CASE_WORDS = 'h1A00;
+    localparam int CASE_WORDS = 'h1800;
     localparam int SLOTS = 8;
     localparam logic [31:0] CASE_TAG = 32'hFB60_0001;
     localparam int HDR_PULSES = 1;
@@ -20,7 +20,6 @@ module fbg_top_tb;
     localparam int SEC_AMP = 'h0800;
     localparam int SEC_SHIFT = 'h0C00;
     localparam int SEC_EXPECTED = 'h1000;
-    localparam int SEC_POINTS = 'h1800;
     localparam int LEVEL_SPAN = 4224;
 
     // Register map
@@ -95,6 +94,8 @@ module fbg_top_tb;
     logic [19:0] scan_out;
 
     fbg_top dut (.*);
+
+    localparam int SRAMS = 18;
 
     // Clock generation, axi_clk rising on every second clk rising edge
     initial begin
@@ -337,6 +338,9 @@ module fbg_top_tb;
     longint last_word_cycle [4];
     longint word_gap_sum = 0;
     int word_gap_count = 0;
+    int packet_first_fiber = -1;
+    int packet_last_fiber = -1;
+    int previous_last_fiber = -1;
     int ready_mode = 0;
     int ready_percent = 100;
     bit ready_burst = 1'b1;
@@ -356,6 +360,8 @@ module fbg_top_tb;
             end
             pkt_slot = pkt_queue.pop_front();
             pkt_active = 1'b1;
+            previous_last_fiber = packet_last_fiber;
+            packet_first_fiber = f;
             pkt_total = 0;
             pkt_expected = case_total(pkt_slot);
             for (int c = 0; c < 4; c++) begin
@@ -379,6 +385,7 @@ module fbg_top_tb;
             last_word_cycle[f] = cycle;
             pkt_index[f]++;
         end
+        packet_last_fiber = f;
         pkt_total++;
         words_seen++;
         if (m_axis_tlast !== (pkt_total == pkt_expected))
@@ -796,6 +803,8 @@ module fbg_top_tb;
         cur_slot = -1;
     endtask
 
+    longint last_release = 0;
+
     // Assert the chosen resets for their minimum length and check the ports meanwhile
     task automatic reset_pulse(bit core, bit axi);
         @(negedge clk);
@@ -819,9 +828,45 @@ module fbg_top_tb;
         rst_n = 1'b1;
         axi_rst_n = 1'b1;
         if (core) begin
+            last_release = cycle;
             flush_expectations();
             monitor_hold = 1'b0;
         end
+    endtask
+
+    // Random start, written into every word of every SRAM through the BIST pins while rst_n holds the
+    // logic. Going through BIST keeps the bench outside the design, so it runs on netlists as well.
+    bit random_start = 1'b0;
+    int unsigned start_state = 32'h6A09_E667;
+
+    function automatic int unsigned start_random32();
+        start_state ^= start_state << 13;
+        start_state ^= start_state >> 17;
+        start_state ^= start_state << 5;
+        return start_state;
+    endfunction
+
+    task automatic random_start_fill();
+        for (int sram = 0; sram < SRAMS; sram++) begin
+            @(negedge clk);
+            mbist_en = 18'(1) << sram;
+            mbist_sel = 5'(sram);
+            mbist_bm = '1;
+            mbist_men = 1'b1;
+            mbist_wen = 1'b1;
+            for (int address = 0; address < (1 << sram_address_bits(sram)); address++) begin
+                mbist_addr = 11'(address);
+                mbist_din = {start_random32(), start_random32()};
+                @(negedge clk);
+            end
+            mbist_men = 1'b0;
+            mbist_wen = 1'b0;
+        end
+        mbist_en = '0;
+        mbist_sel = '0;
+        mbist_addr = '0;
+        mbist_din = '0;
+        note($sformatf("%0d SRAMs filled with random words through the BIST pins", SRAMS));
     endtask
 
     task automatic power_on();
@@ -829,8 +874,14 @@ module fbg_top_tb;
         rst_n = 1'b0;
         axi_rst_n = 1'b0;
         wait_clk(24);
+        if (random_start) begin
+            random_start_fill();
+            random_start = 1'b0;
+            wait_clk(24);
+        end
         rst_n = 1'b1;
         axi_rst_n = 1'b1;
+        last_release = cycle;
         flush_expectations();
         monitor_hold = 1'b0;
         wait_clk(8);
@@ -1008,6 +1059,65 @@ module fbg_top_tb;
         check_sticky(1, 0, 0);
         if (words_seen != 3 * case_total(0) + 2 * case_total(1))
             fail($sformatf("%0d words, expected %0d", words_seen, 3 * case_total(0) + 2 * case_total(1)));
+
+        note("STATUS and the round robin while the results move from the partitions to the stream");
+        load_case(2, "few");
+        wait_idle(100_000);
+        program_case(2);
+        for (int half = 0; half < 2; half++) begin
+            if (half == 1) begin
+                // Release rst_n an odd number of cycles after the last release, so that the
+                // partitions' counters meet the sweeps, which start on axi_clk edges, on the other phase
+                if ((cycle - last_release) % 2 == 1)
+                    wait_clk(1);
+                reset_pulse(1'b1, 1'b0);
+                program_case(2);
+            end
+            for (int trial = 0; trial < 6; trial++)
+                status_trial(2 * trial + half, trial > 0);
+        end
+        check_sticky(2, 0, 0);
+    endtask
+
+    // Poll STATUS with the stream held, from a few cycles after the sweep end until every
+    // result has been taken. A fiber whose busy bit has fallen has handed its result on,
+    // so from then on the buffer must read as not empty.
+    task automatic status_trial(int offset, bit check_order);
+        logic [31:0] status;
+        bit seen_busy [4] = '{0, 0, 0, 0};
+        bit taken [4] = '{0, 0, 0, 0};
+        longint stop;
+        ready_mode = 2;
+        run_sweeps(1);
+        while (in_sweep)
+            @(negedge clk);
+        wait_clk(offset);
+        stop = cycle + 20_000;
+        while (!(taken[0] && taken[1] && taken[2] && taken[3]) && cycle < stop) begin
+            read_status(status);
+            for (int f = 0; f < 4; f++) begin
+                if (status[1 + f])
+                    seen_busy[f] = 1'b1;
+                else if (seen_busy[f])
+                    taken[f] = 1'b1;
+                if (taken[f] && !status[5])
+                    fail($sformatf("STATUS %h: fiber %0d's result was taken but the result buffer reads empty (offset %0d)",
+                                   status, f, offset));
+            end
+        end
+        if (cycle >= stop)
+            fail($sformatf("results not taken within 20,000 cycles of the sweep end (offset %0d)", offset));
+        ready_mode = 0;
+        wait_packets(packets_done + 1, 20_000);
+        read_status(status);
+        if (status[5:0] != 0)
+            fail($sformatf("STATUS %h after the packet left", status));
+
+        // All partitions finish their first grating in the same cycle, so the packet starts
+        // with the fiber after the one that ended the packet before
+        if (check_order && packet_first_fiber != (previous_last_fiber + 1) % 4)
+            fail($sformatf("packet starts with fiber %0d after a packet that ended with fiber %0d",
+                           packet_first_fiber, previous_last_fiber));
     endtask
 
     // Four identical dense fibers, first offset 0 to 7 samples
@@ -1137,14 +1247,55 @@ module fbg_top_tb;
         reset_pulse(1'b1, 1'b0);
     endtask
 
-    // Memory test through the BIST pins
-    task automatic bist_strobe(int sram, bit write, logic [10:0] address, logic [63:0] data);
+    // Read every word of the 16 spectrum SRAMs back through the BIST port, one read a cycle
+    task automatic check_spectrum_clear();
+        int nonzero = 0;
+        for (int sram = 0; sram < 16; sram++) begin
+            @(negedge clk);
+            mbist_en = 18'(1) << sram;
+            mbist_sel = 5'(sram);
+            mbist_din = '1;
+            mbist_bm = '1;
+            for (int address = 0; address < 2048 + 5; address++) begin
+                @(negedge clk);
+                if (address >= 5 && mbist_dout !== '0) begin
+                    if (nonzero < 8)
+                        fail($sformatf("SRAM %0d (fiber %0d buffer %0d bank %0d) word %0d is %h after the sweep",
+                                       sram, sram / 4, (sram / 2) % 2, sram % 2, address - 5, mbist_dout));
+                    nonzero++;
+                end
+                mbist_addr = 11'(address);
+                mbist_men = address < 2048;
+                mbist_ren = address < 2048;
+            end
+        end
+        mbist_men = 1'b0;
+        mbist_ren = 1'b0;
+        mbist_en = '0;
+        mbist_sel = '0;
+        mbist_din = '0;
+        note($sformatf("%0d nonzero words in the spectrum memories", nonzero));
+        if (nonzero > 0)
+            fail($sformatf("%0d spectrum words not cleared", nonzero));
+        wait_clk(8);
+    endtask
+
+    function automatic int sram_address_bits(int sram);
+        return sram == 16 ? 8 : (sram == 17 ? 10 : 11);
+    endfunction
+
+    function automatic logic [63:0] sram_data_mask(int sram);
+        return sram == 16 ? 64'h0000_FFFF_FFFF_FFFF : '1;
+    endfunction
+
+    // Start a BIST access, with a bit mask for writes
+    task automatic bist_access(int sram, bit write, logic [10:0] address, logic [63:0] data, logic [63:0] mask);
         @(negedge clk);
         mbist_en = 18'(1) << sram;
         mbist_sel = 5'(sram);
         mbist_addr = address;
         mbist_din = data;
-        mbist_bm = '1;
+        mbist_bm = mask;
         mbist_men = 1'b1;
         mbist_wen = write;
         mbist_ren = !write;
@@ -1154,65 +1305,79 @@ module fbg_top_tb;
         mbist_ren = 1'b0;
     endtask
 
-    task automatic bist_read(int sram, logic [10:0] address, output logic [63:0] data);
-        bist_strobe(sram, 1'b0, address, '0);
-        wait_clk(4);
-        data = mbist_dout;
-    endtask
-
-    // Read points of two gratings back through the BIST port, from either buffer
-    task automatic check_spectrum(int slot);
-        int gratings [2] = '{2, 17};
-        for (int f = 0; f < 4; f++)
-            foreach (gratings[j]) begin
-                int g = gratings[j];
-                int matched [2] = '{0, 0};
-                if (g >= case_count(slot, f))
-                    continue;
-                for (int bank = 0; bank < 2; bank++)
-                    for (int w = 0; w < 8; w++) begin
-                        logic [63:0] expected;
-                        for (int k = 0; k < 4; k++) begin
-                            int step = 8 * w + 4 * (bank ^ (g & 1)) + k;
-                            expected[16 * k +: 16] = case_mem[slot][SEC_POINTS + 64 * (2 * f + j) + step][15:0];
-                        end
-                        for (int buffer = 0; buffer < 2; buffer++) begin
-                            logic [63:0] data;
-                            bist_read(4 * f + 2 * buffer + bank, 11'(8 * g + w), data);
-                            if (data === expected)
-                                matched[buffer]++;
-                        end
-                    end
-                if (matched[0] != 16 && matched[1] != 16)
-                    fail($sformatf("fiber %0d grating %0d: %0d and %0d of 16 spectrum words match in buffers 0 and 1",
-                                   f, g, matched[0], matched[1]));
-            end
-        mbist_en = '0;
-        mbist_sel = '0;
-        wait_clk(8);
-    endtask
-
-    task automatic test_bist();
-        int srams [6] = '{0, 5, 10, 15, 16, 17};
-        foreach (srams[n]) begin
-            int sram = srams[n];
-            logic [63:0] mask = sram == 16 ? 64'h0000_FFFF_FFFF_FFFF : '1;
-            logic [63:0] first = {random32(), random32()};
-            logic [63:0] second = ~first;
-            bist_strobe(sram, 1'b1, 11'd3, first);
-            bist_strobe(sram, 1'b1, 11'd200, second);
-            for (int k = 0; k < 2; k++) begin
-                logic [63:0] expected = (k == 0 ? first : second) & mask;
-                bist_strobe(sram, 1'b0, k == 0 ? 11'd3 : 11'd200, '0);
-                // The strobes were at the pins one cycle back; look from T+5 to T+7
-                wait_clk(3);
-                for (int t = 0; t < 3; t++) begin
-                    @(negedge clk);
-                    if (mbist_dout !== expected)
-                        fail($sformatf("BIST read of SRAM %0d: %h, expected %h", sram, mbist_dout, expected));
-                end
+    // Read a word and check it from T+5 to T+7, the strobes having been at the pins in cycle T. The
+    // read carries the inverted word on a full mask, so that a write strobe stuck high shows.
+    task automatic bist_expect(int sram, logic [10:0] address, logic [63:0] expected, string what);
+        bist_access(sram, 1'b0, address, ~expected, '1);
+        wait_clk(3);
+        for (int t = 0; t < 3; t++) begin
+            @(negedge clk);
+            if (mbist_dout !== (expected & sram_data_mask(sram))) begin
+                fail($sformatf("BIST %s, SRAM %0d address %0d: %h, expected %h", what, sram, address,
+                               mbist_dout, expected & sram_data_mask(sram)));
+                break;
             end
         end
+    endtask
+
+    // Walking address bits, data and bit-mask patterns on all 18 SRAMs
+    task automatic test_bist();
+        localparam int MASKED_ADDRESS = 5;
+        logic [63:0] words [SRAMS][13];
+        logic [63:0] masked [SRAMS];
+        int errors_before = errors;
+
+        // Let the partitions finish clearing their SRAMs after the last rst_n first
+        while (cycle < last_release + 2048 + 16)
+            @(negedge clk);
+
+        // Write every SRAM before reading any, so that a write reaching the wrong SRAM shows
+        note("BIST address and data patterns on 18 SRAMs");
+        for (int sram = 0; sram < SRAMS; sram++) begin
+            int bits = sram_address_bits(sram);
+            for (int k = 0; k <= bits + 1; k++) begin
+                logic [10:0] address = k == 0 ? 11'd0 : (k <= bits ? 11'(1) << (k - 1) : 11'((1 << bits) - 1));
+                logic [63:0] word;
+                if (k == 0)
+                    word = 64'h5555_5555_5555_5555;
+                else if (k == bits + 1)
+                    word = 64'hAAAA_AAAA_AAAA_AAAA;
+                else
+                    word = {random32(), random32()};
+                words[sram][k] = word;
+                bist_access(sram, 1'b1, address, word, '1);
+            end
+        end
+        for (int sram = 0; sram < SRAMS; sram++) begin
+            int bits = sram_address_bits(sram);
+            for (int k = 0; k <= bits + 1; k++) begin
+                logic [10:0] address = k == 0 ? 11'd0 : (k <= bits ? 11'(1) << (k - 1) : 11'((1 << bits) - 1));
+                bist_expect(sram, address, words[sram][k], "address pattern");
+            end
+        end
+
+        // Bit masks: alternate bytes, single bits, a random mask and none
+        note("BIST bit-mask patterns on 18 SRAMs");
+        for (int sram = 0; sram < SRAMS; sram++) begin
+            logic [63:0] background = {random32(), random32()};
+            logic [63:0] first = ~background;
+            logic [63:0] second = {random32(), random32()};
+            logic [63:0] mask = {random32(), random32()};
+            logic [63:0] expected;
+            bist_access(sram, 1'b1, 11'(MASKED_ADDRESS), background, '1);
+            bist_access(sram, 1'b1, 11'(MASKED_ADDRESS), first, 64'h00FF_00FF_00FF_00FF);
+            expected = (background & 64'hFF00_FF00_FF00_FF00) | (first & 64'h00FF_00FF_00FF_00FF);
+            bist_expect(sram, 11'(MASKED_ADDRESS), expected, "byte mask");
+            bist_access(sram, 1'b1, 11'(MASKED_ADDRESS), ~expected, 64'h8040_2010_0804_0201);
+            expected = (expected & ~64'h8040_2010_0804_0201) | (~expected & 64'h8040_2010_0804_0201);
+            bist_access(sram, 1'b1, 11'(MASKED_ADDRESS), second, mask);
+            expected = (expected & ~mask) | (second & mask);
+            bist_access(sram, 1'b1, 11'(MASKED_ADDRESS), ~expected, '0);
+            masked[sram] = expected;
+        end
+        for (int sram = 0; sram < SRAMS; sram++)
+            bist_expect(sram, 11'(MASKED_ADDRESS), masked[sram], "bit mask");
+        note($sformatf("BIST patterns done, %0d errors", errors - errors_before));
         mbist_en = '0;
         mbist_sel = '0;
 
@@ -1228,9 +1393,18 @@ module fbg_top_tb;
         read_expect(REG_STATUS, 0);
     endtask
 
+    // The partitions clear their spectrum memory after rst_n, so no sweep may start within 2048 cycles of it
+    task automatic check_clear_wait(longint released);
+        longint wait_cycles = sweep_start_cycles[$] - released;
+        note($sformatf("first sweep after rst_n started %0d cycles after its release", wait_cycles));
+        if (wait_cycles < 2048)
+            fail($sformatf("sweep started %0d cycles after rst_n, before the spectrum memory clear of 2048 cycles", wait_cycles));
+    endtask
+
     // rst_n in mid-correlation and in mid-acquisition, then clean sweeps
     task automatic test_r9();
         int seen;
+        longint released;
         load_case(0, "r9");
         power_on();
         program_case(0);
@@ -1243,6 +1417,7 @@ module fbg_top_tb;
             @(negedge clk);
         note("rst_n in mid-correlation");
         reset_pulse(1'b1, 1'b0);
+        released = cycle;
         wait_clk(8);
         check_reset_values();
         seen = words_seen;
@@ -1252,6 +1427,7 @@ module fbg_top_tb;
         program_case(0);
         ready_mode = 0;
         run_sweeps(1);
+        check_clear_wait(released);
         wait_packets(packets_done + 1, 100_000);
         check_sticky(0, 0, 0);
 
@@ -1260,16 +1436,18 @@ module fbg_top_tb;
         wait_sweeps(sweeps_started + 1, 50_000);
         wait_clk(1500);
         reset_pulse(1'b1, 1'b0);
+        released = cycle;
         wait_clk(8);
         check_reset_values();
         program_case(0);
         run_sweeps(1);
+        check_clear_wait(released);
         wait_packets(packets_done + 1, 100_000);
         check_sticky(0, 0, 0);
 
         note("spectrum memory read back through the BIST port");
         wait_idle(100_000);
-        check_spectrum(0);
+        check_spectrum_clear();
     endtask
 
     // One fiber far ahead of the others, gates that never open, counts written after a stop
@@ -1693,11 +1871,20 @@ module fbg_top_tb;
 
     // Run selection
     initial begin
-        int seed;
+        int seed = 0;
+        string sram_init;
         void'($value$plusargs("test=%s", test_name));
         if ($value$plusargs("seed=%d", seed))
             random_state = 32'(seed) * 32'h9E37_79B9 + 32'h1;
         note("start");
+        if ($value$plusargs("sram_init=%s", sram_init)) begin
+            if (sram_init != "random")
+                fail($sformatf("unknown sram_init %s", sram_init));
+            random_start = 1'b1;
+            start_state = 32'(seed) * 32'h9E37_79B9 + 32'h6A09_E667;
+            if (start_state == 0)
+                start_state = 32'h6A09_E667;
+        end
         case (test_name)
             "workload": test_workload();
             "r2": test_r2();
