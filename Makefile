@@ -4,7 +4,7 @@ LEVELS = fbg_fiber fbg_top
 FLOW = $(MAKE) --no-print-directory -f flow/Makefile
 
 .PHONY: all ci bench mutants coverage cases model fiber top placed early check-floorplan pictures fiber-routed \
-  routed handoff signoff eco-sources eco eco-assembly
+  routed handoff handoff-eco signoff eco-sources eco eco-assembly
 
 all: placed
 
@@ -37,6 +37,7 @@ cases:
 	python3 tests/gen_fiber_cases.py
 	python3 tests/gen_fiber_eco_cases.py
 	python3 tests/gen_top_cases.py
+	python3 tests/gen_top_eco_cases.py
 
 # Physical flow: the partition to GDS with its views, the top through placement
 fiber:
@@ -76,18 +77,28 @@ routed:
 
 # Hand-off views of both levels in one folder each. The SPEFs are those of
 # each level's sign-off run, with the corner's maximum or minimum RC.
+# After the ECO, the partition's views come from build/fbg_fiber_eco and its
+# sign-off run, and the top's GDS is the one streamed with them.
 HANDOFF = build/handoff
+# Arguments: folder, level, folder of its GDS and views, of its netlist, and its sign-off run.
+define handoff_level
+	@out=$(1)/$(2); mkdir -p $$out && \
+	cp $(3)/final.gds $$out/$(2).gds && cp $(4)/final.v $$out/$(2).v && \
+	cp $(3)/$(2).lef $(3)/$(2)_slow.lib $(3)/$(2)_typ.lib $(3)/$(2)_fast.lib $$out/ && \
+	cp $(5)/parasitics/slow_1p08V_125C.spef $$out/$(2)_slow.spef && \
+	cp $(5)/parasitics/fast_1p32V_m40C.spef $$out/$(2)_fast.spef && \
+	cp constraints/$(2)_func.sdc constraints/$(2)_shift.sdc $$out/
+endef
+
 handoff:
-	@for level in $(LEVELS); do \
-	  out=$(HANDOFF)/$$level; mkdir -p $$out; \
-	  cp build/$$level/final.gds $$out/$$level.gds && cp build/$$level/final.v $$out/$$level.v && \
-	  cp build/$$level/$$level.lef build/$$level/$${level}_slow.lib build/$$level/$${level}_typ.lib \
-	    build/$$level/$${level}_fast.lib $$out/ && \
-	  cp build/signoff/$$level/parasitics/slow_1p08V_125C.spef $$out/$${level}_slow.spef && \
-	  cp build/signoff/$$level/parasitics/fast_1p32V_m40C.spef $$out/$${level}_fast.spef && \
-	  cp constraints/$${level}_func.sdc constraints/$${level}_shift.sdc $$out/ || exit 1; \
-	done
-	@ls $(HANDOFF)/*
+	$(call handoff_level,$(HANDOFF)/frozen,fbg_fiber,build/fbg_fiber,build/fbg_fiber,build/signoff/fbg_fiber)
+	$(call handoff_level,$(HANDOFF)/frozen,fbg_top,build/fbg_top,build/fbg_top,build/signoff/fbg_top)
+	@ls $(HANDOFF)/frozen/*
+
+handoff-eco:
+	$(call handoff_level,$(HANDOFF)/eco,fbg_fiber,build/fbg_fiber_eco,build/fbg_fiber_eco,build/signoff/fbg_fiber_eco)
+	$(call handoff_level,$(HANDOFF)/eco,fbg_top,build/fbg_top_eco,build/fbg_top,build/signoff/fbg_top_eco)
+	@ls $(HANDOFF)/eco/*
 
 # Every level to GDS, the sign-off command at both levels and the own checks.
 # Each step runs even when an earlier one fails, and the target fails at the
@@ -115,6 +126,17 @@ signoff:
 	$(call signoff_step,flat timing,$(MAKE) --no-print-directory flat-timing)
 	$(call signoff_step,IR drop of both levels,$(MAKE) --no-print-directory ir-sum)
 	$(call signoff_step,BIST timing,$(MAKE) --no-print-directory bist-timing bist-timing-top)
+	$(call signoff_step,fbg_fiber edge-lag ECO,$(MAKE) --no-print-directory eco-assembly)
+	$(call signoff_step,fbg_fiber_eco sign-off,signoff run signoff/fbg_fiber_eco.toml --out build/signoff/fbg_fiber_eco)
+	$(call signoff_step,fbg_top_eco sign-off,signoff run signoff/fbg_top_eco.toml --out build/signoff/fbg_top_eco)
+	$(call signoff_step,hand-off views after the ECO,$(MAKE) --no-print-directory handoff-eco)
+	$(call signoff_step,ECO clock tree,$(MAKE) --no-print-directory eco-clock)
+	$(call signoff_step,ECO scan shift,$(MAKE) --no-print-directory eco-scan-shift)
+	$(call signoff_step,ECO layout checks,$(MAKE) --no-print-directory eco-layout)
+	$(call signoff_step,ECO strict antenna ratios,$(MAKE) --no-print-directory eco-antenna)
+	$(call signoff_step,ECO flat timing,$(MAKE) --no-print-directory eco-flat-timing)
+	$(call signoff_step,ECO IR drop of both levels,$(MAKE) --no-print-directory eco-ir-sum)
+	$(call signoff_step,ECO BIST timing,$(MAKE) --no-print-directory eco-bist-timing)
 	@if [ -f $(SIGNOFF_FAILED) ]; then echo "make signoff: failed:"; sed 's/^/  /' $(SIGNOFF_FAILED); exit 1; fi
 	@echo "make signoff: every step passed"
 
@@ -125,6 +147,7 @@ include tests/layout_checks.mk
 include tests/antenna_checks.mk
 include tests/flat_timing.mk
 include tests/bist_timing.mk
+include tests/eco_checks.mk
 
 # Partition sources after the edge-lag ECO, rtl/ and tb/ copied and patched.
 # A checksum of rtl/, tb/ and the patch is kept beside the copy, and the copy
@@ -154,4 +177,4 @@ eco: eco-sources
 	$(FLOW) LEVEL=fbg_fiber_eco synth gds views
 
 eco-assembly: eco
-	$(FLOW) LEVEL=fbg_top gds eco-assembly-gds
+	$(FLOW) LEVEL=fbg_top gds views eco-assembly-gds eco-assembly-views

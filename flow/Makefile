@@ -36,7 +36,7 @@ endef
 
 .PHONY: synth floorplan scan pdn place resize spares placed views early-views ci check-floorplan \
   check-floorplan-bad picture fiber top clean-level cts grt route eco fill final gds \
-  check-clock check-clock-bad sources eco-assembly-gds
+  check-clock check-clock-bad sources eco-assembly-gds eco-assembly-views
 .DELETE_ON_ERROR:
 
 synth: $(BUILD)/synth.v
@@ -159,6 +159,19 @@ ECO_GDS_FILES = $(subst $(FIBER_VIEWS)/final.gds,$(ECO_FIBER_GDS),$(GDS_FILES))
 eco-assembly-gds: $(BUILD_ROOT)/fbg_top_eco/final.gds
 $(BUILD_ROOT)/fbg_top_eco/final.gds: $(BUILD)/final.def $(BUILD)/klayout.lyt $(ECO_GDS_FILES)
 	$(call stream,$@,$(ECO_GDS_FILES))
+
+# The top's timing views with the ECO partition's, and its unchanged abstract
+ECO_ASSEMBLY = $(BUILD_ROOT)/fbg_top_eco
+ECO_FIBER_VIEWS = $(BUILD_ROOT)/fbg_fiber_eco
+ECO_LIB_ENV = $(foreach corner,SLOW TYP FAST,ADDITIONAL_$(corner)_LIBS="$(subst $(FIBER_VIEWS)/,$(ECO_FIBER_VIEWS)/,$(ADDITIONAL_$(corner)_LIBS))")
+eco-assembly-views: $(ECO_ASSEMBLY)/$(DESIGN_NAME).lef $(ECO_ASSEMBLY)/$(DESIGN_NAME)_slow.lib \
+  $(ECO_ASSEMBLY)/$(DESIGN_NAME)_typ.lib $(ECO_ASSEMBLY)/$(DESIGN_NAME)_fast.lib
+$(ECO_ASSEMBLY)/$(DESIGN_NAME).lef: $(BUILD)/$(DESIGN_NAME).lef
+	@mkdir -p $(dir $@)
+	cp $< $@
+$(ECO_ASSEMBLY)/$(DESIGN_NAME)_%.lib: $(BUILD)/final.odb $(SCRIPTS)/timing_view.tcl $(ECO_FIBER_VIEWS)/fbg_fiber_%.lib
+	@mkdir -p $(dir $@)
+	$(call stage,$(SCRIPTS)/timing_view.tcl,timing_view_eco_$*,VIEW_STAGE=final VIEW_DIR=$(ECO_ASSEMBLY) VIEW_CORNER=$* $(ECO_LIB_ENV))
 
 # Supply feed points for sign-off, where the chip's grid meets the top's straps
 SOURCES_FILE = $(PROJECT_ROOT)/signoff/$(LEVEL).sources.toml

@@ -156,9 +156,11 @@ module fbg_top_tb;
     logic [31:0] load_buffer [CASE_WORDS];
 
     task automatic load_case(int slot, string name);
+        string data = "top";
+        void'($value$plusargs("data=%s", data));
         for (int i = 0; i < CASE_WORDS; i++)
             load_buffer[i] = '0;
-        $readmemh({"tests/cases/top/", name, ".hex"}, load_buffer);
+        $readmemh({"tests/cases/", data, "/", name, ".hex"}, load_buffer);
         if (load_buffer[0] != CASE_TAG)
             fail($sformatf("case %s did not load", name));
         for (int i = 0; i < CASE_WORDS; i++)

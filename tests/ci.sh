@@ -75,7 +75,8 @@ model() {
     mkdir -p "$fresh/tree"
     cp -r model tests "$fresh/tree/"
     (cd "$fresh/tree" && python3 tests/gen_fiber_cases.py && python3 tests/gen_fiber_eco_cases.py \
-        && python3 tests/gen_top_cases.py) || return 1
+        && python3 tests/gen_top_cases.py \
+        && python3 tests/gen_top_eco_cases.py) || return 1
     diff -r tests/cases "$fresh/tree/tests/cases" || { echo "committed cases differ from their generator's output"; return 1; }
     rm -rf "$fresh"
     echo "committed cases equal the generator's output"

@@ -93,8 +93,9 @@ proc nearest_spare { master x y } {
 
 # Make a cell of MASTER named NAME with its pins on the given nets, from a
 # spare where one stands near the point, or new there. The point is the
-# centre of the nets' pins unless given. The output pin gets a new net of the
-# cell's name. Returns the output net.
+# centre of the nets' pins unless given. The output pin gets a new net named
+# after the cell, since Verilog keeps one name space for both. Returns the
+# output net.
 set ::eco_added {}
 set ::eco_spares {}
 proc eco_cell { master name connections output { point {} } } {
@@ -114,6 +115,7 @@ proc eco_cell { master name connections output { point {} } } {
     $inst setDoNotTouch 0
     foreach iterm [$inst getITerms] {
       if { [[$iterm getMTerm] getName] in [dict keys $connections] } {
+        [$iterm getNet] setDoNotTouch 0
         $iterm disconnect
       }
     }
@@ -126,7 +128,7 @@ proc eco_cell { master name connections output { point {} } } {
   foreach {pin net} $connections {
     [$inst findITerm $pin] connect $net
   }
-  set out [odb::dbNet_create $block $name]
+  set out [odb::dbNet_create $block ${name}_net]
   [$inst findITerm $output] connect $out
   return $out
 }
@@ -168,10 +170,11 @@ if { [[$tie getMaster] getName] ne "sg13g2_tielo" } {
   error "res_data\[1\] is not held by a tie cell"
 }
 lassign [$neighbour getLocation] nx ny
+set tree [regsub {^clknet_leaf_[0-9]+_} [[pin_net $neighbour CLK] getName] ""]
 set leaf ""
 set leaf_distance ""
 foreach net [$block getNets] {
-  if { ![string match clknet_leaf_* [$net getName]] } { continue }
+  if { ![string match clknet_leaf_*_$tree [$net getName]] } { continue }
   set sinks [expr { [llength [$net getITerms]] - 1 }]
   if { $sinks >= $::env(CTS_CLUSTER_SIZE) } { continue }
   set driver [[$net getFirstOutput] getInst]
@@ -181,6 +184,9 @@ foreach net [$block getNets] {
     set leaf $net
     set leaf_distance $distance
   }
+}
+if { $leaf eq "" } {
+  error "no leaf of $tree with room for the flag register"
 }
 puts "flag register clocked by [$leaf getName], [expr { $leaf_distance / $dbu }] um from bit 2"
 $port disconnect
