@@ -46,6 +46,11 @@ specification, section Reset of one domain alone.
 When ``scan_mode`` is 1 the synchronizers pass the pins straight to the
 registers' clears. Hold both pins at 1 throughout scan shift and capture.
 
+After ``rst_n`` rises, each partition writes 0 to its spectrum memory for
+2,049 ``clk`` cycles (24.1 us) before it can take a sweep. A sweep started in
+that time waits for the clear and sets ``STICKY.held``, so start the first
+sweep after it, or clear ``STICKY.held`` before you rely on it.
+
 Modes
 -----
 
@@ -66,9 +71,12 @@ them on ``clk``.
 
 Before a test, set ``CTRL.run`` to 0 and wait until ``STATUS.running``, every
 ``STATUS.busy`` bit and the result-buffer bit (``STATUS[5]``) read 0. Keep
-``scan_mode`` at 0. After the test, write the gate table again, because the
-test overwrites SRAM 16 and the table has no other copy. The templates and dark
-offsets are registers and are not touched.
+``scan_mode`` at 0. After the test, pulse ``rst_n`` for at least its minimum
+length, so that the partitions clear their spectrum memories again, then
+write the gate table again, because the test overwrites SRAM 16 and the table
+has no other copy, and write again every register that the reset returned to
+its reset value (interface specification, Reset of one domain alone). The
+templates are registers without reset and keep their contents.
 
 Run the controller with ``clk`` at 20 MHz (50 ns) or slower. The BIST paths are
 removed from both signed-off modes by case analysis. A timing run of its own
@@ -136,12 +144,33 @@ partitions and SRAMs (run top-11), at the typical corner. The static drop from
 those figures is 0.07% in the partition and 0.33% at the top, 0.39% in all
 (``make ir-sum``).
 
+Edge-lag ECO
+------------
+
+The partition was changed after sign-off by one ECO. A peak on the first or
+last lag of the correlation window (lag 0 or 31) was interpolated against a
+neighbour outside the window. After the ECO the partition flags such a
+grating in bit [1] of its result word and reports its integer lag with a
+fraction of 0, as the interface specification gives in Edge lags. Lags 1 to 30
+are unchanged.
+
+The ECO was made on the signed-off partition's routed database by a script
+(``flow/fbg_fiber_eco/edge_lag.tcl``, ``make eco``): its outline, pins and
+every signed-off cell stay where they were, and only the new cells' nets were
+routed. The top's database is not changed. Its result collector forwards bits
+[29:2] of each partition word and sets bits [1:0] to 0, so on ``m_axis_`` a
+flagged grating shows as a lag of 0 or 31 with a fraction of 0, and bit [1]
+reads 0. Treat a word with lag 0 or 31 as flagged.
+
 Hand-off views
 --------------
 
-The Makefile builds these views for each level (``make handoff``), for the
-frozen design and again after the ECO. Use the views from after the ECO. The
-README says whether they come from a signed-off run.
+The Makefile builds these views for each level, for the frozen design
+(``make handoff``, into ``build/handoff/frozen``) and after the ECO (``make
+handoff-eco``, into ``build/handoff/eco``). Use the views from after the ECO.
+The top's GDS after the ECO is the top's unchanged layout streamed with the
+ECO partition, and its Liberty views are written again with the ECO
+partition's. The README says which of them come from a signed-off run.
 
 ============  ==============================================  =============================================
 View          Files                                           Content

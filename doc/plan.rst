@@ -513,20 +513,32 @@ ECO readiness
 -------------
 
 A late change to the partition must leave its outline, its pin positions and
-the top unchanged, touch under 2% of its instances (about 320 at 16,000 cells),
-meet the same limits and close flat timing again. The design keeps room for
-that:
+the top unchanged, touch under 2% of its instances (800 of the 40,050 of the
+signed-off partition, filler cells left out), meet the same limits and close
+flat timing again. The design keeps room for that:
 
-* The result word has two reserved status bits that read as 0.
+* The partition's result word has two reserved status bits that read as 0.
+  The top's result collector does not forward them: it sets bits [1:0] of
+  every word on ``m_axis_`` to 0, so a flag in them is seen only at the
+  partition's port unless the top changes too.
 * About 1% of the partition's cells are spare gates and scan flops with tied
   inputs, spread through the channel.
 * The frozen RTL and scripts stay as they are, and the flow rebuilds the
   frozen database from them. A change is a patch in ``eco/`` and a script on
   the routed database, with its own sign-off configuration.
 
-The RTL is frozen at commit 0185e44, the last change under ``rtl/``. From
-then on an RTL change needs a reason from a report, a review or a failing test,
-and it is made as such a patch.
+The edge-lag ECO was made this way (``eco/edge_lag.patch``,
+``flow/fbg_fiber_eco/edge_lag.tcl``, ``signoff/fbg_fiber_eco.toml``). The
+script finds the result register's bits by name, adds the gates that flag
+the next word's lag and clear its fraction at the registers' D pins, and a
+register for bit [1] behind a delay cell and a port buffer. It uses a spare
+where one of the right kind stands within 100 um of the new cell's place,
+legalizes the new cells with every other cell held, puts back the filler
+cells that they do not cover, and routes only the nets whose pins changed.
+
+The RTL was frozen at commit 0185e44. From then on an RTL change needs a
+reason from a report, a review or a failing test. The README lists the one
+change made since, the memory clear that gate-level simulation called for.
 
 Because the pins and outline stay fixed, the top is not rebuilt after a
 partition change. Only the partition's views and the flat timing are redone.

@@ -17,13 +17,11 @@ names = ["res_data[0]", "res_data[30]", "res_data[31]"]
 reason = "the result word's reserved bit 0 and its fiber field are 0 in the partition by specification; the top fills the fiber field"
 
 # The ECO is made on the signed-off database: its outline, pins and their
-# order stay, and no signed-off cell moves. Filler cells under the new cells
-# are taken out.
+# order stay, and no signed-off cell moves
 [frozen]
 start = "build/fbg_fiber/final.odb"
 keep = ["ports", "outline", "pins", "pin_order", "placement"]
-except = ["FILLER_*"]
-reason = "the edge-lag ECO adds its cells in the gaps that filler cells held"
+reason = "the edge-lag ECO adds cells in the gaps that filler cells held and routes only their nets"
 
 # Fewer than 2% of the signed-off partition's instances change
 [[goal]]
