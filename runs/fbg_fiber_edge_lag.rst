@@ -1,0 +1,55 @@
+Edge-lag ECO on the partition (fiber-eco-1)
+===========================================
+
+A peak on lag 0 or lag 31 was interpolated against a neighbour outside the
+correlation window. The ECO flags such a grating in result bit [1] and reports
+its integer lag with a fraction of 0 (interface specification, Edge lags).
+The RTL change is ``eco/edge_lag.patch``. ``make eco`` applies it to a copy of
+the sources, synthesizes the copy for the equivalence checks, and runs
+``flow/fbg_fiber_eco/edge_lag.tcl`` on fiber-10's signed-off database.
+
+The script works by query on the routed database. It taps the D pins of the
+result register's lag bits (the next word's lag), and adds:
+
+====================  =====  =====================================================
+Cell                  Count  Function
+====================  =====  =====================================================
+sg13g2_or4_1          1      any of lag bits 0 to 3 set
+sg13g2_and4_1         1      all of lag bits 0 to 3 set
+sg13g2_nor2_1         3      lag 0, and two drivers of the fraction's enable
+sg13g2_and2_1         13     lag 31, and the fraction's 12 D pins
+sg13g2_or2_1          1      the edge flag, D of the new register
+sg13g2_dlygate4sd3_1  1      hold at the port (minimum output delay -0.3 ns)
+sg13g2_buf_4          1      the port's driver for ``res_data[1]``
+====================  =====  =====================================================
+
+The register for bit [1] is a spare scan flop (``spare_151_sg13g2_sdfrbp_1``,
+99 um from the word's bit 2), clocked from the nearest leaf of the register
+tree with room, with its scan pins on the tie cell that held ``res_data[1]``
+at 0. The other spares of the right kinds stood more than 100 um from where
+their gates belong, so the gates are new cells. Every signed-off cell was held
+while the 21 new cells were legalized (largest move 75 um, the port buffer off
+the die edge), 36 filler cells under them were taken out and the rest put back,
+and 43 nets were routed again with no violation from the router.
+
+Sign-off counts 21 changed instances (``eco_changed_cells``: 21 added, none
+removed or resized) against 40,050 signed-off instances without filler cells,
+0.05%, and its limit of 800 (under 2%).
+
+==========================  ==============  ==============
+Figure                      fiber-10        fiber-eco-1
+==========================  ==============  ==============
+setup, func slow            +1.283 ns       +1.283 ns
+hold, fast                  +0.064 ns       +0.064 ns
+``res_data[1]``, setup      constant        +5.644 ns
+``res_data[1]``, hold       constant        +0.095 ns
+cell area                   642,670 um2     642,880 um2
+power, typical, workload    26.94 mW        26.95 mW
+==========================  ==============  ==============
+
+The first full run (``signoff run signoff/fbg_fiber_eco.toml --record -j 5``)
+passed 29 checks, DRC and LVS among them, and failed frozen only because its
+table listed an exception for filler cells, which the check does not count;
+the exception was dropped. A first try of the script named each new net after
+its cell, which a netlist cannot hold, and sign-off's netlist reader stopped on
+it; the nets now carry a suffix.
