@@ -50,6 +50,15 @@ power, typical, workload    26.94 mW        26.95 mW
 The first full run (``signoff run signoff/fbg_fiber_eco.toml --record -j 5``)
 passed 29 checks, DRC and LVS among them, and failed frozen only because its
 table listed an exception for filler cells, which the check does not count;
-the exception was dropped. A first try of the script named each new net after
+the exception was dropped. The second full run passed::
+
+    figures: bench_grating_cycles=512 synth_cells=32253 die_area_um2=3.1485e+06
+      cell_area_um2=6.4288e+05 power_mw=26.945 setup_slack_ns=1.2834
+      hold_slack_ns=0.064216 eco_changed_cells=21
+    SIGNOFF PASS fbg_fiber_eco: 30 passed; not applicable: rebuilt, levels, faults, record
+
+Its frozen check kept the ports, outline, pins, pin order and the place of
+every signed-off cell; equivalence proved the ECO's netlist against the
+patched RTL's synthesis, and the RTL check compared it with the patched RTL. A first try of the script named each new net after
 its cell, which a netlist cannot hold, and sign-off's netlist reader stopped on
 it; the nets now carry a suffix.

@@ -12,6 +12,20 @@ fbg_fiber,setup_slack_ns,1.2834
 fbg_fiber,synth_cells,32209
 fbg_fiber,timed_endpoints,20354
 fbg_fiber,wire_length_um,2.28024e+06
+fbg_fiber_eco,bench_grating_cycles,512
+fbg_fiber_eco,cell_area_um2,642876
+fbg_fiber_eco,core_area_um2,3.10375e+06
+fbg_fiber_eco,die_area_um2,3.14848e+06
+fbg_fiber_eco,eco_changed_cells,21
+fbg_fiber_eco,excepted_endpoints,0
+fbg_fiber_eco,exceptions,7
+fbg_fiber_eco,hold_slack_ns,0.064216
+fbg_fiber_eco,period_ns,11.764
+fbg_fiber_eco,power_mw,26.9452
+fbg_fiber_eco,setup_slack_ns,1.2834
+fbg_fiber_eco,synth_cells,32253
+fbg_fiber_eco,timed_endpoints,20359
+fbg_fiber_eco,wire_length_um,2.28145e+06
 fbg_top,bench_cycles,549102
 fbg_top,cell_area_um2,547916
 fbg_top,core_area_um2,1.74795e+07
