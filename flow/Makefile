@@ -186,7 +186,7 @@ CLOCK_RUN = CLOCK_DB=$(CLOCK_DB) $(OPENROAD) $(SCRIPTS)/clock_check.tcl
 check-clock: $(CLOCK_DB) $(SCRIPTS)/clock_check.tcl
 	@mkdir -p $(BUILD)/logs
 	@status=0; for corner in slow fast; do for mode in func shift; do \
-	  CLOCK_CORNER=$$corner CLOCK_MODE=$$mode CLOCK_SDC=$(PROJECT_ROOT)/constraints/$(LEVEL)_$$mode.sdc \
+	  CLOCK_CORNER=$$corner CLOCK_MODE=$$mode CLOCK_SDC=$(PROJECT_ROOT)/constraints/$(DESIGN_NAME)_$$mode.sdc \
 	    CLOCK_REPORT=$(BUILD)/clock_$${corner}_$$mode.rpt $(CLOCK_RUN) > $(BUILD)/logs/clock_$${corner}_$$mode.log 2>&1 || status=1; \
 	  grep -h "^clock\|rror" $(BUILD)/logs/clock_$${corner}_$$mode.log; \
 	done; done; exit $$status
@@ -194,7 +194,7 @@ check-clock: $(CLOCK_DB) $(SCRIPTS)/clock_check.tcl
 # The check must fail on a skew bound of 1 ps
 check-clock-bad: $(CLOCK_DB) $(SCRIPTS)/clock_check.tcl
 	@echo "== clock check with a 1 ps skew bound, which must fail"
-	@CLOCK_CORNER=slow CLOCK_MODE=func CLOCK_SDC=$(PROJECT_ROOT)/constraints/$(LEVEL)_func.sdc \
+	@CLOCK_CORNER=slow CLOCK_MODE=func CLOCK_SDC=$(PROJECT_ROOT)/constraints/$(DESIGN_NAME)_func.sdc \
 	  CLOCK_REPORT=$(BUILD)/clock_bad.rpt CLOCK_SKEW_SLOW_NS=0.001 $(CLOCK_RUN) > $(BUILD)/logs/clock_bad.log 2>&1; \
 	status=$$?; grep -h "MISS\|rror" $(BUILD)/logs/clock_bad.log; \
 	if [ $$status -ne 1 ]; then echo "FAIL: clock_check exited $$status with a 1 ps skew bound"; exit 1; fi; \

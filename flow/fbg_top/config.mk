@@ -132,8 +132,19 @@ export ANTENNA_DIODE = sg13g2_antennanp
 # Nets that cross a partition's edge get a diode at the top, since the
 # partition's abstract carries no antenna values
 export PARTITION_DIODES = 1
+# Every partition output is buffered beside its pin before global routing
+export PARTITION_OUTPUT_BUFFER = sg13g2_buf_8
 export ANTENNA_ITERATIONS = 5
 export ANTENNA_MARGIN = 10
+# The diodes load the long nets between the partitions and the band past the
+# slew limit, so slew and capacitance are repaired again after them with a
+# wider margin, which leaves room for the detailed routes' detours
+export FINAL_SLEW_MARGIN = 30
+export FINAL_CAP_MARGIN = 30
+# The BIST strobes' nets, held by case analysis in both modes, reach all 18
+# SRAMs and the partitions; repair releases them, since sign-off judges their
+# slew too
+export REPAIR_HELD_NETS = 1
 
 # Detailed route, only from a global route without overflow and nearly met.
 # Hold is repaired again on the extracted routes.
@@ -149,7 +160,10 @@ export ANTENNA_ROUTE_ROUNDS = 3
 export BIST_SDC = $(PROJECT_ROOT)/constraints/fbg_top_bist.sdc
 # The ECO times each corner at sign-off's RC. Setup is repaired with a margin
 # for what is left between the flow's timing and sign-off's.
-export ECO_SETUP_MARGIN = 0.10
+export ECO_SETUP_MARGIN = 0.20
+# Hold is repaired with a margin that the reroute of the repaired nets leaves
+# standing: top-14's reroute took 0.05 ns down to -0.0003 ns
+export ECO_HOLD_MARGIN = 0.10
 export MACRO_SLEW_FRACTION = 0.8
 export MACRO_SLEW_MASTERS = $(SRAM_MASTERS)
 # Clock buffers are sized until register clock pins slew under this at the

@@ -95,7 +95,11 @@ proc size_electrical_drivers {} {
 # buffering, insert hold buffers, and legalize them. Buffer removal is left
 # out: on the routed top it crashed the resizer (stitchTrees).
 global_route -start_incremental
+if { [info exists ::env(REPAIR_HELD_NETS)] } {
+  unset_case_analysis [get_ports $::env(HELD_PORTS)]
+}
 size_electrical_drivers
+read_sdc $::env(SDC_FILE)
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -sequence "sizeup,swap,buffer"
 set hold_margin $::env(HOLD_SLACK_MARGIN)
 if { [info exists ::env(ECO_HOLD_MARGIN)] } {

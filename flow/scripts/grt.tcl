@@ -20,6 +20,66 @@ if { [info exists ::env(ROUTE_OBSTRUCT_MASTERS)] } {
   }
 }
 
+# A place OFFSET beyond the edge of a block nearest one of its pins, less the
+# width of the cell to stand there (WIDTH um) on the west side
+proc outside_pin { iterm offset width } {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set box [[$iterm getInst] getBBox]
+  lassign [$iterm getAvgXY] found x y
+  set edges [list [expr { $x - [$box xMin] }] [expr { [$box xMax] - $x }] \
+    [expr { $y - [$box yMin] }] [expr { [$box yMax] - $y }]]
+  switch [lsearch $edges [tcl::mathfunc::min {*}$edges]] {
+    0 { set x [expr { [$box xMin] - $offset - $width * $dbu }] }
+    1 { set x [expr { [$box xMax] + $offset }] }
+    2 { set y [expr { [$box yMin] - $offset - 4 * $dbu }] }
+    3 { set y [expr { [$box yMax] + $offset }] }
+  }
+  return [list $x $y]
+}
+
+# Buffer each partition output just outside its pin. The partition's view
+# gives its output drivers no slew or capacitance limit, so repair never
+# buffers the nets that they drive up the spines to the band, whose slew
+# then breaks the limit at the far loads. From the buffer on, repair sizes
+# and buffers those nets like any other.
+if { [info exists ::env(PARTITION_OUTPUT_BUFFER)] } {
+  set dbu [$block getDbUnitsPerMicron]
+  set buffer_master [[ord::get_db] findMaster $::env(PARTITION_OUTPUT_BUFFER)]
+  set offset [expr { round(($::env(PARTITION_HALO) + 2) * $dbu) }]
+  set buffers 0
+  foreach inst [$block getInsts] {
+    if { [[$inst getMaster] getName] ne $::env(PARTITION_MASTER) } { continue }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if { $net eq "NULL" || [$net isSpecial] || ![$iterm isOutputSignal] } { continue }
+      set loads {}
+      foreach load [$net getITerms] {
+        if { $load ne $iterm } { lappend loads $load }
+      }
+      if { $loads eq {} && [$net getBTerms] eq {} } { continue }
+      lassign [outside_pin $iterm $offset 4] x y
+      set buffer [odb::dbInst_create $block $buffer_master partition_output_buffer_$buffers]
+      set buffered [odb::dbNet_create $block partition_output_net_$buffers]
+      foreach load $loads {
+        $load disconnect
+        $load connect $buffered
+      }
+      foreach bterm [$net getBTerms] {
+        $bterm disconnect
+        $bterm connect $buffered
+      }
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm X] connect $buffered
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      incr buffers
+    }
+  }
+  global_connect
+  legalize
+  puts "$buffers partition outputs buffered at their pins"
+}
+
 # Put a diode beside each partition input and beside each gate that a
 # partition drives. The partition's abstract has no antenna values, so neither
 # the router nor check_antennas judges the wires that cross its edge.
@@ -30,24 +90,13 @@ if { [info exists ::env(PARTITION_DIODES)] && $::env(PARTITION_DIODES) } {
   set diodes 0
   foreach inst [$block getInsts] {
     if { [[$inst getMaster] getName] ne $::env(PARTITION_MASTER) } { continue }
-    set box [$inst getBBox]
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if { $net eq "NULL" || [$net isSpecial] || [$net getSigType] eq "CLOCK" } { continue }
       if { [[$iterm getMTerm] getSigType] eq "CLOCK" } { continue }
       set places {}
       if { [$iterm isInputSignal] } {
-        # Step out of the partition from its nearest edge
-        lassign [$iterm getAvgXY] found x y
-        set edges [list [expr { $x - [$box xMin] }] [expr { [$box xMax] - $x }] \
-          [expr { $y - [$box yMin] }] [expr { [$box yMax] - $y }]]
-        switch [lsearch $edges [tcl::mathfunc::min {*}$edges]] {
-          0 { set x [expr { [$box xMin] - $offset - 2 * $dbu }] }
-          1 { set x [expr { [$box xMax] + $offset }] }
-          2 { set y [expr { [$box yMin] - $offset - 4 * $dbu }] }
-          3 { set y [expr { [$box yMax] + $offset }] }
-        }
-        lappend places $x $y
+        lappend places {*}[outside_pin $iterm $offset 2]
       } elseif { [$iterm isOutputSignal] } {
         foreach load [$net getITerms] {
           if { [$load isInputSignal] && ![[[$load getInst] getMaster] isBlock] } {
@@ -96,11 +145,40 @@ if { $overflow eq "" } {
   error "no overflow figure in the global router's report"
 }
 
-# Repair slew and capacitance with the routes' parasitics
+# Repair slew and capacitance with the routes' parasitics. Where
+# REPAIR_HELD_NETS is set, the ports that case analysis holds are released
+# for it, since sign-off judges the slew on their nets too. Repair sizes its
+# new buffers on straight Steiner trees, while a top's routes detour round the
+# partitions, so REPAIR_DETOUR scales the wire's resistance and capacitance
+# per micron during repair.
+proc scaled_wire_rc { scale } {
+  set in [open $::platform_dir/setRC.tcl]
+  foreach line [split [read $in] \n] {
+    if { [regexp {^set_(wire|layer)_rc (-signal|-layer \S+) -resistance (\S+) -capacitance (\S+)} $line \
+        -> kind target resistance capacitance] } {
+      set_${kind}_rc {*}$target -resistance [expr { $resistance * $scale }] \
+        -capacitance [expr { $capacitance * $scale }]
+    }
+  }
+  close $in
+}
+proc repair_electrical { slew_margin cap_margin } {
+  if { [info exists ::env(REPAIR_HELD_NETS)] } {
+    unset_case_analysis [get_ports $::env(HELD_PORTS)]
+  }
+  estimate_parasitics -global_routing
+  if { [info exists ::env(REPAIR_DETOUR)] } {
+    scaled_wire_rc $::env(REPAIR_DETOUR)
+  }
+  repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+  source $::platform_dir/setRC.tcl
+  global_connect
+  read_sdc $::env(SDC_FILE)
+}
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
-repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+repair_electrical $::env(SLEW_MARGIN) $::env(CAP_MARGIN)
 global_route -start_incremental
 legalize
 route_globally -end_incremental -congestion_report_file $::build/grt_congestion_design.rpt
@@ -114,10 +192,26 @@ global_route -start_incremental
 legalize
 route_globally -end_incremental -congestion_report_file $::build/grt_congestion_timing.rpt
 
+# Repair slew and capacitance once more with a wider margin, where the hold
+# buffers and the moves of legalization broke them on long nets, then setup
+# and hold on what that moved, and route the new buffers. Overflow that this
+# leaves is judged before detailed routing.
+if { [info exists ::env(FINAL_SLEW_MARGIN)] } {
+  repair_electrical $::env(FINAL_SLEW_MARGIN) $::env(FINAL_CAP_MARGIN)
+  estimate_parasitics -global_routing
+  repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -sequence "sizeup,swap,buffer"
+  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+  global_connect
+  global_route -start_incremental
+  legalize
+  route_globally -end_incremental -allow_congestion -congestion_report_file $::build/grt_congestion_final.rpt
+}
+
 # Add diodes where a net breaks the antenna ratio
 repair_antennas $::env(ANTENNA_DIODE) -iterations $::env(ANTENNA_ITERATIONS) \
   -ratio_margin $::env(ANTENNA_MARGIN)
 global_connect
+
 check_placement -verbose
 check_antennas -report_file $::build/grt_antennas.rpt
 
