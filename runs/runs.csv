@@ -84,3 +84,11 @@ fiber-10,fbg_fiber,final,1.283,0.00,0.064,,87859,642668,64.4,flow figures at sig
 fiber-eco-1,fbg_fiber_eco,eco,1.283,0.00,0.059,0 drt,87844,642876,64.4,edge-lag ECO on fiber-10 final: 21 cells added, 1 spare flop connected, 36 fillers removed, 43 nets rerouted
 fiber-eco-1,fbg_fiber_eco,fill,1.283,0.00,0.052,,87863,642876,64.4,fillers in the gaps the new cells left
 fiber-eco-1,fbg_fiber_eco,final,1.283,0.00,0.052,,87863,642876,64.4,
+top-15,fbg_top,grt,-0.001,,-0.106,0 grt,,,,repair again after the antenna step at a 30% margin failed with congestion (GRT-0116); moved ahead of it; 44 slew and 2 fanout misses left; stopped for top-16
+top-16,fbg_top,place,-3.697,-37.98,-0.473,0.195 gpl,20880,406478,9.8,fiber-10 views; stage slack without wire parasitics
+top-16,fbg_top,resize,0.575,0.00,-0.684,4304 grt,21925,422768,10.2,
+top-16,fbg_top,cts,0.375,0.00,0.021,,26304,524030,12.6,
+top-16,fbg_top,grt,0.003,0.00,0.045,0 grt,29203,560341,13.5,592 partition outputs buffered at their pins; held BIST nets repaired; slew repaired again at 30% with setup and hold; 43 slew misses left
+top-16,fbg_top,route,-0.077,-0.08,-0.187,0 drt,29566,562317,13.5,timed at sign-off corner capacitance
+top-16,fbg_top,eco,0.232,0.00,0.041,0 drt,30387,573307,13.8,37 drivers sized; 17 func and 232 BIST hold buffers at a 0.1 ns margin
+top-16,fbg_top,final,0.224,0.00,0.041,,297251,573307,13.8,21 slew, 11 fanout and 5 capacitance misses at the slow corner in the flow's report

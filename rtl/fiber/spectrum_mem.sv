@@ -100,9 +100,15 @@ module spectrum_mem (
         assign bm = clear_hit ? '1 : 64'(16'hffff) << (16 * wr_field[BANK]);
 
 `ifndef SYNTHESIS
-        // Check that a clear write never meets another access
+        // Check that a clear write never meets another access. The check
+        // starts with the first reset, because the registers hold any value
+        // at power-up and the clear then writes on every edge.
+        logic reset_seen = 1'b0;
+
         always_ff @(posedge clk) begin
-            if (clear_hit)
+            if (!rst_n)
+                reset_seen <= 1'b1;
+            if (reset_seen && rst_n && clear_hit)
                 assert (!acq_hit && !corr_hit && !wr_hit)
                     else $error("spectrum SRAM %0d: clear write meets another access", i);
         end
