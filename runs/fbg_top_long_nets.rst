@@ -31,7 +31,8 @@ top-16      repair before the diodes at 30%, then setup and hold       43       
             again; held nets released for repair; a buffer at every
             partition output
 grt trial   as top-16, with repair's wire RC doubled                   22              4.28 ns
-top-17      as the trial, the full flow                                see below
+top-16      final layout after the routed ECO's driver sizing         21 (sign-off)   2.93 ns
+top-17      the trial's setting through the flow                      not reached     -
 ==========  =========================================================  ==============  ============
 
 The first try of top-15 repaired after the antenna step and then failed its
@@ -47,3 +48,13 @@ Doubling the wire's resistance and capacitance per micron while repair runs
 halved the misses at global route. The rest lie on nets driven by
 ``u_csr`` and ``u_result_collect`` cells and on repair's own long-wire
 buffers; the routed ECO sizes their drivers.
+
+Top-16, without the doubled wire, was taken to sign-off: 21 pins over the
+slew limit remain at the slow corner (worst ``wire3546/A`` 2.933 ns against
+2.507 ns) and 22 over capacitance (worst ``hold20543/X`` 463.9 fF against
+300 fF, a hold buffer of the routed ECO driving a long net). Top-17 ran the
+flow with the doubled wire in a separate build folder: global route at
++0.003 ns and -0.126 ns, detailed route at +0.108 ns and -0.185 ns with no
+overflow. It was stopped in the routed ECO to free the machine for the
+sign-off runs, so its final misses are not known, and the setting is not in
+the flow's configuration.
