@@ -27,6 +27,13 @@ The block builds its own clock tree from each pin. The Liberty views give the
 insertion delay from the pin to the registers, and you balance your tree to the
 pins. In ``shift`` both clocks run at 50 ns (20 MHz), in phase.
 
+The mean clock arrival at the top's registers is 5.35 ns at the slow corner,
+3.42 ns at the typical and 2.37 ns at the fast (top-16's timing views), and
+inside each partition 2.67, 1.67 and 1.13 ns from the partition's clock pin
+(fiber-10, unchanged by the ECO). The top's tree reaches the partitions' pins
+ahead of its own registers by about the partitions' insertion delay, so that
+the two levels' registers are clocked together.
+
 Resets
 ------
 
@@ -138,11 +145,11 @@ points comes on top. On TopMetal2, keep your lines at least 5 um from the
 block's straps where both are wider than 5 um and run side by side for over 50
 um.
 
-Sign-off's power check on the bench's workload gives 26.3 mW for each
-partition (run fiber-8) and 137.5 mW for the block, 105.6 mW of it in the
-partitions and SRAMs (run top-11), at the typical corner. The static drop from
-those figures is 0.07% in the partition and 0.33% at the top, 0.39% in all
-(``make ir-sum``).
+Sign-off's power check on the bench's workload gives 26.9 mW for each
+partition (run fiber-10, 26.9 mW after the ECO) and 143.5 mW for the block
+(run top-16), at the typical corner. The static drop from those figures is
+0.075% in the partition and 0.36% (VDD) and 0.38% (VSS) at the top, 0.44% on
+each rail in all (``make ir-sum``).
 
 Edge-lag ECO
 ------------
@@ -188,6 +195,19 @@ The Liberty view of ``fbg_top`` leaves out the paths inside the partitions, so
 it is not enough to time the chip. Time the assembly flat instead. Read both
 levels' netlists, and read each level's SPEF, the partition's once for each of
 ``u_fiber0`` to ``u_fiber3``. Flat timing is the judge for this block too.
+
+Known limitations
+-----------------
+
+The partition is signed off before and after the ECO. The top is not: its
+last full sign-off run (top-16) leaves slew over the limit on 21 pins at the
+slow corner (worst 2.93 ns against 2.51 ns) and capacitance on 22 (worst
+464 fF against 300 fF), on long nets between the partitions and the band;
+register clock pins with up to 277 ps of slew at the typical corner against
+150 ps; one net over the antenna ratio (326 against 200); and a clock skew
+of 0.79 ns at the slow corner. Setup and hold are met at every corner. The
+README lists each open item with its run, and ``signoff/pending`` gives the
+figures.
 
 What you must do
 ----------------

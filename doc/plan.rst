@@ -503,11 +503,10 @@ west and east edges, and these points are given to sign-off as the sources. On
 TopMetal2, lines wider than 5 um that run side by side for over 50 um are kept
 at least 5 um apart, in straps and rings too.
 
-Sign-off's power check on the bench's workload gives 26.3 mW for each
-partition (run fiber-8) and 137.5 mW for the block, 105.6 mW of it in the
-partitions and SRAMs (run top-11), at the typical corner. The static drop from
-those figures is 0.07% in the partition and 0.33% at the top, 0.39% in all
-(``make ir-sum``).
+Sign-off's power check on the bench's workload gives 26.9 mW for each
+partition (run fiber-10) and 143.5 mW for the block (run top-16), at the
+typical corner. The static drop from those figures is 0.075% in the
+partition and 0.38% at the top, 0.44% in all (``make ir-sum``).
 
 ECO readiness
 -------------

@@ -10,49 +10,67 @@ matrix in four 2048x64 SRAMs and correlates each grating's 64-point spectrum
 with its fiber's template over 32 lags, with a peak search and a parabolic
 divider.
 
-<img src="runs/fbg_fiber_final.png" width="240" alt="fbg_fiber routed: 2 x 2 SRAM array with the logic channel"> <img src="runs/fbg_top_final.png" width="240" alt="fbg_top routed: four partitions in two columns, the band along the north edge">
+<img src="runs/fbg_top_final.png" width="240" alt="fbg_top routed: four partitions in two columns, the band along the north edge">
 
 The specification is in doc/: `plan.rst` (architecture, floorplan, clocking,
 budgets), `interface.rst` (ports, registers and behaviour of both levels),
 `budgets.rst` (port budgets), `design_review.rst` (review findings and their
 tests) and `integration.rst` (notes for chip integration).
 
+## Status
+
+- The partition `fbg_fiber` is signed off: SIGNOFF PASS on fiber-10, the
+  rebuild with the memory clear, and again after the edge-lag ECO
+  (fiber-eco-1, SIGNOFF PASS).
+- The top `fbg_top` (top-16) meets setup and hold at every corner and passes
+  DRC, LVS, IR drop, equivalence, the bench and its coverage and mutants, but
+  it is not signed off. Its full run ends SIGNOFF FAIL on slew and
+  capacitance of long nets, clock-pin slew at the typical corner and one
+  antenna net, all listed in `signoff/pending` with their figures, and on
+  gate-level simulation, whose fault (a collision check that sampled before
+  the first reset) was fixed after the run and checked again on its own.
+- The assembly with the ECO partition has the same open items as the top,
+  since the top's layout is the same.
+- Release 1.0 is not declared: the top is not signed off, and `make signoff`
+  has not been run from a clean checkout in one invocation (its steps were run
+  one by one on the same databases, as the records in runs/ say).
+
 ## Targets and measured results
 
-Figures come from the runs and commits named. Placed timing is at the slow
-corner (1.08 V, 125 C) with scan flops, clock gates, 5% OCV and 0.35 ns setup
-uncertainty, ideal clocks and placement parasitics; sign-off figures are the
+Figures come from the runs and commits named. Sign-off figures are the
 sign-off command's, on extracted parasitics with the corner's maximum or
 minimum RC. All of them rest on the kit's SRAM Liberty views.
 
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
-| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | full run of fiber-9 (runs/fbg_fiber_corners.rst) | `4445c49` |
-| Partition setup, func slow | >= 0 | +1.651 ns | full run of fiber-9 | `4445c49` |
-| Partition hold, fast | >= 0 | +0.071 ns | full run of fiber-9 | `4445c49` |
-| Partition DRC and LVS | clean | clean | full run of fiber-9 | `4445c49` |
-| SRAM clock lead, slow and fast | >= 1.0 and 0.45 ns | 1.937 and 0.797 ns | fiber-9, `make -C flow LEVEL=fbg_fiber check-clock` (corner capacitance) | `4445c49` |
-| Partition static IR drop | <= 1.5% per rail | 0.07% at 26.3 mW | full run of fiber-9 | `4445c49` |
-| Partition utilization after scan | 52% | 51.8% (522,041 um2 over 1,008,475 um2) | `make check-layout` on fiber-9 | `4445c49` |
-| Partition outline | from 52% utilization | 1,630 x 1,931.58 um, 3,148,475 um2 | fixed at RTL freeze (doc/plan.rst, Floorplan) | `8e507b9` |
-| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL, misses below | full run of top-14 (runs/fbg_top_corners.rst) | `d8dd969` |
-| Top setup, func slow | >= 0 | -0.086 ns, 1 endpoint | full run of top-14 | `d8dd969` |
-| Top hold, fast | >= 0 | -0.0003 ns, 4 endpoints | full run of top-14 | `d8dd969` |
-| Top DRC and LVS | clean | clean (partitions and SRAMs as black boxes) | full run of top-14 | `d8dd969` |
-| Static IR drop, both levels added | <= 3% per rail | VDD 0.406%, VSS 0.389% at 140.5 mW (top) | `make ir-sum` on top-14 and fiber-9 | `d8dd969` |
-| Flat timing, both levels | >= 0 | setup -0.086 ns, hold -0.0003 ns (the top's paths) | `make flat-timing` on top-14 | `d8dd969` |
-| Channel widths | <= 40 um | 39.92 and 39.90 um | `make check-layout` on top-14 | `d8dd969` |
-| Pin sides and order, routing layers, TopMetal2 spacing | as specified | pass at both levels | `make check-layout` on top-14 and fiber-9 | `d8dd969` |
-| Top clock skew at the registers, slow | <= 0.60 ns (own bound) | 0.798 ns (1.209 ns on top-11) | `make -C flow LEVEL=fbg_top check-clock` on top-14 | `d8dd969` |
-| Scan shift, every chain | pass | 4 x 1,083 in fbg_fiber; 1,073, 1,073, 1,072, 139 at the top | `make scan-shift` on fiber-9 and top-14 | `d8dd969` |
-| BIST timing at 50 ns | >= 0 at both corners | partition passes (hold +0.055 ns); top misses hold on 3 SRAM BIST pins by up to 0.214 ns (slow) and 6 by up to 0.112 ns (fast) | `make bist-timing bist-timing-top` on fiber-9 and top-14 | `d8dd969` |
-| Correlation throughput | <= 544 cycles a grating | 512 (LANES = 4) | fbg_fiber bench, run workload | `214e1d0` |
-| Partition size | 16,000 cells planned | 29,672 synthesized, 34,812 placed | fiber-2, fiber-4 (runs/fbg_fiber_lanes.rst) | `2c95625` |
-| Top size, own cells | 11,000 planned | 21,774 placed | top-14 | `d8dd969` |
+| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | full run of fiber-10 (runs/fbg_fiber_memory_clear.rst) | `d37edd9` |
+| Partition setup, func slow | >= 0 | +1.283 ns | fiber-10 | `d37edd9` |
+| Partition hold, fast | >= 0 | +0.064 ns | fiber-10 | `d37edd9` |
+| Partition DRC and LVS | clean | clean | fiber-10 | `d37edd9` |
+| Partition static IR drop | <= 1.5% per rail | VDD 0.075%, VSS 0.056% at 26.9 mW | fiber-10 | `d37edd9` |
+| Partition outline | at most 3,148,476 um2 | 1,630 x 1,931.58 um, 3,148,475 um2 | fiber-10 | `d37edd9` |
+| Partition utilization after scan | 52% | 51.9% (523,623 um2 over 1,008,475 um2) | `make check-layout` on fiber-10 | `d37edd9` |
+| SRAM clock lead, slow and fast | >= 1.0 and 0.45 ns | 1.955 and 0.797 ns | `check-clock` on fiber-10 | `d37edd9` |
+| ECO partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks | full run of fiber-eco-1 (runs/fbg_fiber_edge_lag.rst) | `ba47242` |
+| ECO changed instances | under 2% (800) | 21 added, 0 removed or resized, of 40,050 | fiber-eco-1 | `ba47242` |
+| ECO setup and hold | >= 0 | +1.283 ns and +0.064 ns | fiber-eco-1 | `ba47242` |
+| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL: electrical, clocks, antenna and gatesim | full run of top-16 (runs/fbg_top_signoff16.rst) | `f856f92` |
+| Top setup, func slow | >= 0 | +0.228 ns (top-14: -0.086) | top-16 | `f856f92` |
+| Top hold, fast | >= 0 | +0.041 ns (top-14: -0.0003) | top-16 | `f856f92` |
+| Top DRC and LVS | clean | clean (partitions and SRAMs as black boxes) | top-16 | `f856f92` |
+| Top slew and capacitance, slow | none over | 21 and 22 pins over (worst 2.933 ns against 2.507, 463.9 fF against 300) | top-16 | `f856f92` |
+| Top clock-pin slew, typical | <= 150 ps | 277 ps on 23 of 3,357 pins | top-16 | `f856f92` |
+| Static IR drop, both levels added | <= 3% per rail | VDD 0.440%, VSS 0.440% (5.28 mV) at 143.5 mW | `make ir-sum` on top-16 and fiber-10 | `d04b0dd` |
+| Flat timing, both levels | >= 0 | func slow setup +0.175 ns, fast hold +0.041 ns; shift met (4 of 4 sessions) | `make flat-timing` on top-16 and fiber-10 | `d04b0dd` |
+| Top clock skew at the registers, slow | <= 0.60 ns (own bound) | 0.788 ns | `check-clock` on top-16 | `f856f92` |
+| Scan shift, every chain | pass | 4 x 1,086 in fbg_fiber; 1,073, 1,073, 1,072, 139 and 16 x 1,086 at the top | `make scan-shift` on fiber-10 and top-16 | `d04b0dd` |
+| BIST timing at 50 ns | >= 0 at both corners | partition passes; top misses hold on 2 pins at the fast corner by up to 0.043 ns | `make bist-timing bist-timing-top` on fiber-10 and top-16 | `f856f92` |
+| Strict antenna ratio | <= 200 | partition 38 markers, worst 214.5; top not checked | `make check-antenna` on fiber-10 | `d37edd9` |
+| Correlation throughput | <= 544 cycles a grating | 512 (LANES = 4) | fbg_fiber bench, run workload | `be391b2` |
 | Sample latency | <= 6 cycles | 5 cycles to every partition | `make sample-latency` | `214e1d0` |
-| Benches | every run passes | fbg_fiber 11 of 11, fbg_top 11 of 11 on RTL | `make bench` | `214e1d0` |
-| Coverage, lines and branches | 90% each | fbg_fiber 100% and 100%, fbg_top 99.1% and 97.0% | `make coverage` | `214e1d0` |
-| Mutants | 85% and 70% | fbg_fiber 29 of 30 and 19 of 20, fbg_top 26 of 30 and 15 of 20 | `make mutants` | `214e1d0` |
+| Benches | every run passes | fbg_fiber 12 of 12, fbg_top 12 of 12, both ECO benches 12 of 12 | `make bench`, ECO configurations | `1a1c27e` |
+| Coverage, lines and branches | 90% each | fbg_fiber 100% and 100%, fbg_top 99.1% and 97.1% | `make coverage` | `012e6cb` |
+| Mutants | 85% and 70% | fbg_fiber 29 of 30 and 19 of 20, fbg_top 27 of 30 and 16 of 20 | `make mutants` | `012e6cb` |
 
 ## RTL freeze
 
@@ -61,53 +79,62 @@ reason from a report, a review or a failing test. Changes since the freeze:
 
 | Change | Reason | Files | Commit |
 |---|---|---|---|
-| Every spectrum point starts each sweep at 0: the correlation writes 0 to each word after its last read, and the partition clears its four SRAMs in 2,048 cycles after reset, with `ctl_ready` low until then | gate-level run mix of the top: gratings whose gates never open returned the spectrum memory's earlier content; the new fiber bench runs `unopened` and `reset` from random SRAM content fail on the frozen RTL | rtl/fiber/spectrum_mem.sv, corr_lanes.sv, fiber_ctrl.sv, fbg_fiber.sv | this change |
+| Every spectrum point starts each sweep at 0: the correlation writes 0 to each word after its last read, and the partition clears its four SRAMs in 2,048 cycles after reset, with `ctl_ready` low until then | gate-level run mix of the top: gratings whose gates never open returned the spectrum memory's earlier content; the new fiber bench runs `unopened` and `reset` from random SRAM content fail on the frozen RTL | rtl/fiber/spectrum_mem.sv, corr_lanes.sv, fiber_ctrl.sv, fbg_fiber.sv | `be391b2` |
+| The spectrum memory's collision check, which is not synthesized, starts at the first reset | the top's gate-level runs start from random register states, and the check fired at 18 ns, before any reset | rtl/fiber/spectrum_mem.sv | `d04b0dd` |
 
 The edge-lag ECO is not an RTL change of the frozen design: it is kept as a
 patch in eco/ that `make eco-sources` applies to a copy.
 
-## What is closed and what is open
+## Edge-lag ECO
 
-The partition is signed off (SIGNOFF PASS on fiber-9, rebuilt from a clean
-build folder). The top is routed to GDS (top-14) and has had a full sign-off
-run, which ended SIGNOFF FAIL. Every miss has a row in `signoff/pending` with
-its figure, and runs/fbg_top_corners.rst gives the reports. The routed stages
-now time each corner at sign-off's capacitance, and their final figures equal
-sign-off's at both levels. In short, still open at the top:
+A peak on lag 0 or 31 was interpolated against a neighbour outside the
+correlation window. The partition now flags such a grating in result bit [1]
+and reports its integer lag with a fraction of 0. The change is
+`eco/edge_lag.patch`, which `make eco-sources` applies to a copy of rtl/ and
+tb/; `make eco` takes the signed-off partition's routed database through
+`flow/fbg_fiber_eco/edge_lag.tcl` into build/fbg_fiber_eco/, and `make
+eco-assembly` streams the unchanged top with it and writes the top's views
+again. The directed bench runs at lags 0 and 31 fail on the frozen RTL and
+pass on the patched one; the workload still takes 512 cycles a grating.
 
-- setup -0.086 ns on one path, the result buffer's read-back into
-  `u_mbist_port`, and hold -0.0003 ns on 4 SRAM input pins at the fast corner;
-- slew and capacitance on long nets between the partitions and the band (30
-  and 41 pins at the slow corner), and clock-pin slew 216 ps against 150 ps at
-  the typical corner on 15 pins;
-- the top's clock tree spreads 0.798 ns at the slow corner on the extracted
-  layout (1.209 ns on top-11), against an own bound of 0.60 ns; sign-off's
-  port skew now passes;
-- gate-level simulation of the top, run mix: gratings whose gates never open
-  carry the spectrum memory's earlier content instead of 0, because no sum
-  is written for them. The RTL runs start from zeroed memories and do not
-  see it, while the gate-level runs start from random contents;
-- the top's BIST paths miss hold on 3 SRAM pins by up to 0.214 ns at the slow
-  corner and on 6 by up to 0.112 ns at the fast corner;
-- the strict antenna check marks 46 gate shapes in the partition's GDS (worst
-  ratio 248 against 200) and 90 in the top's, partitions included (worst 262).
+The top was not changed, and it sets bits [1:0] of every word on `m_axis_`
+to 0, so on the stream a flagged grating shows as lag 0 or 31 with frac 0
+and bit [1] reads 0 (doc/integration.rst, Edge-lag ECO).
 
-`make signoff` has not been run end to end in one invocation: each of its
-steps was run on its own on the same databases (the records in runs/ name
-them).
+## Open items and known weaknesses
+
+Each sign-off miss has a row in `signoff/pending` with its figure. Besides
+those:
+
+- The top's clock tree is still the tree builder's H-tree with delay cells
+  (runs/fbg_top_clock.rst): about 5.3 ns of insertion delay at the slow corner
+  and 0.788 ns of skew against the own bound of 0.60 ns. A clock trunk
+  designed from the floorplan was not built.
+- The strict antenna check was run on the partition only (38 markers, worst
+  214.5); the top's run was stopped to free memory for the sign-off runs.
+- The layout check finds one top-level Metal2 wire 0.76 um inside a
+  partition's edge (`signoff/pending`, layout_checks).
+- Mutant survivors: in fbg_fiber `acc_engine` lines 155 and 186; at the top
+  survivor 18 (the partition's BIST address bit 7, which no test can see
+  since BIST contents are cleared before functional use) and five that are
+  equivalent to the design (ctl_busy and feed_in ack without reset, the
+  pulse_seq latch gate, the gate unit's epoch at the sweep end, ctl_count
+  loaded every cycle, the correlation accumulator loaded during a pause);
+  each was made by hand and left every run unchanged, which supports the
+  argument but is not a proof.
+- The ECO's bench checks bit [1] at the partition only; the top cannot see it.
+- Gate-level simulation of the top failed in top-16's full run on the
+  partition's collision check, which sampled before the first reset. The
+  check was fixed (commit `d04b0dd`) and the gate-level runs were repeated on
+  their own (runs/fbg_top_signoff16.rst).
 
 The own checks that the sign-off command does not make stand in `make
 signoff`: scan shift through every chain, four-state reset, sample latency,
 layout geometry (utilization, channels, pin sides, layers, TopMetal2 spacing),
-flat timing across both levels in `sta`, the IR drop of both levels added per
-rail, the BIST timing run and the clock trees of both levels. Each has a
-`-bad` target that shows it failing on a bad input.
-`make check-antenna` checks the antenna ratios of both levels' final GDS
-with a stricter copy of the kit's KLayout deck, which does not count a driver
-that only a higher metal joins, and so also judges the nets that cross the
-partition's edge. The top puts a diode beside every partition input and
-every gate that a partition drives, since the partition's abstract carries
-no antenna values.
+strict antenna ratios, flat timing across both levels in `sta`, the IR drop
+of both levels added per rail, the BIST timing run and the clock trees of
+both levels, and each again on the assembly with the ECO (tests/eco_checks.mk).
+Each has a `-bad` target that shows it failing on a bad input.
 
 ## Tools
 
@@ -120,12 +147,13 @@ Verilator, Icarus Verilog, KLayout, Python 3 and the IHP SG13G2 kit
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command, as CI runs it: benches, coverage and mutants at both levels, the four-state reset and sample latency checks, the partition through global placement with its checks and `signoff run --early`, the top's synthesis with `signoff run --early`, the model self-tests and the cases against their generator. |
+| `make ci` | The test command, as CI runs it: benches, coverage and mutants at both levels, the ECO partition's bench, the four-state reset and sample latency checks, the partition through global placement with its checks and `signoff run --early`, the top's synthesis with `signoff run --early`, the model self-tests and the cases against their generator. |
 | `make bench`, `make mutants`, `make coverage` | `signoff run --only` on both levels. |
 | `make cases` | Regenerates tests/cases/ from the model. |
 | `make fiber`, `make top` | The partition to GDS with its views, and the top through placement. |
-| `make routed`, `make handoff` | Both levels to GDS with their views, and the hand-off views in build/handoff/. |
-| `make signoff` | Every level to GDS, `signoff run` at both levels and every own check, outside CI. |
+| `make routed`, `make handoff`, `make handoff-eco` | Both levels to GDS with their views, and the hand-off views of the frozen and the ECO assemblies in build/handoff/frozen and build/handoff/eco. |
+| `make eco`, `make eco-assembly` | The edge-lag ECO on the signed-off partition, and the top streamed and timed with it. |
+| `make signoff` | Every level to GDS, `signoff run` at both levels before and after the ECO and every own check, outside CI. |
 | `make scan-shift`, `make reset-xcheck`, `make sample-latency` | Own checks, each with a `-bad` target. |
 | `make check-layout`, `make check-antenna`, `make flat-timing`, `make ir-sum`, `make bist-timing`, `make bist-timing-top` | Own sign-off checks, each with a `-bad` target. |
 | `make early`, `make check-floorplan`, `make pictures` | Early sign-off runs, the floorplan and scan check, layout pictures. |
