@@ -8,6 +8,7 @@ module sample_latency_tb;
     localparam int  PERIOD = 64;
     localparam int  WIDTH = 4;
     localparam int  PULSES = 6;
+    localparam int  CLEAR_CYCLES = 2100;
     localparam logic [11:0] BACKGROUND = 12'h100;
     localparam logic [11:0] INSIDE = 12'h001;
 
@@ -258,7 +259,9 @@ module sample_latency_tb;
         #1;
         rst_n = 1'b1;
         axi_rst_n = 1'b1;
-        repeat (8) @(posedge clk);
+
+        // Wait out the partitions' memory clear, which holds the first sweep
+        repeat (CLEAR_CYCLES) @(posedge clk);
 
         // One gate a channel at a short period
         axil_write(16'h0024, PERIOD);
@@ -291,7 +294,7 @@ module sample_latency_tb;
 
     // Watchdog
     initial begin
-        #(2.0 * HALF_NS * (PULSES + 20) * PERIOD * 2);
+        #(2.0 * HALF_NS * ((PULSES + 20) * PERIOD * 2 + CLEAR_CYCLES));
         $display("FAIL: watchdog");
         $display("LATENCY FAIL watchdog");
         $finish;
