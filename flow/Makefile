@@ -160,13 +160,14 @@ eco-assembly-gds: $(BUILD_ROOT)/fbg_top_eco/final.gds
 $(BUILD_ROOT)/fbg_top_eco/final.gds: $(BUILD)/final.def $(BUILD)/klayout.lyt $(ECO_GDS_FILES)
 	$(call stream,$@,$(ECO_GDS_FILES))
 
-# The top's timing views with the ECO partition's, and its unchanged abstract
+# The top's timing views with the ECO partition's, its unchanged abstract, and
+# a copy of its database, which sign-off compares with the signed-off one
 ECO_ASSEMBLY = $(BUILD_ROOT)/fbg_top_eco
 ECO_FIBER_VIEWS = $(BUILD_ROOT)/fbg_fiber_eco
 ECO_LIB_ENV = $(foreach corner,SLOW TYP FAST,ADDITIONAL_$(corner)_LIBS="$(subst $(FIBER_VIEWS)/,$(ECO_FIBER_VIEWS)/,$(ADDITIONAL_$(corner)_LIBS))")
 eco-assembly-views: $(ECO_ASSEMBLY)/$(DESIGN_NAME).lef $(ECO_ASSEMBLY)/$(DESIGN_NAME)_slow.lib \
-  $(ECO_ASSEMBLY)/$(DESIGN_NAME)_typ.lib $(ECO_ASSEMBLY)/$(DESIGN_NAME)_fast.lib
-$(ECO_ASSEMBLY)/$(DESIGN_NAME).lef: $(BUILD)/$(DESIGN_NAME).lef
+  $(ECO_ASSEMBLY)/$(DESIGN_NAME)_typ.lib $(ECO_ASSEMBLY)/$(DESIGN_NAME)_fast.lib $(ECO_ASSEMBLY)/final.odb
+$(ECO_ASSEMBLY)/$(DESIGN_NAME).lef $(ECO_ASSEMBLY)/final.odb: $(ECO_ASSEMBLY)/%: $(BUILD)/%
 	@mkdir -p $(dir $@)
 	cp $< $@
 $(ECO_ASSEMBLY)/$(DESIGN_NAME)_%.lib: $(BUILD)/final.odb $(SCRIPTS)/timing_view.tcl $(ECO_FIBER_VIEWS)/fbg_fiber_%.lib

@@ -5,7 +5,7 @@ patience = 4
 
 [files]
 synth = "build/fbg_top/synth.v"
-odb = "build/fbg_top/final.odb"
+odb = "build/fbg_top_eco/final.odb"
 gds = "build/fbg_top_eco/final.gds"
 
 [[macro]]
@@ -24,8 +24,8 @@ lef = "build/fbg_fiber_eco/fbg_fiber.lef"
 gds = "build/fbg_fiber_eco/final.gds"
 lib = { slow = "build/fbg_fiber_eco/fbg_fiber_slow.lib", typical = "build/fbg_fiber_eco/fbg_fiber_typ.lib", fast = "build/fbg_fiber_eco/fbg_fiber_fast.lib" }
 
-# The top's own layout is the signed-off one: the ECO changes only the
-# partition's views and GDS
+# The top's own layout is the signed-off one, copied: the ECO changes only
+# the partition's views and GDS
 [frozen]
 start = "build/fbg_top/final.odb"
 keep = ["netlist", "placement", "base_layers", "pins", "pin_order", "outline"]
