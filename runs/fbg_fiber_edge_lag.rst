@@ -62,3 +62,25 @@ every signed-off cell; equivalence proved the ECO's netlist against the
 patched RTL's synthesis, and the RTL check compared it with the patched RTL. A first try of the script named each new net after
 its cell, which a netlist cannot hold, and sign-off's netlist reader stopped on
 it; the nets now carry a suffix.
+
+Assembly with the ECO
+---------------------
+
+The top's database is not changed: ``make eco-assembly`` streams top-16's
+layout with the ECO partition's GDS and writes the top's timing views again
+with the partition's new ones. Flat timing of both levels with the ECO
+partition (``make eco-flat-timing``) passes in all four sessions with the
+same worst paths and figures as before the ECO:
+
+==========  ======  ==========  ==================================================================
+Session     Check   Slack       Path
+==========  ======  ==========  ==================================================================
+func slow   setup   +0.175 ns   m_axis_tready to u_axis_out.entry_data[66]
+func fast   hold    +0.041 ns   u_result_collect/peak_q[81] to fields_q[77]
+shift slow  setup   +33.997 ns  u_fiber1/u_spectrum_mem/dout_q[127] to scan_out[11]
+shift fast  hold    +0.041 ns   u_result_collect/peak_q[81] to fields_q[77]
+==========  ======  ==========  ==================================================================
+
+The new register's path ends at the partition's ``res_data[1]``, which the
+top leaves unconnected, so no flat path reaches it; at the partition's port it
+has +5.644 ns of setup and +0.095 ns of hold against the port budgets.

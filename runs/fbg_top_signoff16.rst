@@ -44,6 +44,13 @@ most of it DRC) ended::
   fiber-10 and the ECO partition were signed off again on the fixed RTL, both
   SIGNOFF PASS with the same figures.
 
+After the fix, ``signoff run signoff/fbg_top.toml --only
+lock,design,equiv,gatesim,levels --out build/signoff/fbg_top-gatesim``
+passed all five: gatesim 24 of 24 runs, levels 1 of 1, and equivalence
+against a synthesis of the top made again from the same RTL (make had
+synthesized the top once more after the partition's RTL file changed, with
+the same sources).
+
 Flat timing of both levels (``make flat-timing``, the top's and the
 partition's netlists and sign-off parasitics, the partition's read once for
 each of the four copies), worst paths:
