@@ -130,6 +130,7 @@ signoff:
 	$(call signoff_step,fbg_fiber_eco sign-off,signoff run signoff/fbg_fiber_eco.toml --out build/signoff/fbg_fiber_eco)
 	$(call signoff_step,fbg_top_eco sign-off,signoff run signoff/fbg_top_eco.toml --out build/signoff/fbg_top_eco)
 	$(call signoff_step,hand-off views after the ECO,$(MAKE) --no-print-directory handoff-eco)
+	$(call signoff_step,ECO top database unchanged,$(MAKE) --no-print-directory eco-top-unchanged)
 	$(call signoff_step,ECO clock tree,$(MAKE) --no-print-directory eco-clock)
 	$(call signoff_step,ECO scan shift,$(MAKE) --no-print-directory eco-scan-shift)
 	$(call signoff_step,ECO layout checks,$(MAKE) --no-print-directory eco-layout)

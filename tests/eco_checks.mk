@@ -7,7 +7,19 @@ ECO_FIBER := $(ECO_ROOT)/build/fbg_fiber_eco
 ECO_TOP := $(ECO_ROOT)/build/fbg_top_eco
 ECO_CHECK = $(MAKE) --no-print-directory -C $(ECO_ROOT)
 
-.PHONY: eco-scan-shift eco-clock eco-layout eco-antenna eco-flat-timing eco-ir-sum eco-bist-timing
+.PHONY: eco-top-unchanged eco-top-unchanged-bad eco-scan-shift eco-clock eco-layout eco-antenna eco-flat-timing eco-ir-sum eco-bist-timing
+
+# The top's database in the assembly is the signed-off one, byte for byte.
+# Sign-off's frozen check refuses a start equal to the final layout, so this
+# stands in for it.
+eco-top-unchanged:
+	cmp $(ECO_TOP)/final.odb $(ECO_ROOT)/build/fbg_top/final.odb
+	@echo "PASS: the assembly's top database equals the signed-off one"
+
+# The comparison must fail on another database, the partition's
+eco-top-unchanged-bad:
+	$(call must_fail,$(ECO_ROOT)/build/own/eco_top_unchanged_bad.log,differ,\
+	  cmp $(ECO_ROOT)/build/fbg_fiber/final.odb $(ECO_ROOT)/build/fbg_top/final.odb)
 
 # The ECO adds no scan flop, so the chains keep the lengths stitched at placement
 eco-scan-shift:

@@ -30,7 +30,8 @@ tests) and `integration.rst` (notes for chip integration).
   gate-level simulation, whose fault (a collision check that sampled before
   the first reset) was fixed after the run and checked again on its own.
 - The assembly with the ECO partition has the same open items as the top,
-  since the top's layout is the same.
+  since the top's layout is the same, and one more: the frozen check, which
+  the sign-off command cannot run on an unchanged top (see below).
 - Release 1.0 is not declared: the top is not signed off, and `make signoff`
   has not been run from a clean checkout in one invocation (its steps were run
   one by one on the same databases, as the records in runs/ say).
@@ -54,6 +55,8 @@ minimum RC. All of them rest on the kit's SRAM Liberty views.
 | ECO partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks | full run of fiber-eco-1 (runs/fbg_fiber_edge_lag.rst) | `ba47242` |
 | ECO changed instances | under 2% (800) | 21 added, 0 removed or resized, of 40,050 | fiber-eco-1 | `ba47242` |
 | ECO setup and hold | >= 0 | +1.283 ns and +0.064 ns | fiber-eco-1 | `ba47242` |
+| Top with the ECO partition, sign-off | SIGNOFF PASS | SIGNOFF FAIL: open electrical, clocks, antenna (the top's, pending) and frozen (a tool limit, below); DRC, LVS, gatesim, levels and the rest pass | full run of fbg_top_eco on top-16 and fiber-eco-1 | `1a1c27e` |
+| Flat timing with the ECO partition | >= 0 | func slow setup +0.175 ns, fast hold +0.041 ns; shift met (4 of 4 sessions) | `make eco-flat-timing` | `75f68b3` |
 | Top sign-off | SIGNOFF PASS | SIGNOFF FAIL: electrical, clocks, antenna and gatesim | full run of top-16 (runs/fbg_top_signoff16.rst) | `f856f92` |
 | Top setup, func slow | >= 0 | +0.228 ns (top-14: -0.086) | top-16 | `f856f92` |
 | Top hold, fast | >= 0 | +0.041 ns (top-14: -0.0003) | top-16 | `f856f92` |
@@ -123,6 +126,12 @@ those:
   each was made by hand and left every run unchanged, which supports the
   argument but is not a proof.
 - The ECO's bench checks bit [1] at the partition only; the top cannot see it.
+- The sign-off command's frozen check cannot serve the assembly with the ECO:
+  it refuses a start database equal to the final one, which is what an
+  unchanged top is. The item is pending with a reason that starts with
+  'tool:', and `make eco-top-unchanged` (with its `-bad` target) compares the
+  assembly's copy of the top database with the signed-off one byte for byte
+  in its place.
 - Gate-level simulation of the top failed in top-16's full run on the
   partition's collision check, which sampled before the first reset. The
   check was fixed (commit `d04b0dd`) and the gate-level runs were repeated on
