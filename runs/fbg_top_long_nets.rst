@@ -44,8 +44,9 @@ have added about half an hour to the stage for an estimate that still ignores
 the detours.
 
 Doubling the wire's resistance and capacitance per micron while repair runs
-(``REPAIR_DETOUR = 2.0``) made it put 514 buffers where it had put 224, and
-halved the misses at global route. The rest lie on nets driven by
+(a copy of the global-route script that scaled the kit's ``set_wire_rc`` and
+``set_layer_rc`` figures by 2.0 around ``repair_design``) made it put 514
+buffers where it had put 224, and halved the misses at global route. The rest lie on nets driven by
 ``u_csr`` and ``u_result_collect`` cells and on repair's own long-wire
 buffers; the routed ECO sizes their drivers.
 

@@ -147,31 +147,13 @@ if { $overflow eq "" } {
 
 # Repair slew and capacitance with the routes' parasitics. Where
 # REPAIR_HELD_NETS is set, the ports that case analysis holds are released
-# for it, since sign-off judges the slew on their nets too. Repair sizes its
-# new buffers on straight Steiner trees, while a top's routes detour round the
-# partitions, so REPAIR_DETOUR scales the wire's resistance and capacitance
-# per micron during repair.
-proc scaled_wire_rc { scale } {
-  set in [open $::platform_dir/setRC.tcl]
-  foreach line [split [read $in] \n] {
-    if { [regexp {^set_(wire|layer)_rc (-signal|-layer \S+) -resistance (\S+) -capacitance (\S+)} $line \
-        -> kind target resistance capacitance] } {
-      set_${kind}_rc {*}$target -resistance [expr { $resistance * $scale }] \
-        -capacitance [expr { $capacitance * $scale }]
-    }
-  }
-  close $in
-}
+# for it, since sign-off judges the slew on their nets too.
 proc repair_electrical { slew_margin cap_margin } {
   if { [info exists ::env(REPAIR_HELD_NETS)] } {
     unset_case_analysis [get_ports $::env(HELD_PORTS)]
   }
   estimate_parasitics -global_routing
-  if { [info exists ::env(REPAIR_DETOUR)] } {
-    scaled_wire_rc $::env(REPAIR_DETOUR)
-  }
   repair_design -slew_margin $slew_margin -cap_margin $cap_margin
-  source $::platform_dir/setRC.tcl
   global_connect
   read_sdc $::env(SDC_FILE)
 }
