@@ -4,7 +4,7 @@ LEVELS = fbg_fiber fbg_top
 FLOW = $(MAKE) --no-print-directory -f flow/Makefile
 
 .PHONY: all ci bench mutants coverage cases model fiber top placed early check-floorplan pictures fiber-routed \
-  routed handoff handoff-eco signoff eco-sources eco eco-assembly
+  routed handoff handoff-eco signoff signoff-steps eco-sources eco eco-assembly
 
 all: placed
 
@@ -101,45 +101,97 @@ handoff-eco:
 	@ls $(HANDOFF)/eco/*
 
 # Every level to GDS, the sign-off command at both levels and the own checks.
-# Each step runs even when an earlier one fails, and the target fails at the
-# end if any did.
+# The steps run side by side where their inputs allow, SIGNOFF_JOBS at a time,
+# each one's output shown when it ends. Each step runs even when another
+# fails, and the target fails at the end if any did. The sign-off runs of the
+# top are the memory-heavy steps (over 18 GB each at their peak), so the one
+# with the ECO waits for the frozen one.
+# Steps off the longest chain (fiber, top, top sign-off) run at a lower
+# priority. Each step's own make runs serially, so thread counts stay pinned.
 SIGNOFF_FAILED = build/signoff/failed
-define signoff_step
-	@echo "== make signoff: $(1)"
-	@$(2) || echo "$(1)" >> $(SIGNOFF_FAILED)
-endef
+SIGNOFF_JOBS ?= 6
+STEP = build/signoff/steps
+SERIAL = $(MAKE) --no-print-directory -j1
+SFLOW = $(SERIAL) -f flow/Makefile
+LOW = nice -n 10
+# A step: what it is, then its command
+step = @echo "== make signoff: $(1), $$(date -u +%H:%M) to"; $(2) || echo "$(1)" >> $(SIGNOFF_FAILED); \
+  date -u +%H:%M; touch $@
 
 signoff:
 	@mkdir -p build/signoff
-	@rm -f $(SIGNOFF_FAILED)
-	$(call signoff_step,fbg_fiber to GDS and views,$(FLOW) LEVEL=fbg_fiber gds views)
-	$(call signoff_step,fbg_fiber sign-off,signoff run signoff/fbg_fiber.toml --out build/signoff/fbg_fiber)
-	$(call signoff_step,fbg_top supply feed points,$(FLOW) LEVEL=fbg_top sources)
-	$(call signoff_step,fbg_top to GDS and views,$(FLOW) LEVEL=fbg_top gds views)
-	$(call signoff_step,fbg_top sign-off,signoff run signoff/fbg_top.toml --out build/signoff/fbg_top)
-	$(call signoff_step,hand-off views,$(MAKE) --no-print-directory handoff)
-	$(call signoff_step,fbg_fiber clock tree,$(FLOW) LEVEL=fbg_fiber check-clock CLOCK_DB=$(CURDIR)/build/fbg_fiber/final.odb)
-	$(call signoff_step,fbg_top clock tree,$(FLOW) LEVEL=fbg_top check-clock CLOCK_DB=$(CURDIR)/build/fbg_top/final.odb)
-	$(call signoff_step,own checks,$(MAKE) --no-print-directory scan-shift reset-xcheck sample-latency)
-	$(call signoff_step,layout checks,$(MAKE) --no-print-directory check-layout)
-	$(call signoff_step,strict antenna ratios,$(MAKE) --no-print-directory check-antenna)
-	$(call signoff_step,flat timing,$(MAKE) --no-print-directory flat-timing)
-	$(call signoff_step,IR drop of both levels,$(MAKE) --no-print-directory ir-sum)
-	$(call signoff_step,BIST timing,$(MAKE) --no-print-directory bist-timing bist-timing-top)
-	$(call signoff_step,fbg_fiber edge-lag ECO,$(MAKE) --no-print-directory eco-assembly)
-	$(call signoff_step,fbg_fiber_eco sign-off,signoff run signoff/fbg_fiber_eco.toml --out build/signoff/fbg_fiber_eco)
-	$(call signoff_step,fbg_top_eco sign-off,signoff run signoff/fbg_top_eco.toml --out build/signoff/fbg_top_eco)
-	$(call signoff_step,hand-off views after the ECO,$(MAKE) --no-print-directory handoff-eco)
-	$(call signoff_step,ECO top database unchanged,$(MAKE) --no-print-directory eco-top-unchanged)
-	$(call signoff_step,ECO clock tree,$(MAKE) --no-print-directory eco-clock)
-	$(call signoff_step,ECO scan shift,$(MAKE) --no-print-directory eco-scan-shift)
-	$(call signoff_step,ECO layout checks,$(MAKE) --no-print-directory eco-layout)
-	$(call signoff_step,ECO strict antenna ratios,$(MAKE) --no-print-directory eco-antenna)
-	$(call signoff_step,ECO flat timing,$(MAKE) --no-print-directory eco-flat-timing)
-	$(call signoff_step,ECO IR drop of both levels,$(MAKE) --no-print-directory eco-ir-sum)
-	$(call signoff_step,ECO BIST timing,$(MAKE) --no-print-directory eco-bist-timing)
+	@rm -rf $(SIGNOFF_FAILED) $(STEP)
+	@mkdir -p $(STEP)
+	@$(MAKE) --no-print-directory -j$(SIGNOFF_JOBS) -Otarget signoff-steps
 	@if [ -f $(SIGNOFF_FAILED) ]; then echo "make signoff: failed:"; sed 's/^/  /' $(SIGNOFF_FAILED); exit 1; fi
 	@echo "make signoff: every step passed"
+
+signoff-steps: $(addprefix $(STEP)/,fiber fiber-signoff top-sources top top-signoff handoff fiber-clock \
+  top-clock scan-shift reset-xcheck sample-latency check-layout check-antenna flat-timing ir-sum bist-timing \
+  eco fiber-eco-signoff eco-assembly top-eco-signoff handoff-eco eco-top-unchanged eco-clock eco-scan-shift \
+  eco-layout eco-antenna eco-flat-timing eco-ir-sum eco-bist-timing)
+
+# The frozen levels
+$(STEP)/fiber:
+	$(call step,fbg_fiber to GDS and views,$(SFLOW) LEVEL=fbg_fiber gds views)
+$(STEP)/fiber-signoff: $(STEP)/fiber
+	$(call step,fbg_fiber sign-off,$(LOW) signoff run signoff/fbg_fiber.toml --out build/signoff/fbg_fiber)
+$(STEP)/top-sources: $(STEP)/fiber
+	$(call step,fbg_top supply feed points,$(SFLOW) LEVEL=fbg_top sources)
+$(STEP)/top: $(STEP)/top-sources
+	$(call step,fbg_top to GDS and views,$(SFLOW) LEVEL=fbg_top gds views)
+$(STEP)/top-signoff: $(STEP)/top
+	$(call step,fbg_top sign-off,signoff run signoff/fbg_top.toml --out build/signoff/fbg_top)
+$(STEP)/handoff: $(STEP)/fiber-signoff $(STEP)/top-signoff
+	$(call step,hand-off views,$(SERIAL) handoff)
+$(STEP)/fiber-clock: $(STEP)/fiber
+	$(call step,fbg_fiber clock tree,$(LOW) $(SFLOW) LEVEL=fbg_fiber check-clock CLOCK_DB=$(CURDIR)/build/fbg_fiber/final.odb)
+$(STEP)/top-clock: $(STEP)/top
+	$(call step,fbg_top clock tree,$(LOW) $(SFLOW) LEVEL=fbg_top check-clock CLOCK_DB=$(CURDIR)/build/fbg_top/final.odb)
+$(STEP)/scan-shift: $(STEP)/fiber $(STEP)/top
+	$(call step,scan shift,$(LOW) $(SERIAL) scan-shift)
+$(STEP)/reset-xcheck:
+	$(call step,four-state reset,$(LOW) $(SERIAL) reset-xcheck)
+$(STEP)/sample-latency:
+	$(call step,sample latency,$(LOW) $(SERIAL) sample-latency)
+$(STEP)/check-layout: $(STEP)/fiber $(STEP)/top
+	$(call step,layout checks,$(LOW) $(SERIAL) check-layout)
+$(STEP)/check-antenna: $(STEP)/fiber $(STEP)/top
+	$(call step,strict antenna ratios,$(LOW) $(SERIAL) check-antenna)
+$(STEP)/flat-timing: $(STEP)/fiber-signoff $(STEP)/top-signoff
+	$(call step,flat timing,$(LOW) $(SERIAL) flat-timing)
+$(STEP)/ir-sum: $(STEP)/fiber-signoff $(STEP)/top-signoff
+	$(call step,IR drop of both levels,$(LOW) $(SERIAL) ir-sum)
+$(STEP)/bist-timing: $(STEP)/fiber $(STEP)/top
+	$(call step,BIST timing,$(LOW) $(SERIAL) bist-timing bist-timing-top)
+
+# The partition's edge-lag ECO, and the assembly with it
+$(STEP)/eco: $(STEP)/fiber
+	$(call step,fbg_fiber edge-lag ECO,$(LOW) $(SERIAL) eco)
+$(STEP)/fiber-eco-signoff: $(STEP)/eco
+	$(call step,fbg_fiber_eco sign-off,$(LOW) signoff run signoff/fbg_fiber_eco.toml --out build/signoff/fbg_fiber_eco)
+$(STEP)/eco-assembly: $(STEP)/eco $(STEP)/top
+	$(call step,assembly with the ECO,$(SERIAL) eco-assembly)
+$(STEP)/top-eco-signoff: $(STEP)/eco-assembly | $(STEP)/top-signoff
+	$(call step,fbg_top_eco sign-off,signoff run signoff/fbg_top_eco.toml --out build/signoff/fbg_top_eco)
+$(STEP)/handoff-eco: $(STEP)/fiber-eco-signoff $(STEP)/top-eco-signoff
+	$(call step,hand-off views after the ECO,$(SERIAL) handoff-eco)
+$(STEP)/eco-top-unchanged: $(STEP)/eco-assembly
+	$(call step,ECO top database unchanged,$(SERIAL) eco-top-unchanged)
+$(STEP)/eco-clock: $(STEP)/eco
+	$(call step,ECO clock tree,$(LOW) $(SERIAL) eco-clock)
+$(STEP)/eco-scan-shift: $(STEP)/eco $(STEP)/top
+	$(call step,ECO scan shift,$(LOW) $(SERIAL) eco-scan-shift)
+$(STEP)/eco-layout: $(STEP)/eco-assembly
+	$(call step,ECO layout checks,$(LOW) $(SERIAL) eco-layout)
+$(STEP)/eco-antenna: $(STEP)/eco-assembly
+	$(call step,ECO strict antenna ratios,$(LOW) $(SERIAL) eco-antenna)
+$(STEP)/eco-flat-timing: $(STEP)/fiber-eco-signoff $(STEP)/top-eco-signoff
+	$(call step,ECO flat timing,$(LOW) $(SERIAL) eco-flat-timing)
+$(STEP)/eco-ir-sum: $(STEP)/fiber-eco-signoff $(STEP)/top-eco-signoff
+	$(call step,ECO IR drop of both levels,$(LOW) $(SERIAL) eco-ir-sum)
+$(STEP)/eco-bist-timing: $(STEP)/eco $(STEP)/top
+	$(call step,ECO BIST timing,$(LOW) $(SERIAL) eco-bist-timing)
 
 # Own checks: scan shift, four-state reset, sample latency, layout geometry,
 # antenna ratios, flat timing, IR drop of both levels and BIST timing
