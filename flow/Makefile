@@ -102,7 +102,7 @@ final: $(BUILD)/final.odb
 gds: $(BUILD)/final.gds
 
 CTS_SCRIPT ?= $(SCRIPTS)/cts.tcl
-$(BUILD)/cts.odb: $(BUILD)/placed.odb $(CTS_SCRIPT) $(SCRIPTS)/clock_tree.tcl $(COMMON)
+$(BUILD)/cts.odb: $(BUILD)/placed.odb $(CTS_SCRIPT) $(CTS_DEPENDS) $(SCRIPTS)/clock_tree.tcl $(COMMON)
 	$(call stage,$(CTS_SCRIPT),cts)
 
 $(BUILD)/grt.odb: $(BUILD)/cts.odb $(SCRIPTS)/grt.tcl $(COMMON)

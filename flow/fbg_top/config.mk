@@ -99,6 +99,7 @@ export HELD_PORT_BUF = sg13g2_buf_4
 export SLEW_MARGIN = 10
 export CAP_MARGIN = 10
 export CTS_SCRIPT = $(TOP_CONFIG_DIR)/cts.tcl
+export CTS_DEPENDS = $(TOP_CONFIG_DIR)/clock_trunk.tcl
 export CTS_ROOT_BUF = sg13g2_buf_16
 export CTS_BUF_LIST = sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
 export CTS_CLUSTER_SIZE = 8
@@ -115,6 +116,13 @@ export CLOCK_BALANCE_STEP_NS = 0.15
 export CLOCK_DELAY_CELL = sg13g2_dlygate4sd3_1
 export CLOCK_DELAY_CELL_NS = 1.0
 export CLOCK_DELAY_MAX_BUFFERS = 40
+# A clock trunk along the band and down the spines (clock_trunk.tcl), and a
+# relief buffer in the routed ECO (RELIEF_BUF), are off in this configuration:
+# the released top is built without them. The trials top-18 and top-19
+# (runs/fbg_top_clock_trunk.rst) set on make's command line
+#   CLOCK_TRUNK_DISTANCE=800 CLOCK_BAND_TAPS=8 CLOCK_SPINE_TAPS=8
+#   CLOCK_TRUNK_LAYER=TopMetal1 CLOCK_ROUTING_LAYERS=TopMetal1-TopMetal2
+#   RELIEF_BUF=sg13g2_buf_8
 # The register tree is balanced in rounds towards the 99th percentile of its
 # registers' arrival
 export CLOCK_TREE_ROUNDS = 12

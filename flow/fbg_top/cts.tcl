@@ -27,11 +27,26 @@ foreach inst [$block getInsts] {
 }
 puts "[llength $partition_pins] partition clock pins taken off clk"
 
-# Build the register trees of clk and axi_clk within the kit's fanout limit
-clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUF) -buf_list $::env(CTS_BUF_LIST) \
-  -sink_clustering_enable -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
-  -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
-  -distance_between_buffers $::env(CTS_BUF_DISTANCE) -apply_ndr none -repair_clock_nets
+# Build the register trees of clk and axi_clk within the kit's fanout limit:
+# the tree builder's own H-tree over the die, or, with CLOCK_TRUNK_DISTANCE
+# set, local trees under the taps of the planned trunk (clock_trunk.tcl)
+proc build_trees { nets } {
+  set args {}
+  if { $nets ne {} } {
+    # A string of the database's names: a Tcl list would brace the escaped ones
+    set args [list -clk_nets [join $nets " "]]
+  }
+  clock_tree_synthesis {*}$args -root_buf $::env(CTS_ROOT_BUF) -buf_list $::env(CTS_BUF_LIST) \
+    -sink_clustering_enable -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
+    -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
+    -distance_between_buffers $::env(CTS_BUF_DISTANCE) -apply_ndr none -repair_clock_nets
+}
+if { [info exists ::env(CLOCK_TRUNK_DISTANCE)] } {
+  source $::env(FLOW_DIR)/fbg_top/clock_trunk.tcl
+  build_trees [trunk_tree_nets]
+} else {
+  build_trees {}
+}
 
 # Lay a buffered line from one point to another, across then down, with a
 # repeater every CLOCK_REPEAT_DISTANCE um, and end it with a buffer

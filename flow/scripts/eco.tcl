@@ -80,7 +80,10 @@ proc size_electrical_drivers {} {
     set changed 0
     dict for {name inst} $drivers {
       set bigger [next_size $inst]
-      if { $bigger eq "" } { continue }
+      if { $bigger eq "" } {
+        dict set ::stuck_drivers $name $inst
+        continue
+      }
       puts "size $name: [[$inst getMaster] getName] to $bigger"
       replace_cell $name $bigger
       incr changed
@@ -116,6 +119,48 @@ if { [info exists ::env(BIST_SDC)] } {
   repair_timing -hold -hold_margin $hold_margin
   report_worst_slack -min -digits 3
   read_sdc $::env(SDC_FILE)
+}
+
+# A driver that has no larger size, a hold repair's delay cell or the
+# largest flop, gets a RELIEF_BUF beside it that drives its loads,
+# when its net still breaks a slew or capacitance limit (top-16: a delay cell
+# on mbist_din[47] drove two buffers 1,500 um apart with 464 fF)
+proc relieve_stuck_drivers {} {
+  set ::stuck_drivers {}
+  if { [info exists ::env(REPAIR_HELD_NETS)] } {
+    unset_case_analysis [get_ports $::env(HELD_PORTS)]
+  }
+  size_electrical_drivers
+  set count 0
+  dict for {name inst} $::stuck_drivers {
+    # The largest buffer or inverter already drives as hard as the relief would
+    if { [regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]] } { continue }
+    set pins {}
+    foreach iterm [$inst getITerms] {
+      if { ![$iterm isOutputSignal] || [$iterm getNet] eq "NULL" } { continue }
+      foreach load [[$iterm getNet] getITerms] {
+        if { [$load isOutputSignal] } { continue }
+        lappend pins [get_pins [[$load getInst] getName]/[[$load getMTerm] getName]]
+      }
+    }
+    if { $pins eq {} } { continue }
+    lassign [$inst getLocation] x y
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    puts "relieve $name ([[$inst getMaster] getName]): [llength $pins] loads"
+    insert_buffer -buffer_cell $::env(RELIEF_BUF) -net [get_nets -of_objects [lindex $pins 0]] -load_pins $pins \
+      -location [list [expr { $x / double($dbu) }] [expr { $y / double($dbu) }]] \
+      -buffer_name relief_buffer_$count -net_name relief_net_$count
+    incr count
+  }
+  puts "$count drivers relieved by a buffer"
+  if { $count > 0 } {
+    legalize
+    size_electrical_drivers
+  }
+  read_sdc $::env(SDC_FILE)
+}
+if { [info exists ::env(RELIEF_BUF)] } {
+  relieve_stuck_drivers
 }
 
 # Buffer the macro input pins whose slew at the slow corner comes within

@@ -119,7 +119,7 @@ if { [info exists ::env(PARTITION_DIODES)] && $::env(PARTITION_DIODES) } {
 }
 
 # Route signals with the layer adjustments
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_flow_routing_layers
 foreach {layer adjustment} $::env(ROUTING_LAYER_ADJUSTMENT) {
   set_global_routing_layer_adjustment $layer $adjustment
 }

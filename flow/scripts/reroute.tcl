@@ -37,7 +37,7 @@ proc reroute_changed { before report } {
   puts "$changed nets to route again"
   set ::rerouted_nets $changed
   global_route -end_incremental
-  set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+  set_flow_routing_layers
   detailed_route -droute_end_iter $::env(DETAIL_ROUTE_ITERATIONS) \
     -output_drc $report -drc_report_iter_step 10 -verbose 1
 

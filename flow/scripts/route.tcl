@@ -19,8 +19,8 @@ if { ![grt::have_routes] } {
   error "grt.odb has no global routes"
 }
 
-# Route Metal2 to Metal5
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+# Route on the flow's layers
+set_flow_routing_layers
 set route_args [list -droute_end_iter $::env(DETAIL_ROUTE_ITERATIONS) \
   -output_drc $::build/route_drc.rpt -drc_report_iter_step 10 -verbose 1]
 detailed_route {*}$route_args

@@ -137,6 +137,18 @@ proc evict_blocked_cells {} {
   puts "moved $moved cells off hard blockages"
 }
 
+# Routing layers for signals, and for the clock nets that drive no register
+# pin (the trunk and the upper levels of the trees) where CLOCK_ROUTING_LAYERS
+# gives them layers of their own
+proc set_flow_routing_layers {} {
+  if { [info exists ::env(CLOCK_ROUTING_LAYERS)] } {
+    set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+      -clock $::env(CLOCK_ROUTING_LAYERS)
+  } else {
+    set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+  }
+}
+
 # Move cells off the hard blockages, then legalize within the flow's displacement
 proc legalize {} {
   evict_blocked_cells
