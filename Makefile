@@ -86,6 +86,7 @@ define handoff_level
 	cp $(3)/final.gds $$out/$(2).gds && cp $(4)/final.v $$out/$(2).v && \
 	cp $(3)/$(2).lef $(3)/$(2)_slow.lib $(3)/$(2)_typ.lib $(3)/$(2)_fast.lib $$out/ && \
 	cp $(5)/parasitics/slow_1p08V_125C.spef $$out/$(2)_slow.spef && \
+	cp $(5)/parasitics/typ_1p20V_25C.spef $$out/$(2)_typ.spef && \
 	cp $(5)/parasitics/fast_1p32V_m40C.spef $$out/$(2)_fast.spef && \
 	cp constraints/$(2)_func.sdc constraints/$(2)_shift.sdc $$out/
 endef

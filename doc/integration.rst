@@ -187,7 +187,9 @@ LEF           ``fbg_top.lef``, ``fbg_fiber.lef``              abstract with pins
 Liberty       ``LEVEL_slow.lib``, ``LEVEL_typ.lib``,          ``func`` timing, slow (1.08 V), typical
               ``LEVEL_fast.lib``                              (1.20 V), fast (1.32 V)
 Netlist       ``fbg_top.v``, ``fbg_fiber.v``                  final netlists with scan chains and spares
-SPEF          ``LEVEL_slow.spef``, ``LEVEL_fast.spef``        parasitics, maximum and minimum RC
+SPEF          ``LEVEL_slow.spef``, ``LEVEL_typ.spef``,        parasitics, maximum, nominal and minimum RC
+              ``LEVEL_fast.spef``                             (release 1.0's run copied only the slow and
+                                                              fast ones)
 SDC           ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``         the committed constraints of each mode
 ============  ==============================================  =============================================
 
