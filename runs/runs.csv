@@ -92,3 +92,13 @@ top-16,fbg_top,grt,0.003,0.00,0.045,0 grt,29203,560341,13.5,592 partition output
 top-16,fbg_top,route,-0.077,-0.08,-0.187,0 drt,29566,562317,13.5,timed at sign-off corner capacitance
 top-16,fbg_top,eco,0.232,0.00,0.041,0 drt,30387,573307,13.8,37 drivers sized; 17 func and 232 BIST hold buffers at a 0.1 ns margin
 top-16,fbg_top,final,0.224,0.00,0.041,,297251,573307,13.8,21 slew, 11 fanout and 5 capacitance misses at the slow corner in the flow's report
+release-1.0,fbg_fiber,final,1.283,0.00,0.064,,87859,642668,64.4,make signoff on a clean clone of 01ee022; every stage the same as fiber-10 but the global-route hold estimate (0.059 against 0.054 ns; the working build's later rebuilds of fiber-10 read 0.059 too)
+release-1.0,fbg_top,final,0.224,0.00,0.041,,297251,573307,13.8,make signoff on a clean clone of 01ee022; every stage the same as top-16
+top-18,fbg_top,cts,0.599,0.00,0.045,,24816,489917,11.8,clock trunk trial from top-16's placed database; 24 taps; 568 delay cells; trunk sized at TopMetal1 RC
+top-18,fbg_top,grt,0.118,0.00,-0.055,0 grt,27612,524937,12.6,clock nets without registers on TopMetal1-TopMetal2
+top-18,fbg_top,route,0.061,0.00,-0.012,0 drt,28034,527234,12.7,188 antenna nets after the first route; 2 left after three rounds
+top-18,fbg_top,eco,0.320,0.00,0.094,0 drt,28281,530946,12.8,0 drivers relieved
+top-18,fbg_top,final,0.320,0.00,0.094,,297507,530946,12.8,9 slew misses at the slow corner in the flow's report; own clock check: skew 0.648 ns slow
+top-19,fbg_top,cts,0.647,0.00,0.048,,24895,490768,11.8,top-18 with a tap per part for u_data_gate; 664 delay cells
+top-19,fbg_top,grt,0.108,0.00,0.052,0 grt,27710,525878,12.6,
+top-19,fbg_top,route,-0.105,-0.27,-0.052,0 drt,28121,528116,12.7,191 antenna nets after the first route

@@ -19,22 +19,35 @@ tests) and `integration.rst` (notes for chip integration).
 
 ## Status
 
-- The partition `fbg_fiber` is signed off: SIGNOFF PASS on fiber-10, the
-  rebuild with the memory clear, and again after the edge-lag ECO
-  (fiber-eco-1, SIGNOFF PASS).
-- The top `fbg_top` (top-16) meets setup and hold at every corner and passes
-  DRC, LVS, IR drop, equivalence, the bench and its coverage and mutants, but
-  it is not signed off. Its full run ends SIGNOFF FAIL on slew and
-  capacitance of long nets, clock-pin slew at the typical corner and one
-  antenna net, all listed in `signoff/pending` with their figures, and on
-  gate-level simulation, whose fault (a collision check that sampled before
-  the first reset) was fixed after the run and checked again on its own.
-- The assembly with the ECO partition has the same open items as the top,
-  since the top's layout is the same, and one more: the frozen check, which
-  the sign-off command cannot run on an unchanged top (see below).
-- Release 1.0 is not declared: the top is not signed off, and `make signoff`
-  has not been run from a clean checkout in one invocation (its steps were run
-  one by one on the same databases, as the records in runs/ say).
+**Release 1.0 is commit `01ee022`.** `make signoff` ran once, in one
+invocation, on a clean checkout of it with an empty build folder (02:54 to
+07:52 UTC on 2026-12-26, 298 minutes, runs/release_1_0.rst), and every sign-off figure
+it gave equals the one in the table below. The release is declared with the
+misses below open; `signoff run --release`, whose bars allow nothing open,
+was not run. Later commits add the clock-trunk and relief-buffer options,
+off in the configuration (a scratch run of the later flow from the release's
+placed top gave the same tree and global-route figures), the typical-corner
+SPEF in the hand-off, and the records of the release run and the trials.
+
+- Signed off: the partition `fbg_fiber` (SIGNOFF PASS, 30 checks) and the
+  partition after the edge-lag ECO (`fbg_fiber_eco`, SIGNOFF PASS, 31
+  checks).
+- Not signed off: the top `fbg_top`, SIGNOFF OPEN with 27 checks passed. It
+  meets setup and hold at every corner and passes DRC, LVS, IR drop,
+  equivalence, gate-level simulation, the bench, its coverage and mutants.
+  Open, each with its row in `signoff/pending`: slew and capacitance of long
+  nets at the slow corner, clock-pin slew at the typical corner and one
+  antenna net.
+- Not signed off: the assembly with the ECO partition (`fbg_top_eco`),
+  SIGNOFF OPEN with 27 checks passed: the top's own open items, and the
+  frozen check, which the sign-off command cannot run on an unchanged top
+  (a 'tool:' row; `make eco-top-unchanged` passes in its place).
+- Own checks that pass at both levels, before and after the ECO: scan shift
+  through every chain, four-state reset, sample latency, flat timing across
+  both levels, the IR drop of both levels, and the partition's clock tree
+  and BIST timing. Own checks that miss: the top's clock tree, the layout
+  check (one top wire over a partition's edge), the strict antenna ratios of
+  both levels, and the top's BIST hold at the fast corner (Open items).
 
 ## Targets and measured results
 
@@ -44,7 +57,9 @@ minimum RC. All of them rest on the kit's SRAM Liberty views.
 
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
+| One `make signoff` from a clean checkout | one invocation | ran to its end in 298 minutes; every sign-off figure equal to the runs named below; failed on seven own-check steps (Open items) | release run (runs/release_1_0.rst) | `01ee022` |
 | Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | full run of fiber-10 (runs/fbg_fiber_memory_clear.rst) | `d37edd9` |
+| Partition sign-off, release run | SIGNOFF PASS | SIGNOFF PASS, 30 checks, the same figures | `make signoff`, release run | `01ee022` |
 | Partition setup, func slow | >= 0 | +1.283 ns | fiber-10 | `d37edd9` |
 | Partition hold, fast | >= 0 | +0.064 ns | fiber-10 | `d37edd9` |
 | Partition DRC and LVS | clean | clean | fiber-10 | `d37edd9` |
@@ -53,11 +68,12 @@ minimum RC. All of them rest on the kit's SRAM Liberty views.
 | Partition utilization after scan | 52% | 51.9% (523,623 um2 over 1,008,475 um2) | `make check-layout` on fiber-10 | `d37edd9` |
 | SRAM clock lead, slow and fast | >= 1.0 and 0.45 ns | 1.955 and 0.797 ns | `check-clock` on fiber-10 | `d37edd9` |
 | ECO partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks | full run of fiber-eco-1 (runs/fbg_fiber_edge_lag.rst) | `ba47242` |
+| ECO partition sign-off, release run | SIGNOFF PASS | SIGNOFF PASS, 31 checks, the same figures | `make signoff`, release run | `01ee022` |
 | ECO changed instances | under 2% (800) | 21 added, 0 removed or resized, of 40,050 | fiber-eco-1 | `ba47242` |
 | ECO setup and hold | >= 0 | +1.283 ns and +0.064 ns | fiber-eco-1 | `ba47242` |
-| Top with the ECO partition, sign-off | SIGNOFF PASS | SIGNOFF FAIL: open electrical, clocks, antenna (the top's, pending) and frozen (a tool limit, below); DRC, LVS, gatesim, levels and the rest pass | full run of fbg_top_eco on top-16 and fiber-eco-1 | `1a1c27e` |
+| Top with the ECO partition, sign-off | SIGNOFF PASS | SIGNOFF OPEN, 27 passed: electrical, clocks, antenna (the top's, pending) and frozen (a tool limit, below) open; DRC, LVS, gatesim, levels and the rest pass | `make signoff`, release run | `01ee022` |
 | Flat timing with the ECO partition | >= 0 | func slow setup +0.175 ns, fast hold +0.041 ns; shift met (4 of 4 sessions) | `make eco-flat-timing` | `75f68b3` |
-| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL: electrical, clocks, antenna and gatesim | full run of top-16 (runs/fbg_top_signoff16.rst) | `f856f92` |
+| Top sign-off | SIGNOFF PASS | SIGNOFF OPEN, 27 passed: electrical, clocks and antenna open under pending rows (top-16 itself: SIGNOFF FAIL, also on gatesim, runs/fbg_top_signoff16.rst) | `make signoff`, release run (runs/release_1_0.rst) | `01ee022` |
 | Top setup, func slow | >= 0 | +0.228 ns (top-14: -0.086) | top-16 | `f856f92` |
 | Top hold, fast | >= 0 | +0.041 ns (top-14: -0.0003) | top-16 | `f856f92` |
 | Top DRC and LVS | clean | clean (partitions and SRAMs as black boxes) | top-16 | `f856f92` |
@@ -68,7 +84,7 @@ minimum RC. All of them rest on the kit's SRAM Liberty views.
 | Top clock skew at the registers, slow | <= 0.60 ns (own bound) | 0.788 ns | `check-clock` on top-16 | `f856f92` |
 | Scan shift, every chain | pass | 4 x 1,086 in fbg_fiber; 1,073, 1,073, 1,072, 139 and 16 x 1,086 at the top | `make scan-shift` on fiber-10 and top-16 | `d04b0dd` |
 | BIST timing at 50 ns | >= 0 at both corners | partition passes; top misses hold on 2 pins at the fast corner by up to 0.043 ns | `make bist-timing bist-timing-top` on fiber-10 and top-16 | `f856f92` |
-| Strict antenna ratio | <= 200 | partition 38 markers, worst 214.5; top not checked | `make check-antenna` on fiber-10 | `d37edd9` |
+| Strict antenna ratio | <= 200 | partition 38 markers, worst 214.5; top 92 markers, worst 338.4 | `make signoff`, release run | `01ee022` |
 | Correlation throughput | <= 544 cycles a grating | 512 (LANES = 4) | fbg_fiber bench, run workload | `be391b2` |
 | Sample latency | <= 6 cycles | 5 cycles to every partition | `make sample-latency` | `214e1d0` |
 | Benches | every run passes | fbg_fiber 12 of 12, fbg_top 12 of 12, both ECO benches 12 of 12 | `make bench`, ECO configurations | `1a1c27e` |
@@ -109,12 +125,21 @@ and bit [1] reads 0 (doc/integration.rst, Edge-lag ECO).
 Each sign-off miss has a row in `signoff/pending` with its figure. Besides
 those:
 
-- The top's clock tree is still the tree builder's H-tree with delay cells
-  (runs/fbg_top_clock.rst): about 5.3 ns of insertion delay at the slow corner
-  and 0.788 ns of skew against the own bound of 0.60 ns. A clock trunk
-  designed from the floorplan was not built.
-- The strict antenna check was run on the partition only (38 markers, worst
-  214.5); the top's run was stopped to free memory for the sign-off runs.
+- The released top's clock tree is the tree builder's H-tree with delay
+  cells (runs/fbg_top_clock.rst): 5.589 ns of mean insertion delay at the
+  slow corner and 0.788 ns of skew against the own bound of 0.60 ns, with
+  leaf buffers up to 1.4 mm from their registers. A clock trunk designed
+  from the floorplan (flow/fbg_top/clock_trunk.tcl, off in the released
+  configuration) was tried after the release run in two routed trials,
+  without sign-off runs. On the own clock check, top-18 took the skew from
+  0.788 to 0.648 ns and the mean insertion delay from 5.589 to 4.763 ns, and
+  met the partition-pin and axi_clk alignment bounds, while its skew and
+  clock-pin slew (0.314 ns, on one gated tree) still miss; top-19, which
+  splits that tree, was not finished (runs/fbg_top_clock_trunk.rst).
+- The strict antenna check misses at both levels: the partition has 38
+  markers (worst ratio 214.5) and the top 92 (worst 338.4, 20 of them on
+  Metal4 and above), on nets whose driver only a higher metal joins. No
+  repair was made for them.
 - The layout check finds one top-level Metal2 wire 0.76 um inside a
   partition's edge (`signoff/pending`, layout_checks).
 - Mutant survivors: in fbg_fiber `acc_engine` lines 155 and 186; at the top
@@ -134,8 +159,8 @@ those:
   in its place.
 - Gate-level simulation of the top failed in top-16's full run on the
   partition's collision check, which sampled before the first reset. The
-  check was fixed (commit `d04b0dd`) and the gate-level runs were repeated on
-  their own (runs/fbg_top_signoff16.rst).
+  check was fixed (commit `d04b0dd`); the release run's gate-level
+  simulation passes at both levels.
 
 The own checks that the sign-off command does not make stand in `make
 signoff`: scan shift through every chain, four-state reset, sample latency,
@@ -162,7 +187,7 @@ Verilator, Icarus Verilog, KLayout, Python 3 and the IHP SG13G2 kit
 | `make fiber`, `make top` | The partition to GDS with its views, and the top through placement. |
 | `make routed`, `make handoff`, `make handoff-eco` | Both levels to GDS with their views, and the hand-off views of the frozen and the ECO assemblies in build/handoff/frozen and build/handoff/eco. |
 | `make eco`, `make eco-assembly` | The edge-lag ECO on the signed-off partition, and the top streamed and timed with it. |
-| `make signoff` | Every level to GDS, `signoff run` at both levels before and after the ECO and every own check, outside CI. |
+| `make signoff` | Every level to GDS, `signoff run` at both levels before and after the ECO and every own check, outside CI. Its steps run side by side where their inputs allow (`SIGNOFF_JOBS`, 6 by default), with their marks in build/signoff/steps; the two sign-off runs of the top run one after the other, since each needs over 18 GB at its peak. |
 | `make scan-shift`, `make reset-xcheck`, `make sample-latency` | Own checks, each with a `-bad` target. |
 | `make check-layout`, `make check-antenna`, `make flat-timing`, `make ir-sum`, `make bist-timing`, `make bist-timing-top` | Own sign-off checks, each with a `-bad` target. |
 | `make early`, `make check-floorplan`, `make pictures` | Early sign-off runs, the floorplan and scan check, layout pictures. |
