@@ -102,3 +102,4 @@ top-18,fbg_top,final,0.320,0.00,0.094,,297507,530946,12.8,9 slew misses at the s
 top-19,fbg_top,cts,0.647,0.00,0.048,,24895,490768,11.8,top-18 with a tap per part for u_data_gate; 664 delay cells
 top-19,fbg_top,grt,0.108,0.00,0.052,0 grt,27710,525878,12.6,
 top-19,fbg_top,route,-0.105,-0.27,-0.052,0 drt,28121,528116,12.7,191 antenna nets after the first route
+top-19,fbg_top,eco,,,,,,,,stopped in the routed ECO's first antenna round (70 nets; 160 diodes); not measured
