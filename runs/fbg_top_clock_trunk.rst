@@ -117,7 +117,9 @@ What it does not fix yet:
   nets have no guide above Metal5), so the extracted skew is larger than
   the estimate's 0.2 ns.
 - Clock-pin slew stays over the own bounds in top-18, on the one gated tree
-  that spans the band and a spine. not reachedTEXT
+  that spans the band and a spine. Top-19, which splits that tree by part,
+  was stopped in its routed ECO's first antenna round (70 nets, 160
+  diodes), so its clock figures were not measured.
 
 Neither trial had a sign-off run, so the sign-off clock-slew figure at the
 typical corner is not known for them. The released configuration keeps
