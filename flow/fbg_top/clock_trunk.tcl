@@ -43,6 +43,26 @@ proc trunk_line { prefix input corners } {
   return $points
 }
 
+# Centre of sinks given as {iterm x y}
+proc sinks_centre { members } {
+  set cx 0.0
+  set cy 0.0
+  foreach member $members {
+    set cx [expr { $cx + [lindex $member 1] / [llength $members] }]
+    set cy [expr { $cy + [lindex $member 2] / [llength $members] }]
+  }
+  return [list $cx $cy]
+}
+
+# Move sinks given as {iterm x y} onto a net
+proc move_sinks { members net } {
+  foreach member $members {
+    set iterm [lindex $member 0]
+    $iterm disconnect
+    $iterm connect $net
+  }
+}
+
 # The band, or the spine on the partitions' west or east side
 proc coarse_region { x y column_x0 column_x1 band_y0 } {
   if { $y > $band_y0 } { return band }
@@ -75,7 +95,7 @@ proc trunk_tree_nets {} {
   # spines drives a CLOCK_BRANCH_BUF beside it, and that feeds a tap at the
   # centre of each part's registers (top-16's u_data_gate drove 62 registers
   # from the band to 1,000 um down the east spine through one tree)
-  set ::gated_taps {}
+  set gated_taps {}
   foreach inst [$block getInsts] {
     if { ![string match *lgcp* [[$inst getMaster] getName]] } { continue }
     set gated [[$inst findITerm GCLK] getNet]
@@ -89,19 +109,10 @@ proc trunk_tree_nets {} {
     lassign [pin_centre [$inst findITerm GCLK]] gate_x gate_y
     set root [clock_buffer [$inst getName]_root $::env(CLOCK_BRANCH_BUF) $gate_x $gate_y $gated]
     dict for {part members} $parts {
-      set cx 0.0
-      set cy 0.0
-      foreach member $members {
-        set cx [expr { $cx + [lindex $member 1] / [llength $members] }]
-        set cy [expr { $cy + [lindex $member 2] / [llength $members] }]
-      }
+      lassign [sinks_centre $members] cx cy
       set tap [clock_buffer [$inst getName]_tap_$part $::env(CLOCK_BRANCH_BUF) $cx $cy $root]
-      foreach member $members {
-        set iterm [lindex $member 0]
-        $iterm disconnect
-        $iterm connect $tap
-      }
-      lappend ::gated_taps [$tap getName]
+      move_sinks $members $tap
+      lappend gated_taps [$tap getName]
       puts [format "clock gate %s: tap for %d registers in the %s part at (%.0f, %.0f)" \
         [$inst getName] [llength $members] $part $cx $cy]
     }
@@ -156,12 +167,7 @@ proc trunk_tree_nets {} {
   # A tap at the centre of each stretch, on the nearest trunk repeater
   set nets {}
   dict for {name members} $groups {
-    set cx 0.0
-    set cy 0.0
-    foreach sink $members {
-      set cx [expr { $cx + [lindex $sink 1] / [llength $members] }]
-      set cy [expr { $cy + [lindex $sink 2] / [llength $members] }]
-    }
+    lassign [sinks_centre $members] cx cy
     set best {}
     set best_distance 1e12
     foreach point $points {
@@ -173,11 +179,7 @@ proc trunk_tree_nets {} {
       }
     }
     set tap [clock_buffer clk_tap_$name $::env(CLOCK_BRANCH_BUF) $cx $cy $best]
-    foreach sink $members {
-      set iterm [lindex $sink 0]
-      $iterm disconnect
-      $iterm connect $tap
-    }
+    move_sinks $members $tap
     lappend nets [$tap getName]
     puts [format "tap %s: %d sinks at (%.0f, %.0f), %.0f um from the trunk" $name [llength $members] $cx $cy $best_distance]
   }
@@ -191,7 +193,7 @@ proc trunk_tree_nets {} {
       }
     }
   }
-  lappend nets {*}$::gated_taps
+  lappend nets {*}$gated_taps
   lappend nets axi_clk
   legalize
   if { [info exists ::env(CLOCK_TRUNK_LAYER)] } {

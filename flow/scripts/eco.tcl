@@ -131,6 +131,7 @@ proc relieve_stuck_drivers {} {
     unset_case_analysis [get_ports $::env(HELD_PORTS)]
   }
   size_electrical_drivers
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set count 0
   dict for {name inst} $::stuck_drivers {
     # The largest buffer or inverter already drives as hard as the relief would
@@ -145,7 +146,6 @@ proc relieve_stuck_drivers {} {
     }
     if { $pins eq {} } { continue }
     lassign [$inst getLocation] x y
-    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
     puts "relieve $name ([[$inst getMaster] getName]): [llength $pins] loads"
     insert_buffer -buffer_cell $::env(RELIEF_BUF) -net [get_nets -of_objects [lindex $pins 0]] -load_pins $pins \
       -location [list [expr { $x / double($dbu) }] [expr { $y / double($dbu) }]] \
