@@ -108,17 +108,17 @@ $(BUILD)/cts.odb: $(BUILD)/placed.odb $(CTS_SCRIPT) $(CTS_DEPENDS) $(SCRIPTS)/cl
 $(BUILD)/grt.odb: $(BUILD)/cts.odb $(SCRIPTS)/grt.tcl $(COMMON)
 	$(call stage,$(SCRIPTS)/grt.tcl,grt)
 
-$(BUILD)/route.odb: $(BUILD)/grt.odb $(SCRIPTS)/route.tcl $(COMMON)
+$(BUILD)/route.odb: $(BUILD)/grt.odb $(SCRIPTS)/route.tcl $(SCRIPTS)/antenna.tcl $(COMMON)
 	$(call stage,$(SCRIPTS)/route.tcl,route)
 
 # Hold repair on the extracted routed layout, which the estimates before
 # routing left short on the fast corner's port and reset paths
 ifdef ECO_START
 # A functional ECO starts from the signed-off database of its level
-$(BUILD)/eco.odb: $(ECO_START) $(ECO_SCRIPT) $(SCRIPTS)/reroute.tcl $(COMMON)
+$(BUILD)/eco.odb: $(ECO_START) $(ECO_SCRIPT) $(SCRIPTS)/reroute.tcl $(SCRIPTS)/antenna.tcl $(COMMON)
 	$(call stage,$(ECO_SCRIPT),eco)
 else
-$(BUILD)/eco.odb: $(BUILD)/route.odb $(SCRIPTS)/eco.tcl $(SCRIPTS)/reroute.tcl $(COMMON)
+$(BUILD)/eco.odb: $(BUILD)/route.odb $(SCRIPTS)/eco.tcl $(SCRIPTS)/reroute.tcl $(SCRIPTS)/antenna.tcl $(COMMON)
 	$(call stage,$(SCRIPTS)/eco.tcl,eco)
 endif
 

@@ -112,11 +112,18 @@ repair_timing -hold -hold_margin $hold_margin
 
 # Repair hold on the BIST paths as well, with the strobes released at the
 # test clock. Case analysis hides those paths in both signed-off modes.
+# ECO_BIST_HOLD_MARGIN can set their own margin: their setup slack is over
+# 35 ns, and the reroute took release 1.0's BIST hold from +0.100 ns in this
+# repair to -0.043 ns at the fast corner in the BIST timing run.
 if { [info exists ::env(BIST_SDC)] } {
   unset_case_analysis [get_ports $::env(HELD_PORTS)]
   read_sdc $::env(BIST_SDC)
   report_worst_slack -min -digits 3
-  repair_timing -hold -hold_margin $hold_margin
+  set bist_hold_margin $hold_margin
+  if { [info exists ::env(ECO_BIST_HOLD_MARGIN)] } {
+    set bist_hold_margin $::env(ECO_BIST_HOLD_MARGIN)
+  }
+  repair_timing -hold -hold_margin $bist_hold_margin
   report_worst_slack -min -digits 3
   read_sdc $::env(SDC_FILE)
 }

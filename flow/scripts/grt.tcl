@@ -7,6 +7,78 @@ load_stage cts
 # Obstruct the named blocks on the layers above their own routing, so that
 # no top-level wire crosses them
 set block [ord::get_db_block]
+
+# A box of a block's master in the parent's coordinates
+proc placed_box { inst x0 y0 x1 y1 } {
+  set box [$inst getBBox]
+  switch [$inst getOrient] {
+    R0 { return [list [expr { [$box xMin] + $x0 }] [expr { [$box yMin] + $y0 }] \
+      [expr { [$box xMin] + $x1 }] [expr { [$box yMin] + $y1 }]] }
+    MY { return [list [expr { [$box xMax] - $x1 }] [expr { [$box yMin] + $y0 }] \
+      [expr { [$box xMax] - $x0 }] [expr { [$box yMin] + $y1 }]] }
+    MX { return [list [expr { [$box xMin] + $x0 }] [expr { [$box yMax] - $y1 }] \
+      [expr { [$box xMin] + $x1 }] [expr { [$box yMax] - $y0 }]] }
+    R180 { return [list [expr { [$box xMax] - $x1 }] [expr { [$box yMax] - $y1 }] \
+      [expr { [$box xMax] - $x0 }] [expr { [$box yMax] - $y0 }]] }
+  }
+  error "[$inst getName]: orientation [$inst getOrient] is not handled"
+}
+
+# The abstract obstructs the block's routing layers from its pin edge to its
+# last row, which leaves a strip inside its outline open (fbg_fiber: 5.2 um
+# at the edge away from its pins, where top-16 ran a Metal2 wire 0.76 um
+# inside u_fiber2 for 1,968 um). Obstruct each layer's open strips, but none
+# that holds a pin of that layer.
+proc obstruct_open_edges { inst } {
+  set block [ord::get_db_block]
+  set master [$inst getMaster]
+  set width [$master getWidth]
+  set height [$master getHeight]
+  set covers {}
+  foreach box [$master getObstructions] {
+    set layer [$box getTechLayer]
+    if { $layer eq "NULL" || [$layer getType] ne "ROUTING" } { continue }
+    set name [$layer getName]
+    if { [dict exists $covers $name] } {
+      lassign [dict get $covers $name] x0 y0 x1 y1
+      dict set covers $name [list [expr { min($x0, [$box xMin]) }] [expr { min($y0, [$box yMin]) }] \
+        [expr { max($x1, [$box xMax]) }] [expr { max($y1, [$box yMax]) }]]
+    } else {
+      dict set covers $name [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  set strips 0
+  dict for {name cover} $covers {
+    lassign $cover x0 y0 x1 y1
+    set open {}
+    if { $x0 > 0 } { lappend open [list 0 0 $x0 $height] }
+    if { $x1 < $width } { lappend open [list $x1 0 $width $height] }
+    if { $y0 > 0 } { lappend open [list 0 0 $width $y0] }
+    if { $y1 < $height } { lappend open [list 0 $y1 $width $height] }
+    foreach strip $open {
+      lassign $strip sx0 sy0 sx1 sy1
+      set holds_pin 0
+      foreach mterm [$master getMTerms] {
+        foreach mpin [$mterm getMPins] {
+          foreach pin_box [$mpin getGeometry] {
+            if { [$pin_box getTechLayer] eq "NULL" || [[$pin_box getTechLayer] getName] ne $name } { continue }
+            if { [$pin_box xMax] > $sx0 && [$pin_box xMin] < $sx1 && [$pin_box yMax] > $sy0 && [$pin_box yMin] < $sy1 } {
+              set holds_pin 1
+            }
+          }
+        }
+      }
+      if { $holds_pin } {
+        puts "[$inst getName]: open strip on $name holds a pin, left open"
+        continue
+      }
+      odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $name] {*}[placed_box $inst {*}$strip]
+      incr strips
+    }
+  }
+  puts "[$inst getName]: $strips open strips obstructed inside its outline"
+}
+
 if { [info exists ::env(ROUTE_OBSTRUCT_MASTERS)] } {
   set tech [ord::get_db_tech]
   foreach inst [$block getInsts] {
@@ -17,6 +89,7 @@ if { [info exists ::env(ROUTE_OBSTRUCT_MASTERS)] } {
         [$box xMin] [$box yMin] [$box xMax] [$box yMax]
     }
     puts "[$inst getName]: obstructed on $::env(ROUTE_OBSTRUCT_LAYERS)"
+    obstruct_open_edges $inst
   }
 }
 
@@ -147,13 +220,21 @@ if { $overflow eq "" } {
 
 # Repair slew and capacitance with the routes' parasitics. Where
 # REPAIR_HELD_NETS is set, the ports that case analysis holds are released
-# for it, since sign-off judges the slew on their nets too.
+# for it, since sign-off judges the slew on their nets too. REPAIR_MAX_WIRE_UM
+# also buffers any wire longer than that: a repair that meets slew on the
+# global route's estimate leaves a long net no room for the detailed route's
+# detours (top-18: u_csr/place16248/A at 3.38 ns against 2.51 ns, behind a
+# sg13g2_buf_16 and about 4 mm of wire from the east spine to the west).
 proc repair_electrical { slew_margin cap_margin } {
   if { [info exists ::env(REPAIR_HELD_NETS)] } {
     unset_case_analysis [get_ports $::env(HELD_PORTS)]
   }
   estimate_parasitics -global_routing
-  repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+  set wire_args {}
+  if { [info exists ::env(REPAIR_MAX_WIRE_UM)] } {
+    set wire_args [list -max_wire_length $::env(REPAIR_MAX_WIRE_UM)]
+  }
+  repair_design -slew_margin $slew_margin -cap_margin $cap_margin {*}$wire_args
   global_connect
   read_sdc $::env(SDC_FILE)
 }

@@ -1,5 +1,7 @@
 # Rerouting after a change to a routed database
 
+source $::env(FLOW_DIR)/scripts/antenna.tcl
+
 # Note each net's pins and where their cells stand
 proc net_pins {} {
   set pins {}
@@ -38,17 +40,10 @@ proc reroute_changed { before report } {
   set ::rerouted_nets $changed
   global_route -end_incremental
   set_flow_routing_layers
-  detailed_route -droute_end_iter $::env(DETAIL_ROUTE_ITERATIONS) \
-    -output_drc $report -drc_report_iter_step 10 -verbose 1
-
-  set rounds 0
-  while { [check_antennas] && $rounds < $::env(ANTENNA_ROUTE_ROUNDS) } {
-    repair_antennas $::env(ANTENNA_DIODE) -ratio_margin $::env(ANTENNA_MARGIN)
-    global_connect
-    detailed_route -droute_end_iter $::env(DETAIL_ROUTE_ITERATIONS) \
-      -output_drc $report -drc_report_iter_step 10 -verbose 1
-    incr rounds
-  }
+  set route_args [list -droute_end_iter $::env(DETAIL_ROUTE_ITERATIONS) \
+    -output_drc $report -drc_report_iter_step 10 -verbose 1]
+  detailed_route {*}$route_args
+  repair_routed_antennas $route_args
 
   set violations 0
   if { [file exists $report] } {

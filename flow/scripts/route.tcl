@@ -26,13 +26,8 @@ set route_args [list -droute_end_iter $::env(DETAIL_ROUTE_ITERATIONS) \
 detailed_route {*}$route_args
 
 # Repair antennas that the routed wires break, and route again
-set rounds 0
-while { [check_antennas] && $rounds < $::env(ANTENNA_ROUTE_ROUNDS) } {
-  repair_antennas $::env(ANTENNA_DIODE) -ratio_margin $::env(ANTENNA_MARGIN)
-  global_connect
-  detailed_route {*}$route_args
-  incr rounds
-}
+source $::env(FLOW_DIR)/scripts/antenna.tcl
+set rounds [repair_routed_antennas $route_args]
 check_antennas -report_file $::build/route_antennas.rpt
 
 # Count the router's remaining violations
