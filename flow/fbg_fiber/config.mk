@@ -105,6 +105,10 @@ export GRT_CONGESTION_ITERATIONS = 30
 export ANTENNA_DIODE = sg13g2_antennanp
 export ANTENNA_ITERATIONS = 5
 export ANTENNA_MARGIN = 10
+# On the routed wires, diodes also go on nets within 20% of the ratios: the
+# router's check read 196.8 on SRAM address inputs that the kit's deck,
+# counting the SRAM's drawn gates, put at 214.5 (release 1.0)
+export ANTENNA_STRICT_MARGIN = 20
 
 # Detailed route, only from a global route without overflow and nearly met
 export ROUTE_MIN_SETUP_NS = -0.1

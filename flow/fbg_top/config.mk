@@ -116,13 +116,17 @@ export CLOCK_BALANCE_STEP_NS = 0.15
 export CLOCK_DELAY_CELL = sg13g2_dlygate4sd3_1
 export CLOCK_DELAY_CELL_NS = 1.0
 export CLOCK_DELAY_MAX_BUFFERS = 40
-# A clock trunk along the band and down the spines (clock_trunk.tcl), and a
-# relief buffer in the routed ECO (RELIEF_BUF), are off in this configuration:
-# the released top is built without them. The trials top-18 and top-19
-# (runs/fbg_top_clock_trunk.rst) set on make's command line
-#   CLOCK_TRUNK_DISTANCE=800 CLOCK_BAND_TAPS=8 CLOCK_SPINE_TAPS=8
-#   CLOCK_TRUNK_LAYER=TopMetal1 CLOCK_ROUTING_LAYERS=TopMetal1-TopMetal2
-#   RELIEF_BUF=sg13g2_buf_8
+# A clock trunk along the band and down the spines (clock_trunk.tcl), with a
+# repeater every CLOCK_TRUNK_DISTANCE um, CLOCK_BAND_TAPS taps along the band
+# and CLOCK_SPINE_TAPS down each spine, its trees sized at CLOCK_TRUNK_LAYER's
+# RC and every clock net that drives no register routed on
+# CLOCK_ROUTING_LAYERS (runs/fbg_top_clock_trunk.rst, trials top-18 to top-20).
+# Release 1.0 was built without it, from the tree builder's H-tree.
+export CLOCK_TRUNK_DISTANCE = 800
+export CLOCK_BAND_TAPS = 8
+export CLOCK_SPINE_TAPS = 8
+export CLOCK_TRUNK_LAYER = TopMetal1
+export CLOCK_ROUTING_LAYERS = TopMetal1-TopMetal2
 # The register tree is balanced in rounds towards the 99th percentile of its
 # registers' arrival
 export CLOCK_TREE_ROUNDS = 12
@@ -144,11 +148,17 @@ export PARTITION_DIODES = 1
 export PARTITION_OUTPUT_BUFFER = sg13g2_buf_8
 export ANTENNA_ITERATIONS = 5
 export ANTENNA_MARGIN = 10
+# On the routed wires, diodes also go on nets within 20% of the ratios: the
+# router's check read 196.8 to 198.9 on nets that the kit's deck, counting the
+# drawn gates, put over 200 (release 1.0)
+export ANTENNA_STRICT_MARGIN = 20
 # The diodes load the long nets between the partitions and the band past the
 # slew limit, so slew and capacitance are repaired again after them with a
 # wider margin, which leaves room for the detailed routes' detours
 export FINAL_SLEW_MARGIN = 30
 export FINAL_CAP_MARGIN = 30
+# and no wire is left longer than this between buffers
+export REPAIR_MAX_WIRE_UM = 1200
 # The BIST strobes' nets, held by case analysis in both modes, reach all 18
 # SRAMs and the partitions; repair releases them, since sign-off judges their
 # slew too
@@ -172,6 +182,14 @@ export ECO_SETUP_MARGIN = 0.20
 # Hold is repaired with a margin that the reroute of the repaired nets leaves
 # standing: top-14's reroute took 0.05 ns down to -0.0003 ns
 export ECO_HOLD_MARGIN = 0.10
+# The BIST paths' hold gets a wider margin: the reroute took release 1.0's
+# from +0.100 ns to -0.043 ns at the fast corner, and their setup slack is
+# over 35 ns
+export ECO_BIST_HOLD_MARGIN = 0.25
+# A driver without a larger size, such as a hold repair's delay cell, whose
+# net still breaks slew or capacitance gets this buffer beside it for its
+# loads (release 1.0: hold20543/X at 463.9 fF against 300 fF)
+export RELIEF_BUF = sg13g2_buf_8
 export MACRO_SLEW_FRACTION = 0.8
 export MACRO_SLEW_MASTERS = $(SRAM_MASTERS)
 # Clock buffers are sized until register clock pins slew under this at the
