@@ -9,24 +9,57 @@ proc diode_count {} {
   return $count
 }
 
-# Add diodes where the routed wires break the antenna ratios, or come within
-# ANTENNA_STRICT_MARGIN percent of them, and route again, until a round adds
-# no diode or ANTENNA_ROUTE_ROUNDS have run. The router's check reads the
-# gate areas of the LEFs, and the kit's deck the drawn gates, which put
-# sg13g2_dlygate4sd3_1 and SRAM address inputs that the router's check reads
-# at 196.8 to 198.9 over 200 (release 1.0), so a net within the margin gets
-# its diode too. Returns the number of rounds.
+# Scale every layer's antenna ratio limits (PAR, CAR, PSR, CSR, where the
+# LEF gives one) by FACTOR, and return what they were
+proc scale_antenna_limits { factor } {
+  set saved {}
+  foreach layer [[ord::get_db_tech] getLayers] {
+    if { ![$layer hasDefaultAntennaRule] } { continue }
+    set rule [$layer getDefaultAntennaRule]
+    set limits {}
+    foreach kind {PAR CAR PSR CSR} {
+      set value [$rule get$kind]
+      if { $value > 0 } {
+        $rule set$kind [expr { $value * $factor }]
+        lappend limits $kind $value
+      }
+    }
+    dict set saved [$layer getName] $limits
+  }
+  return $saved
+}
+
+proc restore_antenna_limits { saved } {
+  dict for {name limits} $saved {
+    set rule [[[ord::get_db_tech] findLayer $name] getDefaultAntennaRule]
+    foreach {kind value} $limits {
+      $rule set$kind $value
+    }
+  }
+}
+
+# Add diodes where the routed wires break the antenna ratios, and route
+# again, until a round adds no diode or ANTENNA_ROUTE_ROUNDS have run.
+# With ANTENNA_STRICT_MARGIN, a round judges the nets against limits that
+# much lower (in percent), and the tech's limits are restored after it. The
+# router's check reads the LEFs' gate areas and the kit's deck the drawn
+# gates: release 1.0's strict markers were on nets that the router's check
+# read at 196.8 to 198.9 against 200. repair_antennas' own -ratio_margin
+# only sets how far below the limit its diodes bring a net; it finds the
+# same nets. Returns the number of rounds.
 proc repair_routed_antennas { route_args } {
-  set margin $::env(ANTENNA_MARGIN)
+  set factor 1.0
   if { [info exists ::env(ANTENNA_STRICT_MARGIN)] } {
-    set margin [expr { max($margin, $::env(ANTENNA_STRICT_MARGIN)) }]
+    set factor [expr { 1.0 - $::env(ANTENNA_STRICT_MARGIN) / 100.0 }]
   }
   set rounds 0
   while { $rounds < $::env(ANTENNA_ROUTE_ROUNDS) } {
     set before [diode_count]
-    repair_antennas $::env(ANTENNA_DIODE) -ratio_margin $margin
+    set saved [scale_antenna_limits $factor]
+    repair_antennas $::env(ANTENNA_DIODE) -ratio_margin $::env(ANTENNA_MARGIN)
+    restore_antenna_limits $saved
     set added [expr { [diode_count] - $before }]
-    puts "antenna round [expr { $rounds + 1 }]: $added diodes at a $margin% margin"
+    puts [format "antenna round %d: %d diodes against limits scaled by %.2f" [expr { $rounds + 1 }] $added $factor]
     if { $added == 0 } { break }
     global_connect
     detailed_route {*}$route_args
