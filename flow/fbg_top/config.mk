@@ -157,8 +157,6 @@ export ANTENNA_STRICT_MARGIN = 20
 # wider margin, which leaves room for the detailed routes' detours
 export FINAL_SLEW_MARGIN = 30
 export FINAL_CAP_MARGIN = 30
-# and no wire is left longer than this between buffers
-export REPAIR_MAX_WIRE_UM = 1200
 # The BIST strobes' nets, held by case analysis in both modes, reach all 18
 # SRAMs and the partitions; repair releases them, since sign-off judges their
 # slew too

@@ -225,6 +225,8 @@ if { $overflow eq "" } {
 # global route's estimate leaves a long net no room for the detailed route's
 # detours (top-18: u_csr/place16248/A at 3.38 ns against 2.51 ns, behind a
 # sg13g2_buf_16 and about 4 mm of wire from the east spine to the west).
+# Trial top-20 set 1,200 um and was stopped: the repair's first pass ran 25
+# minutes on one thread over 29,919 nets without ending.
 proc repair_electrical { slew_margin cap_margin } {
   if { [info exists ::env(REPAIR_HELD_NETS)] } {
     unset_case_analysis [get_ports $::env(HELD_PORTS)]
