@@ -131,7 +131,11 @@ if { [info exists ::env(BIST_SDC)] } {
 # A driver that has no larger size, a hold repair's delay cell or the
 # largest flop, gets a RELIEF_BUF beside it that drives its loads,
 # when its net still breaks a slew or capacitance limit (top-16: a delay cell
-# on mbist_din[47] drove two buffers 1,500 um apart with 464 fF)
+# on mbist_din[47] drove two buffers 1,500 um apart with 464 fF). Where the
+# driver is already the largest buffer or inverter, the relief stands halfway
+# between it and its loads' centre as a repeater, and clock nets are left to
+# the tree (top-18: a sg13g2_buf_16 drove u_csr/place16248/A through about
+# 4 mm of wire, 3.38 ns against 2.51 ns).
 proc relieve_stuck_drivers {} {
   set ::stuck_drivers {}
   if { [info exists ::env(REPAIR_HELD_NETS)] } {
@@ -141,19 +145,30 @@ proc relieve_stuck_drivers {} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set count 0
   dict for {name inst} $::stuck_drivers {
-    # The largest buffer or inverter already drives as hard as the relief would
-    if { [regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]] } { continue }
     set pins {}
+    set clock 0
+    set load_x 0.0
+    set load_y 0.0
     foreach iterm [$inst getITerms] {
       if { ![$iterm isOutputSignal] || [$iterm getNet] eq "NULL" } { continue }
+      if { [[$iterm getNet] getSigType] eq "CLOCK" } { set clock 1 }
       foreach load [[$iterm getNet] getITerms] {
         if { [$load isOutputSignal] } { continue }
         lappend pins [get_pins [[$load getInst] getName]/[[$load getMTerm] getName]]
+        lassign [$load getAvgXY] found px py
+        set load_x [expr { $load_x + $px }]
+        set load_y [expr { $load_y + $py }]
       }
     }
-    if { $pins eq {} } { continue }
+    if { $pins eq {} || $clock } { continue }
     lassign [$inst getLocation] x y
-    puts "relieve $name ([[$inst getMaster] getName]): [llength $pins] loads"
+    set kind "beside it"
+    if { [regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]] } {
+      set x [expr { ($x + $load_x / [llength $pins]) / 2.0 }]
+      set y [expr { ($y + $load_y / [llength $pins]) / 2.0 }]
+      set kind "halfway to its loads"
+    }
+    puts "relieve $name ([[$inst getMaster] getName]): [llength $pins] loads, buffer $kind"
     insert_buffer -buffer_cell $::env(RELIEF_BUF) -net [get_nets -of_objects [lindex $pins 0]] -load_pins $pins \
       -location [list [expr { $x / double($dbu) }] [expr { $y / double($dbu) }]] \
       -buffer_name relief_buffer_$count -net_name relief_net_$count
