@@ -105,10 +105,12 @@ export GRT_CONGESTION_ITERATIONS = 30
 export ANTENNA_DIODE = sg13g2_antennanp
 export ANTENNA_ITERATIONS = 5
 export ANTENNA_MARGIN = 10
-# On the routed wires, diodes also go on nets within 20% of the ratios: the
-# router's check read 196.8 on SRAM address inputs that the kit's deck,
-# counting the SRAM's drawn gates, put at 214.5 (release 1.0)
-export ANTENNA_STRICT_MARGIN = 20
+# On the routed wires, diodes also go on nets within 40% of the ratios. The
+# kit's deck counts the SRAMs' own wiring from pin to gate, which the
+# router's check leaves out: on fiber-12 (a 20% margin) it still marked SRAM
+# BIST address inputs at 200.5 and 214.5 that the router's check read at
+# 146.1 and 129.4.
+export ANTENNA_STRICT_MARGIN = 40
 
 # Detailed route, only from a global route without overflow and nearly met
 export ROUTE_MIN_SETUP_NS = -0.1
