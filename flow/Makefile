@@ -105,7 +105,7 @@ CTS_SCRIPT ?= $(SCRIPTS)/cts.tcl
 $(BUILD)/cts.odb: $(BUILD)/placed.odb $(CTS_SCRIPT) $(CTS_DEPENDS) $(SCRIPTS)/clock_tree.tcl $(COMMON)
 	$(call stage,$(CTS_SCRIPT),cts)
 
-$(BUILD)/grt.odb: $(BUILD)/cts.odb $(SCRIPTS)/grt.tcl $(COMMON)
+$(BUILD)/grt.odb: $(BUILD)/cts.odb $(SCRIPTS)/grt.tcl $(SCRIPTS)/antenna.tcl $(COMMON)
 	$(call stage,$(SCRIPTS)/grt.tcl,grt)
 
 $(BUILD)/route.odb: $(BUILD)/grt.odb $(SCRIPTS)/route.tcl $(SCRIPTS)/antenna.tcl $(COMMON)

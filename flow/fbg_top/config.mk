@@ -152,6 +152,8 @@ export ANTENNA_MARGIN = 10
 # router's check read 196.8 to 198.9 on nets that the kit's deck, counting the
 # drawn gates, put over 200 (release 1.0)
 export ANTENNA_STRICT_MARGIN = 20
+# and the global routes too, so that most diodes go in before detailed routing
+export ANTENNA_GRT_STRICT_MARGIN = 20
 # The diodes load the long nets between the partitions and the band past the
 # slew limit, so slew and capacitance are repaired again after them with a
 # wider margin, which leaves room for the detailed routes' detours

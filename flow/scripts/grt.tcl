@@ -272,9 +272,19 @@ if { [info exists ::env(FINAL_SLEW_MARGIN)] } {
   route_globally -end_incremental -allow_congestion -congestion_report_file $::build/grt_congestion_final.rpt
 }
 
-# Add diodes where a net breaks the antenna ratio
+# Add diodes where a net breaks the antenna ratio. With
+# ANTENNA_GRT_STRICT_MARGIN the global routes are judged against limits that
+# much lower, as the routed wires are (antenna.tcl), so that most diodes go
+# in before detailed routing: trial top-20 added 628 diodes after its first
+# detailed route and 139 after its second, each round a full detailed route.
+source $::env(FLOW_DIR)/scripts/antenna.tcl
+set saved_limits {}
+if { [info exists ::env(ANTENNA_GRT_STRICT_MARGIN)] } {
+  set saved_limits [scale_antenna_limits [expr { 1.0 - $::env(ANTENNA_GRT_STRICT_MARGIN) / 100.0 }]]
+}
 repair_antennas $::env(ANTENNA_DIODE) -iterations $::env(ANTENNA_ITERATIONS) \
   -ratio_margin $::env(ANTENNA_MARGIN)
+restore_antenna_limits $saved_limits
 global_connect
 
 check_placement -verbose
