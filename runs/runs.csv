@@ -103,3 +103,18 @@ top-19,fbg_top,cts,0.647,0.00,0.048,,24895,490768,11.8,top-18 with a tap per par
 top-19,fbg_top,grt,0.108,0.00,0.052,0 grt,27710,525878,12.6,
 top-19,fbg_top,route,-0.105,-0.27,-0.052,0 drt,28121,528116,12.7,191 antenna nets after the first route
 top-19,fbg_top,eco,,,,,,,,stopped in the routed ECO's first antenna round (70 nets; 160 diodes); not measured
+fiber-11,fbg_fiber,route,1.289,0.00,0.024,0 drt,40034,642470,64.4,from fiber-10's global route; repair_antennas -ratio_margin 20 on the routes; the same 26 diodes as fiber-10
+fiber-11,fbg_fiber,final,1.283,0.00,0.064,,87859,642668,64.4,equal to fiber-10; strict antenna 38 markers worst 214.5; SIGNOFF PASS 30
+fiber-12,fbg_fiber,route,1.279,0.00,0.024,0 drt,40096,642807,64.4,antenna limits lowered 20% for each repair round; 86 and 2 diodes
+fiber-12,fbg_fiber,eco,1.276,0.00,0.064,0 drt,40118,643038,64.4,10 diodes in the ECO's antenna round
+fiber-12,fbg_fiber,final,1.276,0.00,0.064,,87935,643038,64.4,strict antenna 28 markers worst 214.5; SIGNOFF PASS 30; its edge-lag ECO SIGNOFF PASS 31
+fiber-13,fbg_fiber,route,1.269,0.00,0.019,0 drt,40386,644386,64.6,antenna limits lowered 40%; 356 14 and 8 diodes
+fiber-13,fbg_fiber,eco,1.191,0.00,0.064,0 drt,40419,644658,64.6,22 and 1 diodes in the ECO's antenna rounds
+fiber-13,fbg_fiber,final,1.191,0.00,0.064,,88280,644658,64.6,strict antenna no marker; SIGNOFF PASS 30 (setup +1.191 ns hold +0.065 ns)
+top-20,fbg_top,cts,0.647,0.00,0.048,,24895,490768,11.8,the trunk with a tap per part for u_data_gate; fiber-11's views; equal to top-19
+top-20,fbg_top,grt,0.070,0.00,0.019,0 grt,27744,526216,12.6,partition gate areas in the abstract; open edge strips obstructed; fiber-12's views
+top-20,fbg_top,route,,,,,,,,antenna limits lowered 20% on the routes: 628 then 139 diodes; the third detailed route hung in its guide-tile iterations for over an hour
+top-21,fbg_top,grt,-0.595,-0.91,-0.144,0 grt,29309,561571,13.5,top-20's fixes on the H-tree with fiber-11's views; reset recovery path; stopped by the route stage's bound
+top-22,fbg_top,grt,0.069,0.00,0.000,0 grt,27782,526423,12.6,top-20 with the global-route antenna repair against limits lowered 20%; no antenna violation left at global route
+top-22,fbg_top,route,,,,,,,,first detailed route at 2 Metal2 shorts after 18 passes when the records were committed
+top-18,fbg_top,signoff,0.320,,0.094,,,,,signoff run on the final database: SIGNOFF FAIL 23 passed; open clocks and electrical (9 slew 3 capacitance; 251 ps typical clock slew); failed antenna (row without a miss) drc (KLayout killed) lvs levels record (trial folder)

@@ -24,10 +24,31 @@ invocation, on a clean checkout of it with an empty build folder (02:54 to
 07:52 UTC on 2026-12-26, 298 minutes, runs/release_1_0.rst), and every sign-off figure
 it gave equals the one in the table below. The release is declared with the
 misses below open; `signoff run --release`, whose bars allow nothing open,
-was not run. Later commits add the clock-trunk and relief-buffer options,
-off in the configuration (a scratch run of the later flow from the release's
-placed top gave the same tree and global-route figures), the typical-corner
-SPEF in the hand-off, and the records of the release run and the trials.
+was not run. The commits after it change the configuration (next
+paragraph), add the typical-corner SPEF to the hand-off, and record the
+release run and the trials.
+
+**The last commit has not been through `make signoff`.** Its configuration
+differs from the release's in the flow only (runs/trials_after_release.rst):
+the partition repairs antennas on its routes against limits lowered 40%
+(fiber-13: the strict antenna check passes with no marker, and `signoff
+run` gives SIGNOFF PASS, 30 checks, setup +1.191 ns, hold +0.065 ns); its
+abstract carries the gate area behind each input pin; the top takes the
+clock trunk, routing obstructions over the partitions' open edge strips,
+antenna repair against limits lowered 20% at global and detailed route, a
+0.25 ns BIST hold margin and a relief buffer in the routed ECO. The top with
+all of these has not been routed to its end: trial top-20 hung in its third
+detailed route, and trial top-22, which adds the antenna repair at global
+route, ended global route at setup +0.069 ns and hold +0.000 ns and was
+still in its first detailed route at this commit, with 2 Metal2 shorts left
+after 18 passes. The sign-off command was run on trial top-18 (the trunk
+alone) after the release run: SIGNOFF FAIL with 23 checks passed, slack and
+gate-level simulation among them; open on 9 slew and 3 capacitance misses
+at the slow corner (21 and 22 in the release) and 251 ps of typical
+clock-pin slew (277 ps); failed on antenna (its pending row had no miss
+left), on DRC (KLayout killed after 7,557 s, no result), on LVS and levels
+for want of the partition's own run in the trial's folder, and on record
+(its figures differ from the release's).
 
 - Signed off: the partition `fbg_fiber` (SIGNOFF PASS, 30 checks) and the
   partition after the edge-lag ECO (`fbg_fiber_eco`, SIGNOFF PASS, 31
@@ -85,6 +106,10 @@ minimum RC. All of them rest on the kit's SRAM Liberty views.
 | Scan shift, every chain | pass | 4 x 1,086 in fbg_fiber; 1,073, 1,073, 1,072, 139 and 16 x 1,086 at the top | `make scan-shift` on fiber-10 and top-16 | `d04b0dd` |
 | BIST timing at 50 ns | >= 0 at both corners | partition passes; top misses hold on 2 pins at the fast corner by up to 0.043 ns | `make bist-timing bist-timing-top` on fiber-10 and top-16 | `f856f92` |
 | Strict antenna ratio | <= 200 | partition 38 markers, worst 214.5; top 92 markers, worst 338.4 | `make signoff`, release run | `01ee022` |
+| Strict antenna ratio, partition | <= 200 | no marker (fiber-12, 20% margin: 28, worst 214.5) | `tests/check_antenna.py` on fiber-13 (runs/trials_after_release.rst) | `71d65ba` |
+| Partition sign-off with the 40% antenna margin | SIGNOFF PASS | SIGNOFF PASS, 30 checks; setup +1.191 ns, hold +0.065 ns; 813 diodes (442 in fiber-10) | `signoff run` on fiber-13 | `71d65ba` |
+| Top sign-off with the clock trunk | SIGNOFF PASS | SIGNOFF FAIL, 23 checks passed; open: electrical (slew 9 pins, worst 3.384 ns; capacitance 3 pins, 625.1 fF against 600) and clocks (typical clock-pin slew 251 ps on 23 pins); failed: antenna (no miss under its row), DRC (KLayout killed, no result), LVS, levels and record (the trial's folder, runs/trials_after_release.rst) | `signoff run` on trial top-18 | `077c971` |
+| BIST timing at the top with the clock trunk | >= 0 at both corners | pass; fast hold +0.095 ns | `make bist-timing-top` on top-18 | `077c971` |
 | Correlation throughput | <= 544 cycles a grating | 512 (LANES = 4) | fbg_fiber bench, run workload | `be391b2` |
 | Sample latency | <= 6 cycles | 5 cycles to every partition | `make sample-latency` | `214e1d0` |
 | Benches | every run passes | fbg_fiber 12 of 12, fbg_top 12 of 12, both ECO benches 12 of 12 | `make bench`, ECO configurations | `1a1c27e` |
@@ -128,20 +153,28 @@ those:
 - The released top's clock tree is the tree builder's H-tree with delay
   cells (runs/fbg_top_clock.rst): 5.589 ns of mean insertion delay at the
   slow corner and 0.788 ns of skew against the own bound of 0.60 ns, with
-  leaf buffers up to 1.4 mm from their registers. A clock trunk designed
-  from the floorplan (flow/fbg_top/clock_trunk.tcl, off in the released
-  configuration) was tried after the release run in two routed trials,
-  without sign-off runs. On the own clock check, top-18 took the skew from
-  0.788 to 0.648 ns and the mean insertion delay from 5.589 to 4.763 ns, and
-  met the partition-pin and axi_clk alignment bounds, while its skew and
-  clock-pin slew (0.314 ns, on one gated tree) still miss; top-19, which
-  splits that tree, was not finished (runs/fbg_top_clock_trunk.rst).
-- The strict antenna check misses at both levels: the partition has 38
-  markers (worst ratio 214.5) and the top 92 (worst 338.4, 20 of them on
-  Metal4 and above), on nets whose driver only a higher metal joins. No
-  repair was made for them.
-- The layout check finds one top-level Metal2 wire 0.76 um inside a
-  partition's edge (`signoff/pending`, layout_checks).
+  leaf buffers up to 1.4 mm from their registers. The clock trunk designed
+  from the floorplan (flow/fbg_top/clock_trunk.tcl) is in the last commit's
+  configuration. Trial top-18 took the skew to 0.648 ns and the mean
+  insertion delay to 4.763 ns, and met the partition-pin and axi_clk
+  alignment bounds; its skew and clock-pin slew (0.314 ns on the one gated
+  tree that spans the band and a spine) still miss, and sign-off reads
+  251 ps at the typical corner on 23 pins (runs/fbg_top_clock_trunk.rst,
+  runs/trials_after_release.rst). The tap per part for that gate (top-19,
+  top-20) has not reached a finished layout.
+- Strict antenna: release 1.0 has 38 markers in the partition (worst ratio
+  214.5) and 92 in the top (worst 338.4), on SRAM inputs, hold buffers and a
+  partition input that the router's check read under 200. The partition's
+  flow at the last commit removes every marker (fiber-13). The top's flow
+  at the last commit has not been checked.
+- Layout check: release 1.0 and top-18 each have one top-level wire in the
+  5.2 um strip at a partition's channel edge that its abstract leaves open.
+  The last commit obstructs those strips; no finished top has been checked
+  with them.
+- Long nets: the remaining slew and capacitance misses (9 and 3 pins in
+  top-18) are on long nets and a flop output; the relief buffer halfway
+  along a largest buffer's net (the last commit) has not run on a finished
+  layout.
 - Mutant survivors: in fbg_fiber `acc_engine` lines 155 and 186; at the top
   survivor 18 (the partition's BIST address bit 7, which no test can see
   since BIST contents are cleared before functional use) and five that are
