@@ -50,15 +50,18 @@ left), on DRC (KLayout killed after 7,557 s, no result), on LVS and levels
 for want of the partition's own run in the trial's folder, and on record
 (its figures differ from the release's).
 
+Release 1.0's results:
+
 - Signed off: the partition `fbg_fiber` (SIGNOFF PASS, 30 checks) and the
   partition after the edge-lag ECO (`fbg_fiber_eco`, SIGNOFF PASS, 31
   checks).
 - Not signed off: the top `fbg_top`, SIGNOFF OPEN with 27 checks passed. It
   meets setup and hold at every corner and passes DRC, LVS, IR drop,
   equivalence, gate-level simulation, the bench, its coverage and mutants.
-  Open, each with its row in `signoff/pending`: slew and capacitance of long
+  Open, each under a row in `signoff/pending`: slew and capacitance of long
   nets at the slow corner, clock-pin slew at the typical corner and one
-  antenna net.
+  antenna net (the antenna rows have since been removed, since top-18 has no
+  antenna miss).
 - Not signed off: the assembly with the ECO partition (`fbg_top_eco`),
   SIGNOFF OPEN with 27 checks passed: the top's own open items, and the
   frozen check, which the sign-off command cannot run on an unchanged top
