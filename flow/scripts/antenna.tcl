@@ -38,6 +38,21 @@ proc restore_antenna_limits { saved } {
   }
 }
 
+# The factor on the antenna limits that the margin (in percent) in the
+# setting MARGIN_SETTING asks for, 1.0 where it is not set
+proc antenna_limit_factor { margin_setting } {
+  if { ![info exists ::env($margin_setting)] } { return 1.0 }
+  return [expr { 1.0 - $::env($margin_setting) / 100.0 }]
+}
+
+# repair_antennas with ARGS against the tech's limits scaled by FACTOR,
+# which are restored after it
+proc repair_antennas_scaled { factor args } {
+  set saved [scale_antenna_limits $factor]
+  repair_antennas $::env(ANTENNA_DIODE) {*}$args
+  restore_antenna_limits $saved
+}
+
 # Add diodes where the routed wires break the antenna ratios, and route
 # again, until a round adds no diode or ANTENNA_ROUTE_ROUNDS have run.
 # With ANTENNA_STRICT_MARGIN, a round judges the nets against limits that
@@ -48,16 +63,11 @@ proc restore_antenna_limits { saved } {
 # only sets how far below the limit its diodes bring a net; it finds the
 # same nets. Returns the number of rounds.
 proc repair_routed_antennas { route_args } {
-  set factor 1.0
-  if { [info exists ::env(ANTENNA_STRICT_MARGIN)] } {
-    set factor [expr { 1.0 - $::env(ANTENNA_STRICT_MARGIN) / 100.0 }]
-  }
+  set factor [antenna_limit_factor ANTENNA_STRICT_MARGIN]
   set rounds 0
   while { $rounds < $::env(ANTENNA_ROUTE_ROUNDS) } {
     set before [diode_count]
-    set saved [scale_antenna_limits $factor]
-    repair_antennas $::env(ANTENNA_DIODE) -ratio_margin $::env(ANTENNA_MARGIN)
-    restore_antenna_limits $saved
+    repair_antennas_scaled $factor -ratio_margin $::env(ANTENNA_MARGIN)
     set added [expr { [diode_count] - $before }]
     puts [format "antenna round %d: %d diodes against limits scaled by %.2f" [expr { $rounds + 1 }] $added $factor]
     if { $added == 0 } { break }

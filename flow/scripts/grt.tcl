@@ -278,13 +278,8 @@ if { [info exists ::env(FINAL_SLEW_MARGIN)] } {
 # in before detailed routing: trial top-20 added 628 diodes after its first
 # detailed route and 139 after its second, each round a full detailed route.
 source $::env(FLOW_DIR)/scripts/antenna.tcl
-set saved_limits {}
-if { [info exists ::env(ANTENNA_GRT_STRICT_MARGIN)] } {
-  set saved_limits [scale_antenna_limits [expr { 1.0 - $::env(ANTENNA_GRT_STRICT_MARGIN) / 100.0 }]]
-}
-repair_antennas $::env(ANTENNA_DIODE) -iterations $::env(ANTENNA_ITERATIONS) \
-  -ratio_margin $::env(ANTENNA_MARGIN)
-restore_antenna_limits $saved_limits
+repair_antennas_scaled [antenna_limit_factor ANTENNA_GRT_STRICT_MARGIN] \
+  -iterations $::env(ANTENNA_ITERATIONS) -ratio_margin $::env(ANTENNA_MARGIN)
 global_connect
 
 check_placement -verbose
