@@ -136,6 +136,34 @@ if { [info exists ::env(BIST_SDC)] } {
 # between it and its loads' centre as a repeater, and clock nets are left to
 # the tree (top-18: a sg13g2_buf_16 drove u_csr/place16248/A through about
 # 4 mm of wire, 3.38 ns against 2.51 ns).
+# A point on a hard blockage (a partition or an SRAM with its keep-out) moved
+# just past the blockage's nearest edge, where rows stand: halfway between a
+# driver in one spine and its load in the other lies on a partition, and the
+# placer cannot legalize a buffer there (trial top-23: DPL-0036, and then
+# EST-0104 at the next buffer insertion)
+proc off_blockages { x y } {
+  set block [ord::get_db_block]
+  set step [expr { 2 * [$block getDbUnitsPerMicron] }]
+  foreach blockage [$block getBlockages] {
+    if { [$blockage isSoft] } { continue }
+    set box [$blockage getBBox]
+    if { $x <= [$box xMin] || $x >= [$box xMax] || $y <= [$box yMin] || $y >= [$box yMax] } { continue }
+    set choices [list \
+      [list [expr { $x - [$box xMin] }] [expr { [$box xMin] - $step }] $y] \
+      [list [expr { [$box xMax] - $x }] [expr { [$box xMax] + $step }] $y] \
+      [list [expr { $y - [$box yMin] }] $x [expr { [$box yMin] - $step }]] \
+      [list [expr { [$box yMax] - $y }] $x [expr { [$box yMax] + $step }]]]
+    set core [$block getCoreArea]
+    foreach choice [lsort -real -index 0 $choices] {
+      lassign $choice distance new_x new_y
+      if { $new_x > [$core xMin] && $new_x < [$core xMax] && $new_y > [$core yMin] && $new_y < [$core yMax] } {
+        return [list $new_x $new_y]
+      }
+    }
+  }
+  return [list $x $y]
+}
+
 proc relieve_stuck_drivers {} {
   set ::stuck_drivers {}
   if { [info exists ::env(REPAIR_HELD_NETS)] } {
@@ -167,6 +195,7 @@ proc relieve_stuck_drivers {} {
       set x [expr { ($x + $load_x / [llength $pins]) / 2.0 }]
       set y [expr { ($y + $load_y / [llength $pins]) / 2.0 }]
       set kind "halfway to its loads"
+      lassign [off_blockages $x $y] x y
     }
     puts "relieve $name ([[$inst getMaster] getName]): [llength $pins] loads, buffer $kind"
     insert_buffer -buffer_cell $::env(RELIEF_BUF) -net [get_nets -of_objects [lindex $pins 0]] -load_pins $pins \
