@@ -80,7 +80,7 @@ $(BUILD)/pdn.odb: $(BUILD)/scan.odb $(FLOW_DIR)/$(LEVEL)/pdn.tcl $(COMMON)
 $(BUILD)/place.odb: $(BUILD)/pdn.odb $(SCRIPTS)/place.tcl $(SCRIPTS)/stitch.tcl $(COMMON)
 	$(call stage,$(SCRIPTS)/place.tcl,place)
 
-$(BUILD)/resize.odb: $(BUILD)/place.odb $(SCRIPTS)/resize.tcl $(COMMON)
+$(BUILD)/resize.odb: $(BUILD)/place.odb $(SCRIPTS)/resize.tcl $(SCRIPTS)/crossing.tcl $(COMMON)
 	$(call stage,$(SCRIPTS)/resize.tcl,resize)
 
 $(BUILD)/spares.odb: $(BUILD)/resize.odb $(SCRIPTS)/spares.tcl $(COMMON)
@@ -105,7 +105,7 @@ CTS_SCRIPT ?= $(SCRIPTS)/cts.tcl
 $(BUILD)/cts.odb: $(BUILD)/placed.odb $(CTS_SCRIPT) $(CTS_DEPENDS) $(SCRIPTS)/clock_tree.tcl $(COMMON)
 	$(call stage,$(CTS_SCRIPT),cts)
 
-$(BUILD)/grt.odb: $(BUILD)/cts.odb $(SCRIPTS)/grt.tcl $(SCRIPTS)/antenna.tcl $(COMMON)
+$(BUILD)/grt.odb: $(BUILD)/cts.odb $(SCRIPTS)/grt.tcl $(SCRIPTS)/antenna.tcl $(SCRIPTS)/crossing.tcl $(COMMON)
 	$(call stage,$(SCRIPTS)/grt.tcl,grt)
 
 $(BUILD)/route.odb: $(BUILD)/grt.odb $(SCRIPTS)/route.tcl $(SCRIPTS)/antenna.tcl $(COMMON)

@@ -89,6 +89,12 @@ export PDN_TM2_STRAP_SPACING = 37.8
 # Placement
 export DETAIL_PLACE_MAX_DISPLACEMENT = 200
 export PLACE_DENSITY = 0.55
+# Each net between the west and the east spine gets a repeater, fixed in a
+# window of the channel blockage at the crossing of the channels, after the
+# first legalization and after each repair at global route (crossing.tcl;
+# trial top-29: no slew miss between the spines at the routed ECO's start,
+# where top-23 read 3.27 ns on one)
+export CROSSING_REPEATER = sg13g2_buf_8
 export HOLD_SLACK_MARGIN = 0.05
 export SETUP_SLACK_MARGIN = 0.0
 

@@ -227,6 +227,7 @@ if { $overflow eq "" } {
 # sg13g2_buf_16 and about 4 mm of wire from the east spine to the west).
 # Trial top-20 set 1,200 um and was stopped: the repair's first pass ran 25
 # minutes on one thread over 29,919 nets without ending.
+source $::env(FLOW_DIR)/scripts/crossing.tcl
 proc repair_electrical { slew_margin cap_margin } {
   if { [info exists ::env(REPAIR_HELD_NETS)] } {
     unset_case_analysis [get_ports $::env(HELD_PORTS)]
@@ -237,6 +238,9 @@ proc repair_electrical { slew_margin cap_margin } {
     set wire_args [list -max_wire_length $::env(REPAIR_MAX_WIRE_UM)]
   }
   repair_design -slew_margin $slew_margin -cap_margin $cap_margin {*}$wire_args
+  if { [info exists ::env(CROSSING_REPEATER)] } {
+    insert_crossing_repeaters $::env(CROSSING_REPEATER) crossing_grt
+  }
   global_connect
   read_sdc $::env(SDC_FILE)
 }

@@ -9,10 +9,18 @@ buffer_ports
 repair_design
 global_connect
 
+# Repeaters at the crossing of the channels (crossing.tcl)
+source $::env(FLOW_DIR)/scripts/crossing.tcl
+
 # Legalize, then repair setup and legalize again
 set displacement $::env(DETAIL_PLACE_MAX_DISPLACEMENT)
 evict_blocked_cells
 detailed_placement -max_displacement $displacement
+# Repeaters at the channels' crossing, judged on the legal placement
+if { [info exists ::env(CROSSING_REPEATER)] } {
+  insert_crossing_repeaters $::env(CROSSING_REPEATER)
+  global_connect
+}
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -sequence "unbuffer,sizeup,swap,buffer,clone,split"
 global_connect
