@@ -118,3 +118,19 @@ top-21,fbg_top,grt,-0.595,-0.91,-0.144,0 grt,29309,561571,13.5,top-20's fixes on
 top-22,fbg_top,grt,0.069,0.00,0.000,0 grt,27782,526423,12.6,top-20 with the global-route antenna repair against limits lowered 20%; no antenna violation left at global route
 top-22,fbg_top,route,,,,,,,,first detailed route at 2 Metal2 shorts after 18 passes when the records were committed
 top-18,fbg_top,signoff,0.320,,0.094,,,,,signoff run on the final database: SIGNOFF FAIL 23 passed; open clocks and electrical (9 slew 3 capacitance; 251 ps typical clock slew); failed antenna (row without a miss) drc (KLayout killed) lvs levels record (trial folder)
+top-23,fbg_top,route,0.162,0.00,-0.189,0 drt,28320,529351,12.7,3ab020b from top-22's global route; first detailed route 86 min (2 Metal2 shorts through 27 passes); antenna rounds 397 110 31 diodes at limits lowered 20%; stage 2 h 9 min
+top-23,fbg_top,eco,,,,,,,,first run stopped: relief buffer halfway on u_fiber3 (DPL-0036 then EST-0104); rerun with 2c7b076
+top-24,fbg_top,route,,,,,,,,top-23 with the routed antenna margin at 0 on 6 threads; first passes equal top-23's; stopped after 20 min
+top-25,fbg_top,resize,0.575,0.00,-0.684,5262,22862,444869,10.7,repair_design -max_wire_length 1500 after placement: 857 long wires 1625 buffers (688 without)
+top-25,fbg_top,cts,0.768,0.00,0.048,,25721,510449,12.3,
+top-25,fbg_top,grt,-1.404,,-0.138,1522,,,,first global route; TopMetal2 822 TopMetal1 420; stopped in repair after 40 min on one thread
+top-26,fbg_top,resize,0.575,0.00,-0.684,4701,22165,428429,10.3,max wire length 2500: 533 long wires 928 buffers
+top-26,fbg_top,cts,0.690,0.00,0.048,,25104,495698,11.9,
+top-26,fbg_top,grt,-1.209,,-0.240,1077,,,,first global route; TopMetal2 820; stopped
+top-27,fbg_top,resize,0.575,0.00,-0.684,1407,21981,424089,10.2,56 crossing repeaters at (1905.3 1959.1); legalization moved them to the east spine
+top-27,fbg_top,cts,0.438,0.00,0.048,,24933,491837,11.8,
+top-27,fbg_top,grt,0.083,0.00,-0.026,0 grt,27794,526873,12.7,
+top-27,fbg_top,route,-0.028,-0.06,-0.130,0 drt,28140,528756,12.7,routed antenna margin 0: 281 47 18 diodes; 68 min; u_csr/place16251/A 4.03 ns at the ECO's start; stopped in the ECO
+top-29,fbg_top,resize,0.575,0.00,-0.684,1076,21979,424042,10.2,54 crossing repeaters fixed in a window cut out of the channel blockage
+top-29,fbg_top,cts,0.648,0.00,0.048,,24891,490674,11.8,
+top-29,fbg_top,grt,0.046,0.00,0.046,0 grt,27715,524467,12.6,8 slew misses on the estimate (top-22 20); 5 fanout misses from grt diodes (25 diodes on one net)

@@ -183,3 +183,150 @@ layout check misses on a Metal5 segment of ``u_result_collect/net19186``
 at u_fiber1's north-east corner (1882.46, 1938.30), inside the open strip
 that top-20's obstructions cover. Its clock check is in
 runs/fbg_top_clock_trunk.rst.
+
+Top-18's DRC: the cause of the killed run
+-----------------------------------------
+
+The GDS that sign-off checked in top-18's run (its ``drc/checked.gds``)
+holds 259 cells, among them the SRAMs' bit cells and the partition's own
+cells; release 1.0's holds 52 (the top and its standard cells). With no
+sign-off run of the partition in the trial's folder, the command kept the
+partitions' and SRAMs' contents in the layout that it checked. Its
+``extra4`` deck (the latch-up rules LU.c and LU.c1), run alone on that GDS
+with a log, passed 33 GB of resident memory within ten minutes and was
+stopped; on release 1.0's GDS the same deck peaked at 2.3 GB. The kill was
+the machine's out-of-memory killer (34 GB resident, kernel log), not a fault
+of the layout. A trial's folder therefore gets the partition's sign-off run
+beside the top's, as ``make signoff`` leaves it.
+
+The frozen check, tried again
+-----------------------------
+
+``signoff run signoff/fbg_top_eco.toml --only frozen`` on release 1.0's
+assembly (signoff 1.6d, 2026-12-26, 14:27 UTC) again refused the start
+database ("frozen.start is the final layout itself"); the item stays open
+under its 'tool:' row.
+
+Top: trial top-23, the last configuration through the flow
+-----------------------------------------------------------
+
+Top-23 is ``3ab020b``'s detailed route from top-22's global route (the same
+stages, whose scripts read the same; fiber-12's views), on 8 threads. Its
+first detailed route held the same 2 Metal2 shorts in the east spine's
+dense ``u_result_collect`` logic through 27 passes and ended clean after
+86 minutes; the antenna rounds, against limits lowered 20%, added 397, 110
+and 31 diodes, each followed by a detailed route (10 to 25 minutes). The
+route stage took 2 hours 9 minutes and ended with 0 violations, setup
++0.162 ns and hold -0.189 ns on the extracted routes, 28,320 cells.
+
+At the start of the routed ECO (sign-off's RC, slow corner) 6 pins were over
+the slew limit, worst ``u_csr/place16248/A`` at 3.27 ns, a net between the
+spines, and 20 drivers over 600 fF. The ECO then stopped: the relief buffer
+for ``u_csr/wire19329`` (a sg13g2_buf_16), halfway to its load, lay on
+``u_fiber3``; the placer could not legalize it (DPL-0036) and the next
+buffer insertion failed (EST-0104). ``2c7b076`` moves such a point past the
+nearest edge of the blockage under it, and the ECO was run again from the
+routed database: 25 drivers sized, 219 hold buffers, 103 more against the
+0.25 ns BIST margin (4,436 BIST endpoints under it), the relief buffer, 7
+slew buffers at SRAM inputs, then a reroute of the changed nets that began
+at 61,562 violations.
+
+Top-24 ran the same detailed route with the routed antenna margin at 0, on
+6 threads, to learn whether the margin at global route alone clears the
+strict check. Its first passes equalled top-23's figure for figure (22,168,
+7,139, 6,094, 431 violations), so the router gives the same result at 6
+and at 8 threads; it was stopped after 20 minutes to free its cores, and
+the question went to top-27.
+
+Top: long nets between the spines, trials top-25 to top-29
+----------------------------------------------------------
+
+Cause, read from top-18's final database: of the 9 slew misses at the slow
+corner, 4 lie on nets between the west and the east half of the die that
+have no pin in the band, such as ``u_csr/net19336`` from a sg13g2_buf_16 at
+(3661.4, 1527.1) in the east spine to ``u_csr/place16248`` at (229.4,
+1069.7) in the west spine. Such a net runs through the 40 um channel
+between the partitions' rows, about 3.3 mm, with a buffer at each end only.
+Repair's buffers for it lie on its Steiner tree, over the partitions, and
+moving them to the nearest edge of the flow's hard blockage, which covers
+the partitions and their channels, puts them back in a spine. The channels
+have rows (nine across the die between the partitions' rows) but no cell
+may stand in them. Two of the other misses lie on the partitions'
+``cfg_addr[5]`` (``net19317``), from a sg13g2_buf_16 in the middle of the
+band to diodes at the foot of the east spine, about 4.8 mm, and three on
+the net of a sg13g2_a21oi_1 that drives a gate and a diode 700 um away in
+the east spine.
+
+The trials start from top-22's placed database, so timing repair after
+placement and every later stage are their own; fiber-12's views.
+
+==========  ================================================  =================  ============================  ==============================
+Trial       Change                                            Cells, area        First global route            Outcome
+                                                              after repair       (overflow, setup)
+==========  ================================================  =================  ============================  ==============================
+top-20/22   none                                              21,925, 422,768    0, -0.238 ns                  grt +0.069 / +0.000 ns
+top-25      ``repair_design -max_wire_length 1500`` after     22,862, 444,869    1,522, -1.404 ns              stopped in repair
+            placement
+top-26      the same at 2,500 um                              22,165, 428,429    1,077, -1.209 ns              stopped
+top-27      a repeater for each net between the halves at     21,981, 424,089    0, -0.190 ns                  the repeaters landed in the
+            the channels' crossing (56)                                                                        east spine; stopped in the ECO
+top-29      the same, placed in a window cut out of the       21,979, 424,042    0, -0.190 ns                  route +0.335 / -0.135 ns; no
+            blockage over the channels' rows                                                                   miss between the spines
+==========  ================================================  =================  ============================  ==============================
+
+With a wire bound, repair took 16 to 21 s (857 long wires and 1,625 buffers
+in all at 1,500 um; 533 and 928 at 2,500 um, against 688 buffers without),
+but it puts its repeaters on the Steiner trees, over the partitions, and
+moving them to the blockage's edges left clusters and long segments: the
+first global route overflowed on TopMetal1 and TopMetal2 in the band's gap
+under the SRAMs (820 of 1,077 on TopMetal2 at 2,500 um) and setup fell by
+about a nanosecond. Top-25's repair of that ran for over 40 minutes on one
+thread. Both were stopped.
+
+Top-27 inserted one sg13g2_buf_8 for each net between the halves without a
+pin in the band, at the crossing of the column and the row channel, (1905.3,
+1959.1), driving its loads in the other half. The crossing lies under the
+flow's blockage, so legalization moved all 56 repeaters to the east spine's
+edge at about (3560, 1960), where they split nothing: at the start of its
+routed ECO, ``u_csr/place16251/A`` read 4.03 ns on a net that the repair at
+global route had made anew from the east spine to the west spine. Its route
+stage took 68 minutes with the routed antenna margin at 0 (281, 47 and 18
+diodes against the kit's limits) and ended at setup -0.028 ns and hold
+-0.130 ns. It was stopped in its routed ECO's reroute to free cores.
+
+Top-29 (``flow/scripts/crossing.tcl``, the setting ``CROSSING_REPEATER``)
+cuts a window of 500 um by 30 um out of that blockage over the channel's
+rows at the crossing, places each repeater on a row site there and fixes
+it, runs after the first legalization and again after each repair at global
+route, and leaves pins within 500 um of the crossing alone, so that no
+repeater gets another. It placed 54 repeaters; the repairs at global route
+added none. Global route ended at setup +0.046 ns and hold +0.046 ns with
+no overflow, and 8 slew misses on its estimate (top-22: 20), worst
+``_4215_/B`` at 3.52 ns; it also shows 5 fanout misses that top-22 did not
+have, worst ``u_result_collect/place15655/X`` with 31 loads, 25 of them
+diodes from the global route's antenna repair against the lowered limits
+(``place15025/X``: 16 diodes of 24 loads); the repair at global route runs
+before that antenna step, and nothing repairs fanout after it.
+
+Top-29 then routed with the routed antenna margin at 0 (317, 47 and 7
+diodes) in 65 minutes on 6 threads, with 0 violations, setup +0.335 ns and
+hold -0.135 ns on the extracted routes (top-23: +0.162 and -0.189 ns). At
+the start of its routed ECO (sign-off's RC, slow corner) no slew miss lies
+on a net between the spines. Ten pins miss, worst ``place12928/A`` at
+3.29 ns behind a sg13g2_o21ai_1 620 um away in the band; the others are on
+nets from the middle of the band to the foot of a spine, such as
+``mbist_en[3]`` from a sg13g2_buf_8 at (2149.0, 3916.1) to ``u_fiber1``'s
+pin and diode at the foot of the west spine (about 4.9 mm, 2.96 ns), and on
+band logic that drives the east spine. Top-23, without the repeaters, had 6
+at the same point, worst the net between the spines at 3.27 ns. The routed
+ECOs of top-23 and top-29 were still running when these records were
+committed (top-23's reroute at 634 violations after 1 hour 40 minutes), so
+neither trial has a final database, a sign-off run or its own checks, and
+the strict antenna question for the routed margin at 0 stays open.
+
+The last commit sets ``CROSSING_REPEATER = sg13g2_buf_8`` for the top, with
+the routed antenna margin kept at 20%. The nets from the middle of the band
+to the foot of a spine are the next class: their routes run down a spine,
+where rows stand, but repair's buffers for them are placed over the
+partitions and pushed back to the band or the spine's edge.
+

@@ -36,19 +36,34 @@ run` gives SIGNOFF PASS, 30 checks, setup +1.191 ns, hold +0.065 ns); its
 abstract carries the gate area behind each input pin; the top takes the
 clock trunk, routing obstructions over the partitions' open edge strips,
 antenna repair against limits lowered 20% at global and detailed route, a
-0.25 ns BIST hold margin and a relief buffer in the routed ECO. The top with
-all of these has not been routed to its end: trial top-20 hung in its third
-detailed route, and trial top-22, which adds the antenna repair at global
-route, ended global route at setup +0.069 ns and hold +0.000 ns and was
-still in its first detailed route at this commit, with 2 Metal2 shorts left
-after 18 passes. The sign-off command was run on trial top-18 (the trunk
-alone) after the release run: SIGNOFF FAIL with 23 checks passed, slack and
-gate-level simulation among them; open on 9 slew and 3 capacitance misses
-at the slow corner (21 and 22 in the release) and 251 ps of typical
-clock-pin slew (277 ps); failed on antenna (its pending row had no miss
-left), on DRC (KLayout killed after 7,557 s, no result), on LVS and levels
-for want of the partition's own run in the trial's folder, and on record
-(its figures differ from the release's).
+0.25 ns BIST hold margin and a relief buffer in the routed ECO, and a
+repeater fixed at the crossing of the channels for each net between the
+west and the east spine (`CROSSING_REPEATER`, flow/scripts/crossing.tcl).
+Trial top-29 took the repeaters through detailed routing (with the routed
+antenna margin at 0, which the configuration keeps at 20%): no slew miss
+between the spines at the start of its routed ECO, and 10 on nets from the
+band to the spines' feet and inside the band (worst 3.29 ns; top-23 without
+them: 6, worst the net between the spines at 3.27 ns).
+
+Trial top-23 took that top (without the crossing repeaters) through
+detailed routing for the first time: 2 hours 9 minutes, 0 violations after
+three antenna rounds (397, 110 and 31 diodes), setup +0.162 ns and hold
+-0.189 ns on the extracted routes. Its routed ECO first stopped on a relief
+buffer that lay on a partition (fixed by `2c7b076`); run again, its reroute
+of the changed nets began at 61,562 violations and was at 634 after 1 hour
+40 minutes of the ECO when this was committed. No top with this
+configuration has a final database, a sign-off run or its own checks yet. At this pace one `make signoff` of the last commit would take
+well over six hours (release 1.0: 298 minutes).
+
+The sign-off command was run on trial top-18 (the trunk alone) after the
+release run: SIGNOFF FAIL with 23 checks passed, slack and gate-level
+simulation among them; open on 9 slew and 3 capacitance misses at the slow
+corner (21 and 22 in the release) and 251 ps of typical clock-pin slew
+(277 ps); failed on antenna (its pending row had no miss left), on DRC, on
+LVS and levels, and on record (its figures differ from the release's). The
+DRC and LVS failures come from the trial's folder, which held no sign-off
+run of the partition: the command then kept the partitions' and SRAMs'
+contents in the GDS it checked, and KLayout ran out of memory (34 GB).
 
 Release 1.0's results:
 
@@ -169,15 +184,25 @@ those:
   214.5) and 92 in the top (worst 338.4), on SRAM inputs, hold buffers and a
   partition input that the router's check read under 200. The partition's
   flow at the last commit removes every marker (fiber-13). The top's flow
-  at the last commit has not been checked.
+  at the last commit has not been checked: no finished top has been built
+  with it. The repair at global route against the lowered limits put 25
+  diodes on one net in trial top-29, a fanout miss that nothing repairs
+  after it.
 - Layout check: release 1.0 and top-18 each have one top-level wire in the
   5.2 um strip at a partition's channel edge that its abstract leaves open.
   The last commit obstructs those strips; no finished top has been checked
   with them.
 - Long nets: the remaining slew and capacitance misses (9 and 3 pins in
-  top-18) are on long nets and a flop output; the relief buffer halfway
-  along a largest buffer's net (the last commit) has not run on a finished
+  top-18) are on long nets and a flop output. Four of the nine slew misses
+  are nets between the west and the east spine through the channel between
+  the partitions' rows, where the flow's blockage let no repeater stand
+  (runs/trials_after_release.rst, trials top-25 to top-29). The relief
+  buffer halfway along a largest buffer's net has not run on a finished
   layout.
+- Run time: the top's detailed route with the antenna rounds took 2 hours 9
+  minutes in top-23, each round a full detailed route, and the routed ECO's
+  reroute more than an hour; the first detailed route spent 86 minutes on 2
+  Metal2 shorts in the dense logic of the east spine.
 - Mutant survivors: in fbg_fiber `acc_engine` lines 155 and 186; at the top
   survivor 18 (the partition's BIST address bit 7, which no test can see
   since BIST contents are cleared before functional use) and five that are
