@@ -33,8 +33,9 @@ proc open_crossing_window { wx0 wy0 wx1 wy1 } {
     odb::dbBlockage_create $block $wx1 $by0 $bx1 $by1
     odb::dbBlockage_create $block $wx0 $by0 $wx1 $wy0
     odb::dbBlockage_create $block $wx0 $wy1 $wx1 $by1
+    set dbu [double [$block getDbUnitsPerMicron]]
     puts [format "crossing window (%.1f %.1f) to (%.1f %.1f) cut out of the blockage" \
-      [expr { $wx0 / 1000.0 }] [expr { $wy0 / 1000.0 }] [expr { $wx1 / 1000.0 }] [expr { $wy1 / 1000.0 }]]
+      [expr { $wx0 / $dbu }] [expr { $wy0 / $dbu }] [expr { $wx1 / $dbu }] [expr { $wy1 / $dbu }]]
     return
   }
 }
@@ -45,9 +46,8 @@ proc open_crossing_window { wx0 wy0 wx1 wy1 } {
 # sg13g2_buf_16 and a site apart, so that a repeater sized up still fits.
 proc next_crossing_slot { x lower_top upper_bottom cell } {
   set block [ord::get_db_block]
-  set db [ord::get_db]
-  set wide [[$db findMaster sg13g2_buf_16] getWidth]
   if { ![info exists ::crossing_slots] } {
+    set wide [[[ord::get_db] findMaster sg13g2_buf_16] getWidth]
     set dbu [$block getDbUnitsPerMicron]
     set halo [expr { round($::env(PARTITION_HALO) * $dbu) }]
     set wx0 [expr { $x - round($::crossing_window_um * $dbu) }]
@@ -64,7 +64,7 @@ proc next_crossing_slot { x lower_top upper_bottom cell } {
       }
     }
     if { $rows eq {} } {
-      error "crossing repeaters: no row in the channel at x [expr { $x / 1000.0 }]"
+      error "crossing repeaters: no row in the channel at x [expr { $x / double($dbu) }]"
     }
     set taken {}
     foreach inst [$block getInsts] {
@@ -129,6 +129,8 @@ proc insert_crossing_repeaters { cell { tag crossing } } {
   set lower_top [tcl::mathfunc::max {*}$lower]
   set upper_bottom [tcl::mathfunc::min {*}$upper]
   set dbu [$block getDbUnitsPerMicron]
+  # Pins near the crossing, such as an earlier repeater's, stay on their net
+  set reach [expr { $::crossing_reach_um * $dbu }]
   set count 0
   foreach net [$block getNets] {
     if { [$net isSpecial] || [$net getSigType] ne "SIGNAL" || [$net getBTerms] ne {} } { continue }
@@ -148,8 +150,6 @@ proc insert_crossing_repeaters { cell { tag crossing } } {
       }
     }
     if { $in_band || $driver eq "" } { continue }
-    # Pins near the crossing, such as an earlier repeater's, stay on their net
-    set reach [expr { $::crossing_reach_um * $dbu }]
     if { abs([lindex $driver 1] - $x) < $reach } { continue }
     set driver_west [expr { [lindex $driver 1] < $x }]
     set pins {}

@@ -128,14 +128,6 @@ if { [info exists ::env(BIST_SDC)] } {
   read_sdc $::env(SDC_FILE)
 }
 
-# A driver that has no larger size, a hold repair's delay cell or the
-# largest flop, gets a RELIEF_BUF beside it that drives its loads,
-# when its net still breaks a slew or capacitance limit (top-16: a delay cell
-# on mbist_din[47] drove two buffers 1,500 um apart with 464 fF). Where the
-# driver is already the largest buffer or inverter, the relief stands halfway
-# between it and its loads' centre as a repeater, and clock nets are left to
-# the tree (top-18: a sg13g2_buf_16 drove u_csr/place16248/A through about
-# 4 mm of wire, 3.38 ns against 2.51 ns).
 # A point on a hard blockage (a partition or an SRAM with its keep-out) moved
 # just past the blockage's nearest edge, where rows stand: halfway between a
 # driver in one spine and its load in the other lies on a partition, and the
@@ -164,6 +156,14 @@ proc off_blockages { x y } {
   return [list $x $y]
 }
 
+# A driver that has no larger size, a hold repair's delay cell or the
+# largest flop, gets a RELIEF_BUF beside it that drives its loads,
+# when its net still breaks a slew or capacitance limit (top-16: a delay cell
+# on mbist_din[47] drove two buffers 1,500 um apart with 464 fF). Where the
+# driver is already the largest buffer or inverter, the relief stands halfway
+# between it and its loads' centre as a repeater, and clock nets are left to
+# the tree (top-18: a sg13g2_buf_16 drove u_csr/place16248/A through about
+# 4 mm of wire, 3.38 ns against 2.51 ns).
 proc relieve_stuck_drivers {} {
   set ::stuck_drivers {}
   if { [info exists ::env(REPAIR_HELD_NETS)] } {

@@ -218,6 +218,9 @@ if { $overflow eq "" } {
   error "no overflow figure in the global router's report"
 }
 
+# Repeaters at the crossing of the channels
+source $::env(FLOW_DIR)/scripts/crossing.tcl
+
 # Repair slew and capacitance with the routes' parasitics. Where
 # REPAIR_HELD_NETS is set, the ports that case analysis holds are released
 # for it, since sign-off judges the slew on their nets too. REPAIR_MAX_WIRE_UM
@@ -227,7 +230,6 @@ if { $overflow eq "" } {
 # sg13g2_buf_16 and about 4 mm of wire from the east spine to the west).
 # Trial top-20 set 1,200 um and was stopped: the repair's first pass ran 25
 # minutes on one thread over 29,919 nets without ending.
-source $::env(FLOW_DIR)/scripts/crossing.tcl
 proc repair_electrical { slew_margin cap_margin } {
   if { [info exists ::env(REPAIR_HELD_NETS)] } {
     unset_case_analysis [get_ports $::env(HELD_PORTS)]
