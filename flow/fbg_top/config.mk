@@ -154,11 +154,14 @@ export PARTITION_DIODES = 1
 export PARTITION_OUTPUT_BUFFER = sg13g2_buf_8
 export ANTENNA_ITERATIONS = 5
 export ANTENNA_MARGIN = 10
-# On the routed wires, diodes also go on nets within 20% of the ratios: the
+# The global routes are judged against ratios 20% under the limits, since the
 # router's check read 196.8 to 198.9 on nets that the kit's deck, counting the
-# drawn gates, put over 200 (release 1.0)
-export ANTENNA_STRICT_MARGIN = 20
-# and the global routes too, so that most diodes go in before detailed routing
+# drawn gates, put over 200 (release 1.0), and most diodes then go in before
+# detailed routing. The routed wires are judged against the limits, and the
+# strict check of the GDS judges the result: top-23 with 20% there too took
+# 2 h 9 min to route (rounds of 397, 110 and 31 diodes), top-29 with 0 took
+# 65 min (317, 47 and 7).
+export ANTENNA_STRICT_MARGIN = 0
 export ANTENNA_GRT_STRICT_MARGIN = 20
 # The diodes load the long nets between the partitions and the band past the
 # slew limit, so slew and capacitance are repaired again after them with a
@@ -188,10 +191,14 @@ export ECO_SETUP_MARGIN = 0.20
 # Hold is repaired with a margin that the reroute of the repaired nets leaves
 # standing: top-14's reroute took 0.05 ns down to -0.0003 ns
 export ECO_HOLD_MARGIN = 0.10
-# The BIST paths' hold gets a wider margin: the reroute took release 1.0's
-# from +0.100 ns to -0.043 ns at the fast corner, and their setup slack is
-# over 35 ns
-export ECO_BIST_HOLD_MARGIN = 0.25
+# The BIST run's hold is repaired with the same margin. At 0.25 ns (trial
+# top-29) the repair put about 3,160 delay cells on ordinary paths, since the
+# BIST constraints time every register, and their reroute moved the hold
+# that the margin was meant to keep (release 1.0: +0.100 ns to -0.043 ns)
+export ECO_BIST_HOLD_MARGIN = 0.10
+# Cells that the ECO leaves alone stay in place, so that only the changed
+# cells' nets are routed again (top-29: 12,801 nets rerouted)
+export ECO_HOLD_UNCHANGED = 1
 # A driver without a larger size, such as a hold repair's delay cell, whose
 # net still breaks slew or capacitance gets this buffer beside it for its
 # loads (release 1.0: hold20543/X at 463.9 fF against 300 fF)

@@ -18,6 +18,18 @@ report_checks -path_delay min -corner fast -group_path_count 5 -format end -digi
 
 source $::env(FLOW_DIR)/scripts/reroute.tcl
 set before [net_pins]
+set placed_before [placement_snapshot]
+
+# Legalize the ECO's cells. With ECO_HOLD_UNCHANGED the cells that it leaves
+# alone stay where they are, and only the nets of the changed cells are
+# routed again.
+proc eco_legalize {} {
+  if { [info exists ::env(ECO_HOLD_UNCHANGED)] && $::env(ECO_HOLD_UNCHANGED) } {
+    legalize_changed $::placed_before
+  } else {
+    legalize
+  }
+}
 
 # The next drive strength of a cell's family, or nothing
 proc next_size { inst } {
@@ -37,13 +49,14 @@ proc next_size { inst } {
 }
 
 # The instance that drives the net of a pin named inst/pin, unless a port or
-# a block drives it
+# a block drives it. The timer's reports give names with plain brackets,
+# which the database escapes, so the pin is found through the timer (trial
+# top-29: the drivers in g_gate[3] and u_result_collect/peak_q[12] were never
+# sized for their capacitance misses).
 proc pin_driver { name } {
-  set block [ord::get_db_block]
-  set split [string last / $name]
-  set inst [$block findInst [string range $name 0 [expr { $split - 1 }]]]
-  if { $inst eq "NULL" } { return "" }
-  set iterm [$inst findITerm [string range $name [expr { $split + 1 }] end]]
+  set pin [get_pins -quiet $name]
+  if { $pin eq "" } { return "" }
+  set iterm [sta::sta_to_db_pin $pin]
   if { $iterm eq "NULL" || [$iterm getNet] eq "NULL" } { return "" }
   set driver [[$iterm getNet] getFirstOutput]
   if { $driver eq "NULL" || [[[$driver getInst] getMaster] isBlock] } { return "" }
@@ -156,12 +169,46 @@ proc off_blockages { x y } {
   return [list $x $y]
 }
 
+# Whether a point lies on a hard blockage
+proc on_blockage { x y } {
+  foreach blockage [[ord::get_db_block] getBlockages] {
+    if { [$blockage isSoft] } { continue }
+    set box [$blockage getBBox]
+    if { $x > [$box xMin] && $x < [$box xMax] && $y > [$box yMin] && $y < [$box yMax] } {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Halfway along an L-shaped route from (x0 y0) to (x1 y1) whose bend stands
+# off the hard blockages, as the router runs a net from the band down a
+# spine. The straight midpoint of such a net lies on a partition, and moved
+# past the partition's nearest edge it landed beside the channels' window,
+# where legalization took the relief 1,409 um away (trial top-30).
+proc route_midpoint { x0 y0 x1 y1 } {
+  foreach bend [list [list $x1 $y0] [list $x0 $y1]] {
+    lassign $bend bx by
+    if { [on_blockage $bx $by] } { continue }
+    set first [expr { abs($bx - $x0) + abs($by - $y0) }]
+    set second [expr { abs($x1 - $bx) + abs($y1 - $by) }]
+    set half [expr { ($first + $second) / 2.0 }]
+    if { $half <= $first } {
+      set f [expr { $first > 0 ? $half / $first : 0.0 }]
+      return [list [expr { $x0 + $f * ($bx - $x0) }] [expr { $y0 + $f * ($by - $y0) }]]
+    }
+    set f [expr { ($half - $first) / $second }]
+    return [list [expr { $bx + $f * ($x1 - $bx) }] [expr { $by + $f * ($y1 - $by) }]]
+  }
+  return [list [expr { ($x0 + $x1) / 2.0 }] [expr { ($y0 + $y1) / 2.0 }]]
+}
+
 # A driver that has no larger size, a hold repair's delay cell or the
 # largest flop, gets a RELIEF_BUF beside it that drives its loads,
 # when its net still breaks a slew or capacitance limit (top-16: a delay cell
 # on mbist_din[47] drove two buffers 1,500 um apart with 464 fF). Where the
 # driver is already the largest buffer or inverter, the relief stands halfway
-# between it and its loads' centre as a repeater, and clock nets are left to
+# along the route to its loads' centre as a repeater, and clock nets are left to
 # the tree (top-18: a sg13g2_buf_16 drove u_csr/place16248/A through about
 # 4 mm of wire, 3.38 ns against 2.51 ns).
 proc relieve_stuck_drivers {} {
@@ -192,9 +239,8 @@ proc relieve_stuck_drivers {} {
     lassign [$inst getLocation] x y
     set kind "beside it"
     if { [regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]] } {
-      set x [expr { ($x + $load_x / [llength $pins]) / 2.0 }]
-      set y [expr { ($y + $load_y / [llength $pins]) / 2.0 }]
-      set kind "halfway to its loads"
+      lassign [route_midpoint $x $y [expr { $load_x / [llength $pins] }] [expr { $load_y / [llength $pins] }]] x y
+      set kind "halfway along the route to its loads"
       lassign [off_blockages $x $y] x y
     }
     puts "relieve $name ([[$inst getMaster] getName]): [llength $pins] loads, buffer $kind"
@@ -205,7 +251,7 @@ proc relieve_stuck_drivers {} {
   }
   puts "$count drivers relieved by a buffer"
   if { $count > 0 } {
-    legalize
+    eco_legalize
     size_electrical_drivers
   }
   read_sdc $::env(SDC_FILE)
@@ -283,7 +329,7 @@ proc macro_slew_buffers {} {
 }
 macro_slew_buffers
 global_connect
-legalize
+eco_legalize
 check_placement -verbose
 
 # Route the nets whose pins changed or moved, and repair antennas

@@ -21,6 +21,38 @@ proc net_pins {} {
   return $pins
 }
 
+# Each cell's master and place, to tell later which cells a change left alone
+proc placement_snapshot {} {
+  set places {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set places [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+  }
+  return $places
+}
+
+# Legalize with every placed cell that keeps its master and place since
+# SNAPSHOT held firm, so that only new, resized and moved cells move. A
+# legalization of all cells also shifted the neighbours of each new cell:
+# trial top-29's routed ECO rerouted 12,801 nets for about 3,400 new cells.
+proc legalize_changed { snapshot } {
+  evict_blocked_cells
+  set held {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if { [$inst getPlacementStatus] ne "PLACED" } { continue }
+    set name [$inst getName]
+    if { [dict exists $snapshot $name] &&
+         [dict get $snapshot $name] eq [list [[$inst getMaster] getName] [$inst getLocation]] } {
+      $inst setPlacementStatus FIRM
+      lappend held $inst
+    }
+  }
+  puts "[llength $held] unchanged cells held in place"
+  detailed_placement -max_displacement $::env(DETAIL_PLACE_MAX_DISPLACEMENT)
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
+}
+
 # Drop the wires of every net whose pins changed or moved since BEFORE, route
 # those nets, repair the antennas that the new wires break, and return the
 # router's remaining violations. The caller has started the incremental
