@@ -102,11 +102,18 @@ module spectrum_mem (
 `ifndef SYNTHESIS
         // Check that a clear write never meets another access. The check
         // starts with the first reset, because the registers hold any value
-        // at power-up and the clear then writes on every edge.
+        // at power-up and the clear then writes on every edge. A reset is
+        // rst_n low on two edges in a row: at the top, the reset relay is a
+        // register without reset, and at power-up it can pass one low edge
+        // of the synchronizer's random state before its reset reaches it
+        // (the top's gate-level run with random start values, seed 1: low at
+        // the first edge, high at the next two, the clear meeting a read).
+        logic was_low = 1'b0;
         logic reset_seen = 1'b0;
 
         always_ff @(posedge clk) begin
-            if (!rst_n)
+            was_low <= !rst_n;
+            if (!rst_n && was_low)
                 reset_seen <= 1'b1;
             if (reset_seen && rst_n && clear_hit)
                 assert (!acq_hit && !corr_hit && !wr_hit)
