@@ -63,23 +63,45 @@ proc pin_driver { name } {
   return [$driver getInst]
 }
 
+# The pins whose slew or capacitance comes within ECO_SLEW_MARGIN or
+# ECO_CAP_MARGIN percent of its limit, or with MARGINS 0 the pins over it
+proc electrical_misses { { margins 1 } } {
+  set margins [list slew [expr { $margins ? [env_or_zero ECO_SLEW_MARGIN] : 0 }] \
+    capacitance [expr { $margins ? [env_or_zero ECO_CAP_MARGIN] : 0 }]]
+  utl::redirectStringBegin
+  report_check_types -max_slew -max_capacitance -max_count 2000
+  set report [utl::redirectStringEnd]
+  set kind ""
+  set pins {}
+  foreach line [split $report \n] {
+    if { $line eq "max slew" } { set kind slew }
+    if { $line eq "max capacitance" } { set kind capacitance }
+    if { [regexp {^(\S+)\s+([-0-9.eE+]+)\s+[-0-9.eE+]+\s+([-0-9.eE+]+) \((VIOLATED|MET)\)$} $line -> name limit slack] } {
+      if { $kind eq "" } { error "eco: a limit line before its heading: $line" }
+      if { $slack < [dict get $margins $kind] / 100.0 * $limit } {
+        lappend pins $name
+      }
+    }
+  }
+  return $pins
+}
+proc env_or_zero { name } {
+  if { [info exists ::env($name)] } { return $::env($name) }
+  return 0
+}
+
 # Size up, one step a round, the drivers of nets that break a slew or
-# capacitance limit on the extracted routes, and the clock buffers whose
-# register pins exceed CLOCK_PIN_SLEW_NS at the slow corner. Sizing keeps the
-# routes, while a new buffer would stand on an estimated route that the
-# reroute makes longer.
+# capacitance limit on the extracted routes, or come within the ECO's
+# margins of it, and the clock buffers whose register pins exceed
+# CLOCK_PIN_SLEW_NS at the slow corner. Sizing keeps the routes, while a new
+# buffer would stand on an estimated route that the reroute makes longer.
 proc size_electrical_drivers {} {
   set sized 0
   for { set round 0 } { $round < 4 } { incr round } {
     set drivers {}
-    utl::teeStringBegin
-    report_check_types -max_slew -max_capacitance -violators
-    set report [utl::teeStringEnd]
-    foreach line [split $report \n] {
-      if { [regexp {^(\S+)\s+[-0-9.eE+]+\s+[-0-9.eE+]+\s+[-0-9.eE+]+ \(VIOLATED\)$} $line -> name] } {
-        set driver [pin_driver $name]
-        if { $driver ne "" } { dict set drivers [$driver getName] $driver }
-      }
+    foreach name [electrical_misses] {
+      set driver [pin_driver $name]
+      if { $driver ne "" } { dict set drivers [$driver getName] $driver }
     }
     if { [info exists ::env(CLOCK_PIN_SLEW_NS)] } {
       foreach pin [all_registers -clock_pins] {
@@ -334,6 +356,37 @@ check_placement -verbose
 
 # Route the nets whose pins changed or moved, and repair antennas
 set violations [reroute_changed $before $::build/eco_drc.rpt]
+
+# Time the rerouted nets on their extraction, and where a net still breaks
+# its slew or capacitance limit, size or relieve its driver and route the
+# changed nets again, up to ECO_ELECTRICAL_ROUNDS times. The reroute moves
+# nets that the first pass judged on their old routes (trial top-31: the
+# partition's mbist_en[1], whose driver was sized, from 0.934 to 1.168 pF
+# and 3.95 ns at partition_diode_658/A; four buffers 1 to 2% over 600 fF).
+for { set round 1 } { $round <= [env_or_zero ECO_ELECTRICAL_ROUNDS] } { incr round } {
+  extract_corners $::build/eco_check
+  read_sdc $::env(SDC_FILE)
+  if { [info exists ::env(REPAIR_HELD_NETS)] } {
+    unset_case_analysis [get_ports $::env(HELD_PORTS)]
+  }
+  set misses [electrical_misses 0]
+  puts "electrical round $round: [llength $misses] pins over their limits after the reroute"
+  report_check_types -max_slew -max_capacitance -violators
+  if { $misses eq {} } { break }
+  set before [net_pins]
+  set placed_before [placement_snapshot]
+  global_route -start_incremental
+  if { [info exists ::env(RELIEF_BUF)] } {
+    relieve_stuck_drivers
+  } else {
+    size_electrical_drivers
+  }
+  global_connect
+  eco_legalize
+  check_placement -verbose
+  set violations [reroute_changed $before $::build/eco_drc.rpt]
+}
+read_sdc $::env(SDC_FILE)
 check_antennas -report_file $::build/eco_antennas.rpt
 puts "hold repair: $violations violations after routing $::rerouted_nets nets"
 
