@@ -33,7 +33,7 @@ proc open_crossing_window { wx0 wy0 wx1 wy1 } {
     odb::dbBlockage_create $block $wx1 $by0 $bx1 $by1
     odb::dbBlockage_create $block $wx0 $by0 $wx1 $wy0
     odb::dbBlockage_create $block $wx0 $wy1 $wx1 $by1
-    set dbu [double [$block getDbUnitsPerMicron]]
+    set dbu [expr { double([$block getDbUnitsPerMicron]) }]
     puts [format "crossing window (%.1f %.1f) to (%.1f %.1f) cut out of the blockage" \
       [expr { $wx0 / $dbu }] [expr { $wy0 / $dbu }] [expr { $wx1 / $dbu }] [expr { $wy1 / $dbu }]]
     return
