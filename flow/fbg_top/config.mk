@@ -181,7 +181,11 @@ export ROUTE_MIN_SETUP_NS = -0.1
 # on the extracted routes
 export ROUTE_MIN_HOLD_NS = -0.3
 export DETAIL_ROUTE_ITERATIONS = 64
-export ANTENNA_ROUTE_ROUNDS = 3
+# Antenna rounds on the routed wires stop when one adds no diode. Each
+# round's reroute can break a ratio again: after three rounds in trial
+# top-32's routed ECO (122, 11 and 2 diodes) net16443 read 219.8 against
+# 200 at sign-off
+export ANTENNA_ROUTE_ROUNDS = 5
 
 # Routed ECO, with hold also repaired in the BIST timing run's constraints
 export BIST_SDC = $(PROJECT_ROOT)/constraints/fbg_top_bist.sdc
