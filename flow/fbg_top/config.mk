@@ -210,11 +210,9 @@ export RELIEF_BUF = sg13g2_buf_8
 # Drivers are sized, or relieved, when a pin comes within these percentages
 # of its slew or capacitance limit, since the reroute of a sized driver's net
 # lengthens some (trial top-31: mbist_en[1] at 2.50 ns on its old route after
-# sizing, 3.95 ns on its new one), and the rerouted layout is checked again
-# and repaired in up to two more rounds
+# sizing, 3.95 ns on its new one; top-32 with these margins: no pin over)
 export ECO_SLEW_MARGIN = 10
 export ECO_CAP_MARGIN = 10
-export ECO_ELECTRICAL_ROUNDS = 2
 export MACRO_SLEW_FRACTION = 0.8
 export MACRO_SLEW_MASTERS = $(SRAM_MASTERS)
 # Clock buffers are sized until register clock pins slew under this at the

@@ -64,10 +64,9 @@ proc pin_driver { name } {
 }
 
 # The pins whose slew or capacitance comes within ECO_SLEW_MARGIN or
-# ECO_CAP_MARGIN percent of its limit, or with MARGINS 0 the pins over it
-proc electrical_misses { { margins 1 } } {
-  set margins [list slew [expr { $margins ? [env_or_zero ECO_SLEW_MARGIN] : 0 }] \
-    capacitance [expr { $margins ? [env_or_zero ECO_CAP_MARGIN] : 0 }]]
+# ECO_CAP_MARGIN percent of its limit (at 0, the pins over it)
+proc electrical_misses {} {
+  set margins [list slew [env_or_zero ECO_SLEW_MARGIN] capacitance [env_or_zero ECO_CAP_MARGIN]]
   utl::redirectStringBegin
   report_check_types -max_slew -max_capacitance -max_count 2000
   set report [utl::redirectStringEnd]
@@ -357,36 +356,6 @@ check_placement -verbose
 # Route the nets whose pins changed or moved, and repair antennas
 set violations [reroute_changed $before $::build/eco_drc.rpt]
 
-# Time the rerouted nets on their extraction, and where a net still breaks
-# its slew or capacitance limit, size or relieve its driver and route the
-# changed nets again, up to ECO_ELECTRICAL_ROUNDS times. The reroute moves
-# nets that the first pass judged on their old routes (trial top-31: the
-# partition's mbist_en[1], whose driver was sized, from 0.934 to 1.168 pF
-# and 3.95 ns at partition_diode_658/A; four buffers 1 to 2% over 600 fF).
-for { set round 1 } { $round <= [env_or_zero ECO_ELECTRICAL_ROUNDS] } { incr round } {
-  extract_corners $::build/eco_check
-  read_sdc $::env(SDC_FILE)
-  if { [info exists ::env(REPAIR_HELD_NETS)] } {
-    unset_case_analysis [get_ports $::env(HELD_PORTS)]
-  }
-  set misses [electrical_misses 0]
-  puts "electrical round $round: [llength $misses] pins over their limits after the reroute"
-  report_check_types -max_slew -max_capacitance -violators
-  if { $misses eq {} } { break }
-  set before [net_pins]
-  set placed_before [placement_snapshot]
-  global_route -start_incremental
-  if { [info exists ::env(RELIEF_BUF)] } {
-    relieve_stuck_drivers
-  } else {
-    size_electrical_drivers
-  }
-  global_connect
-  eco_legalize
-  check_placement -verbose
-  set violations [reroute_changed $before $::build/eco_drc.rpt]
-}
-read_sdc $::env(SDC_FILE)
 check_antennas -report_file $::build/eco_antennas.rpt
 puts "hold repair: $violations violations after routing $::rerouted_nets nets"
 
@@ -397,3 +366,14 @@ read_sdc $::env(SDC_FILE)
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 report_checks -path_delay min -corner fast -group_path_count 5 -format end -digits 3
+
+# The rerouted layout's slew and capacitance misses, on the extraction that
+# follows the save. A check that extracts before the save would drop the
+# router's patches from the saved database (trial top-32: 9,834 minimum-area
+# violations at sign-off); the margins above are what keeps
+# the reroute's moves under the limits (top-31: mbist_en[1] from 0.934 to
+# 1.168 pF and 3.95 ns at partition_diode_658/A after its driver was sized).
+if { [info exists ::env(REPAIR_HELD_NETS)] } {
+  unset_case_analysis [get_ports $::env(HELD_PORTS)]
+}
+report_check_types -max_slew -max_capacitance -violators
