@@ -134,3 +134,14 @@ top-27,fbg_top,route,-0.028,-0.06,-0.130,0 drt,28140,528756,12.7,routed antenna 
 top-29,fbg_top,resize,0.575,0.00,-0.684,1076,21979,424042,10.2,54 crossing repeaters fixed in a window cut out of the channel blockage
 top-29,fbg_top,cts,0.648,0.00,0.048,,24891,490674,11.8,
 top-29,fbg_top,grt,0.046,0.00,0.046,0 grt,27715,524467,12.6,8 slew misses on the estimate (top-22 20); 5 fanout misses from grt diodes (25 diodes on one net)
+top-29,fbg_top,route,0.335,0.00,-0.135,0 drt,28086,526486,12.6,routed antenna margin 0: 317 47 7 diodes; 65 min; its routed ECO (12801 nets rerouted) stopped twice
+top-30,fbg_top,eco,0.313,0.00,0.098,0 drt,28516,532530,12.8,from top-29's route: cells held in place; BIST hold margin 0.10; drivers found through the timer; 685 nets rerouted; 44 min
+top-31,fbg_top,eco,0.332,0.00,0.098,0 drt,28517,532492,12.8,top-30 with the relief halfway along an L route; 685 nets; 105 8 1 diodes; 36 min; sign-off run: slew 1 pin and capacitance 4 pins over
+top-32,fbg_top,eco,0.310,0.00,0.098,0 drt,28538,532762,12.8,top-31 with 10% slew and capacitance margins and a check after the reroute (no pin over; no second round); 748 nets; 122 11 2 diodes; 51 min beside five other jobs
+top-33,fbg_top,place,-10.024,-25.44,-0.504,0.193,20854,406368,9.8,a clean clone's top flow (a0ba7a9 with 558c2e5's ECO script); the partition built in that clone
+top-33,fbg_top,resize,0.315,0.00,-0.601,1738,21954,423998,10.2,55 crossing repeaters
+top-33,fbg_top,cts,0.279,0.00,0.039,,24983,493058,11.8,
+top-33,fbg_top,grt,0.551,0.00,0.051,0 grt,27735,526203,12.6,
+top-33,fbg_top,route,0.210,0.00,-0.144,0 drt,28059,527967,12.6,63 min; antenna rounds 257 43 17 3 4; 4 nets over the router's check left to the ECO
+top-33,fbg_top,eco,0.240,0.00,0.092,0 drt,28506,534029,12.8,61 sized; 3 relieved; 718 nets; 28 min; sign-off: 2 slew and 2 capacitance pins over; clocks pass
+top-35,fbg_top,eco,0.310,0.00,0.098,0 drt,28543,532789,12.8,558c2e5's ECO on top-29's route; 748 nets; antenna rounds 122 11 2 2 3; 60 min; sign-off: no slew or capacitance pin; port register skew 0.512 ns

@@ -330,3 +330,205 @@ to the foot of a spine are the next class: their routes run down a spine,
 where rows stand, but repair's buffers for them are placed over the
 partitions and pushed back to the band or the spine's edge.
 
+
+Top: the routed ECO, trials top-30 to top-32
+--------------------------------------------
+
+Cause, read from top-29's routed ECO: its reroute began at 59,371
+violations because 12,801 of the top's nets were routed again. Two
+diagnostic sessions on top-29's routed database (the ECO's steps up to the
+reroute, nothing saved) gave the reasons. First, legalization placed every
+cell again, so each new cell shifted its neighbours: with
+``detailed_placement -incremental`` 8,771 nets still changed, and with every
+unchanged cell held firm 6,583. Second, of the 3,429 new cells about 3,160
+were delay cells from the BIST hold repair at its 0.25 ns margin: the BIST
+constraints time every register, so the margin reached 4,377 ordinary
+endpoints, and the repair reported only 51 buffers. A third finding: the
+ECO's sizing looked drivers up in the database by the names in the
+timer's reports, and the database escapes brackets, so drivers such as
+``g_gate[3].u_gate_unit/place14846`` were never sized.
+
+All trials below start from top-29's routed database (setup +0.335 ns, hold
+-0.135 ns on sign-off's RC) and rerun only the routed ECO, each in a
+worktree of its own with fiber-12's views.
+
+==========  =========================================  ============  =========  ================  ==================================
+Trial       ECO change                                 Nets routed   ECO time   Setup, hold       Slew and capacitance
+                                                       again                    (ns)
+==========  =========================================  ============  =========  ================  ==================================
+top-29      none (``2c7b076``)                          12,801        stopped    not reached       10 slew, 24 capacitance at start
+top-30      unchanged cells held in place, BIST hold     685           44 min     +0.313, +0.098    3 slew misses left before the
+            margin 0.10 ns, drivers found through the                                             reroute; its relief repeater moved
+            timer                                                                                 1,409 um by legalization
+top-31      the relief halfway along an L-shaped route   685           36 min     +0.332, +0.098    none left before the reroute;
+            that bends off the blockages                                                          sign-off: 1 slew, 4 capacitance
+top-32      drivers sized or relieved within 10% of      748           51 min     +0.310, +0.098    sign-off: none over at any
+            their limits, the rerouted layout checked                                             corner
+==========  =========================================  ============  =========  ================  ==================================
+
+Top-30's reroute began at 5,571 violations and ended clean, with antenna
+rounds of 102, 11 and 0 diodes; its relief repeater for a net from the band
+to the foot of a spine stood past a partition's edge, beside the channels'
+window, and legalization took it 1,409 um away. Top-31 puts the relief
+halfway along an L-shaped route from the driver to its loads' centre whose
+bend lies off the blockages, which is a point in a spine: legalization moved
+no relief more than 56 um, and no slew or capacitance miss was left on the
+extracted routes before the reroute.
+
+Top-31's sign-off run (``signoff run`` in its folder, with fiber-12's
+sign-off run copied in) found 1 slew pin and 4 capacitance pins over at the
+slow corner: ``partition_diode_658/A`` at 3.95 ns on the partitions'
+``mbist_en[1]``, whose driver the ECO had sized to sg13g2_buf_16 and judged
+at 2.50 ns on its old route; the reroute of that driver's net took it from
+0.934 to 1.168 pF. The four capacitance pins were 1 to 2% over 600 fF
+(worst ``place15395/X``, 621.9 fF). The flow's own timing of the final
+database reads the same figures as sign-off. Top-32 therefore sizes or
+relieves every driver within 10% of its slew or capacitance limit (55 sized,
+5 relieved), and after the reroute extracts the layout and repairs again
+where a pin is over; no pin was, so that second round did not run. One net
+still broke the router's antenna check after the ECO's three antenna
+rounds (``net16443`` at ``wire17395/A``).
+
+Top-32's sign-off run (stopped in DRC to free the machine, after the
+checks below had ended): no slew or capacitance pin over at any corner in
+either mode, the first top with none; gate-level simulation passes, 24 of
+24, with the changed collision check (below); slack, equivalence, the bench,
+IR drop and the rest pass. Three checks fail. Antenna: ``net16443`` on
+Metal3 at ``wire17395/A``, ratio 219.8 against 200, the net that the third
+antenna round's reroute left (``a0ba7a9`` allows five rounds). Clocks:
+``u_result_collect/mem_din[56]``, a register on a port path behind the
+gated clock's east tap, arrives 0.512 ns after the mean of the port
+registers at the slow corner against 0.5 ns (top-31: within it), besides
+the pending row for the typical clock-pin slew, which has no miss left.
+Routing: 9,834 minimum-area violations on Metal2 to Metal4, 3 spacing
+violations on one net and one on another: the check of the rerouted layout
+had extracted it before the save, and extraction drops the router's
+patches, so the saved database had none (sign-off's own note says so). That
+check was taken out again (``558c2e5``); the margins stay. Top-32's own
+checks: scan shift through all 20 chains, layout geometry and BIST timing
+at both corners pass; the clock tree misses (below).
+
+Top-34 (``a0ba7a9``, five antenna rounds) was stopped in its routed ECO when
+the patch loss was found, and top-35 reruns the ECO of ``558c2e5`` on
+top-29's routes.
+
+Top-35: the last commit's routed ECO
+------------------------------------
+
+Top-35 is ``558c2e5``'s routed ECO on top-29's routed database, in a
+worktree of its own with fiber-12's build and the partition's sign-off run
+redone there with the changed collision check (SIGNOFF PASS, 30 checks).
+The ECO sized 55 drivers, relieved 5, routed 748 nets again and took five
+antenna rounds (122, 11, 2, 2 and 3 diodes) to end with no net over the
+router's check, in 60 minutes beside four other jobs; setup +0.310 ns and
+hold +0.098 ns on the flow's extraction.
+
+Its sign-off run (``signoff run signoff/fbg_top.toml`` in that worktree):
+DRC and the record check had not ended when this was committed. Antenna, electrical (19 of 19: no slew, capacitance or fanout
+pin over at any corner), slack (36 of 36), gate-level simulation (24 of 24),
+routing, equivalence, the bench, coverage, power and the rest pass. Clocks
+fails on one item: ``u_result_collect/mem_din[56]`` arrives 0.51171 ns after
+the port registers' mean at the slow corner, against 0.5 ns, behind the
+gated clock's east tap (pending row ``fbg_top:clocks:port_skew/*``).
+Mutants, IR drop and LVS pass.
+
+Own checks on top-35: layout geometry passes; BIST timing passes at both
+corners (worst hold +0.067 ns at the fast corner, +0.165 ns at the slow);
+scan shift passes through all 20 chains; the clock tree misses as top-32's (0.798 and 0.470 ns
+of skew, 0.363 and 0.253 ns of pin slew); the strict antenna check
+marks 84 shapes on 9 gates, worst ratio 246.4 (top-32: 136 on 14): three
+gates inside the result buffer's SRAM at its inputs, one top cell's input in
+the band beside that SRAM, and five gates inside partitions of fiber-12's
+build (its own check had 28 markers at its 20% margin). The two band buffers
+of top-32 are gone.
+
+Top-33: the top's flow from a clean checkout
+--------------------------------------------
+
+Top-33 is the top's flow of ``a0ba7a9`` from synthesis in a clean clone
+(build/ empty at the start of ``3e8079f``'s ``make signoff``, whose partition
+steps had run there), with ``558c2e5``'s routed ECO script taken in before
+that stage began; the partition is the one that clean checkout built.
+Stages: resize setup +0.315 ns with 55 crossing repeaters and a global-route
+overflow of 1,738 on the estimate (top-29: +0.575 ns, 1,076), clock tree
++0.279 ns, global route +0.551 ns and +0.051 ns with no overflow, detailed
+route in 63 minutes with antenna rounds of 257, 43, 17, 3 and 4 diodes,
+setup +0.210 ns and hold -0.144 ns, with 4 nets still over the router's
+antenna check; routed ECO in 28 minutes (61 drivers sized, 3 relieved, 718
+nets routed again, antenna rounds of 131, 16, 1 and 0 diodes, no net over),
+setup +0.240 ns and hold +0.092 ns. From the floorplan to the GDS the flow
+took 1 hour 52 minutes on 6 threads beside two other jobs.
+
+Its sign-off run (``signoff run signoff/fbg_top.toml`` in the clean clone,
+with the partition's sign-off run made there first): electrical fails on 2
+slew pins and 2 capacitance pins at the slow corner (1 each at the typical
+corner, 1 slew pin at the fast): ``partition_diode_659/A`` at 3.353 ns on
+u_fiber1's ``mbist_en[2]``, about 5 mm from a sg13g2_buf_16 in the middle of
+the band to the foot of the west spine, whose driver the ECO had sized from
+sg13g2_buf_8 on its old route (the class of top-31's miss, which the 10%
+margin did not catch here), ``partition_diode_1397/A`` at 2.56 ns behind a
+port's sg13g2_buf_4, and the result buffer's SRAM outputs ``A_DOUT[5]`` and
+``A_DOUT[3]`` at 72.88 and 65.81 fF against 64 fF, which no sizing reaches.
+Antenna, slack, clocks (the port registers within 0.5 ns of their mean),
+gate-level simulation (24 of 24), routing, equivalence, the bench,
+coverage, power and the RTL comparison pass. DRC, LVS, IR drop and mutants
+had not ended when this was committed.
+
+Own checks on top-33: layout geometry passes; BIST timing passes at both
+corners (worst hold +0.029 ns at the fast corner); the clock tree misses
+with 0.895 and 0.509 ns of skew and 0.389 and 0.270 ns of pin slew (slow and
+fast). Scan shift and the strict antenna check had not ended.
+
+The pending rows for slew and capacitance were put back with top-33's
+figures, since a clean checkout builds top-33's layout, not top-35's; the
+row for the port registers' clock arrival, which top-35 misses by 12 ps and
+top-33 meets, was not kept. A make step of the own clock check, run after
+the checkout had been pulled to a later commit during the flow, took the
+configuration's newer date for a change and began to rebuild the top from
+its global route; it was stopped, the global route it had rewritten gave
+the same figures, and the later stages' files were given their order of
+dates back by hand before the clock check ran.
+
+Top-31's other results: slack, DRC, LVS, IR drop, equivalence, the bench,
+coverage and mutants pass; the clocks check fails only because the pending
+row for the typical clock-pin slew has no miss under it any more; and gate-level
+simulation failed (below). Its own checks: layout geometry passes, BIST
+timing passes at both corners for the first time (worst hold +0.070 ns at
+the fast corner), and the clock tree misses (below).
+
+Gate-level simulation from random start values
+----------------------------------------------
+
+In top-31's sign-off run every gate-level test failed with the random start
+values of seed 1 (12 of 24 items), and passed with the other seeds: the
+spectrum memory's collision check fired at 29 ns. A rebuild of that
+simulation with a print in the check showed the partitions' rst_n low at the
+first edge, high at the next two and then low for the reset: the top's reset
+relay for each partition is a register without reset, which at power-up
+passes one edge of the synchronizer's random state before the reset reaches
+it, and the partitions' registers, not yet reset, then read and cleared at
+once. The check armed at the first low edge. It is not synthesized; it now
+takes a reset as rst_n low on two edges in a row (commit ``0437870``, RTL
+freeze table in the README). With it, all 48 runs of that gate-level build
+pass, rebuilt by hand from the sign-off command's own compile lines;
+fbg_fiber's sign-off run with the changed RTL (on fiber-12's build) gives
+SIGNOFF PASS with 30 checks.
+
+The top's clock tree on top-31 and top-32
+-----------------------------------------
+
+The own clock check on top-32's extracted layout: skew 0.798 ns at the slow
+corner against 0.60 and 0.470 ns at the fast corner against 0.35, and a
+clock pin slew of 0.363 ns against 0.22 at the input of ``u_data_gate``'s
+east tap; every other figure passes, including the partitions' pin
+alignment (0.013 to 0.118 ns against 0.30) and axi_clk (0.021 ns of skew).
+Sign-off's own clock checks pass. Read from top-31's arrivals at the slow
+corner: the band's registers arrive from 4.48 ns, the east spine's from its
+trunk taps at 5.13 ns, and the latest, at 5.21 to 5.27 ns, are 62 registers
+of ``u_result_collect`` behind the gated clock ``u_data_gate``, whose east
+tap is fed from the gate's root buffer in the band through about 1.4 mm of
+wire (net18688, 0.354 ns of slew at the tap). The skew is thus the trunk's
+delay from the band to the spine's taps plus that one gated branch; the
+tree builder balances each tap's own tree but not the taps against each
+other. Not tried yet: delay at the band's taps to match the spines', and a
+repeater or a clone of the gate for the east part.

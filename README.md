@@ -28,42 +28,54 @@ was not run. The commits after it change the configuration (next
 paragraph), add the typical-corner SPEF to the hand-off, and record the
 release run and the trials.
 
-**The last commit has not been through `make signoff`.** Its configuration
-differs from the release's in the flow only (runs/trials_after_release.rst):
-the partition repairs antennas on its routes against limits lowered 40%
-(fiber-13: the strict antenna check passes with no marker, and `signoff
-run` gives SIGNOFF PASS, 30 checks, setup +1.191 ns, hold +0.065 ns); its
+**The last commit has not been through `make signoff`.** A clean checkout
+of `3e8079f` started it and stopped in the top's resize stage, on a fault
+that the tidy commit `05d6b9b` had put into the crossing repeaters' script
+and that the trials, which reused earlier stages, had not run (fixed by
+`c0d3d2f`). Its configuration differs from the release's in the flow and in
+one check that is not synthesized (runs/trials_after_release.rst): the
+partition repairs antennas on its routes against limits lowered 40%
+(fiber-13: SIGNOFF PASS, 30 checks, no strict antenna marker) and its
 abstract carries the gate area behind each input pin; the top takes the
 clock trunk, routing obstructions over the partitions' open edge strips,
-antenna repair against limits lowered 20% at global and detailed route, a
-0.25 ns BIST hold margin and a relief buffer in the routed ECO, and a
-repeater fixed at the crossing of the channels for each net between the
-west and the east spine (`CROSSING_REPEATER`, flow/scripts/crossing.tcl).
-Trial top-29 took the repeaters through detailed routing (with the routed
-antenna margin at 0, which the configuration keeps at 20%): no slew miss
-between the spines at the start of its routed ECO, and 10 on nets from the
-band to the spines' feet and inside the band (worst 3.29 ns; top-23 without
-them: 6, worst the net between the spines at 3.27 ns).
+antenna repair against limits lowered 20% at global route and the kit's
+limits in up to five routed rounds, a repeater fixed at the crossing of the
+channels for each net between the spines, and a routed ECO that holds every
+cell it leaves alone in place, repairs BIST hold with the functional 0.10 ns
+margin, sizes or relieves drivers within 10% of their slew and capacitance
+limits and places a relief repeater halfway along its net's route; the
+spectrum memory's collision check takes a reset as two low edges (RTL
+freeze, below).
 
-Trial top-23 took that top (without the crossing repeaters) through
-detailed routing for the first time: 2 hours 9 minutes, 0 violations after
-three antenna rounds (397, 110 and 31 diodes), setup +0.162 ns and hold
--0.189 ns on the extracted routes. Its routed ECO first stopped on a relief
-buffer that lay on a partition (fixed by `2c7b076`); run again, its reroute
-of the changed nets began at 61,562 violations and was at 634 after 1 hour
-40 minutes of the ECO when this was committed. No top with this
-configuration has a final database, a sign-off run or its own checks yet. At this pace one `make signoff` of the last commit would take
-well over six hours (release 1.0: 298 minutes).
+Trials top-30 to top-35 reran the top's routed ECO on trial top-29's routed
+database with fiber-12's partition (runs/trials_after_release.rst). The ECO
+now routes 685 to 748 nets again instead of 12,801 and takes 36 to 60
+minutes instead of over two hours. Top-35 is the last commit's ECO: its
+database has setup +0.310 ns and hold +0.098 ns on the flow's extraction,
+its sign-off run fails the clocks check on one item, a port register
+`u_result_collect/mem_din[56]` 0.512 ns from the port registers' mean
+against 0.5 ns, behind the gated clock's east tap; DRC and the record check
+had not ended when this was committed. Its own checks: layout geometry, scan shift through all 20
+chains and BIST timing at both corners pass; the clock tree misses (Open
+items); the strict antenna check marks 9 gates (Open items). Top-32, the same ECO with a check that extracted the
+layout before saving it, was the first top with no slew or capacitance pin
+over at any corner, and its gate-level simulation passes, 24 of 24; its
+saved database had lost the router's patches (9,834 minimum-area violations
+in sign-off's routing check), which `558c2e5` mends. The layout picture
+above is top-35's final database, and runs/fbg_top_signoff35.rst gives
+the worst setup and hold paths of its sign-off run at both levels.
 
-The sign-off command was run on trial top-18 (the trunk alone) after the
-release run: SIGNOFF FAIL with 23 checks passed, slack and gate-level
-simulation among them; open on 9 slew and 3 capacitance misses at the slow
-corner (21 and 22 in the release) and 251 ps of typical clock-pin slew
-(277 ps); failed on antenna (its pending row had no miss left), on DRC, on
-LVS and levels, and on record (its figures differ from the release's). The
-DRC and LVS failures come from the trial's folder, which held no sign-off
-run of the partition: the command then kept the partitions' and SRAMs'
-contents in the GDS it checked, and KLayout ran out of memory (34 GB).
+Top-33 is the top's flow of the last commit from synthesis, in a clean
+checkout, on the partition built there from `3e8079f` (whose sign-off run,
+with the changed check, gives SIGNOFF PASS, 30 checks). Its sign-off run
+fails electrical on 2 slew pins (`partition_diode_659/A` at 3.353 ns on a
+partition's `mbist_en[2]`, about 5 mm from the band's middle to the foot of
+the west spine) and 2 capacitance pins (the result buffer's SRAM outputs,
+72.88 fF against 64), now under pending rows, and passes antenna, slack,
+clocks, gate-level simulation, routing and the rest that had ended; DRC,
+LVS, IR drop and mutants had not ended when this was committed. Its own
+checks: layout geometry and BIST timing pass, the clock tree misses (0.895
+ns of skew at the slow corner).
 
 Release 1.0's results:
 
@@ -128,6 +140,19 @@ minimum RC. All of them rest on the kit's SRAM Liberty views.
 | Partition sign-off with the 40% antenna margin | SIGNOFF PASS | SIGNOFF PASS, 30 checks; setup +1.191 ns, hold +0.065 ns; 813 diodes (442 in fiber-10) | `signoff run` on fiber-13 | `71d65ba` |
 | Top sign-off with the clock trunk | SIGNOFF PASS | SIGNOFF FAIL, 23 checks passed; open: electrical (slew 9 pins, worst 3.384 ns; capacitance 3 pins, 625.1 fF against 600) and clocks (typical clock-pin slew 251 ps on 23 pins); failed: antenna (no miss under its row), DRC (KLayout killed, no result), LVS, levels and record (the trial's folder, runs/trials_after_release.rst) | `signoff run` on trial top-18 | `077c971` |
 | BIST timing at the top with the clock trunk | >= 0 at both corners | pass; fast hold +0.095 ns | `make bist-timing-top` on top-18 | `077c971` |
+| Top sign-off, the last commit's top flow from a clean checkout | SIGNOFF PASS | fails electrical (2 slew pins, worst 3.353 ns; 2 SRAM output pins, 72.88 fF against 64), pending rows; antenna, slack, clocks, gate-level simulation and routing pass; DRC, LVS and IR drop had not ended at this commit | `signoff run` on top-33 (runs/trials_after_release.rst) | `558c2e5` |
+| Top sign-off, the last commit's routed ECO | SIGNOFF PASS | fails clocks on one port register (0.512 ns against 0.5); antenna, electrical, slack, gate-level simulation, routing, LVS, IR drop and mutants pass; DRC and record had not ended at this commit | `signoff run` on trial top-35 (runs/trials_after_release.rst) | `558c2e5` |
+| Top slew, capacitance and fanout, every corner and mode | none over | none over (sign-off's electrical check, 19 of 19; top-31: 1 slew and 4 capacitance pins) | top-35 | `558c2e5` |
+| Top setup, func slow; hold, fast | >= 0 | +0.310 ns and +0.098 ns (runs/fbg_top_signoff35.rst) | top-35 | `558c2e5` |
+| Top antenna, sign-off's check | no net over | none (top-32 with three rounds: 1 net, 219.8) | top-35 | `558c2e5` |
+| Top gate-level simulation | every run passes | 24 of 24 (top-31, before `0437870`: 12 of 24) | top-35 | `558c2e5` |
+| Top port registers' clock arrival, slow | within 0.5 ns of the mean | 0.512 ns at `u_result_collect/mem_din[56]` (pending row) | top-35 | `558c2e5` |
+| Top clock skew at the registers, own check | <= 0.60 ns slow, 0.35 ns fast | 0.798 and 0.470 ns; pin slew 0.363 ns against 0.22 | `check-clock` on top-35 | `558c2e5` |
+| BIST timing at the top | >= 0 at both corners | pass; hold +0.067 ns fast, +0.165 ns slow | `make bist-timing-top` on top-35 | `558c2e5` |
+| Layout geometry at the top | pass | pass (release 1.0: one wire over a partition's edge) | `make check-layout` on top-31, top-32 and top-35 | `558c2e5` |
+| Strict antenna ratio, top | <= 200 | top-32: 136 markers on 14 gates, worst 246.4; top-35: 84 markers on 9 gates, worst 246.4 (3 inside the result buffer's SRAM, 1 top cell, 5 inside partitions of fiber-12's build) | `tests/check_antenna.py` on top-32 and top-35 | `558c2e5` |
+| Routed ECO of the top | one stage | 685 to 748 nets routed again, 36 to 60 minutes (top-29: 12,801 nets, stopped after two hours) | top-30 to top-35 | `558c2e5` |
+| Partition sign-off with the changed collision check | SIGNOFF PASS | SIGNOFF PASS, 30 checks, on fiber-12's build and on the partition built in a clean checkout of `3e8079f` | `signoff run` in top-35's folder and in top-33's | `0437870` |
 | Correlation throughput | <= 544 cycles a grating | 512 (LANES = 4) | fbg_fiber bench, run workload | `be391b2` |
 | Sample latency | <= 6 cycles | 5 cycles to every partition | `make sample-latency` | `214e1d0` |
 | Benches | every run passes | fbg_fiber 12 of 12, fbg_top 12 of 12, both ECO benches 12 of 12 | `make bench`, ECO configurations | `1a1c27e` |
@@ -143,6 +168,7 @@ reason from a report, a review or a failing test. Changes since the freeze:
 |---|---|---|---|
 | Every spectrum point starts each sweep at 0: the correlation writes 0 to each word after its last read, and the partition clears its four SRAMs in 2,048 cycles after reset, with `ctl_ready` low until then | gate-level run mix of the top: gratings whose gates never open returned the spectrum memory's earlier content; the new fiber bench runs `unopened` and `reset` from random SRAM content fail on the frozen RTL | rtl/fiber/spectrum_mem.sv, corr_lanes.sv, fiber_ctrl.sv, fbg_fiber.sv | `be391b2` |
 | The spectrum memory's collision check, which is not synthesized, starts at the first reset | the top's gate-level runs start from random register states, and the check fired at 18 ns, before any reset | rtl/fiber/spectrum_mem.sv | `d04b0dd` |
+| The same check takes a reset as rst_n low on two edges in a row | the top's gate-level run with the random start values of seed 1 (trial top-31) fired it at 29 ns in every test: the top's reset relay, a register without reset, passed one low edge of the synchronizer's random state to the partitions and then two high ones before the reset reached them | rtl/fiber/spectrum_mem.sv | `0437870` |
 
 The edge-lag ECO is not an RTL change of the frozen design: it is kept as a
 patch in eco/ that `make eco-sources` applies to a copy.
@@ -168,41 +194,41 @@ and bit [1] reads 0 (doc/integration.rst, Edge-lag ECO).
 Each sign-off miss has a row in `signoff/pending` with its figure. Besides
 those:
 
-- The released top's clock tree is the tree builder's H-tree with delay
-  cells (runs/fbg_top_clock.rst): 5.589 ns of mean insertion delay at the
-  slow corner and 0.788 ns of skew against the own bound of 0.60 ns, with
-  leaf buffers up to 1.4 mm from their registers. The clock trunk designed
-  from the floorplan (flow/fbg_top/clock_trunk.tcl) is in the last commit's
-  configuration. Trial top-18 took the skew to 0.648 ns and the mean
-  insertion delay to 4.763 ns, and met the partition-pin and axi_clk
-  alignment bounds; its skew and clock-pin slew (0.314 ns on the one gated
-  tree that spans the band and a spine) still miss, and sign-off reads
-  251 ps at the typical corner on 23 pins (runs/fbg_top_clock_trunk.rst,
-  runs/trials_after_release.rst). The tap per part for that gate (top-19,
-  top-20) has not reached a finished layout.
-- Strict antenna: release 1.0 has 38 markers in the partition (worst ratio
-  214.5) and 92 in the top (worst 338.4), on SRAM inputs, hold buffers and a
-  partition input that the router's check read under 200. The partition's
-  flow at the last commit removes every marker (fiber-13). The top's flow
-  at the last commit has not been checked: no finished top has been built
-  with it. The repair at global route against the lowered limits put 25
-  diodes on one net in trial top-29, a fanout miss that nothing repairs
-  after it.
-- Layout check: release 1.0 and top-18 each have one top-level wire in the
-  5.2 um strip at a partition's channel edge that its abstract leaves open.
-  The last commit obstructs those strips; no finished top has been checked
-  with them.
-- Long nets: the remaining slew and capacitance misses (9 and 3 pins in
-  top-18) are on long nets and a flop output. Four of the nine slew misses
-  are nets between the west and the east spine through the channel between
-  the partitions' rows, where the flow's blockage let no repeater stand
-  (runs/trials_after_release.rst, trials top-25 to top-29). The relief
-  buffer halfway along a largest buffer's net has not run on a finished
-  layout.
-- Run time: the top's detailed route with the antenna rounds took 2 hours 9
-  minutes in top-23, each round a full detailed route, and the routed ECO's
-  reroute more than an hour; the first detailed route spent 86 minutes on 2
-  Metal2 shorts in the dense logic of the east spine.
+- The top's clock tree misses the own clock check: trial top-32 (the trunk
+  of flow/fbg_top/clock_trunk.tcl with a tap per part for the gate
+  `u_data_gate`) has 0.798 ns of skew at the slow corner against 0.60 ns and
+  0.470 ns at the fast corner against 0.35, and 0.363 ns of clock pin slew
+  at the input of that gate's east tap against 0.22 ns; the partitions' pin
+  alignment and axi_clk pass. The band's registers arrive from 4.48 ns, the
+  east spine's taps at 5.13 ns and the gate's 62 east registers at 5.21 to
+  5.27 ns (slow, top-31): the trunk's delay to the spines is not balanced
+  against the band, and the gate's east tap is fed through about 1.4 mm of
+  wire from the band. In top-32's sign-off run one of those registers,
+  `u_result_collect/mem_din[56]`, lies 0.512 ns from the mean of the port
+  registers against 0.5 ns (top-31: within). The release's H-tree had
+  0.788 ns, the trunk alone (top-18) 0.648 ns. Not tried: delay at the
+  band's taps to match the spines', and a repeater or a clone of the gate
+  for its east part (runs/trials_after_release.rst).
+- Strict antenna: top-35's GDS has 84 markers on 9 gates, worst ratio
+  246.4 (top-32: 136 on 14): three gates inside the result buffer's SRAM at
+  its data inputs, whose LEF carries no antenna gate area, so neither the
+  router nor its repair sees them; one top cell's input in the band beside
+  that SRAM; and five gates inside partitions of fiber-12's build (20%
+  margin; its own check had 28 markers, fiber-13's at 40% has none). The
+  top's routed antenna rounds judge against the kit's limits, its global
+  route against limits 20% lower. Not tried: a run-time copy of the SRAMs'
+  LEFs with the gate area on each input pin, and a margin on the routed
+  rounds.
+- The last commit's flow has not been taken through `make signoff` from a
+  clean checkout; the trials top-30 to top-35 reran only the top's routed
+  ECO on top-29's routes, with fiber-12's partition, and top-33 is the top's
+  flow from a clean checkout (runs/trials_after_release.rst). The first
+  clean attempt, of `3e8079f`, stopped in the top's resize stage on a fault
+  of the tidy commit `05d6b9b`, which the trials had not run (fixed by
+  `c0d3d2f`).
+- Run time: the top's detailed route with its antenna rounds took 65
+  minutes in top-29, and the routed ECO 36 to 51 minutes in top-30 to
+  top-32 (over two hours before, for a reroute of 12,801 nets).
 - Mutant survivors: in fbg_fiber `acc_engine` lines 155 and 186; at the top
   survivor 18 (the partition's BIST address bit 7, which no test can see
   since BIST contents are cleared before functional use) and five that are
@@ -219,9 +245,11 @@ those:
   assembly's copy of the top database with the signed-off one byte for byte
   in its place.
 - Gate-level simulation of the top failed in top-16's full run on the
-  partition's collision check, which sampled before the first reset. The
-  check was fixed (commit `d04b0dd`); the release run's gate-level
-  simulation passes at both levels.
+  partition's collision check, which sampled before the first reset, and in
+  top-31's with the random start values of one seed, where the top's reset
+  relay passed one low edge of its random power-up state to the partitions
+  before the reset. The check was changed both times (commits `d04b0dd` and
+  `0437870`); top-32's gate-level simulation passes, 24 of 24.
 
 The own checks that the sign-off command does not make stand in `make
 signoff`: scan shift through every chain, four-state reset, sample latency,
