@@ -424,13 +424,16 @@ router's check, in 60 minutes beside four other jobs; setup +0.310 ns and
 hold +0.098 ns on the flow's extraction.
 
 Its sign-off run (``signoff run signoff/fbg_top.toml`` in that worktree):
-DRC and the record check had not ended when this was committed. Antenna, electrical (19 of 19: no slew, capacitance or fanout
+SIGNOFF FAIL, 28 checks passed, DRC and LVS among them (the run took 87 minutes). Antenna, electrical (19 of 19: no slew, capacitance or fanout
 pin over at any corner), slack (36 of 36), gate-level simulation (24 of 24),
 routing, equivalence, the bench, coverage, power and the rest pass. Clocks
 fails on one item: ``u_result_collect/mem_din[56]`` arrives 0.51171 ns after
 the port registers' mean at the slow corner, against 0.5 ns, behind the
 gated clock's east tap (pending row ``fbg_top:clocks:port_skew/*``).
-Mutants, IR drop and LVS pass.
+Mutants, IR drop and LVS pass. The record check fails because
+runs/signoff.csv holds release 1.0's figures: cell area 532,790 um2 against
+573,310, power 134.31 mW against 143.46 and wire length 6.966 m against
+7.147 m, each beyond its 2%.
 
 Own checks on top-35: layout geometry passes; BIST timing passes at both
 corners (worst hold +0.067 ns at the fast corner, +0.165 ns at the slow);
@@ -477,7 +480,12 @@ had not ended when this was committed.
 Own checks on top-33: layout geometry passes; BIST timing passes at both
 corners (worst hold +0.029 ns at the fast corner); the clock tree misses
 with 0.895 and 0.509 ns of skew and 0.389 and 0.270 ns of pin slew (slow and
-fast). Scan shift and the strict antenna check had not ended.
+fast). Scan shift passes through all 20 chains. The strict antenna check
+marks 50 shapes on 6 gates, worst ratio 328.8: four top cells in the east
+spine and the band, one gate inside the result buffer's SRAM at an input,
+and one gate inside u_fiber2 at an input pin near its east edge (the
+partition built there has fiber-13's configuration, whose own check has no
+marker, so that one comes from the top's wire on the pin).
 
 The pending rows for slew and capacitance were put back with top-33's
 figures, since a clean checkout builds top-33's layout, not top-35's; the

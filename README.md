@@ -54,8 +54,9 @@ minutes instead of over two hours. Top-35 is the last commit's ECO: its
 database has setup +0.310 ns and hold +0.098 ns on the flow's extraction,
 its sign-off run fails the clocks check on one item, a port register
 `u_result_collect/mem_din[56]` 0.512 ns from the port registers' mean
-against 0.5 ns, behind the gated clock's east tap; DRC and the record check
-had not ended when this was committed. Its own checks: layout geometry, scan shift through all 20
+against 0.5 ns, behind the gated clock's east tap, and the record check,
+whose figures are release 1.0's (cell area, power and wire length moved by
+more than 2%); SIGNOFF FAIL with 28 checks passed, DRC and LVS among them. Its own checks: layout geometry, scan shift through all 20
 chains and BIST timing at both corners pass; the clock tree misses (Open
 items); the strict antenna check marks 9 gates (Open items). Top-32, the same ECO with a check that extracted the
 layout before saving it, was the first top with no slew or capacitance pin
@@ -74,8 +75,10 @@ the west spine) and 2 capacitance pins (the result buffer's SRAM outputs,
 72.88 fF against 64), now under pending rows, and passes antenna, slack,
 clocks, gate-level simulation, routing and the rest that had ended; DRC,
 LVS, IR drop and mutants had not ended when this was committed. Its own
-checks: layout geometry and BIST timing pass, the clock tree misses (0.895
-ns of skew at the slow corner).
+checks: layout geometry, scan shift through all 20 chains and BIST timing
+pass; the clock tree misses (0.895 ns of skew at the slow corner), and the
+strict antenna check marks 6 gates, worst ratio 328.8 (four top cells, one
+SRAM input, one partition input).
 
 Release 1.0's results:
 
@@ -141,7 +144,7 @@ minimum RC. All of them rest on the kit's SRAM Liberty views.
 | Top sign-off with the clock trunk | SIGNOFF PASS | SIGNOFF FAIL, 23 checks passed; open: electrical (slew 9 pins, worst 3.384 ns; capacitance 3 pins, 625.1 fF against 600) and clocks (typical clock-pin slew 251 ps on 23 pins); failed: antenna (no miss under its row), DRC (KLayout killed, no result), LVS, levels and record (the trial's folder, runs/trials_after_release.rst) | `signoff run` on trial top-18 | `077c971` |
 | BIST timing at the top with the clock trunk | >= 0 at both corners | pass; fast hold +0.095 ns | `make bist-timing-top` on top-18 | `077c971` |
 | Top sign-off, the last commit's top flow from a clean checkout | SIGNOFF PASS | fails electrical (2 slew pins, worst 3.353 ns; 2 SRAM output pins, 72.88 fF against 64), pending rows; antenna, slack, clocks, gate-level simulation and routing pass; DRC, LVS and IR drop had not ended at this commit | `signoff run` on top-33 (runs/trials_after_release.rst) | `558c2e5` |
-| Top sign-off, the last commit's routed ECO | SIGNOFF PASS | fails clocks on one port register (0.512 ns against 0.5); antenna, electrical, slack, gate-level simulation, routing, LVS, IR drop and mutants pass; DRC and record had not ended at this commit | `signoff run` on trial top-35 (runs/trials_after_release.rst) | `558c2e5` |
+| Top sign-off, the last commit's routed ECO | SIGNOFF PASS | SIGNOFF FAIL, 28 passed: clocks (one port register 0.512 ns from the mean against 0.5) and record (release 1.0's figures) fail; antenna, electrical, slack, gate-level simulation, routing, DRC, LVS, IR drop and mutants pass | `signoff run` on trial top-35 (runs/trials_after_release.rst) | `558c2e5` |
 | Top slew, capacitance and fanout, every corner and mode | none over | none over (sign-off's electrical check, 19 of 19; top-31: 1 slew and 4 capacitance pins) | top-35 | `558c2e5` |
 | Top setup, func slow; hold, fast | >= 0 | +0.310 ns and +0.098 ns (runs/fbg_top_signoff35.rst) | top-35 | `558c2e5` |
 | Top antenna, sign-off's check | no net over | none (top-32 with three rounds: 1 net, 219.8) | top-35 | `558c2e5` |
