@@ -27,7 +27,7 @@ fbg_fiber_eco,synth_cells,32253
 fbg_fiber_eco,timed_endpoints,20359
 fbg_fiber_eco,wire_length_um,2.28145e+06
 fbg_top,bench_cycles,549102
-fbg_top,cell_area_um2,573307
+fbg_top,cell_area_um2,534029
 fbg_top,core_area_um2,1.74795e+07
 fbg_top,die_area_um2,1.75857e+07
 fbg_top,excepted_endpoints,8
@@ -35,11 +35,11 @@ fbg_top,exceptions,9
 fbg_top,hold_slack_ns,0.041166
 fbg_top,max_delays_ns,5
 fbg_top,period_ns,11.764
-fbg_top,power_mw,143.462
+fbg_top,power_mw,135.554
 fbg_top,setup_slack_ns,0.228384
 fbg_top,synth_cells,16633
 fbg_top,timed_endpoints,18131
-fbg_top,wire_length_um,7.14697e+06
+fbg_top,wire_length_um,6.93959e+06
 fbg_top_eco,bench_cycles,549102
 fbg_top_eco,cell_area_um2,573307
 fbg_top_eco,core_area_um2,1.74795e+07

@@ -474,8 +474,17 @@ port's sg13g2_buf_4, and the result buffer's SRAM outputs ``A_DOUT[5]`` and
 ``A_DOUT[3]`` at 72.88 and 65.81 fF against 64 fF, which no sizing reaches.
 Antenna, slack, clocks (the port registers within 0.5 ns of their mean),
 gate-level simulation (24 of 24), routing, equivalence, the bench,
-coverage, power and the RTL comparison pass. DRC, LVS, IR drop and mutants
-had not ended when this was committed.
+coverage, power, the RTL comparison, DRC, LVS, IR drop and mutants pass.
+The verdict is SIGNOFF FAIL with 28 checks passed, failed on electrical
+(its checkout had no pending row for slew and capacitance; with the rows
+now in signoff/pending those items are open) and on record (release 1.0's
+figures). Flat timing across both levels passes in all four sessions (func
+slow setup +0.240 ns, fast hold +0.071 ns), and the static IR drop of both
+levels added is 0.359% on VDD. runs/signoff.csv now holds top-33's cell
+area (534,029 um2), power (135.55 mW) and wire length (6.940 m), written by
+``signoff run --only placement,routing,power --record`` in that clone; the
+assembly with the ECO partition was not run, and its row keeps release
+1.0's figures.
 
 Own checks on top-33: layout geometry passes; BIST timing passes at both
 corners (worst hold +0.029 ns at the fast corner); the clock tree misses

@@ -73,8 +73,12 @@ fails electrical on 2 slew pins (`partition_diode_659/A` at 3.353 ns on a
 partition's `mbist_en[2]`, about 5 mm from the band's middle to the foot of
 the west spine) and 2 capacitance pins (the result buffer's SRAM outputs,
 72.88 fF against 64), now under pending rows, and passes antenna, slack,
-clocks, gate-level simulation, routing and the rest that had ended; DRC,
-LVS, IR drop and mutants had not ended when this was committed. Its own
+clocks, gate-level simulation, routing, DRC, LVS, IR drop and mutants:
+SIGNOFF FAIL with 28 checks passed, failed on electrical (its checkout had
+no pending row for it) and on record (release 1.0's figures, since renewed
+from this run in runs/signoff.csv). Flat timing across both levels passes
+in all four sessions (func slow setup +0.240 ns, fast hold +0.071 ns), and
+the IR drop of both levels added is 0.359% on VDD. Its own
 checks: layout geometry, scan shift through all 20 chains and BIST timing
 pass; the clock tree misses (0.895 ns of skew at the slow corner), and the
 strict antenna check marks 6 gates, worst ratio 328.8 (four top cells, one
@@ -143,7 +147,7 @@ minimum RC. All of them rest on the kit's SRAM Liberty views.
 | Partition sign-off with the 40% antenna margin | SIGNOFF PASS | SIGNOFF PASS, 30 checks; setup +1.191 ns, hold +0.065 ns; 813 diodes (442 in fiber-10) | `signoff run` on fiber-13 | `71d65ba` |
 | Top sign-off with the clock trunk | SIGNOFF PASS | SIGNOFF FAIL, 23 checks passed; open: electrical (slew 9 pins, worst 3.384 ns; capacitance 3 pins, 625.1 fF against 600) and clocks (typical clock-pin slew 251 ps on 23 pins); failed: antenna (no miss under its row), DRC (KLayout killed, no result), LVS, levels and record (the trial's folder, runs/trials_after_release.rst) | `signoff run` on trial top-18 | `077c971` |
 | BIST timing at the top with the clock trunk | >= 0 at both corners | pass; fast hold +0.095 ns | `make bist-timing-top` on top-18 | `077c971` |
-| Top sign-off, the last commit's top flow from a clean checkout | SIGNOFF PASS | fails electrical (2 slew pins, worst 3.353 ns; 2 SRAM output pins, 72.88 fF against 64), pending rows; antenna, slack, clocks, gate-level simulation and routing pass; DRC, LVS and IR drop had not ended at this commit | `signoff run` on top-33 (runs/trials_after_release.rst) | `558c2e5` |
+| Top sign-off, the last commit's top flow from a clean checkout | SIGNOFF PASS | SIGNOFF FAIL, 28 passed: electrical (2 slew pins, worst 3.353 ns; 2 SRAM output pins, 72.88 fF against 64; now under pending rows) and record (release 1.0's figures, renewed since) fail; antenna, slack, clocks, gate-level simulation, routing, DRC, LVS and IR drop pass | `signoff run` on top-33 (runs/trials_after_release.rst) | `558c2e5` |
 | Top sign-off, the last commit's routed ECO | SIGNOFF PASS | SIGNOFF FAIL, 28 passed: clocks (one port register 0.512 ns from the mean against 0.5) and record (release 1.0's figures) fail; antenna, electrical, slack, gate-level simulation, routing, DRC, LVS, IR drop and mutants pass | `signoff run` on trial top-35 (runs/trials_after_release.rst) | `558c2e5` |
 | Top slew, capacitance and fanout, every corner and mode | none over | none over (sign-off's electrical check, 19 of 19; top-31: 1 slew and 4 capacitance pins) | top-35 | `558c2e5` |
 | Top setup, func slow; hold, fast | >= 0 | +0.310 ns and +0.098 ns (runs/fbg_top_signoff35.rst) | top-35 | `558c2e5` |
