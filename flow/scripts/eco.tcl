@@ -64,21 +64,30 @@ proc pin_driver { name } {
 }
 
 # The pins whose slew or capacitance comes within ECO_SLEW_MARGIN or
-# ECO_CAP_MARGIN percent of its limit (at 0, the pins over it)
+# ECO_CAP_MARGIN percent of its limit (at 0, the pins over it). The report
+# lists the worst pins first, at most a count of them: when its last pin of
+# a kind is still within the margin, more may follow, and that is an error
+# rather than a list cut short.
 proc electrical_misses {} {
   set margins [list slew [env_or_zero ECO_SLEW_MARGIN] capacitance [env_or_zero ECO_CAP_MARGIN]]
+  set count 2000
   utl::redirectStringBegin
-  report_check_types -max_slew -max_capacitance -max_count 2000
+  report_check_types -max_slew -max_capacitance -max_count $count
   set report [utl::redirectStringEnd]
   set kind ""
+  set listed [dict create slew 0 capacitance 0]
   set pins {}
   foreach line [split $report \n] {
     if { $line eq "max slew" } { set kind slew }
     if { $line eq "max capacitance" } { set kind capacitance }
     if { [regexp {^(\S+)\s+([-0-9.eE+]+)\s+[-0-9.eE+]+\s+([-0-9.eE+]+) \((VIOLATED|MET)\)$} $line -> name limit slack] } {
       if { $kind eq "" } { error "eco: a limit line before its heading: $line" }
+      dict incr listed $kind
       if { $slack < [dict get $margins $kind] / 100.0 * $limit } {
         lappend pins $name
+        if { [dict get $listed $kind] >= $count } {
+          error "eco: more than $count pins within the $kind margin"
+        }
       }
     }
   }
@@ -355,7 +364,6 @@ check_placement -verbose
 
 # Route the nets whose pins changed or moved, and repair antennas
 set violations [reroute_changed $before $::build/eco_drc.rpt]
-
 check_antennas -report_file $::build/eco_antennas.rpt
 puts "hold repair: $violations violations after routing $::rerouted_nets nets"
 
