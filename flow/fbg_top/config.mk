@@ -207,6 +207,11 @@ export ECO_HOLD_UNCHANGED = 1
 # net still breaks slew or capacitance gets this buffer beside it for its
 # loads (release 1.0: hold20543/X at 463.9 fF against 300 fF)
 export RELIEF_BUF = sg13g2_buf_8
+# A signal net that runs further than this from its driver to a load gets a
+# repeater halfway along its route in the routed ECO, before any sizing
+# (top-33: about 5 mm from the band to the foot of the west spine, 3.353 ns
+# against 2.507 ns; 31 nets of the top run 3 mm or more)
+export ECO_REPEATER_UM = 3000
 # Drivers are sized, or relieved, when a pin comes within these percentages
 # of its slew or capacitance limit, since the reroute of a sized driver's net
 # lengthens some (trial top-31: mbist_en[1] at 2.50 ns on its old route after

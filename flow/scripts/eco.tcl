@@ -137,40 +137,6 @@ proc size_electrical_drivers {} {
   puts "$sized drivers sized for slew, capacitance and clock-pin slew"
 }
 
-# Size drivers for slew and capacitance, repair setup by sizing and
-# buffering, insert hold buffers, and legalize them. Buffer removal is left
-# out: on the routed top it crashed the resizer (stitchTrees).
-global_route -start_incremental
-if { [info exists ::env(REPAIR_HELD_NETS)] } {
-  unset_case_analysis [get_ports $::env(HELD_PORTS)]
-}
-size_electrical_drivers
-read_sdc $::env(SDC_FILE)
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -sequence "sizeup,swap,buffer"
-set hold_margin $::env(HOLD_SLACK_MARGIN)
-if { [info exists ::env(ECO_HOLD_MARGIN)] } {
-  set hold_margin $::env(ECO_HOLD_MARGIN)
-}
-repair_timing -hold -hold_margin $hold_margin
-
-# Repair hold on the BIST paths as well, with the strobes released at the
-# test clock. Case analysis hides those paths in both signed-off modes.
-# ECO_BIST_HOLD_MARGIN can set their own margin: their setup slack is over
-# 35 ns, and the reroute took release 1.0's BIST hold from +0.100 ns in this
-# repair to -0.043 ns at the fast corner in the BIST timing run.
-if { [info exists ::env(BIST_SDC)] } {
-  unset_case_analysis [get_ports $::env(HELD_PORTS)]
-  read_sdc $::env(BIST_SDC)
-  report_worst_slack -min -digits 3
-  set bist_hold_margin $hold_margin
-  if { [info exists ::env(ECO_BIST_HOLD_MARGIN)] } {
-    set bist_hold_margin $::env(ECO_BIST_HOLD_MARGIN)
-  }
-  repair_timing -hold -hold_margin $bist_hold_margin
-  report_worst_slack -min -digits 3
-  read_sdc $::env(SDC_FILE)
-}
-
 # A point on a hard blockage (a partition or an SRAM with its keep-out) moved
 # just past the blockage's nearest edge, where rows stand: halfway between a
 # driver in one spine and its load in the other lies on a partition, and the
@@ -231,6 +197,95 @@ proc route_midpoint { x0 y0 x1 y1 } {
     return [list [expr { $bx + $f * ($x1 - $bx) }] [expr { $by + $f * ($y1 - $by) }]]
   }
   return [list [expr { ($x0 + $x1) / 2.0 }] [expr { ($y0 + $y1) / 2.0 }]]
+}
+
+# The middle of a pin's shapes, in database units
+proc iterm_center { iterm } {
+  set box [$iterm getBBox]
+  return [list [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]]
+}
+
+# A signal net that runs further than ECO_REPEATER_UM from its driver to a
+# load gets a RELIEF_BUF halfway along its route as a repeater, before any
+# sizing. Its slew is set by the wire's resistance, which a larger driver
+# does not change, and a resized driver's net is routed again on a path
+# that can be longer (top-33: wire19244 sized from sg13g2_buf_8 to
+# sg13g2_buf_16 drove u_fiber1's mbist_en[2] through about 5 mm, and read
+# 3.353 ns against 2.507 ns after the reroute; the placement's repair had
+# put its repeaters beside the driver in the band, since the straight line
+# to the loads crosses the partitions).
+proc long_net_repeaters {} {
+  if { ![info exists ::env(ECO_REPEATER_UM)] } { return }
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set reach [expr { $::env(ECO_REPEATER_UM) * $dbu }]
+  set count 0
+  foreach net [$block getNets] {
+    if { [$net isSpecial] || [$net getSigType] ne "SIGNAL" } { continue }
+    set driver [$net getFirstOutput]
+    if { $driver eq "NULL" || [[[$driver getInst] getMaster] isBlock] } { continue }
+    lassign [iterm_center $driver] x0 y0
+    set far 0
+    set pins {}
+    set load_x 0.0
+    set load_y 0.0
+    foreach load [$net getITerms] {
+      if { [$load isOutputSignal] } { continue }
+      lassign [iterm_center $load] x y
+      set far [expr { max($far, abs($x - $x0) + abs($y - $y0)) }]
+      set load_x [expr { $load_x + $x }]
+      set load_y [expr { $load_y + $y }]
+      lappend pins [get_pins [[$load getInst] getName]/[[$load getMTerm] getName]]
+    }
+    if { $far <= $reach } { continue }
+    lassign [route_midpoint $x0 $y0 [expr { $load_x / [llength $pins] }] [expr { $load_y / [llength $pins] }]] x y
+    lassign [off_blockages $x $y] x y
+    puts [format "repeater on %s: %.0f um from %s (%s) to its furthest load, %d loads" [$net getName] \
+      [expr { $far / double($dbu) }] [[$driver getInst] getName] [[[$driver getInst] getMaster] getName] [llength $pins]]
+    insert_buffer -buffer_cell $::env(RELIEF_BUF) -net [get_nets -of_objects [lindex $pins 0]] -load_pins $pins \
+      -location [list [expr { $x / double($dbu) }] [expr { $y / double($dbu) }]] \
+      -buffer_name long_repeater_$count -net_name long_repeater_net_$count
+    incr count
+  }
+  puts "$count repeaters on nets longer than $::env(ECO_REPEATER_UM) um"
+  if { $count > 0 } {
+    eco_legalize
+  }
+}
+
+# Size drivers for slew and capacitance, repair setup by sizing and
+# buffering, insert hold buffers, and legalize them. Buffer removal is left
+# out: on the routed top it crashed the resizer (stitchTrees).
+global_route -start_incremental
+if { [info exists ::env(REPAIR_HELD_NETS)] } {
+  unset_case_analysis [get_ports $::env(HELD_PORTS)]
+}
+long_net_repeaters
+size_electrical_drivers
+read_sdc $::env(SDC_FILE)
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -sequence "sizeup,swap,buffer"
+set hold_margin $::env(HOLD_SLACK_MARGIN)
+if { [info exists ::env(ECO_HOLD_MARGIN)] } {
+  set hold_margin $::env(ECO_HOLD_MARGIN)
+}
+repair_timing -hold -hold_margin $hold_margin
+
+# Repair hold on the BIST paths as well, with the strobes released at the
+# test clock. Case analysis hides those paths in both signed-off modes.
+# ECO_BIST_HOLD_MARGIN can set their own margin: their setup slack is over
+# 35 ns, and the reroute took release 1.0's BIST hold from +0.100 ns in this
+# repair to -0.043 ns at the fast corner in the BIST timing run.
+if { [info exists ::env(BIST_SDC)] } {
+  unset_case_analysis [get_ports $::env(HELD_PORTS)]
+  read_sdc $::env(BIST_SDC)
+  report_worst_slack -min -digits 3
+  set bist_hold_margin $hold_margin
+  if { [info exists ::env(ECO_BIST_HOLD_MARGIN)] } {
+    set bist_hold_margin $::env(ECO_BIST_HOLD_MARGIN)
+  }
+  repair_timing -hold -hold_margin $bist_hold_margin
+  report_worst_slack -min -digits 3
+  read_sdc $::env(SDC_FILE)
 }
 
 # A driver that has no larger size, a hold repair's delay cell or the
@@ -357,6 +412,55 @@ proc macro_slew_buffers {} {
   }
   puts "$count slew buffers at macro inputs"
 }
+
+# An SRAM output whose net comes within ECO_CAP_MARGIN or ECO_SLEW_MARGIN of
+# a limit gets a MACRO_SLEW_BUF just outside the keep-out in front of the
+# pin, which drives the net's loads: the SRAM has no larger size, and the
+# sizing above skips it (top-33: the result buffer's A_DOUT[5] drove 72.88 fF
+# against 64 fF to a buffer about 800 um away).
+proc macro_output_buffers {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  if { [info exists ::env(REPAIR_HELD_NETS)] } {
+    unset_case_analysis [get_ports $::env(HELD_PORTS)]
+  }
+  set drivers {}
+  foreach name [electrical_misses] {
+    set pin [get_pins -quiet $name]
+    if { $pin eq "" } { continue }
+    set iterm [sta::sta_to_db_pin $pin]
+    if { $iterm eq "NULL" || [$iterm getNet] eq "NULL" } { continue }
+    set driver [[$iterm getNet] getFirstOutput]
+    if { $driver eq "NULL" || [[[$driver getInst] getMaster] getName] ni $::env(MACRO_SLEW_MASTERS) } { continue }
+    dict set drivers [[$iterm getNet] getName] $driver
+  }
+  set count 0
+  dict for {name driver} $drivers {
+    set pins {}
+    foreach load [[$driver getNet] getITerms] {
+      if { [$load isOutputSignal] } { continue }
+      lappend pins [get_pins [[$load getInst] getName]/[[$load getMTerm] getName]]
+    }
+    if { $pins eq {} } { continue }
+    set inst [$driver getInst]
+    lassign [iterm_center $driver] x y
+    set box [$inst getBBox]
+    set halo [expr { round(([lindex $::env(SRAM_HALO) 0] + 1) * $dbu) }]
+    if { $y - [$box yMin] < [$box yMax] - $y } {
+      set y [expr { [$box yMin] - $halo - 4 * $dbu }]
+    } else {
+      set y [expr { [$box yMax] + $halo }]
+    }
+    puts "output buffer on $name at [$inst getName]/[[$driver getMTerm] getName]: [llength $pins] loads"
+    insert_buffer -buffer_cell $::env(MACRO_SLEW_BUF) -net [get_nets -of_objects [lindex $pins 0]] -load_pins $pins \
+      -location [list [expr { $x / double($dbu) }] [expr { $y / double($dbu) }]] \
+      -buffer_name macro_out_buffer_$count -net_name macro_out_net_$count
+    incr count
+  }
+  puts "$count buffers at macro outputs"
+  read_sdc $::env(SDC_FILE)
+}
+macro_output_buffers
 macro_slew_buffers
 global_connect
 eco_legalize
