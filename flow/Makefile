@@ -36,7 +36,7 @@ endef
 
 .PHONY: synth floorplan scan pdn place resize spares placed views early-views ci check-floorplan \
   check-floorplan-bad picture fiber top clean-level cts grt route eco fill final gds \
-  check-clock check-clock-bad sources eco-assembly-gds eco-assembly-views
+  check-clock check-clock-bad sources eco-assembly-gds eco-assembly-views eco-touchup
 .DELETE_ON_ERROR:
 
 synth: $(BUILD)/synth.v
@@ -97,6 +97,7 @@ cts: $(BUILD)/cts.odb
 grt: $(BUILD)/grt.odb
 route: $(BUILD)/route.odb
 eco: $(BUILD)/eco.odb
+eco-touchup: $(BUILD)/eco_touchup.odb
 fill: $(BUILD)/fill.odb
 final: $(BUILD)/final.odb
 gds: $(BUILD)/final.gds
@@ -122,8 +123,19 @@ $(BUILD)/eco.odb: $(BUILD)/route.odb $(SCRIPTS)/eco.tcl $(SCRIPTS)/reroute.tcl $
 	$(call stage,$(SCRIPTS)/eco.tcl,eco)
 endif
 
-$(BUILD)/fill.odb: $(BUILD)/eco.odb $(SCRIPTS)/fill.tcl $(COMMON)
-	$(call stage,$(SCRIPTS)/fill.tcl,fill)
+# With ECO_TOUCHUP, a touch-up round of the routed ECO from the first
+# round's database and extraction mends what that round's reroute left over
+# a limit (eco.tcl), and the fill follows it
+ifdef ECO_TOUCHUP
+FILL_FROM = eco_touchup
+$(BUILD)/eco_touchup.odb: $(BUILD)/eco.odb $(SCRIPTS)/eco.tcl $(SCRIPTS)/reroute.tcl $(SCRIPTS)/antenna.tcl $(COMMON)
+	$(call stage,$(SCRIPTS)/eco.tcl,eco_touchup,ECO_FROM=eco ECO_STAGE=eco_touchup)
+else
+FILL_FROM = eco
+endif
+
+$(BUILD)/fill.odb: $(BUILD)/$(FILL_FROM).odb $(SCRIPTS)/fill.tcl $(COMMON)
+	$(call stage,$(SCRIPTS)/fill.tcl,fill,FILL_FROM=$(FILL_FROM))
 
 $(BUILD)/final.odb $(BUILD)/final.def $(BUILD)/final.v &: $(BUILD)/fill.odb $(SCRIPTS)/final.tcl $(COMMON)
 	$(call stage,$(SCRIPTS)/final.tcl,final)

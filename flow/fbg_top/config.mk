@@ -212,6 +212,9 @@ export RELIEF_BUF = sg13g2_buf_8
 # (top-33: about 5 mm from the band to the foot of the west spine, 3.353 ns
 # against 2.507 ns; 31 nets of the top run 3 mm or more)
 export ECO_REPEATER_UM = 3000
+# A touch-up round of the routed ECO from its own extraction mends what the
+# first round's reroute left over a limit
+export ECO_TOUCHUP = 1
 # Drivers are sized, or relieved, when a pin comes within these percentages
 # of its slew or capacitance limit, since the reroute of a sized driver's net
 # lengthens some (trial top-31: mbist_en[1] at 2.50 ns on its old route after

@@ -1,15 +1,31 @@
 # Hold repair on the routed layout
+#
+# The first round starts from the routed database. With ECO_FROM=eco and
+# ECO_STAGE=eco_touchup, a touch-up round starts from the first round's
+# database and its own extraction, and mends what the first round's reroute
+# left over a limit: the detailed router moves neighbouring wires, and a
+# long net's capacitance rose 18% beside the new wires (trial top-36).
 
 source $::env(FLOW_DIR)/scripts/setup.tcl
 set ::clock_tree_built 1
-load_stage route
+set eco_from route
+if { [info exists ::env(ECO_FROM)] } { set eco_from $::env(ECO_FROM) }
+set eco_stage eco
+if { [info exists ::env(ECO_STAGE)] } { set eco_stage $::env(ECO_STAGE) }
+# Names of new cells and nets in a touch-up round carry its stage
+set ::eco_prefix [expr { $eco_stage eq "eco" ? "" : "${eco_stage}_" }]
+load_stage $eco_from
 set block [ord::get_db_block]
 
 # Time the routed layout with its extracted parasitics, at each corner's
 # RC as sign-off reads them. The port budgets follow the extracted tree, so
 # read the constraints again.
 foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::build/route_$corner.spef
+  if { $eco_from eq "route" } {
+    read_spef -corner $corner $::build/route_$corner.spef
+  } else {
+    read_spef -corner $corner $::build/report_${eco_from}_$corner.spef
+  }
 }
 read_sdc $::env(SDC_FILE)
 report_worst_slack -max -digits 3
@@ -213,7 +229,26 @@ proc iterm_center { iterm } {
 # sg13g2_buf_16 drove u_fiber1's mbist_en[2] through about 5 mm, and read
 # 3.353 ns against 2.507 ns after the reroute; the placement's repair had
 # put its repeaters beside the driver in the band, since the straight line
-# to the loads crosses the partitions).
+# to the loads crosses the partitions). Loads in both spines form two
+# groups, each with a repeater of its own where it lies over half that
+# distance away: halfway to the centre of all loads lies on a partition, and
+# such a repeater stood beside its driver in the band (trial top-36: net19044
+# from the band to both spines, 2.60 ns against 2.51 ns).
+proc load_groups { loads } {
+  set xs [lsort -real [lmap load $loads { lindex $load 1 }]]
+  set span [expr { [lindex $xs end] - [lindex $xs 0] }]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  if { $span <= $::env(ECO_REPEATER_UM) / 2.0 * $dbu } {
+    return [list $loads]
+  }
+  set middle [expr { ([lindex $xs 0] + [lindex $xs end]) / 2.0 }]
+  set west {}
+  set east {}
+  foreach load $loads {
+    if { [lindex $load 1] < $middle } { lappend west $load } else { lappend east $load }
+  }
+  return [list $west $east]
+}
 proc long_net_repeaters {} {
   if { ![info exists ::env(ECO_REPEATER_UM)] } { return }
   set block [ord::get_db_block]
@@ -226,26 +261,38 @@ proc long_net_repeaters {} {
     if { $driver eq "NULL" || [[[$driver getInst] getMaster] isBlock] } { continue }
     lassign [iterm_center $driver] x0 y0
     set far 0
-    set pins {}
-    set load_x 0.0
-    set load_y 0.0
+    set loads {}
     foreach load [$net getITerms] {
       if { [$load isOutputSignal] } { continue }
       lassign [iterm_center $load] x y
       set far [expr { max($far, abs($x - $x0) + abs($y - $y0)) }]
-      set load_x [expr { $load_x + $x }]
-      set load_y [expr { $load_y + $y }]
-      lappend pins [get_pins [[$load getInst] getName]/[[$load getMTerm] getName]]
+      lappend loads [list $load $x $y]
     }
     if { $far <= $reach } { continue }
-    lassign [route_midpoint $x0 $y0 [expr { $load_x / [llength $pins] }] [expr { $load_y / [llength $pins] }]] x y
-    lassign [off_blockages $x $y] x y
-    puts [format "repeater on %s: %.0f um from %s (%s) to its furthest load, %d loads" [$net getName] \
-      [expr { $far / double($dbu) }] [[$driver getInst] getName] [[[$driver getInst] getMaster] getName] [llength $pins]]
-    insert_buffer -buffer_cell $::env(RELIEF_BUF) -net [get_nets -of_objects [lindex $pins 0]] -load_pins $pins \
-      -location [list [expr { $x / double($dbu) }] [expr { $y / double($dbu) }]] \
-      -buffer_name long_repeater_$count -net_name long_repeater_net_$count
-    incr count
+    set groups [load_groups $loads]
+    foreach group $groups {
+      set group_far 0
+      set load_x 0.0
+      set load_y 0.0
+      set pins {}
+      foreach entry $group {
+        lassign $entry load x y
+        set group_far [expr { max($group_far, abs($x - $x0) + abs($y - $y0)) }]
+        set load_x [expr { $load_x + $x / [llength $group] }]
+        set load_y [expr { $load_y + $y / [llength $group] }]
+        lappend pins [get_pins [[$load getInst] getName]/[[$load getMTerm] getName]]
+      }
+      if { [llength $groups] > 1 && $group_far <= $reach / 2.0 } { continue }
+      lassign [route_midpoint $x0 $y0 $load_x $load_y] x y
+      lassign [off_blockages $x $y] x y
+      puts [format "repeater on %s: %.0f um from %s (%s) to the furthest of %d loads, at (%.0f, %.0f)" \
+        [$net getName] [expr { $group_far / double($dbu) }] [[$driver getInst] getName] \
+        [[[$driver getInst] getMaster] getName] [llength $pins] [expr { $x / double($dbu) }] [expr { $y / double($dbu) }]]
+      insert_buffer -buffer_cell $::env(RELIEF_BUF) -net [get_nets -of_objects [lindex $pins 0]] -load_pins $pins \
+        -location [list [expr { $x / double($dbu) }] [expr { $y / double($dbu) }]] \
+        -buffer_name ${::eco_prefix}long_repeater_$count -net_name ${::eco_prefix}long_repeater_net_$count
+      incr count
+    }
   }
   puts "$count repeaters on nets longer than $::env(ECO_REPEATER_UM) um"
   if { $count > 0 } {
@@ -331,7 +378,7 @@ proc relieve_stuck_drivers {} {
     puts "relieve $name ([[$inst getMaster] getName]): [llength $pins] loads, buffer $kind"
     insert_buffer -buffer_cell $::env(RELIEF_BUF) -net [get_nets -of_objects [lindex $pins 0]] -load_pins $pins \
       -location [list [expr { $x / double($dbu) }] [expr { $y / double($dbu) }]] \
-      -buffer_name relief_buffer_$count -net_name relief_net_$count
+      -buffer_name ${::eco_prefix}relief_buffer_$count -net_name ${::eco_prefix}relief_net_$count
     incr count
   }
   puts "$count drivers relieved by a buffer"
@@ -407,7 +454,7 @@ proc macro_slew_buffers {} {
     }
     insert_buffer -buffer_cell $::env(MACRO_SLEW_BUF) -net [get_nets -of_objects [lindex $pins 0]] -load_pins $pins \
       -location [list [expr { $x / double($dbu) }] [expr { $y / double($dbu) }]] \
-      -buffer_name slew_buffer_$count -net_name slew_buffer_net_$count
+      -buffer_name ${::eco_prefix}slew_buffer_$count -net_name ${::eco_prefix}slew_buffer_net_$count
     incr count
   }
   puts "$count slew buffers at macro inputs"
@@ -454,7 +501,7 @@ proc macro_output_buffers {} {
     puts "output buffer on $name at [$inst getName]/[[$driver getMTerm] getName]: [llength $pins] loads"
     insert_buffer -buffer_cell $::env(MACRO_SLEW_BUF) -net [get_nets -of_objects [lindex $pins 0]] -load_pins $pins \
       -location [list [expr { $x / double($dbu) }] [expr { $y / double($dbu) }]] \
-      -buffer_name macro_out_buffer_$count -net_name macro_out_net_$count
+      -buffer_name ${::eco_prefix}macro_out_buffer_$count -net_name ${::eco_prefix}macro_out_net_$count
     incr count
   }
   puts "$count buffers at macro outputs"
@@ -467,13 +514,13 @@ eco_legalize
 check_placement -verbose
 
 # Route the nets whose pins changed or moved, and repair antennas
-set violations [reroute_changed $before $::build/eco_drc.rpt]
-check_antennas -report_file $::build/eco_antennas.rpt
+set violations [reroute_changed $before $::build/${eco_stage}_drc.rpt]
+check_antennas -report_file $::build/${eco_stage}_antennas.rpt
 puts "hold repair: $violations violations after routing $::rerouted_nets nets"
 
 # Save, then time the result with extracted parasitics
 set ::stage_parasitics extract
-save_stage eco "$violations drt"
+save_stage $eco_stage "$violations drt"
 read_sdc $::env(SDC_FILE)
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3

@@ -3,7 +3,7 @@
 source $::env(FLOW_DIR)/scripts/setup.tcl
 set ::clock_tree_built 1
 read_corner_libraries
-read_db $::build/eco.odb
+read_db $::build/$::env(FILL_FROM).odb
 source $::platform_dir/setRC.tcl
 
 # Fill the rows with plain fillers. The kit's decap cells can break M1.b.
