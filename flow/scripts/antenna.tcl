@@ -75,5 +75,37 @@ proc repair_routed_antennas { route_args } {
     detailed_route {*}$route_args
     incr rounds
   }
+
+  # With ANTENNA_FINAL_MARGIN, one last round against limits that much lower
+  # (in percent) gives a diode to the nets that the kit's deck, counting the
+  # drawn gates and no driver that only a higher metal joins, may still put
+  # over the limit (top-33: 50 strict markers on 6 gates after the rounds at
+  # the kit's limits). Rounds at the usual limits follow its reroute until
+  # one adds no diode: in trial top-37 a single such round, whose reroute
+  # went unchecked, left net16616 at 206.01 against 200 at sign-off. No
+  # level's configuration sets it.
+  if { [info exists ::env(ANTENNA_FINAL_MARGIN)] } {
+    set before [diode_count]
+    repair_antennas_scaled [antenna_limit_factor ANTENNA_FINAL_MARGIN] -ratio_margin $::env(ANTENNA_MARGIN)
+    set added [expr { [diode_count] - $before }]
+    puts [format "antenna final round: %d diodes against limits scaled by %.2f" $added \
+      [antenna_limit_factor ANTENNA_FINAL_MARGIN]]
+    set after 0
+    while { $added > 0 && $after < $::env(ANTENNA_ROUTE_ROUNDS) } {
+      global_connect
+      detailed_route {*}$route_args
+      incr rounds
+      incr after
+      set before [diode_count]
+      repair_antennas_scaled $factor -ratio_margin $::env(ANTENNA_MARGIN)
+      set added [expr { [diode_count] - $before }]
+      puts [format "antenna round %d after the final round: %d diodes against limits scaled by %.2f" $after $added $factor]
+    }
+    if { $added > 0 } {
+      global_connect
+      detailed_route {*}$route_args
+      incr rounds
+    }
+  }
   return $rounds
 }
