@@ -57,7 +57,7 @@ top-11,fbg_top,grt,-0.001,0.00,-0.058,0 grt,26397,525717,12.6,layer adjustments 
 top-11,fbg_top,route,-0.160,-0.16,-0.316,0 drt,26769,527742,12.7,detailed route clean after 3 antenna rounds (199; 32; 2 nets)
 top-11,fbg_top,eco,-0.026,-0.03,-0.221,0 drt,27570,538403,12.9,setup sized to a 0.15 ns margin; 13 func and 12 BIST hold buffers; 19 SRAM slew buffers; 2060 nets rerouted
 top-11,fbg_top,final,-0.086,-0.09,-0.094,,296934,538403,12.9,full sign-off SIGNOFF FAIL (setup -0.255 ns; hold -0.076 ns; DRC and LVS clean); misses in the pending list
-top-12,fbg_top,eco,,,,,,,second ECO with repair_design on the routes read 124 slew pins and -2.714 ns once extracted; discarded
+top-12,fbg_top,eco,,,,,,,,second ECO with repair_design on the routes read 124 slew pins and -2.714 ns once extracted; discarded
 top-13,fbg_top,final,-0.106,-0.11,0.050,,296952,541584,13.0,ECO margins 0.4 ns setup and 0.12 ns hold; sign-off --only read setup -0.265 ns and hold -0.014 ns; discarded
 fiber-9,fbg_fiber,grt,1.533,0.00,0.058,0 grt,40111,643851,64.5,rebuilt from a clean build folder on a new machine; same placement as fiber-8 (34812 cells placed)
 fiber-9,fbg_fiber,route,1.652,0.00,-0.005,0 drt,40140,644009,64.5,timed at sign-off's corner capacitance (x1.12 slow and x0.88 fast of the nominal extraction)
@@ -81,7 +81,7 @@ fiber-10,fbg_fiber,route,1.289,0.00,0.024,0 drt,40034,642470,64.4,timed at sign-
 fiber-10,fbg_fiber,eco,1.283,0.00,0.063,0 drt,40050,642668,64.4,hold repair and SRAM slew buffers on the extracted routes
 fiber-10,fbg_fiber,fill,1.283,0.00,0.064,,87859,642668,64.4,
 fiber-10,fbg_fiber,final,1.283,0.00,0.064,,87859,642668,64.4,flow figures at sign-off corner capacitance
-fiber-eco-1,fbg_fiber_eco,eco,1.283,0.00,0.059,0 drt,87844,642876,64.4,edge-lag ECO on fiber-10 final: 21 cells added, 1 spare flop connected, 36 fillers removed, 43 nets rerouted
+fiber-eco-1,fbg_fiber_eco,eco,1.283,0.00,0.059,0 drt,87844,642876,64.4,"edge-lag ECO on fiber-10 final: 21 cells added, 1 spare flop connected, 36 fillers removed, 43 nets rerouted"
 fiber-eco-1,fbg_fiber_eco,fill,1.283,0.00,0.052,,87863,642876,64.4,fillers in the gaps the new cells left
 fiber-eco-1,fbg_fiber_eco,final,1.283,0.00,0.052,,87863,642876,64.4,
 top-15,fbg_top,grt,-0.001,,-0.106,0 grt,,,,repair again after the antenna step at a 30% margin failed with congestion (GRT-0116); moved ahead of it; 44 slew and 2 fanout misses left; stopped for top-16
@@ -91,7 +91,7 @@ top-16,fbg_top,cts,0.375,0.00,0.021,,26304,524030,12.6,
 top-16,fbg_top,grt,0.003,0.00,0.045,0 grt,29203,560341,13.5,592 partition outputs buffered at their pins; held BIST nets repaired; slew repaired again at 30% with setup and hold; 43 slew misses left
 top-16,fbg_top,route,-0.077,-0.08,-0.187,0 drt,29566,562317,13.5,timed at sign-off corner capacitance
 top-16,fbg_top,eco,0.232,0.00,0.041,0 drt,30387,573307,13.8,37 drivers sized; 17 func and 232 BIST hold buffers at a 0.1 ns margin
-top-16,fbg_top,final,0.224,0.00,0.041,,297251,573307,13.8,21 slew, 11 fanout and 5 capacitance misses at the slow corner in the flow's report
+top-16,fbg_top,final,0.224,0.00,0.041,,297251,573307,13.8,"21 slew, 11 fanout and 5 capacitance misses at the slow corner in the flow's report"
 release-1.0,fbg_fiber,final,1.283,0.00,0.064,,87859,642668,64.4,make signoff on a clean clone of 01ee022; every stage the same as fiber-10 but the global-route hold estimate (0.059 against 0.054 ns; the working build's later rebuilds of fiber-10 read 0.059 too)
 release-1.0,fbg_top,final,0.224,0.00,0.041,,297251,573307,13.8,make signoff on a clean clone of 01ee022; every stage the same as top-16
 top-18,fbg_top,cts,0.599,0.00,0.045,,24816,489917,11.8,clock trunk trial from top-16's placed database; 24 taps; 568 delay cells; trunk sized at TopMetal1 RC
@@ -145,3 +145,15 @@ top-33,fbg_top,grt,0.551,0.00,0.051,0 grt,27735,526203,12.6,
 top-33,fbg_top,route,0.210,0.00,-0.144,0 drt,28059,527967,12.6,63 min; antenna rounds 257 43 17 3 4; 4 nets over the router's check left to the ECO
 top-33,fbg_top,eco,0.240,0.00,0.092,0 drt,28506,534029,12.8,61 sized; 3 relieved; 718 nets; 28 min; sign-off: 2 slew and 2 capacitance pins over; clocks pass
 top-35,fbg_top,eco,0.310,0.00,0.098,0 drt,28543,532789,12.8,558c2e5's ECO on top-29's route; 748 nets; antenna rounds 122 11 2 2 3; 60 min; sign-off: no slew or capacitance pin; port register skew 0.512 ns
+top-36,fbg_top,eco,0.222,0.00,0.092,0 drt,28557,534849,12.8,6911119's ECO on top-33's route; 31 repeaters on nets over 3 mm; 58 sized; 2 relieved; 2 SRAM output buffers; 781 nets; antenna rounds 155 9 0; 24 min; sign-off: 2 slew pins (2.601 ns) and 3 capacitance pins (644.6 fF) over; clocks pass
+top-38,fbg_top,eco,0.201,0.00,0.057,0 drt,28567,534921,12.8,0430507's ECO on top-33's route; 32 repeaters (loads in both spines in two groups); 58 sized; 2 relieved; 2 SRAM output buffers; 782 nets; antenna rounds 149 19 5 0; 41 min beside four jobs
+top-38,fbg_top,eco_touchup,0.181,0.00,0.101,0 drt,28609,535477,12.8,"touch-up round: 7 sized; 72 nets; antenna rounds 15 0; 23 min; sign-off: 29 passed, no slew or capacitance pin over, fails only on the two pending rows with nothing under them"
+clean-6911119,fbg_fiber,spares,1.574,0.00,-0.166,,34807,570104,57.1,make signoff in a clean clone of 6911119; partition to GDS and views in 55 min; SIGNOFF PASS 30 (fbg_fiber) and 31 (fbg_fiber_eco)
+clean-6911119,fbg_top,route,0.210,0.00,-0.144,0 drt,28059,527967,12.6,route.odb byte for byte top-33's
+clean-6911119,fbg_top,eco,0.222,0.00,0.092,0 drt,28557,534849,12.8,top-36's result; top sign-off killed by the out-of-memory guard; assembly sign-off stopped by hand
+top-37,fbg_top,cts,0.286,0.00,0.039,,24675,488594,11.7,top-33's placement; CLOCK_TRUNK_LAYER Metal5; 465 delay cells in the register tree (top-33: 778)
+top-37,fbg_top,grt,0.074,0.00,0.054,0 grt,27463,521907,12.5,
+top-37,fbg_top,route,0.257,0.00,-0.105,0 drt,28058,525145,12.6,antenna rounds 299 94 14 3 0 and at limits 25% lower 172 then 13; own clock check on route.odb: skew 0.640 ns slow and 0.350 ns fast
+top-37,fbg_top,eco,0.326,0.00,0.089,0 drt,28562,531752,12.7,6911119's ECO; 34 repeaters; 65 sized; 3 relieved; 3 SRAM output buffers; 741 nets; antenna rounds 129 30 1 0 and 42 then 2 at the lower limits; 1 capacitance pin over (630 fF)
+top-39,fbg_top,cts,0.286,0.00,0.039,,24658,488380,11.7,top-37's clock settings and a line of repeaters to the gated clock's east tap; 446 delay cells
+top-39,fbg_top,grt,0.070,0.00,0.051,0 grt,27419,521524,12.5,

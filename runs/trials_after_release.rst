@@ -1,5 +1,5 @@
 Trials after release 1.0: antenna, partition edges, BIST hold and the clock trunk
-==================================================================================
+=================================================================================
 
 Release 1.0 (``01ee022``, runs/release_1_0.rst) left the top open and four
 own checks missing. These trials put a fix for each cause through the flow
@@ -208,7 +208,7 @@ database ("frozen.start is the final layout itself"); the item stays open
 under its 'tool:' row.
 
 Top: trial top-23, the last configuration through the flow
------------------------------------------------------------
+----------------------------------------------------------
 
 Top-23 is ``3ab020b``'s detailed route from top-22's global route (the same
 stages, whose scripts read the same; fiber-12's views), on 8 threads. Its
@@ -352,19 +352,19 @@ All trials below start from top-29's routed database (setup +0.335 ns, hold
 -0.135 ns on sign-off's RC) and rerun only the routed ECO, each in a
 worktree of its own with fiber-12's views.
 
-==========  =========================================  ============  =========  ================  ==================================
-Trial       ECO change                                 Nets routed   ECO time   Setup, hold       Slew and capacitance
-                                                       again                    (ns)
-==========  =========================================  ============  =========  ================  ==================================
+==========  ==========================================  ============  =========  ================  ==================================
+Trial       ECO change                                  Nets routed   ECO time   Setup, hold       Slew and capacitance
+                                                        again                    (ns)
+==========  ==========================================  ============  =========  ================  ==================================
 top-29      none (``2c7b076``)                          12,801        stopped    not reached       10 slew, 24 capacitance at start
-top-30      unchanged cells held in place, BIST hold     685           44 min     +0.313, +0.098    3 slew misses left before the
-            margin 0.10 ns, drivers found through the                                             reroute; its relief repeater moved
-            timer                                                                                 1,409 um by legalization
-top-31      the relief halfway along an L-shaped route   685           36 min     +0.332, +0.098    none left before the reroute;
-            that bends off the blockages                                                          sign-off: 1 slew, 4 capacitance
-top-32      drivers sized or relieved within 10% of      748           51 min     +0.310, +0.098    sign-off: none over at any
-            their limits, the rerouted layout checked                                             corner
-==========  =========================================  ============  =========  ================  ==================================
+top-30      unchanged cells held in place, BIST hold    685           44 min     +0.313, +0.098    3 slew misses left before the
+            margin 0.10 ns, drivers found through the                                              reroute; its relief repeater moved
+            timer                                                                                  1,409 um by legalization
+top-31      the relief halfway along an L-shaped route  685           36 min     +0.332, +0.098    none left before the reroute;
+            that bends off the blockages                                                           sign-off: 1 slew, 4 capacitance
+top-32      drivers sized or relieved within 10% of     748           51 min     +0.310, +0.098    sign-off: none over at any
+            their limits, the rerouted layout checked                                              corner
+==========  ==========================================  ============  =========  ================  ==================================
 
 Top-30's reroute began at 5,571 violations and ended clean, with antenna
 rounds of 102, 11 and 0 diodes; its relief repeater for a net from the band
@@ -549,3 +549,189 @@ delay from the band to the spine's taps plus that one gated branch; the
 tree builder balances each tap's own tree but not the taps against each
 other. Not tried yet: delay at the band's taps to match the spines', and a
 repeater or a clone of the gate for the east part.
+
+The top's routed ECO on long nets: trials top-36 and top-38
+-----------------------------------------------------------
+
+Both start from top-33's routed database (``route.odb``, byte for byte the
+one that a clean checkout builds: the clean run below made the same file)
+and run the routed ECO of the commit named, on 6 threads.
+
+Top-36 is ``6911119``'s ECO: a sg13g2_buf_8 halfway along the L-shaped route
+of each signal net that runs over 3,000 um from its driver to a load (31 nets
+of top-33, from 3,027 to 4,972 um: the mbist_en nets from the band to the
+foot of a spine, and data nets from the band to both spines), before any
+sizing, and a sg13g2_buf_4 in front of each SRAM output within the
+margins (the result buffer's ``A_DOUT[5]`` and ``A_DOUT[3]``). It sized 58
+drivers, relieved 2, routed 781 nets again in 24 minutes (antenna rounds of
+155, 9 and 0 diodes), and ended at setup +0.222 ns and hold +0.092 ns. Its
+sign-off run, stopped during DRC to free the cores for the clean run, fails
+electrical on 2 slew pins and 3 capacitance pins at the slow corner:
+``wire17132/A`` and ``ANTENNA_700/A`` at 2.601 ns against 2.507 ns, on
+net19044, whose single repeater stood beside its driver in the band, since
+its loads lie in both spines and halfway to their centre lies on a
+partition; and ``place16394/X`` at 644.6 fF, ``place15880/X`` at 607.7 fF
+and ``place15328/X`` at 600 fF against 600 fF, sg13g2_buf_2 drivers of 2.1
+to 2.5 mm nets from the west spine to the band that were within the
+margins' reach before the reroute laid the new wires beside them. Every
+other check that ran passes: antenna, slack, clocks, gate-level simulation
+(24 of 24), routing, equivalence, the RTL comparison, power, mutants, IR
+drop and LVS. The flow's own report after the ECO listed the same five
+pins, as top-33's had listed its four.
+
+Top-38 is ``0430507``'s ECO: the loads of a net in both spines form two
+groups with a repeater each (net19044 got one at the foot of each spine's
+run), and a touch-up round (stage ``eco_touchup``) starts from the ECO's
+saved database and its own extraction and sizes, relieves and buffers what
+came within the 10% margins. The ECO: 32 repeaters, 58 drivers sized, 2
+relieved, 2 SRAM output buffers, 9 SRAM input slew buffers, 782 nets routed
+again (antenna rounds of 149, 19, 5 and 0 diodes), no pin over on the flow's
+extraction, setup +0.201 ns and hold +0.057 ns, in 41 minutes beside four
+other jobs. The touch-up: 7 drivers sized (``place16394`` and ``place15880``
+among them), 2 SRAM input slew buffers, 72 nets routed again (15 and 0
+diodes), setup +0.181 ns and hold +0.101 ns, in 23 minutes.
+
+Top-38's sign-off run (``signoff run signoff/fbg_top.toml`` in its folder,
+with the fiber partition's sign-off run of top-33's clean clone copied in):
+SIGNOFF FAIL with 29 checks passed, failed only on electrical, whose 19
+checked items pass (no slew, capacitance or fanout pin over at any corner
+or mode) and whose two pending rows for slew and capacitance have nothing
+under them ("remove the row"); ``0430507``'s successor removes them.
+Slack (setup +0.181 ns at the slow corner, hold +0.101 ns at the fast,
+runs/fbg_top_signoff38.rst), clocks (the port registers within 0.5 ns of
+their mean), antenna, gate-level simulation (24 of 24), routing, DRC, LVS,
+IR drop, equivalence, the RTL comparison, the bench, coverage, mutants,
+power and record (top-33's figures, within 2%) pass. Its own checks: layout
+geometry, scan shift through all 20 chains and BIST timing at both corners
+(worst hold +0.214 ns) pass; the clock tree misses with 0.956 ns of skew at
+the slow corner and 0.551 ns at the fast, and 0.469 ns of clock pin slew at
+``clk_tree_delay_758/A``, the gated clock's east branch, 1.4 mm from its
+root (top-33: 0.895 ns, 0.509 ns and 0.389 ns; the reroute beside that net
+raised its slew); the strict antenna check marks 52 shapes, worst ratio
+328.8, on the gates of top-33's 50.
+
+Clean run of 6911119
+--------------------
+
+``make signoff`` in a clean clone of ``6911119`` with an empty build folder,
+started at 02:32 UTC on 2026-12-27, with the trials top-36 to top-39
+beside it. The partition to GDS and its views took 55 minutes, the top from
+synthesis to GDS 1 hour 40 minutes (routed database at 04:45, the routed ECO
+in 20 minutes). The partition's flow and the top's up to the routed database
+made top-33's files again (``route.odb`` equal byte for byte, the same
+antenna rounds of 257, 43, 17, 3 and 4 diodes), and the routed ECO made
+top-36's result (setup +0.222 ns, hold +0.092 ns, the same five pins in its
+report). Results:
+
+- ``fbg_fiber`` sign-off: SIGNOFF PASS, 30 checks. ``fbg_fiber_eco``:
+  SIGNOFF PASS, 31 checks.
+- ``fbg_top`` sign-off: killed by the kernel's out-of-memory guard at 05:36
+  (its Python process at 17.5 GB, with trial top-38's sign-off run and the
+  strict antenna checks beside it), after 24 checks had passed and
+  electrical was open under the pending rows (top-36's five pins). The IR
+  sum of both levels then failed for want of its report.
+- ``fbg_top_eco`` sign-off: stopped by hand at 05:45, after its corners
+  check, to keep memory for top-38's run; the stop ended the make run with
+  an error once the running steps had finished (06:13), so the hand-off
+  views after the ECO, the flat timing and the IR sum with the ECO
+  partition did not run. Its frozen item was open under the tool row, its
+  electrical items under the rows for the top's layout.
+- Own checks: four-state reset, sample latency, layout geometry (both
+  assemblies), BIST timing (both; top hold +0.069 ns at the fast corner),
+  the partition's clock trees (both), the unchanged top database, scan
+  shift (both) and flat timing across both levels (func slow setup
+  +0.222 ns, fast hold +0.071 ns, all four sessions) pass. The top's clock
+  tree misses (0.896 ns and 0.509 ns of skew). The strict antenna check
+  passes for the partition (no marker) and marks 50 shapes in the top,
+  worst ratio 328.8, in both assemblies.
+
+The run shows every step starting and ending in one invocation from an
+empty build folder; it does not show the sign-off runs of the top
+together, since one was killed and the other stopped.
+
+The top's clock tree: where its skew comes from, trials top-37 and top-39
+-------------------------------------------------------------------------
+
+Each clk register's arrival on top-33's extracted layout at the slow corner
+(the own clock check's timing, with the tree walked from each register up
+to its tap) falls into regions: the band's taps west of the middle from
+4.49 to 4.67 ns, the west spine's taps 4.56 to 4.66 ns, the band's east
+taps 4.82 to 4.91 ns, the east spine's taps 4.96 to 5.12 ns, and the gated
+clock ``u_data_gate``'s registers 5.07 to 5.24 ns in the band and 5.31 to
+5.39 ns in the east spine (mean 4.737 ns). The clk port stands at the die's
+north-west corner (x = 383 um), so the trunk runs 3.3 mm east along the
+band before it turns down the east spine, and the east side passes through
+more trunk repeaters. The balancing rounds of the clock tree step
+(flow/fbg_top/cts.tcl) judge arrivals on wires estimated at
+CLOCK_TRUNK_LAYER's RC, TopMetal1's, and ended within 2.75 to 2.92 ns before
+the root's delay; but the global router did not keep the trunk on TopMetal1
+and TopMetal2 (``set_routing_layers -clock``): its guides and the routed
+wires put the band's trunk on Metal5 and Metal4 (``clk_trunk_east_1_out``:
+992 um on Metal5, 34 um on TopMetal1; ``clk_trunk_east_6_out``: 667 um on
+Metal4), whose resistance is many times TopMetal1's. The east side thus
+arrives later than the rounds saw; that its extra trunk stages on thin
+metal account for the whole of the difference is an inference from the
+layers and the arrivals, not a measured split. The gated clock's east tap adds to that:
+it is fed from the gate's root in the band through one net of about
+1.4 mm, with a repair buffer (``wire18658``) beside the root.
+
+Trial top-37 is top-33's placement with CLOCK_TRUNK_LAYER = Metal5, so that
+the rounds see the wires that the router lays, and a last antenna round at
+limits 25% lower (``ANTENNA_FINAL_MARGIN``, next section); its ECO is
+``6911119``'s, followed by ``0430507``'s touch-up round. The clock tree
+step put 465 delay cells into the register tree (top-33: 778). The own
+clock check on its routed database reads 0.640 ns of skew at the slow
+corner and 0.350 ns at the fast (top-33's final database: 0.895 and
+0.509 ns), with the partitions' pins and axi_clk aligned (errors 0.007 to
+0.117 ns), and 0.447 ns of clock pin slew at the result buffer SRAM's
+``A_CLK``. Setup at global route fell to +0.074 ns (top-33: +0.551 ns) and
+came back to +0.257 ns after detailed routing.
+
+Trial top-39 is top-37's clock settings without the last antenna round, and
+a line of sg13g2_buf_16 repeaters, one every 800 um short of the tap
+(``clock_repeaters`` in a copy of flow/fbg_top/clock_trunk.tcl), from the
+gated clock's root in the band to its east tap, in place of the one 1.4 mm
+net; it was run to its routed database only. Its clock tree step put 446
+delay cells into the register tree. On its routed database the own check
+reads 0.707 ns of skew at the slow corner and 0.398 ns at the fast, with
+0.382 ns of clock pin slew at the result buffer SRAM's ``A_BIST_CLK`` and
+``A_CLK``: the gate's east registers came earlier (mean 5.34 ns in top-33,
+5.18 ns here) and its branch's slew is gone from the list, but the gate's
+band part (up to 5.24 ns) and the east spine's lowest taps (5.03 to 5.05
+ns) are now the latest while the band's west taps start at 4.53 ns, so the
+spread did not shrink. Setup after detailed routing was +0.366 ns. Neither
+top-37's setting nor top-39's line is in the last commit; the next step
+they point to is to keep the trunk on the upper metals the rounds assume,
+or to balance the taps on the routed arrivals.
+
+Top-37's routed ECO (``6911119``'s, 34 repeaters, 65 drivers sized, 3
+relieved, 3 SRAM output buffers, 741 nets routed again) left one
+capacitance pin over (``u_result_collect/place15762/X``, 630 fF against
+600 fF), which ``0430507``'s touch-up round, run on its saved database,
+mended with 2 repeaters and 4 drivers sized (21 nets routed again): setup
++0.330 ns and hold +0.101 ns on the flow's extraction, no pin over. The own
+clock check on its final database: 0.620 ns of skew at the slow corner
+against 0.60 and 0.344 ns at the fast corner against 0.35 (top-38: 0.956
+and 0.551 ns), the partitions' pins within 0.053 to 0.117 ns of their
+alignment and axi_clk within 0.041 ns; the clock pin slew misses, 0.458 ns
+(slow) and 0.308 ns (fast) at the result buffer SRAM's ``A_CLK`` and
+0.369 ns at the gated clock's east branch. The SRAM's clock pin now has the
+worst slew; the registers' spread is 20 ps over the slow bound.
+
+Strict antenna: a last routed round at lower limits (top-37)
+-------------------------------------------------------------
+
+Top-37 (previous section) also ran ``ANTENNA_FINAL_MARGIN = 25``: after the
+routed rounds at the kit's limits, one more round judged the nets against
+limits 25% lower and a round at the kit's limits followed its reroute. In
+the detailed route that last round added 172 diodes and the one after it
+13; in the routed ECO 42 and 2; in the touch-up round 5 and 4. The sign-off
+run of top-37 fails its antenna check on one net, ``net16616`` on Metal3 at
+``place16615/A``, 206.01 against 200: the touch-up's round after the last
+one added 4 diodes and its reroute was not checked again. The committed
+option (flow/scripts/antenna.tcl) now repeats the rounds at the kit's
+limits after the last round until one adds no diode; no level's
+configuration sets it. The strict antenna check on
+top-37's GDS marks 27 shapes, worst ratio 238.7 (top-38: 52, worst
+328.8); top-37's sign-off run had not reached DRC's end when these records
+were written.

@@ -28,61 +28,68 @@ was not run. The commits after it change the configuration (next
 paragraph), add the typical-corner SPEF to the hand-off, and record the
 release run and the trials.
 
-**The last commit has not been through `make signoff`.** A clean checkout
-of `3e8079f` started it and stopped in the top's resize stage, on a fault
-that the tidy commit `05d6b9b` had put into the crossing repeaters' script
-and that the trials, which reused earlier stages, had not run (fixed by
-`c0d3d2f`). Its configuration differs from the release's in the flow and in
-one check that is not synthesized (runs/trials_after_release.rst): the
+**The last commit has not been through `make signoff` in one
+invocation.** A clean checkout of `6911119` ran it in one invocation from
+an empty build folder on 2026-12-27, 02:32 to 06:13 UTC ("Clean run of
+6911119" in runs/trials_after_release.rst). Its partition steps give
+SIGNOFF PASS for `fbg_fiber` (30 checks) and `fbg_fiber_eco` (31 checks).
+The top's flow made trial top-33's databases again (the routed database is
+the same file byte for byte) and its routed ECO made trial top-36's result.
+The top's sign-off step was killed by the kernel's out-of-memory guard at
+05:36, when trial runs shared the machine, after 24 checks had passed, and
+the assembly's sign-off step was stopped by hand to keep memory for trial
+top-38's sign-off run, which ended the make run before the hand-off views,
+flat timing and IR sum after the ECO. The run shows that every step starts
+and ends in one invocation; it is no sign-off of the top.
+
+Since the release, the configuration has changed in the flow and in one
+check that is not synthesized (runs/trials_after_release.rst): the
 partition repairs antennas on its routes against limits lowered 40%
-(fiber-13: SIGNOFF PASS, 30 checks, no strict antenna marker) and its
-abstract carries the gate area behind each input pin; the top takes the
-clock trunk, routing obstructions over the partitions' open edge strips,
-antenna repair against limits lowered 20% at global route and the kit's
-limits in up to five routed rounds, a repeater fixed at the crossing of the
-channels for each net between the spines, and a routed ECO that holds every
-cell it leaves alone in place, repairs BIST hold with the functional 0.10 ns
-margin, sizes or relieves drivers within 10% of their slew and capacitance
-limits and places a relief repeater halfway along its net's route; the
-spectrum memory's collision check takes a reset as two low edges (RTL
-freeze, below).
+(fiber-13: SIGNOFF PASS, no strict antenna marker) and its abstract carries
+the gate area behind each input pin; the top takes the clock trunk, routing
+obstructions over the partitions' open edge strips, antenna repair against
+limits lowered 20% at global route and the kit's limits in up to five
+routed rounds, a repeater fixed at the crossing of the channels for each
+net between the spines, and a routed ECO that holds every cell it leaves
+alone in place, repairs BIST hold with the functional 0.10 ns margin, puts
+repeaters on nets over 3 mm, buffers SRAM outputs, sizes or relieves
+drivers within 10% of their slew and capacitance limits, and ends with a
+touch-up round from its own extraction; the spectrum memory's collision
+check takes a reset as two low edges (RTL freeze, below).
 
-Trials top-30 to top-35 reran the top's routed ECO on trial top-29's routed
-database with fiber-12's partition (runs/trials_after_release.rst). The ECO
-now routes 685 to 748 nets again instead of 12,801 and takes 36 to 60
-minutes instead of over two hours. Top-35 is the last commit's ECO: its
-database has setup +0.310 ns and hold +0.098 ns on the flow's extraction,
-its sign-off run fails the clocks check on one item, a port register
-`u_result_collect/mem_din[56]` 0.512 ns from the port registers' mean
-against 0.5 ns, behind the gated clock's east tap, and the record check,
-whose figures are release 1.0's (cell area, power and wire length moved by
-more than 2%); SIGNOFF FAIL with 28 checks passed, DRC and LVS among them. Its own checks: layout geometry, scan shift through all 20
-chains and BIST timing at both corners pass; the clock tree misses (Open
-items); the strict antenna check marks 9 gates (Open items). Top-32, the same ECO with a check that extracted the
-layout before saving it, was the first top with no slew or capacitance pin
-over at any corner, and its gate-level simulation passes, 24 of 24; its
-saved database had lost the router's patches (9,834 minimum-area violations
-in sign-off's routing check), which `558c2e5` mends. The layout picture
-above is top-35's final database, and runs/fbg_top_signoff35.rst gives
-the worst setup and hold paths of its sign-off run at both levels.
+The commits after it change only the top's routed ECO, signoff/pending and
+the records. `6911119` puts a repeater halfway along each net that runs over
+3 mm and a buffer in front of each SRAM output near its capacitance limit;
+`0430507` gives the loads of a net in both spines a repeater each and adds a
+touch-up round (stage `eco_touchup`) that starts from the ECO's own
+extraction. Trial top-38 ran `0430507`'s ECO on the routed database that a
+clean checkout makes: its sign-off run gives SIGNOFF FAIL with 29 checks
+passed, failed only on the two pending rows for slew and capacitance, which
+have nothing under them (no slew, capacitance or fanout pin over at any
+corner or mode) and are now removed; DRC, LVS, slack (setup +0.181 ns, hold
++0.101 ns, runs/fbg_top_signoff38.rst), clocks, antenna, gate-level
+simulation (24 of 24), IR drop, mutants and record pass. Since the flow
+repeats exactly (the clean run remade top-33's files, and its routed ECO on
+8 threads gave top-36's result on 6), a clean checkout of the last commit is expected to give
+top-38's layout and, with the rows removed, SIGNOFF PASS for `fbg_top`;
+that run has not been made. The assembly with the ECO partition stays open
+on the frozen check's 'tool:' row.
 
-Top-33 is the top's flow of the last commit from synthesis, in a clean
-checkout, on the partition built there from `3e8079f` (whose sign-off run,
-with the changed check, gives SIGNOFF PASS, 30 checks). Its sign-off run
-fails electrical on 2 slew pins (`partition_diode_659/A` at 3.353 ns on a
-partition's `mbist_en[2]`, about 5 mm from the band's middle to the foot of
-the west spine) and 2 capacitance pins (the result buffer's SRAM outputs,
-72.88 fF against 64), now under pending rows, and passes antenna, slack,
-clocks, gate-level simulation, routing, DRC, LVS, IR drop and mutants:
-SIGNOFF FAIL with 28 checks passed, failed on electrical (its checkout had
-no pending row for it) and on record (release 1.0's figures, since renewed
-from this run in runs/signoff.csv). Flat timing across both levels passes
-in all four sessions (func slow setup +0.240 ns, fast hold +0.071 ns), and
-the IR drop of both levels added is 0.359% on VDD. Its own
-checks: layout geometry, scan shift through all 20 chains and BIST timing
-pass; the clock tree misses (0.895 ns of skew at the slow corner), and the
-strict antenna check marks 6 gates, worst ratio 328.8 (four top cells, one
-SRAM input, one partition input).
+The own checks on top-38: layout geometry, scan shift through all 20 chains
+and BIST timing at both corners (hold +0.214 ns) pass; the top's clock tree
+misses (0.956 ns of skew at the slow corner, 0.551 ns at the fast, clock pin
+slew 0.469 ns) and the strict antenna check marks 52 shapes, worst ratio
+328.8 (Open items). Trials top-37 and top-39 balance the clock tree on
+Metal5's RC, which the router gives the trunk, and feed the gated clock's far
+tap through repeaters; top-37 also adds a last antenna round at limits 25%
+lower, an option (`ANTENNA_FINAL_MARGIN`) that neither level's configuration
+sets. Their figures are in runs/trials_after_release.rst and under Open
+items; neither is in the last commit's configuration.
+
+Trials top-30 to top-35 and top-33, the top's flow of `a0ba7a9` in a clean
+checkout, are recorded in runs/trials_after_release.rst, with top-35's worst paths
+in runs/fbg_top_signoff35.rst. The layout picture above is top-38's final
+database, and runs/fbg_fiber_final.png the partition's from the clean run.
 
 Release 1.0's results:
 
@@ -116,6 +123,13 @@ minimum RC. All of them rest on the kit's SRAM Liberty views.
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
 | One `make signoff` from a clean checkout | one invocation | ran to its end in 298 minutes; every sign-off figure equal to the runs named below; failed on seven own-check steps (Open items) | release run (runs/release_1_0.rst) | `01ee022` |
+| One `make signoff` from a clean checkout, after the release | one invocation | every step started and ended in one invocation (02:32 to 06:13 UTC); `fbg_fiber` and `fbg_fiber_eco` SIGNOFF PASS (30 and 31 checks); the top's sign-off killed by the out-of-memory guard with trials beside it, the assembly's stopped by hand; flat timing, scan shift, BIST timing, layout geometry, reset and latency checks pass; the top's clock tree and strict antenna miss | clean run (runs/trials_after_release.rst) | `6911119` |
+| Top sign-off, the last commit's routed ECO on a clean checkout's routes | SIGNOFF PASS | SIGNOFF FAIL, 29 passed, failed only on the two pending rows for slew and capacitance, with nothing under them (removed since); DRC, LVS, slack, clocks, antenna, gate-level simulation (24 of 24), IR drop, mutants and record pass | `signoff run` on top-38 (runs/trials_after_release.rst) | `0430507` |
+| Top slew, capacitance and fanout, every corner and mode, last commit | none over | none over (19 of 19 items; top-36, the previous commit's ECO: 2 slew pins at 2.601 ns, 3 capacitance pins up to 644.6 fF) | top-38 | `0430507` |
+| Top setup, func slow; hold, fast; last commit | >= 0 | +0.181 ns and +0.101 ns (runs/fbg_top_signoff38.rst) | top-38 | `0430507` |
+| Flat timing, both levels, clean run | >= 0 | func slow setup +0.222 ns, fast hold +0.071 ns; all 4 sessions met | `make signoff`, clean run | `6911119` |
+| Top clock skew at the registers, own check, last commit | <= 0.60 ns slow, 0.35 ns fast | 0.956 and 0.551 ns; pin slew 0.469 ns against 0.22 (trial top-37, not committed: 0.640 and 0.350 ns on its routed database) | `check-clock` on top-38 | `0430507` |
+| Strict antenna ratio, top, last commit | <= 200 | 52 markers, worst 328.8 (the clean run: 50; the partition: none) | `tests/check_antenna.py` on top-38 | `0430507` |
 | Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | full run of fiber-10 (runs/fbg_fiber_memory_clear.rst) | `d37edd9` |
 | Partition sign-off, release run | SIGNOFF PASS | SIGNOFF PASS, 30 checks, the same figures | `make signoff`, release run | `01ee022` |
 | Partition setup, func slow | >= 0 | +1.283 ns | fiber-10 | `d37edd9` |
@@ -147,8 +161,8 @@ minimum RC. All of them rest on the kit's SRAM Liberty views.
 | Partition sign-off with the 40% antenna margin | SIGNOFF PASS | SIGNOFF PASS, 30 checks; setup +1.191 ns, hold +0.065 ns; 813 diodes (442 in fiber-10) | `signoff run` on fiber-13 | `71d65ba` |
 | Top sign-off with the clock trunk | SIGNOFF PASS | SIGNOFF FAIL, 23 checks passed; open: electrical (slew 9 pins, worst 3.384 ns; capacitance 3 pins, 625.1 fF against 600) and clocks (typical clock-pin slew 251 ps on 23 pins); failed: antenna (no miss under its row), DRC (KLayout killed, no result), LVS, levels and record (the trial's folder, runs/trials_after_release.rst) | `signoff run` on trial top-18 | `077c971` |
 | BIST timing at the top with the clock trunk | >= 0 at both corners | pass; fast hold +0.095 ns | `make bist-timing-top` on top-18 | `077c971` |
-| Top sign-off, the last commit's top flow from a clean checkout | SIGNOFF PASS | SIGNOFF FAIL, 28 passed: electrical (2 slew pins, worst 3.353 ns; 2 SRAM output pins, 72.88 fF against 64; now under pending rows) and record (release 1.0's figures, renewed since) fail; antenna, slack, clocks, gate-level simulation, routing, DRC, LVS and IR drop pass | `signoff run` on top-33 (runs/trials_after_release.rst) | `558c2e5` |
-| Top sign-off, the last commit's routed ECO | SIGNOFF PASS | SIGNOFF FAIL, 28 passed: clocks (one port register 0.512 ns from the mean against 0.5) and record (release 1.0's figures) fail; antenna, electrical, slack, gate-level simulation, routing, DRC, LVS, IR drop and mutants pass | `signoff run` on trial top-35 (runs/trials_after_release.rst) | `558c2e5` |
+| Top sign-off, `a0ba7a9`'s top flow from a clean checkout | SIGNOFF PASS | SIGNOFF FAIL, 28 passed: electrical (2 slew pins, worst 3.353 ns; 2 SRAM output pins, 72.88 fF against 64; now under pending rows) and record (release 1.0's figures, renewed since) fail; antenna, slack, clocks, gate-level simulation, routing, DRC, LVS and IR drop pass | `signoff run` on top-33 (runs/trials_after_release.rst) | `558c2e5` |
+| Top sign-off, `558c2e5`'s routed ECO on top-29's routes | SIGNOFF PASS | SIGNOFF FAIL, 28 passed: clocks (one port register 0.512 ns from the mean against 0.5) and record (release 1.0's figures) fail; antenna, electrical, slack, gate-level simulation, routing, DRC, LVS, IR drop and mutants pass | `signoff run` on trial top-35 (runs/trials_after_release.rst) | `558c2e5` |
 | Top slew, capacitance and fanout, every corner and mode | none over | none over (sign-off's electrical check, 19 of 19; top-31: 1 slew and 4 capacitance pins) | top-35 | `558c2e5` |
 | Top setup, func slow; hold, fast | >= 0 | +0.310 ns and +0.098 ns (runs/fbg_top_signoff35.rst) | top-35 | `558c2e5` |
 | Top antenna, sign-off's check | no net over | none (top-32 with three rounds: 1 net, 219.8) | top-35 | `558c2e5` |
@@ -201,41 +215,49 @@ and bit [1] reads 0 (doc/integration.rst, Edge-lag ECO).
 Each sign-off miss has a row in `signoff/pending` with its figure. Besides
 those:
 
-- The top's clock tree misses the own clock check: trial top-32 (the trunk
-  of flow/fbg_top/clock_trunk.tcl with a tap per part for the gate
-  `u_data_gate`) has 0.798 ns of skew at the slow corner against 0.60 ns and
-  0.470 ns at the fast corner against 0.35, and 0.363 ns of clock pin slew
-  at the input of that gate's east tap against 0.22 ns; the partitions' pin
-  alignment and axi_clk pass. The band's registers arrive from 4.48 ns, the
-  east spine's taps at 5.13 ns and the gate's 62 east registers at 5.21 to
-  5.27 ns (slow, top-31): the trunk's delay to the spines is not balanced
-  against the band, and the gate's east tap is fed through about 1.4 mm of
-  wire from the band. In top-32's sign-off run one of those registers,
-  `u_result_collect/mem_din[56]`, lies 0.512 ns from the mean of the port
-  registers against 0.5 ns (top-31: within). The release's H-tree had
-  0.788 ns, the trunk alone (top-18) 0.648 ns. Not tried: delay at the
-  band's taps to match the spines', and a repeater or a clone of the gate
-  for its east part (runs/trials_after_release.rst).
-- Strict antenna: top-35's GDS has 84 markers on 9 gates, worst ratio
-  246.4 (top-32: 136 on 14): three gates inside the result buffer's SRAM at
-  its data inputs, whose LEF carries no antenna gate area, so neither the
-  router nor its repair sees them; one top cell's input in the band beside
-  that SRAM; and five gates inside partitions of fiber-12's build (20%
-  margin; its own check had 28 markers, fiber-13's at 40% has none). The
-  top's routed antenna rounds judge against the kit's limits, its global
-  route against limits 20% lower. Not tried: a run-time copy of the SRAMs'
-  LEFs with the gate area on each input pin, and a margin on the routed
-  rounds.
-- The last commit's flow has not been taken through `make signoff` from a
-  clean checkout; the trials top-30 to top-35 reran only the top's routed
-  ECO on top-29's routes, with fiber-12's partition, and top-33 is the top's
-  flow from a clean checkout (runs/trials_after_release.rst). The first
-  clean attempt, of `3e8079f`, stopped in the top's resize stage on a fault
-  of the tidy commit `05d6b9b`, which the trials had not run (fixed by
-  `c0d3d2f`).
-- Run time: the top's detailed route with its antenna rounds took 65
-  minutes in top-29, and the routed ECO 36 to 51 minutes in top-30 to
-  top-32 (over two hours before, for a reroute of 12,801 nets).
+- The top's clock tree misses the own clock check: trial top-38, the last
+  commit's layout, has 0.956 ns of skew at the slow corner against 0.60 ns
+  and 0.551 ns at the fast corner against 0.35, and 0.469 ns of clock pin
+  slew against 0.22 ns on the gated clock `u_data_gate`'s east branch; the
+  partitions' pin alignment and axi_clk pass, and sign-off's clocks
+  check (port registers within 0.5 ns of their mean) passes. The clk port
+  stands at the north-west corner and the trunk runs 3.3 mm east along the
+  band; the tree's balancing rounds estimate clock wires at TopMetal1's RC,
+  while the router put the band's trunk on Metal5 and Metal4, so the band's
+  west taps arrive from 4.49 ns and the east spine's at 5.01 to 5.12 ns, and
+  that gate's registers at 5.07 to 5.39 ns (slow, top-33). Balancing on
+  Metal5's RC (trial top-37, not committed) brought the skew to 0.640 and
+  0.350 ns on its routed database and to 0.620 and 0.344 ns on its final
+  one, the fast corner within its bound, its worst clock pin slew then
+  0.458 ns at the result buffer SRAM's `A_CLK`; adding a line of repeaters
+  to the gate's east tap (top-39) gave 0.707 and 0.398 ns on its routed
+  database, the gate's band part then the latest. Earlier: the release's H-tree 0.788 ns, the trunk
+  alone (top-18) 0.648 ns, a tap per part for the gate (top-31 to top-35)
+  0.791 to 0.798 ns (runs/trials_after_release.rst).
+- Strict antenna: top-38's GDS has 52 markers, worst ratio 328.8, on the six
+  gates of top-33's 50: four top cells in the east spine and the band, one
+  gate inside the result buffer's SRAM at an input and one inside u_fiber2
+  at an input pin. The router's check reads the SRAM's gate area from its
+  LEF and passes those nets; the kit's deck, made strict, counts the drawn
+  gates and no driver that only a higher metal joins. The top's global route
+  is repaired against limits 20% lower and its routes against the kit's. A
+  last routed round at limits 25% lower (`ANTENNA_FINAL_MARGIN`, trial
+  top-37) left one net at 206.01 against 200 in sign-off's antenna check,
+  after a reroute that the option's first form did not check again (since
+  mended; no configuration sets the option); its strict check marks 27 shapes, worst ratio 238.7 (top-38: 52,
+  worst 328.8).
+- The last commit has not been taken through `make signoff` from a clean
+  checkout. The clean run of `6911119` ran every step in one invocation,
+  but its top's sign-off was killed by the out-of-memory guard with trial
+  runs beside it, and its assembly's was stopped by hand; trial top-38 is
+  the last commit's routed ECO on that checkout's routed database
+  (runs/trials_after_release.rst).
+- Run time: in the clean run the partition to GDS took 55 minutes and the
+  top from synthesis to GDS 1 hour 40 minutes, the top's detailed route with
+  its antenna rounds about an hour and the routed ECO 20 minutes; the
+  touch-up round adds about 20 minutes (top-38, beside four other jobs). A
+  sign-off run of the top takes 50 to 110 minutes, most of it DRC, and over
+  17 GB of memory at its peak.
 - Mutant survivors: in fbg_fiber `acc_engine` lines 155 and 186; at the top
   survivor 18 (the partition's BIST address bit 7, which no test can see
   since BIST contents are cleared before functional use) and five that are
