@@ -53,6 +53,24 @@ proc repair_antennas_scaled { factor args } {
   restore_antenna_limits $saved
 }
 
+# One set of rounds against the tech's limits scaled by FACTOR, at most
+# LIMIT of them, each named LABEL in the log; a round that adds diodes is
+# routed again. Returns how many rounds routed.
+proc antenna_rounds { route_args factor limit label } {
+  set rounds 0
+  while { $rounds < $limit } {
+    set before [diode_count]
+    repair_antennas_scaled $factor -ratio_margin $::env(ANTENNA_MARGIN)
+    set added [expr { [diode_count] - $before }]
+    puts [format "antenna %s %d: %d diodes against limits scaled by %.2f" $label [expr { $rounds + 1 }] $added $factor]
+    if { $added == 0 } { break }
+    global_connect
+    detailed_route {*}$route_args
+    incr rounds
+  }
+  return $rounds
+}
+
 # Add diodes where the routed wires break the antenna ratios, and route
 # again, until a round adds no diode or ANTENNA_ROUTE_ROUNDS have run.
 # With ANTENNA_STRICT_MARGIN, a round judges the nets against limits that
@@ -64,17 +82,7 @@ proc repair_antennas_scaled { factor args } {
 # same nets. Returns the number of rounds.
 proc repair_routed_antennas { route_args } {
   set factor [antenna_limit_factor ANTENNA_STRICT_MARGIN]
-  set rounds 0
-  while { $rounds < $::env(ANTENNA_ROUTE_ROUNDS) } {
-    set before [diode_count]
-    repair_antennas_scaled $factor -ratio_margin $::env(ANTENNA_MARGIN)
-    set added [expr { [diode_count] - $before }]
-    puts [format "antenna round %d: %d diodes against limits scaled by %.2f" [expr { $rounds + 1 }] $added $factor]
-    if { $added == 0 } { break }
-    global_connect
-    detailed_route {*}$route_args
-    incr rounds
-  }
+  set rounds [antenna_rounds $route_args $factor $::env(ANTENNA_ROUTE_ROUNDS) round]
 
   # With ANTENNA_FINAL_MARGIN, one last round against limits that much lower
   # (in percent) gives a diode to the nets that the kit's deck, counting the
@@ -85,26 +93,10 @@ proc repair_routed_antennas { route_args } {
   # went unchecked, left net16616 at 206.01 against 200 at sign-off. No
   # level's configuration sets it.
   if { [info exists ::env(ANTENNA_FINAL_MARGIN)] } {
-    set before [diode_count]
-    repair_antennas_scaled [antenna_limit_factor ANTENNA_FINAL_MARGIN] -ratio_margin $::env(ANTENNA_MARGIN)
-    set added [expr { [diode_count] - $before }]
-    puts [format "antenna final round: %d diodes against limits scaled by %.2f" $added \
-      [antenna_limit_factor ANTENNA_FINAL_MARGIN]]
-    set after 0
-    while { $added > 0 && $after < $::env(ANTENNA_ROUTE_ROUNDS) } {
-      global_connect
-      detailed_route {*}$route_args
-      incr rounds
-      incr after
-      set before [diode_count]
-      repair_antennas_scaled $factor -ratio_margin $::env(ANTENNA_MARGIN)
-      set added [expr { [diode_count] - $before }]
-      puts [format "antenna round %d after the final round: %d diodes against limits scaled by %.2f" $after $added $factor]
-    }
-    if { $added > 0 } {
-      global_connect
-      detailed_route {*}$route_args
-      incr rounds
+    set final [antenna_rounds $route_args [antenna_limit_factor ANTENNA_FINAL_MARGIN] 1 "final round"]
+    if { $final > 0 } {
+      incr rounds $final
+      incr rounds [antenna_rounds $route_args $factor $::env(ANTENNA_ROUTE_ROUNDS) "round after the final round"]
     }
   }
   return $rounds
