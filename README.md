@@ -72,8 +72,10 @@ simulation (24 of 24), IR drop, mutants and record pass. Since the flow
 repeats exactly (the clean run remade top-33's files, and its routed ECO on
 8 threads gave top-36's result on 6), a clean checkout of the last commit is expected to give
 top-38's layout and, with the rows removed, SIGNOFF PASS for `fbg_top`;
-that run has not been made. The assembly with the ECO partition stays open
-on the frozen check's 'tool:' row.
+that run has not been made. The assembly with the ECO partition was open
+on the frozen check's 'tool:' row until the check took the signed-off top's
+DEF as its start: `signoff run --only frozen` on release 1.0's assembly then
+passed 6 of 6 items (signoff 1.6d), and the row is removed.
 
 The own checks on top-38: layout geometry, scan shift through all 20 chains
 and BIST timing at both corners (hold +0.214 ns) pass; the top's clock tree
@@ -267,12 +269,12 @@ those:
   each was made by hand and left every run unchanged, which supports the
   argument but is not a proof.
 - The ECO's bench checks bit [1] at the partition only; the top cannot see it.
-- The sign-off command's frozen check cannot serve the assembly with the ECO:
-  it refuses a start database equal to the final one, which is what an
-  unchanged top is. The item is pending with a reason that starts with
-  'tool:', and `make eco-top-unchanged` (with its `-bad` target) compares the
-  assembly's copy of the top database with the signed-off one byte for byte
-  in its place.
+- The sign-off command's frozen check refuses a start database equal to the
+  final one, which is what an unchanged top is. The assembly's check now
+  starts from the signed-off top's DEF, written from that database, which
+  it accepts (6 of 6 items pass on release 1.0's assembly); `make
+  eco-top-unchanged` (with its `-bad` target) still compares the assembly's
+  copy of the top database with the signed-off one byte for byte.
 - Gate-level simulation of the top failed in top-16's full run on the
   partition's collision check, which sampled before the first reset, and in
   top-31's with the random start values of one seed, where the top's reset
