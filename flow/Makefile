@@ -119,7 +119,7 @@ ifdef ECO_START
 $(BUILD)/eco.odb: $(ECO_START) $(ECO_SCRIPT) $(SCRIPTS)/reroute.tcl $(SCRIPTS)/antenna.tcl $(COMMON)
 	$(call stage,$(ECO_SCRIPT),eco)
 else
-$(BUILD)/eco.odb: $(BUILD)/route.odb $(SCRIPTS)/eco.tcl $(SCRIPTS)/reroute.tcl $(SCRIPTS)/antenna.tcl $(COMMON)
+$(BUILD)/eco.odb: $(BUILD)/route.odb $(SCRIPTS)/eco.tcl $(SCRIPTS)/eco_clock.tcl $(SCRIPTS)/reroute.tcl $(SCRIPTS)/antenna.tcl $(COMMON)
 	$(call stage,$(SCRIPTS)/eco.tcl,eco)
 endif
 
@@ -128,7 +128,7 @@ endif
 # a limit (eco.tcl), and the fill follows it
 ifdef ECO_TOUCHUP
 FILL_FROM = eco_touchup
-$(BUILD)/eco_touchup.odb: $(BUILD)/eco.odb $(SCRIPTS)/eco.tcl $(SCRIPTS)/reroute.tcl $(SCRIPTS)/antenna.tcl $(COMMON)
+$(BUILD)/eco_touchup.odb: $(BUILD)/eco.odb $(SCRIPTS)/eco.tcl $(SCRIPTS)/eco_clock.tcl $(SCRIPTS)/reroute.tcl $(SCRIPTS)/antenna.tcl $(COMMON)
 	$(call stage,$(SCRIPTS)/eco.tcl,eco_touchup,ECO_FROM=eco ECO_STAGE=eco_touchup)
 else
 FILL_FROM = eco

@@ -227,6 +227,20 @@ export MACRO_SLEW_MASTERS = $(SRAM_MASTERS)
 # slow corner, which reads about 1.25 times the typical corner's slew
 export CLOCK_PIN_SLEW_NS = 0.17
 export MACRO_SLEW_BUF = sg13g2_buf_4
+# The routed ECO balances the clk register tree again on the extraction and
+# puts a repeater halfway to each clock pin over CLOCK_REPEATER_SLEW_NS that
+# lies over CLOCK_REPEATER_UM from its driver (eco_clock.tcl). The clock
+# check's bound is 0.22 ns at the slow corner and 0.15 ns at the fast one,
+# where slews read about 0.7 times the slow ones (top-38). Pins between this
+# and CLOCK_PIN_SLEW_NS are left to sizing: a repeater on the trunk at
+# clk_trunk_east_4/A (0.193 ns) would take the whole east spine out of the
+# round's balancing. Trial top-40 (this on top-38's routes): 0.408 ns of
+# skew at the slow corner and 0.213 ns at the fast, clock pin slew 0.191 ns
+# and 0.126 ns, where top-38 read 0.956, 0.551 and 0.469 ns.
+export ECO_CLOCK_REPAIR = 1
+export CLOCK_REPEATER_SLEW_NS = 0.20
+export CLOCK_REPEATER_UM = 200
+export CLOCK_REPEATER_BUF = sg13g2_buf_16
 
 # Fill and stream
 export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1

@@ -307,6 +307,9 @@ global_route -start_incremental
 if { [info exists ::env(REPAIR_HELD_NETS)] } {
   unset_case_analysis [get_ports $::env(HELD_PORTS)]
 }
+# The clock tree first, since every repair below times against it
+source $::env(FLOW_DIR)/scripts/eco_clock.tcl
+eco_clock_repair
 long_net_repeaters
 size_electrical_drivers
 read_sdc $::env(SDC_FILE)
