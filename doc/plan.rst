@@ -322,7 +322,29 @@ highest tree cells, or registers, whose registers all lead the 99th percentile
 of the arrivals. Each register tree is then delayed at its root until the ``clk`` registers trail the
 partition pins by the partition's mean register arrival at the slow corner
 (2.59 ns, written beside each timing view) and the ``axi_clk`` registers match
-the ``clk`` registers. Inside the partition, the SRAMs' clock pins are
+the ``clk`` registers. Those rounds see estimated wires, and on the routes the
+east spine arrives 0.3 to 0.4 ns late, since the router lays the band's trunk
+on other layers than the estimate assumes. Each round of the routed ECO
+therefore balances the ``clk`` register tree again on the extraction, before
+any other repair: buffers go in front of the highest tree cells whose
+registers all lead the median arrival by more than 0.075 ns, and balancing
+buffers of the tree stage come out of the chain in front of those whose
+registers all trail it; a clock pin over 0.20 ns of slew far from its driver
+gets a repeater halfway along its route.
+
+The own clock check (``make check-clock``) holds the top's ``clk`` registers
+within 0.60 ns of each other at the slow corner and 0.35 ns at the fast
+corner, the mean insertion delay under 7.0 and 3.5 ns, each partition's
+clock pin within 0.30 ns of its alignment and the tree's pin slew under 0.22
+and 0.15 ns. Sign-off and the flat timing of both levels time every path
+with the propagated arrivals, so these bounds do not make a path meet; they
+bound what the tree takes from the budgets. A port budget counts from the
+mean register arrival, and a register within 0.60 ns of every other stands
+less than 0.60 ns from that mean, 5% of the 11.764 ns period. At the fast
+corner, where hold binds, 0.35 ns of spread asks at most about one and a
+half delay cells of padding on a path from the latest to the earliest
+register (sg13g2_dlygate4sd3_1, 0.24 ns fast). The slew bounds keep the
+typical corner near sign-off's 150 ps. Inside the partition, the SRAMs' clock pins are
 taken from the tree ahead of the registers, with an advance of at least 1.0 ns
 at the slow corner and 0.45 ns at the fast corner, measured at the pins. The
 advance serves the read path, and it is also what meets the SRAMs' input hold

@@ -157,3 +157,5 @@ top-37,fbg_top,route,0.257,0.00,-0.105,0 drt,28058,525145,12.6,antenna rounds 29
 top-37,fbg_top,eco,0.326,0.00,0.089,0 drt,28562,531752,12.7,6911119's ECO; 34 repeaters; 65 sized; 3 relieved; 3 SRAM output buffers; 741 nets; antenna rounds 129 30 1 0 and 42 then 2 at the lower limits; 1 capacitance pin over (630 fF)
 top-39,fbg_top,cts,0.286,0.00,0.039,,24658,488380,11.7,top-37's clock settings and a line of repeaters to the gated clock's east tap; 446 delay cells
 top-39,fbg_top,grt,0.070,0.00,0.051,0 grt,27419,521524,12.5,
+top-40,fbg_top,eco,0.421,0.00,0.032,0 drt,28544,534657,12.8,57f1575's ECO on top-38's (top-33's) route; clock balanced on the extraction: 19 buffers added 25 balancing buffers removed 3 repeaters; 32 long-net repeaters; 58 sized; 799 nets; antenna rounds 157 15 0
+top-40,fbg_top,eco_touchup,0.422,0.00,0.071,0 drt,28641,535814,12.8,"touch-up: clock 28 added 7 removed 1 repeater; 133 nets; antenna rounds 37 3 2 0; own clock check 0.408/0.213 ns skew, 0.191/0.126 ns pin slew (pass); sign-off: SIGNOFF PASS, 30 checks"

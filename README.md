@@ -28,19 +28,31 @@ was not run. The commits after it change the configuration (next
 paragraph), add the typical-corner SPEF to the hand-off, and record the
 release run and the trials.
 
-**The last commit has not been through `make signoff` in one
-invocation.** A clean checkout of `6911119` ran it in one invocation from
-an empty build folder on 2026-12-27, 02:32 to 06:13 UTC ("Clean run of
-6911119" in runs/trials_after_release.rst). Its partition steps give
-SIGNOFF PASS for `fbg_fiber` (30 checks) and `fbg_fiber_eco` (31 checks).
-The top's flow made trial top-33's databases again (the routed database is
-the same file byte for byte) and its routed ECO made trial top-36's result.
-The top's sign-off step was killed by the kernel's out-of-memory guard at
-05:36, when trial runs shared the machine, after 24 checks had passed, and
-the assembly's sign-off step was stopped by hand to keep memory for trial
-top-38's sign-off run, which ended the make run before the hand-off views,
-flat timing and IR sum after the ECO. The run shows that every step starts
-and ends in one invocation; it is no sign-off of the top.
+**Clean runs after the release.** A clean checkout of `6911119` ran
+`make signoff` in one invocation from an empty build folder on 2026-12-27,
+02:32 to 06:13 UTC ("Clean run of 6911119" in
+runs/trials_after_release.rst): `fbg_fiber` and `fbg_fiber_eco` SIGNOFF
+PASS (30 and 31 checks); the top's sign-off step was killed by the
+kernel's out-of-memory guard with trial runs beside it, and the assembly's
+was stopped by hand, so it is no sign-off of the top. A clean checkout of
+`57f1575` started `make signoff` at 09:49 UTC the same day, with no trial
+sign-off beside its top's; when these records were written, its partition
+had given SIGNOFF PASS (30 checks) and its top was in the flow. Its
+results are recorded here when it ends.
+
+**Since `0430507`.** `776e0f1` starts the assembly's frozen check from the
+signed-off top's DEF, which signoff 1.6d accepts (6 of 6 items on release
+1.0's assembly), and removes that check's 'tool:' row. `57f1575` balances
+the top's `clk` register tree again on the extraction in both rounds of the
+routed ECO and puts a repeater halfway to each far clock pin over 0.20 ns
+of slew (flow/scripts/eco_clock.tcl; doc/plan.rst, Clocking). Trial top-40
+is that ECO on top-38's routed database, which a clean checkout makes:
+`signoff run` gives SIGNOFF PASS for `fbg_top` with 30 checks (setup
++0.422 ns, hold +0.071 ns), and the own clock check passes at both corners
+(skew 0.408 and 0.213 ns against 0.60 and 0.35; pin slew 0.191 and
+0.126 ns), as do BIST timing, layout geometry and scan shift
+(runs/trials_after_release.rst, "The top's clock tree balanced on the
+extraction").
 
 Since the release, the configuration has changed in the flow and in one
 check that is not synthesized (runs/trials_after_release.rst): the
@@ -126,12 +138,15 @@ minimum RC. All of them rest on the kit's SRAM Liberty views.
 |---|---|---|---|---|
 | One `make signoff` from a clean checkout | one invocation | ran to its end in 298 minutes; every sign-off figure equal to the runs named below; failed on seven own-check steps (Open items) | release run (runs/release_1_0.rst) | `01ee022` |
 | One `make signoff` from a clean checkout, after the release | one invocation | every step started and ended in one invocation (02:32 to 06:13 UTC); `fbg_fiber` and `fbg_fiber_eco` SIGNOFF PASS (30 and 31 checks); the top's sign-off killed by the out-of-memory guard with trials beside it, the assembly's stopped by hand; flat timing, scan shift, BIST timing, layout geometry, reset and latency checks pass; the top's clock tree and strict antenna miss | clean run (runs/trials_after_release.rst) | `6911119` |
-| Top sign-off, the last commit's routed ECO on a clean checkout's routes | SIGNOFF PASS | SIGNOFF FAIL, 29 passed, failed only on the two pending rows for slew and capacitance, with nothing under them (removed since); DRC, LVS, slack, clocks, antenna, gate-level simulation (24 of 24), IR drop, mutants and record pass | `signoff run` on top-38 (runs/trials_after_release.rst) | `0430507` |
-| Top slew, capacitance and fanout, every corner and mode, last commit | none over | none over (19 of 19 items; top-36, the previous commit's ECO: 2 slew pins at 2.601 ns, 3 capacitance pins up to 644.6 fF) | top-38 | `0430507` |
-| Top setup, func slow; hold, fast; last commit | >= 0 | +0.181 ns and +0.101 ns (runs/fbg_top_signoff38.rst) | top-38 | `0430507` |
+| Top sign-off, the last commit's routed ECO on a clean checkout's routes | SIGNOFF PASS | SIGNOFF PASS, 30 checks; setup +0.422 ns, hold +0.071 ns, 135.6 mW; no slew, capacitance or fanout pin over | `signoff run` on trial top-40 (runs/trials_after_release.rst) | `57f1575` |
+| Top clock tree, own check, last commit | skew <= 0.60 ns slow, 0.35 ns fast; pin slew <= 0.22 and 0.15 ns | skew 0.408 and 0.213 ns; pin slew 0.191 and 0.126 ns; partitions' pins within 0.029 to 0.141 ns of their alignment; axi_clk within 0.158 ns | `check-clock` on top-40 | `57f1575` |
+| BIST timing, layout geometry and scan shift at the top, last commit | pass | pass; BIST hold +0.224 ns slow, +0.109 ns fast; all 20 chains | top-40 | `57f1575` |
+| Top sign-off, `0430507`'s routed ECO on a clean checkout's routes | SIGNOFF PASS | SIGNOFF FAIL, 29 passed, failed only on the two pending rows for slew and capacitance, with nothing under them (removed since); DRC, LVS, slack, clocks, antenna, gate-level simulation (24 of 24), IR drop, mutants and record pass | `signoff run` on top-38 (runs/trials_after_release.rst) | `0430507` |
+| Top slew, capacitance and fanout, every corner and mode, `0430507` | none over | none over (19 of 19 items; top-36, the previous commit's ECO: 2 slew pins at 2.601 ns, 3 capacitance pins up to 644.6 fF) | top-38 | `0430507` |
+| Top setup, func slow; hold, fast; `0430507` | >= 0 | +0.181 ns and +0.101 ns (runs/fbg_top_signoff38.rst) | top-38 | `0430507` |
 | Flat timing, both levels, clean run | >= 0 | func slow setup +0.222 ns, fast hold +0.071 ns; all 4 sessions met | `make signoff`, clean run | `6911119` |
-| Top clock skew at the registers, own check, last commit | <= 0.60 ns slow, 0.35 ns fast | 0.956 and 0.551 ns; pin slew 0.469 ns against 0.22 (trial top-37, not committed: 0.640 and 0.350 ns on its routed database) | `check-clock` on top-38 | `0430507` |
-| Strict antenna ratio, top, last commit | <= 200 | 52 markers, worst 328.8 (the clean run: 50; the partition: none) | `tests/check_antenna.py` on top-38 | `0430507` |
+| Top clock skew at the registers, own check, `0430507` | <= 0.60 ns slow, 0.35 ns fast | 0.956 and 0.551 ns; pin slew 0.469 ns against 0.22 (trial top-37, not committed: 0.640 and 0.350 ns on its routed database) | `check-clock` on top-38 | `0430507` |
+| Strict antenna ratio, top, `0430507` | <= 200 | 52 markers, worst 328.8 (the clean run: 50; the partition: none) | `tests/check_antenna.py` on top-38 | `0430507` |
 | Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | full run of fiber-10 (runs/fbg_fiber_memory_clear.rst) | `d37edd9` |
 | Partition sign-off, release run | SIGNOFF PASS | SIGNOFF PASS, 30 checks, the same figures | `make signoff`, release run | `01ee022` |
 | Partition setup, func slow | >= 0 | +1.283 ns | fiber-10 | `d37edd9` |
@@ -217,25 +232,18 @@ and bit [1] reads 0 (doc/integration.rst, Edge-lag ECO).
 Each sign-off miss has a row in `signoff/pending` with its figure. Besides
 those:
 
-- The top's clock tree misses the own clock check: trial top-38, the last
-  commit's layout, has 0.956 ns of skew at the slow corner against 0.60 ns
-  and 0.551 ns at the fast corner against 0.35, and 0.469 ns of clock pin
-  slew against 0.22 ns on the gated clock `u_data_gate`'s east branch; the
-  partitions' pin alignment and axi_clk pass, and sign-off's clocks
-  check (port registers within 0.5 ns of their mean) passes. The clk port
-  stands at the north-west corner and the trunk runs 3.3 mm east along the
-  band; the tree's balancing rounds estimate clock wires at TopMetal1's RC,
-  while the router put the band's trunk on Metal5 and Metal4, so the band's
-  west taps arrive from 4.49 ns and the east spine's at 5.01 to 5.12 ns, and
-  that gate's registers at 5.07 to 5.39 ns (slow, top-33). Balancing on
-  Metal5's RC (trial top-37, not committed) brought the skew to 0.640 and
-  0.350 ns on its routed database and to 0.620 and 0.344 ns on its final
-  one, the fast corner within its bound, its worst clock pin slew then
-  0.458 ns at the result buffer SRAM's `A_CLK`; adding a line of repeaters
-  to the gate's east tap (top-39) gave 0.707 and 0.398 ns on its routed
-  database, the gate's band part then the latest. Earlier: the release's H-tree 0.788 ns, the trunk
-  alone (top-18) 0.648 ns, a tap per part for the gate (top-31 to top-35)
-  0.791 to 0.798 ns (runs/trials_after_release.rst).
+- The top's clock tree: the last commit's routed ECO balances it on the
+  extraction (trial top-40: skew 0.408 and 0.213 ns, pin slew 0.191 and
+  0.126 ns, all within the own bounds). Before it, top-38 had 0.956 and
+  0.551 ns and 0.469 ns of pin slew, since the tree stage balances on
+  estimated wires and the router lays the band's trunk on Metal5 and Metal4
+  (the east spine 0.3 to 0.4 ns late, the gated clock's east branch 0.7 ns).
+  Its pin slew margin is thin: with 716 more antenna diodes from a last
+  antenna round at limits 40% lower (trial top-41, not committed) the
+  worst clock pin read 0.228 ns against 0.22 at the slow corner
+  (`u_result_collect/u_data_gate.u_cell_tap_east/A`, 1 mm from the repeater
+  that drives it, with one of those diodes on its net); antenna rounds run
+  after the clock repair and can load clock nets.
 - Strict antenna: top-38's GDS has 52 markers, worst ratio 328.8, on the six
   gates of top-33's 50: four top cells in the east spine and the band, one
   gate inside the result buffer's SRAM at an input and one inside u_fiber2
@@ -248,11 +256,12 @@ those:
   after a reroute that the option's first form did not check again (since
   mended; no configuration sets the option); its strict check marks 27 shapes, worst ratio 238.7 (top-38: 52,
   worst 328.8).
-- The last commit has not been taken through `make signoff` from a clean
-  checkout. The clean run of `6911119` ran every step in one invocation,
-  but its top's sign-off was killed by the out-of-memory guard with trial
-  runs beside it, and its assembly's was stopped by hand; trial top-38 is
-  the last commit's routed ECO on that checkout's routed database
+- The last commit has not yet been taken through `make signoff` from a
+  clean checkout to its end (the run of `57f1575` above). The clean run of
+  `6911119` ran every step in one invocation, but its top's sign-off was
+  killed by the out-of-memory guard with trial runs beside it, and its
+  assembly's was stopped by hand; trial top-40 is the last commit's routed
+  ECO on the routed database that a clean checkout makes
   (runs/trials_after_release.rst).
 - Run time: in the clean run the partition to GDS took 55 minutes and the
   top from synthesis to GDS 1 hour 40 minutes, the top's detailed route with
