@@ -146,6 +146,7 @@ minimum RC. All of them rest on the kit's SRAM Liberty views.
 | Top setup, func slow; hold, fast; `0430507` | >= 0 | +0.181 ns and +0.101 ns (runs/fbg_top_signoff38.rst) | top-38 | `0430507` |
 | Flat timing, both levels, clean run | >= 0 | func slow setup +0.222 ns, fast hold +0.071 ns; all 4 sessions met | `make signoff`, clean run | `6911119` |
 | Top clock skew at the registers, own check, `0430507` | <= 0.60 ns slow, 0.35 ns fast | 0.956 and 0.551 ns; pin slew 0.469 ns against 0.22 (trial top-37, not committed: 0.640 and 0.350 ns on its routed database) | `check-clock` on top-38 | `0430507` |
+| Strict antenna ratio, top, last commit | <= 200 | 42 markers, worst 328.8 (top-41, with a last round 40% lower, not committed: 18, worst 214.8; the partition: none) | `tests/check_antenna.py` on top-40 | `57f1575` |
 | Strict antenna ratio, top, `0430507` | <= 200 | 52 markers, worst 328.8 (the clean run: 50; the partition: none) | `tests/check_antenna.py` on top-38 | `0430507` |
 | Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | full run of fiber-10 (runs/fbg_fiber_memory_clear.rst) | `d37edd9` |
 | Partition sign-off, release run | SIGNOFF PASS | SIGNOFF PASS, 30 checks, the same figures | `make signoff`, release run | `01ee022` |
@@ -244,18 +245,23 @@ those:
   (`u_result_collect/u_data_gate.u_cell_tap_east/A`, 1 mm from the repeater
   that drives it, with one of those diodes on its net); antenna rounds run
   after the clock repair and can load clock nets.
-- Strict antenna: top-38's GDS has 52 markers, worst ratio 328.8, on the six
-  gates of top-33's 50: four top cells in the east spine and the band, one
-  gate inside the result buffer's SRAM at an input and one inside u_fiber2
-  at an input pin. The router's check reads the SRAM's gate area from its
-  LEF and passes those nets; the kit's deck, made strict, counts the drawn
-  gates and no driver that only a higher metal joins. The top's global route
-  is repaired against limits 20% lower and its routes against the kit's. A
-  last routed round at limits 25% lower (`ANTENNA_FINAL_MARGIN`, trial
-  top-37) left one net at 206.01 against 200 in sign-off's antenna check,
-  after a reroute that the option's first form did not check again (since
-  mended; no configuration sets the option); its strict check marks 27 shapes, worst ratio 238.7 (top-38: 52,
-  worst 328.8).
+- Strict antenna at the top: trial top-40's GDS (the last commit's ECO) has
+  42 markers, worst ratio 328.8; top-38's 52 stand at four gates: a top
+  cell in the band on a 1.2 mm net with no diode, one in the east spine
+  1.2 mm from the diode on its net, and, inside `u_fiber2`, the inputs of
+  the hold delay cells right behind its pins `feed_grating[0]` and
+  `cfg_wdata[14]`. The router's check passes them all; the kit's deck, made
+  strict, counts a diode or driver only where it joins the gate below the
+  layer that it judges. A last routed round against limits 40% lower in
+  both ECO rounds (trial top-41, not committed) leaves 18 markers, worst
+  214.8, only at two such hold cells inside `u_fiber2` (`feed_grating[0]`,
+  `feed_step[3]`), although a diode stands outside each of those pins at the
+  top; it also left one clock pin at 0.228 ns (above). A diode inside the
+  partition behind each input pin is the fix that these figures point to;
+  it has not been built. Earlier: limits 20% lower at global route and on
+  the routes (top-20 to top-23, over two hours of routing), a last round at
+  25% lower (top-37: 27 markers, worst 238.7). The partition's own GDS has
+  none.
 - The last commit has not yet been taken through `make signoff` from a
   clean checkout to its end (the run of `57f1575` above). The clean run of
   `6911119` ran every step in one invocation, but its top's sign-off was
