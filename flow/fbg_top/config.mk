@@ -240,6 +240,7 @@ export MACRO_SLEW_BUF = sg13g2_buf_4
 export ECO_CLOCK_REPAIR = 1
 export CLOCK_REPEATER_SLEW_NS = 0.20
 export CLOCK_REPEATER_UM = 200
+export CLOCK_REPEATER_SEGMENT_UM = 500
 export CLOCK_REPEATER_BUF = sg13g2_buf_16
 
 # Fill and stream

@@ -52,8 +52,8 @@ proc eco_arrival { iterm } {
 }
 
 # A clock pin over CLOCK_REPEATER_SLEW_NS at the slow corner that lies further than
-# CLOCK_REPEATER_UM from its driver gets a CLOCK_REPEATER_BUF halfway along
-# the route, one for the far loads of each net: a larger driver does not
+# CLOCK_REPEATER_UM from its driver gets CLOCK_REPEATER_BUF repeaters along
+# the route, one line for the far loads of each net: a larger driver does not
 # shorten the wire (top-33: clk_tree_delay_758/A at 0.469 ns, 1.4 mm from
 # the largest buffer; the result buffer SRAM's A_CLK at 0.290 ns, 470 um
 # away). Nearer pins are left to the sizing of their drivers. Returns the
@@ -76,7 +76,24 @@ proc clock_repeater_plan { loads } {
       [[$iterm getMTerm] getName] $slew [expr { (abs($x - $x0) + abs($y - $y0)) / double($dbu) }] \
       [[$driver getInst] getName]]
   }
-  return $plan
+  # The repeater takes the pins over half the furthest one's distance, and
+  # stands halfway to the furthest: halfway to the centre of a near and a
+  # far pin left the far one 1,031 um from it (the clean run of 57f1575:
+  # 0.233 ns)
+  set chosen {}
+  dict for {name iterms} $plan {
+    lassign [iterm_center [[[ord::get_db_block] findNet $name] getFirstOutput]] x0 y0
+    set far 0
+    foreach iterm $iterms {
+      lassign [iterm_center $iterm] x y
+      set far [expr { max($far, abs($x - $x0) + abs($y - $y0)) }]
+    }
+    foreach iterm $iterms {
+      lassign [iterm_center $iterm] x y
+      if { abs($x - $x0) + abs($y - $y0) > $far / 2.0 } { dict lappend chosen $name $iterm }
+    }
+  }
+  return $chosen
 }
 
 proc clock_repeaters { plan } {
@@ -86,27 +103,54 @@ proc clock_repeaters { plan } {
   dict for {name iterms} $plan {
     set net [$block findNet $name]
     lassign [iterm_center [$net getFirstOutput]] x0 y0
-    set load_x 0.0
-    set load_y 0.0
+    set far -1
     set pins {}
     foreach iterm $iterms {
       lassign [iterm_center $iterm] x y
-      set load_x [expr { $load_x + $x / [llength $iterms] }]
-      set load_y [expr { $load_y + $y / [llength $iterms] }]
+      if { abs($x - $x0) + abs($y - $y0) > $far } {
+        set far [expr { abs($x - $x0) + abs($y - $y0) }]
+        set load_x $x
+        set load_y $y
+      }
       lappend pins [eco_pin $iterm]
     }
-    lassign [route_midpoint $x0 $y0 $load_x $load_y] x y
-    lassign [off_blockages $x $y] x y
-    set buffer ${::eco_prefix}clock_repeater_$count
-    insert_buffer -buffer_cell $::env(CLOCK_REPEATER_BUF) -net [get_nets -of_objects [lindex $pins 0]] \
-      -load_pins $pins -location [list [expr { $x / double($dbu) }] [expr { $y / double($dbu) }]] \
-      -buffer_name $buffer -net_name ${::eco_prefix}clock_repeater_net_$count
-    [[lindex $iterms 0] getNet] setSigType CLOCK
-    puts [format "clock repeater on %s for %d loads at (%.0f, %.0f)" $name [llength $pins] \
-      [expr { $x / double($dbu) }] [expr { $y / double($dbu) }]]
-    incr count
+    # Repeaters at even steps of at most CLOCK_REPEATER_SEGMENT_UM along
+    # the route, from the driver's end: one halfway left 744 um segments of
+    # a 1,455 um route, 0.236 ns at the slow corner (trial top-44)
+    set segments [expr { max(2, int(ceil($far / double($::env(CLOCK_REPEATER_SEGMENT_UM) * $dbu)))) }]
+    for { set step 1 } { $step < $segments } { incr step } {
+      lassign [route_point $x0 $y0 $load_x $load_y [expr { double($step) / $segments }]] x y
+      lassign [off_blockages $x $y] x y
+      set buffer ${::eco_prefix}clock_repeater_$count
+      insert_buffer -buffer_cell $::env(CLOCK_REPEATER_BUF) -net [get_nets -of_objects [lindex $pins 0]] \
+        -load_pins $pins -location [list [expr { $x / double($dbu) }] [expr { $y / double($dbu) }]] \
+        -buffer_name $buffer -net_name ${::eco_prefix}clock_repeater_net_$count
+      [[lindex $iterms 0] getNet] setSigType CLOCK
+      puts [format "clock repeater %d of %d on %s for %d loads at (%.0f, %.0f)" $step [expr { $segments - 1 }] \
+        $name [llength $pins] [expr { $x / double($dbu) }] [expr { $y / double($dbu) }]]
+      incr count
+    }
   }
   puts "$count clock repeaters"
+}
+
+# A point FRACTION along the L-shaped route from (x0 y0) to (x1 y1) whose
+# bend stands off the hard blockages, as route_midpoint finds its middle
+proc route_point { x0 y0 x1 y1 fraction } {
+  foreach bend [list [list $x1 $y0] [list $x0 $y1]] {
+    lassign $bend bx by
+    if { [on_blockage $bx $by] } { continue }
+    set first [expr { abs($bx - $x0) + abs($by - $y0) }]
+    set second [expr { abs($x1 - $bx) + abs($y1 - $by) }]
+    set along [expr { ($first + $second) * $fraction }]
+    if { $along <= $first } {
+      set f [expr { $first > 0 ? $along / $first : 0.0 }]
+      return [list [expr { $x0 + $f * ($bx - $x0) }] [expr { $y0 + $f * ($by - $y0) }]]
+    }
+    set f [expr { $second > 0 ? ($along - $first) / $second : 0.0 }]
+    return [list [expr { $bx + $f * ($x1 - $bx) }] [expr { $by + $f * ($y1 - $by) }]]
+  }
+  return [list [expr { $x0 + ($x1 - $x0) * $fraction }] [expr { $y0 + ($y1 - $y0) * $fraction }]]
 }
 
 # Balance the clk register tree on the extraction: the highest tree cells
@@ -194,14 +238,20 @@ proc balance_plan { net target half skip } {
     if { $target - $latest > $half } {
       lappend actions [list add $inst [expr { $target - $latest }]]
     } elseif { $earliest - $target > $half && [removable_delay $inst] } {
-      # Remove this chain's delay cells from the top while the excess holds
+      # Remove this chain's delay cells from the top while the excess holds.
+      # What the chain cannot take is sought below its end, against the
+      # target moved by what it took (the clean run of 57f1575: the gated
+      # clock's east tap stood 0.48 ns late behind a chain of one buffer).
       set excess [expr { $earliest - $target }]
+      set removed 0.0
       set cell $inst
+      set below "NULL"
       while { [removable_delay $cell] } {
         set delay [cell_delay $cell]
         if { $excess < $delay / 2.0 } { break }
         lappend actions [list remove $cell $delay]
         set excess [expr { $excess - $delay }]
+        set removed [expr { $removed + $delay }]
         set loads [[clock_output_net $cell] getITerms]
         set next "NULL"
         set count 0
@@ -210,8 +260,20 @@ proc balance_plan { net target half skip } {
           incr count
           set next [$load getInst]
         }
-        if { $count != 1 } { break }
+        if { $count != 1 } {
+          set below [clock_output_net $cell]
+          break
+        }
         set cell $next
+        if { ![removable_delay $cell] } {
+          if { ![regexp {^sg13g2_s?df} [[$cell getMaster] getName]] && ![[$cell getMaster] isBlock] } {
+            set below [clock_output_net $cell]
+          }
+          break
+        }
+      }
+      if { $excess > $half && $below ne "NULL" } {
+        lappend actions {*}[balance_plan $below [expr { $target + $removed }] $half $skip]
       }
     } else {
       lappend actions {*}[balance_plan $output $target $half $skip]
