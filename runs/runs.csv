@@ -159,3 +159,9 @@ top-39,fbg_top,cts,0.286,0.00,0.039,,24658,488380,11.7,top-37's clock settings a
 top-39,fbg_top,grt,0.070,0.00,0.051,0 grt,27419,521524,12.5,
 top-40,fbg_top,eco,0.421,0.00,0.032,0 drt,28544,534657,12.8,57f1575's ECO on top-38's (top-33's) route; clock balanced on the extraction: 19 buffers added 25 balancing buffers removed 3 repeaters; 32 long-net repeaters; 58 sized; 799 nets; antenna rounds 157 15 0
 top-40,fbg_top,eco_touchup,0.422,0.00,0.071,0 drt,28641,535814,12.8,"touch-up: clock 28 added 7 removed 1 repeater; 133 nets; antenna rounds 37 3 2 0; own clock check 0.408/0.213 ns skew, 0.191/0.126 ns pin slew (pass); sign-off: SIGNOFF PASS, 30 checks"
+clean-57f1575,fbg_fiber,grt,1.824,0.00,0.074,0,39988,642229,64.4,clean make signoff of 57f1575; the partition's cts.odb differs from the clean run of 6911119 (detailed placement mirrored 19115 cells against 19116) so its routes differ
+clean-57f1575,fbg_fiber,final,1.172,0.00,0.066,,88215,644540,64.6,"clean make signoff of 57f1575: fbg_fiber SIGNOFF PASS 30, fbg_fiber_eco SIGNOFF PASS 31"
+clean-57f1575,fbg_top,cts,0.792,0.00,0.044,,25069,493611,11.8,clean make signoff of 57f1575
+clean-57f1575,fbg_top,route,0.260,0.00,-0.151,0 drt,28241,529772,12.7,clean make signoff of 57f1575; not top-33's routes (the partition's views differ)
+clean-57f1575,fbg_top,eco,0.137,0.00,-0.060,0 drt,28706,536137,12.8,clock: 49 added 19 removed 3 repeaters; 31 long-net repeaters; 54 sized; 152+82 hold buffers; 745 nets; antenna rounds 148 14 0
+clean-57f1575,fbg_top,eco_touchup,0.141,0.00,0.055,0 drt,28780,537300,12.9,"clock: 37 added 15 removed 1 repeater; 44+1 hold buffers; 175 nets; antenna rounds 4 2 0; own clock check 0.629 ns slow (miss, bound 0.60), 0.347 fast"

@@ -236,7 +236,10 @@ export MACRO_SLEW_BUF = sg13g2_buf_4
 # clk_trunk_east_4/A (0.193 ns) would take the whole east spine out of the
 # round's balancing. Trial top-40 (this on top-38's routes): 0.408 ns of
 # skew at the slow corner and 0.213 ns at the fast, clock pin slew 0.191 ns
-# and 0.126 ns, where top-38 read 0.956, 0.551 and 0.469 ns.
+# and 0.126 ns, where top-38 read 0.956, 0.551 and 0.469 ns. Repeaters stand
+# at most CLOCK_REPEATER_SEGMENT_UM apart: with one halfway along a 1,455 um
+# route the clean run of 57f1575 read 0.629 ns at the slow corner, and with
+# them its routes gave 0.213 ns (trial top-45).
 export ECO_CLOCK_REPAIR = 1
 export CLOCK_REPEATER_SLEW_NS = 0.20
 export CLOCK_REPEATER_UM = 200

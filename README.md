@@ -28,31 +28,39 @@ was not run. The commits after it change the configuration (next
 paragraph), add the typical-corner SPEF to the hand-off, and record the
 release run and the trials.
 
-**Clean runs after the release.** A clean checkout of `6911119` ran
-`make signoff` in one invocation from an empty build folder on 2026-12-27,
-02:32 to 06:13 UTC ("Clean run of 6911119" in
-runs/trials_after_release.rst): `fbg_fiber` and `fbg_fiber_eco` SIGNOFF
-PASS (30 and 31 checks); the top's sign-off step was killed by the
-kernel's out-of-memory guard with trial runs beside it, and the assembly's
-was stopped by hand, so it is no sign-off of the top. A clean checkout of
-`57f1575` started `make signoff` at 09:49 UTC the same day, with no trial
-sign-off beside its top's; when these records were written, its partition
-had given SIGNOFF PASS (30 checks) and its top was in the flow. Its
-results are recorded here when it ends.
+**Clean run of `57f1575`.** A fresh clone of `57f1575` ran `make
+signoff` in one invocation from an empty build folder on 2026-12-27 from
+09:49 UTC ("Clean run of 57f1575" in runs/trials_after_release.rst):
+`fbg_fiber` SIGNOFF PASS (30 checks), `fbg_fiber_eco` SIGNOFF PASS (31
+checks) and `fbg_top` SIGNOFF PASS (30 checks; setup +0.141 ns, hold
++0.055 ns, 135.77 mW). Its own checks pass but for two: four-state reset,
+sample latency, BIST timing, layout geometry, scan shift and strict
+antenna of the partition before and after the ECO, flat timing of both
+levels, the IR drop of both levels and the unchanged top database pass;
+the top's clock tree misses (0.629 ns of skew at the slow corner against
+0.60, the 35 registers behind the gated clock's east tap late), and the
+top's strict antenna check marks one gate inside `u_fiber0` (8 markers,
+worst 232.7). The assembly's sign-off step (`fbg_top_eco`) comes after the
+top's; its result is given below when the run ends.
 
-**Since `0430507`.** `776e0f1` starts the assembly's frozen check from the
-signed-off top's DEF, which signoff 1.6d accepts (6 of 6 items on release
-1.0's assembly), and removes that check's 'tool:' row. `57f1575` balances
-the top's `clk` register tree again on the extraction in both rounds of the
-routed ECO and puts a repeater halfway to each far clock pin over 0.20 ns
-of slew (flow/scripts/eco_clock.tcl; doc/plan.rst, Clocking). Trial top-40
-is that ECO on top-38's routed database, which a clean checkout makes:
-`signoff run` gives SIGNOFF PASS for `fbg_top` with 30 checks (setup
-+0.422 ns, hold +0.071 ns), and the own clock check passes at both corners
-(skew 0.408 and 0.213 ns against 0.60 and 0.35; pin slew 0.191 and
-0.126 ns), as do BIST timing, layout geometry and scan shift
-(runs/trials_after_release.rst, "The top's clock tree balanced on the
-extraction").
+**Since `57f1575`.** `ac49073` mends the clock repair that left the gated
+clock's branch late: repeaters every 500 um along a slow clock pin's route,
+and a late subtree's excess sought below a chain of balancing buffers once
+the chain is empty. Trial top-45 is that ECO on the clean run's routed top
+database: the own clock check passes with 0.213 ns of skew at the slow
+corner and 0.155 ns at the fast (runs/trials_after_release.rst). Its sign-off
+run is below. The commits after `ac49073` change only the records.
+
+**Earlier clean run.** A clean checkout of `6911119` ran `make signoff` in
+one invocation on 2026-12-27, 02:32 to 06:13 UTC: `fbg_fiber` and
+`fbg_fiber_eco` SIGNOFF PASS; its top's sign-off was killed by the
+out-of-memory guard with trial runs beside it. `776e0f1` starts the
+assembly's frozen check from the signed-off top's DEF, which signoff 1.6d
+accepts (6 of 6 items on release 1.0's assembly), and removes that check's
+'tool:' row. `57f1575` added the clock repair to both rounds of the routed
+ECO (flow/scripts/eco_clock.tcl; doc/plan.rst, Clocking); trial top-40, that
+ECO on top-38's routed database, gave SIGNOFF PASS with 30 checks and
+passed the own clock check (0.408 and 0.213 ns).
 
 Since the release, the configuration has changed in the flow and in one
 check that is not synthesized (runs/trials_after_release.rst): the
@@ -65,45 +73,17 @@ routed rounds, a repeater fixed at the crossing of the channels for each
 net between the spines, and a routed ECO that holds every cell it leaves
 alone in place, repairs BIST hold with the functional 0.10 ns margin, puts
 repeaters on nets over 3 mm, buffers SRAM outputs, sizes or relieves
-drivers within 10% of their slew and capacitance limits, and ends with a
-touch-up round from its own extraction; the spectrum memory's collision
+drivers within 10% of their slew and capacitance limits, balances the
+clock tree again on the extraction, and ends with a touch-up round from its
+own extraction; the spectrum memory's collision
 check takes a reset as two low edges (RTL freeze, below).
 
-The commits after it change only the top's routed ECO, signoff/pending and
-the records. `6911119` puts a repeater halfway along each net that runs over
-3 mm and a buffer in front of each SRAM output near its capacitance limit;
-`0430507` gives the loads of a net in both spines a repeater each and adds a
-touch-up round (stage `eco_touchup`) that starts from the ECO's own
-extraction. Trial top-38 ran `0430507`'s ECO on the routed database that a
-clean checkout makes: its sign-off run gives SIGNOFF FAIL with 29 checks
-passed, failed only on the two pending rows for slew and capacitance, which
-have nothing under them (no slew, capacitance or fanout pin over at any
-corner or mode) and are now removed; DRC, LVS, slack (setup +0.181 ns, hold
-+0.101 ns, runs/fbg_top_signoff38.rst), clocks, antenna, gate-level
-simulation (24 of 24), IR drop, mutants and record pass. Since the flow
-repeats exactly (the clean run remade top-33's files, and its routed ECO on
-8 threads gave top-36's result on 6), a clean checkout of the last commit is expected to give
-top-38's layout and, with the rows removed, SIGNOFF PASS for `fbg_top`;
-that run has not been made. The assembly with the ECO partition was open
-on the frozen check's 'tool:' row until the check took the signed-off top's
-DEF as its start: `signoff run --only frozen` on release 1.0's assembly then
-passed 6 of 6 items (signoff 1.6d), and the row is removed.
-
-The own checks on top-38: layout geometry, scan shift through all 20 chains
-and BIST timing at both corners (hold +0.214 ns) pass; the top's clock tree
-misses (0.956 ns of skew at the slow corner, 0.551 ns at the fast, clock pin
-slew 0.469 ns) and the strict antenna check marks 52 shapes, worst ratio
-328.8 (Open items). Trials top-37 and top-39 balance the clock tree on
-Metal5's RC, which the router gives the trunk, and feed the gated clock's far
-tap through repeaters; top-37 also adds a last antenna round at limits 25%
-lower, an option (`ANTENNA_FINAL_MARGIN`) that neither level's configuration
-sets. Their figures are in runs/trials_after_release.rst and under Open
-items; neither is in the last commit's configuration.
-
-Trials top-30 to top-35 and top-33, the top's flow of `a0ba7a9` in a clean
-checkout, are recorded in runs/trials_after_release.rst, with top-35's worst paths
-in runs/fbg_top_signoff35.rst. The layout picture above is top-38's final
-database, and runs/fbg_fiber_final.png the partition's from the clean run.
+Trials top-30 to top-45, with the clean runs of `a0ba7a9`'s top flow
+(top-33), `6911119` and `57f1575`, are recorded in
+runs/trials_after_release.rst, with the worst paths of top-35 and top-38
+in runs/fbg_top_signoff35.rst and runs/fbg_top_signoff38.rst. The layout
+pictures above and in runs/ are the clean run of `57f1575`'s final
+databases.
 
 Release 1.0's results:
 
@@ -138,15 +118,20 @@ minimum RC. All of them rest on the kit's SRAM Liberty views.
 |---|---|---|---|---|
 | One `make signoff` from a clean checkout | one invocation | ran to its end in 298 minutes; every sign-off figure equal to the runs named below; failed on seven own-check steps (Open items) | release run (runs/release_1_0.rst) | `01ee022` |
 | One `make signoff` from a clean checkout, after the release | one invocation | every step started and ended in one invocation (02:32 to 06:13 UTC); `fbg_fiber` and `fbg_fiber_eco` SIGNOFF PASS (30 and 31 checks); the top's sign-off killed by the out-of-memory guard with trials beside it, the assembly's stopped by hand; flat timing, scan shift, BIST timing, layout geometry, reset and latency checks pass; the top's clock tree and strict antenna miss | clean run (runs/trials_after_release.rst) | `6911119` |
-| Top sign-off, the last commit's routed ECO on a clean checkout's routes | SIGNOFF PASS | SIGNOFF PASS, 30 checks; setup +0.422 ns, hold +0.071 ns, 135.6 mW; no slew, capacitance or fanout pin over | `signoff run` on trial top-40 (runs/trials_after_release.rst) | `57f1575` |
-| Top clock tree, own check, last commit | skew <= 0.60 ns slow, 0.35 ns fast; pin slew <= 0.22 and 0.15 ns | skew 0.408 and 0.213 ns; pin slew 0.191 and 0.126 ns; partitions' pins within 0.029 to 0.141 ns of their alignment; axi_clk within 0.158 ns | `check-clock` on top-40 | `57f1575` |
-| BIST timing, layout geometry and scan shift at the top, last commit | pass | pass; BIST hold +0.224 ns slow, +0.109 ns fast; all 20 chains | top-40 | `57f1575` |
+| One `make signoff` from a clean checkout | one invocation; SIGNOFF PASS at every level; every own check passes | one invocation; `fbg_fiber` SIGNOFF PASS (30 checks), `fbg_fiber_eco` SIGNOFF PASS (31), `fbg_top` SIGNOFF PASS (30); `fbg_top_eco`: see Status; every own check passes but the top's clock tree and the top's strict antenna check | clean run of `57f1575` (runs/trials_after_release.rst) | `57f1575` |
+| Top setup, func slow; hold, fast; clean run | >= 0 | +0.141 ns and +0.055 ns (sign-off); flat timing of both levels the same | clean run of `57f1575` | `57f1575` |
+| Top clock tree, own check, clean run | skew <= 0.60 ns slow, 0.35 ns fast | 0.629 ns (miss) and 0.347 ns; pin slew 0.188 ns; the 35 registers behind the gated clock's east tap late | `check-clock`, clean run of `57f1575` | `57f1575` |
+| Top clock tree, own check, last commit's ECO on the clean run's routes | skew <= 0.60 ns slow, 0.35 ns fast; pin slew <= 0.22 and 0.15 ns | skew 0.213 and 0.155 ns; pin slew 0.188 and 0.109 ns; partitions' pins within 0.010 to 0.123 ns of their alignment | `check-clock` on trial top-45 | `ac49073` |
+| Strict antenna ratio, top, clean run | <= 200 | 8 markers at one gate, worst 232.7: the hold delay cell behind `u_fiber0`'s pin `feed_sum[2]`; the partition's own GDS: none | `make signoff`, clean run of `57f1575` | `57f1575` |
+| Top sign-off, `57f1575`'s routed ECO on top-38's routes | SIGNOFF PASS | SIGNOFF PASS, 30 checks; setup +0.422 ns, hold +0.071 ns, 135.6 mW; no slew, capacitance or fanout pin over | `signoff run` on trial top-40 (runs/trials_after_release.rst) | `57f1575` |
+| Top clock tree, own check, `57f1575`'s ECO on top-38's routes | skew <= 0.60 ns slow, 0.35 ns fast; pin slew <= 0.22 and 0.15 ns | skew 0.408 and 0.213 ns; pin slew 0.191 and 0.126 ns; partitions' pins within 0.029 to 0.141 ns of their alignment; axi_clk within 0.158 ns | `check-clock` on top-40 | `57f1575` |
+| BIST timing, layout geometry and scan shift at the top, `57f1575`'s ECO on top-38's routes | pass | pass; BIST hold +0.224 ns slow, +0.109 ns fast; all 20 chains | top-40 | `57f1575` |
 | Top sign-off, `0430507`'s routed ECO on a clean checkout's routes | SIGNOFF PASS | SIGNOFF FAIL, 29 passed, failed only on the two pending rows for slew and capacitance, with nothing under them (removed since); DRC, LVS, slack, clocks, antenna, gate-level simulation (24 of 24), IR drop, mutants and record pass | `signoff run` on top-38 (runs/trials_after_release.rst) | `0430507` |
 | Top slew, capacitance and fanout, every corner and mode, `0430507` | none over | none over (19 of 19 items; top-36, the previous commit's ECO: 2 slew pins at 2.601 ns, 3 capacitance pins up to 644.6 fF) | top-38 | `0430507` |
 | Top setup, func slow; hold, fast; `0430507` | >= 0 | +0.181 ns and +0.101 ns (runs/fbg_top_signoff38.rst) | top-38 | `0430507` |
 | Flat timing, both levels, clean run | >= 0 | func slow setup +0.222 ns, fast hold +0.071 ns; all 4 sessions met | `make signoff`, clean run | `6911119` |
 | Top clock skew at the registers, own check, `0430507` | <= 0.60 ns slow, 0.35 ns fast | 0.956 and 0.551 ns; pin slew 0.469 ns against 0.22 (trial top-37, not committed: 0.640 and 0.350 ns on its routed database) | `check-clock` on top-38 | `0430507` |
-| Strict antenna ratio, top, last commit | <= 200 | 42 markers, worst 328.8 (top-41, with a last round 40% lower, not committed: 18, worst 214.8; the partition: none) | `tests/check_antenna.py` on top-40 | `57f1575` |
+| Strict antenna ratio, top, `57f1575`'s ECO on top-38's routes | <= 200 | 42 markers, worst 328.8 (top-41, with a last round 40% lower, not committed: 18, worst 214.8; the partition: none) | `tests/check_antenna.py` on top-40 | `57f1575` |
 | Strict antenna ratio, top, `0430507` | <= 200 | 52 markers, worst 328.8 (the clean run: 50; the partition: none) | `tests/check_antenna.py` on top-38 | `0430507` |
 | Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | full run of fiber-10 (runs/fbg_fiber_memory_clear.rst) | `d37edd9` |
 | Partition sign-off, release run | SIGNOFF PASS | SIGNOFF PASS, 30 checks, the same figures | `make signoff`, release run | `01ee022` |
@@ -233,48 +218,50 @@ and bit [1] reads 0 (doc/integration.rst, Edge-lag ECO).
 Each sign-off miss has a row in `signoff/pending` with its figure. Besides
 those:
 
-- The top's clock tree: the last commit's routed ECO balances it on the
-  extraction (trial top-40: skew 0.408 and 0.213 ns, pin slew 0.191 and
-  0.126 ns, all within the own bounds). Before it, top-38 had 0.956 and
-  0.551 ns and 0.469 ns of pin slew, since the tree stage balances on
-  estimated wires and the router lays the band's trunk on Metal5 and Metal4
-  (the east spine 0.3 to 0.4 ns late, the gated clock's east branch 0.7 ns).
-  Its pin slew margin is thin: with 716 more antenna diodes from a last
-  antenna round at limits 40% lower (trial top-41, not committed) the
-  worst clock pin read 0.228 ns against 0.22 at the slow corner
-  (`u_result_collect/u_data_gate.u_cell_tap_east/A`, 1 mm from the repeater
-  that drives it, with one of those diodes on its net); antenna rounds run
-  after the clock repair and can load clock nets.
-- Strict antenna at the top: trial top-40's GDS (the last commit's ECO) has
-  42 markers, worst ratio 328.8; top-38's 52 stand at four gates: a top
-  cell in the band on a 1.2 mm net with no diode, one in the east spine
-  1.2 mm from the diode on its net, and, inside `u_fiber2`, the inputs of
-  the hold delay cells right behind its pins `feed_grating[0]` and
-  `cfg_wdata[14]`. The router's check passes them all; the kit's deck, made
-  strict, counts a diode or driver only where it joins the gate below the
-  layer that it judges. A last routed round against limits 40% lower in
-  both ECO rounds (trial top-41, not committed) leaves 18 markers, worst
-  214.8, only at two such hold cells inside `u_fiber2` (`feed_grating[0]`,
-  `feed_step[3]`), although a diode stands outside each of those pins at the
-  top; it also left one clock pin at 0.228 ns (above). A diode inside the
-  partition behind each input pin is the fix that these figures point to;
-  it has not been built. Earlier: limits 20% lower at global route and on
-  the routes (top-20 to top-23, over two hours of routing), a last round at
-  25% lower (top-37: 27 markers, worst 238.7). The partition's own GDS has
-  none.
-- The last commit has not yet been taken through `make signoff` from a
-  clean checkout to its end (the run of `57f1575` above). The clean run of
-  `6911119` ran every step in one invocation, but its top's sign-off was
-  killed by the out-of-memory guard with trial runs beside it, and its
-  assembly's was stopped by hand; trial top-40 is the last commit's routed
-  ECO on the routed database that a clean checkout makes
-  (runs/trials_after_release.rst).
-- Run time: in the clean run the partition to GDS took 55 minutes and the
-  top from synthesis to GDS 1 hour 40 minutes, the top's detailed route with
-  its antenna rounds about an hour and the routed ECO 20 minutes; the
-  touch-up round adds about 20 minutes (top-38, beside four other jobs). A
-  sign-off run of the top takes 50 to 110 minutes, most of it DRC, and over
-  17 GB of memory at its peak.
+- The top's clock tree: the clean run of `57f1575` misses the own clock
+  check by 29 ps (0.629 ns of skew at the slow corner against 0.60; fast
+  0.347 ns against 0.35): its two ECO rounds each put a repeater in front
+  of the gated clock's east branch and so left that branch's 35 registers,
+  0.4 ns late, to a round that does not follow. The last commit's ECO
+  (`ac49073`) spaces such repeaters at most 500 um apart and reaches below
+  emptied chains; on the clean run's routes (trial top-45) it gives 0.213
+  and 0.155 ns. It has not been through a clean run, and its full sign-off
+  run has not been made (a partial one is below). The tree's pin slew
+  margin is thin: with 716 more antenna diodes from a last antenna round
+  at limits 40% lower (trial top-41, not committed) one clock pin read
+  0.228 ns against 0.22, 1 mm from the repeater that drives it, with one of
+  those diodes on its net; antenna rounds run after the clock repair and
+  can load clock nets.
+- Strict antenna at the top: the clean run of `57f1575` marks one gate (8
+  markers, worst ratio 232.7), the input of the hold delay cell
+  (sg13g2_dlygate4sd3_1) right behind `u_fiber0`'s pin `feed_sum[2]`;
+  trial top-40's routes had 42 markers (worst 328.8) and top-38's 52, at
+  such hold cells inside `u_fiber2` and at two top cells on 1.2 mm nets. The
+  router's check passes them all; the kit's deck, made strict, counts a
+  diode or driver only where it joins the gate below the layer that it
+  judges, and the partition's own GDS has no marker, so the top's wire at
+  the pin makes the ratio although a diode stands outside each such pin at
+  the top. A last routed round against limits 40% lower in both ECO rounds
+  (trial top-41, not committed) left 18 markers, worst 214.8, only at two
+  such hold cells. A diode inside the partition beside each gate of its
+  input ports is the fix that these figures point to: trial top-43 built
+  that partition from global route (231 diodes) and was stopped in its
+  ECO, for memory, before any check. Earlier attempts: limits 20% lower at
+  global route and on the routes (top-20 to top-23, over two hours of
+  routing), a last round at 25% lower (top-37: 27 markers, worst 238.7).
+- The last commit's clock repair (`ac49073`) has not been through `make
+  signoff` from a clean checkout; the clean run of `57f1575` differs from it
+  only in that repair. The flow does not repeat exactly: the partition's
+  tree stage mirrored one cell fewer in the clean run of `57f1575` than in
+  that of `6911119`, with the same inputs and thread count, and every
+  database from there on differs (runs/trials_after_release.rst).
+- Run time: in the clean run of `57f1575` the partition to GDS took 42
+  minutes and the top from synthesis to GDS 1 hour 56 minutes, of which
+  the detailed route with its antenna rounds took 56 minutes, the routed
+  ECO 18 and its touch-up round 14; the top's sign-off run took 82 minutes,
+  most of it DRC, and 18.5 GB of memory at its peak, so the top's and the
+  assembly's sign-off runs go one after the other and the whole run takes
+  about six hours.
 - Mutant survivors: in fbg_fiber `acc_engine` lines 155 and 186; at the top
   survivor 18 (the partition's BIST address bit 7, which no test can see
   since BIST contents are cleared before functional use) and five that are
