@@ -48,8 +48,11 @@ clock's branch late: repeaters every 500 um along a slow clock pin's route,
 and a late subtree's excess sought below a chain of balancing buffers once
 the chain is empty. Trial top-45 is that ECO on the clean run's routed top
 database: the own clock check passes with 0.213 ns of skew at the slow
-corner and 0.155 ns at the fast (runs/trials_after_release.rst). Its sign-off
-run is below. The commits after `ac49073` change only the records.
+corner and 0.155 ns at the fast (runs/trials_after_release.rst), and
+`signoff run --only` with the layout and timing groups (15 checks: slack,
+clocks, electrical, antenna, routing, equivalence and the rest; not DRC,
+LVS, gate-level simulation or power) passes all 15, setup +0.108 ns, hold
++0.082 ns. The commits after `ac49073` change only the records.
 
 **Earlier clean run.** A clean checkout of `6911119` ran `make signoff` in
 one invocation on 2026-12-27, 02:32 to 06:13 UTC: `fbg_fiber` and
@@ -122,6 +125,7 @@ minimum RC. All of them rest on the kit's SRAM Liberty views.
 | Top setup, func slow; hold, fast; clean run | >= 0 | +0.141 ns and +0.055 ns (sign-off); flat timing of both levels the same | clean run of `57f1575` | `57f1575` |
 | Top clock tree, own check, clean run | skew <= 0.60 ns slow, 0.35 ns fast | 0.629 ns (miss) and 0.347 ns; pin slew 0.188 ns; the 35 registers behind the gated clock's east tap late | `check-clock`, clean run of `57f1575` | `57f1575` |
 | Top clock tree, own check, last commit's ECO on the clean run's routes | skew <= 0.60 ns slow, 0.35 ns fast; pin slew <= 0.22 and 0.15 ns | skew 0.213 and 0.155 ns; pin slew 0.188 and 0.109 ns; partitions' pins within 0.010 to 0.123 ns of their alignment | `check-clock` on trial top-45 | `ac49073` |
+| Top sign-off's layout and timing groups, last commit's ECO on the clean run's routes | pass | 15 of 15 (slack, clocks, electrical, antenna, routing, equivalence and the rest; not DRC, LVS, gate-level simulation or power); setup +0.108 ns, hold +0.082 ns | `signoff run --only` on trial top-45 | `ac49073` |
 | Strict antenna ratio, top, clean run | <= 200 | 8 markers at one gate, worst 232.7: the hold delay cell behind `u_fiber0`'s pin `feed_sum[2]`; the partition's own GDS: none | `make signoff`, clean run of `57f1575` | `57f1575` |
 | Top sign-off, `57f1575`'s routed ECO on top-38's routes | SIGNOFF PASS | SIGNOFF PASS, 30 checks; setup +0.422 ns, hold +0.071 ns, 135.6 mW; no slew, capacitance or fanout pin over | `signoff run` on trial top-40 (runs/trials_after_release.rst) | `57f1575` |
 | Top clock tree, own check, `57f1575`'s ECO on top-38's routes | skew <= 0.60 ns slow, 0.35 ns fast; pin slew <= 0.22 and 0.15 ns | skew 0.408 and 0.213 ns; pin slew 0.191 and 0.126 ns; partitions' pins within 0.029 to 0.141 ns of their alignment; axi_clk within 0.158 ns | `check-clock` on top-40 | `57f1575` |
@@ -225,8 +229,9 @@ those:
   0.4 ns late, to a round that does not follow. The last commit's ECO
   (`ac49073`) spaces such repeaters at most 500 um apart and reaches below
   emptied chains; on the clean run's routes (trial top-45) it gives 0.213
-  and 0.155 ns. It has not been through a clean run, and its full sign-off
-  run has not been made (a partial one is below). The tree's pin slew
+  and 0.155 ns, and sign-off's layout and timing groups pass on it (15 of
+  15). It has not been through a clean run, and its full sign-off run (DRC,
+  LVS, gate-level simulation, power, IR drop) had not ended at landing. The tree's pin slew
   margin is thin: with 716 more antenna diodes from a last antenna round
   at limits 40% lower (trial top-41, not committed) one clock pin read
   0.228 ns against 0.22, 1 mm from the repeater that drives it, with one of
