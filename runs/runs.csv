@@ -165,3 +165,4 @@ clean-57f1575,fbg_top,cts,0.792,0.00,0.044,,25069,493611,11.8,clean make signoff
 clean-57f1575,fbg_top,route,0.260,0.00,-0.151,0 drt,28241,529772,12.7,clean make signoff of 57f1575; not top-33's routes (the partition's views differ)
 clean-57f1575,fbg_top,eco,0.137,0.00,-0.060,0 drt,28706,536137,12.8,clock: 49 added 19 removed 3 repeaters; 31 long-net repeaters; 54 sized; 152+82 hold buffers; 745 nets; antenna rounds 148 14 0
 clean-57f1575,fbg_top,eco_touchup,0.141,0.00,0.055,0 drt,28780,537300,12.9,"clock: 37 added 15 removed 1 repeater; 44+1 hold buffers; 175 nets; antenna rounds 4 2 0; own clock check 0.629 ns slow (miss, bound 0.60), 0.347 fast"
+clean-57f1575,fbg_top,final,0.141,0.00,0.055,,298817,537300,12.9,"fbg_top SIGNOFF PASS 30 (setup +0.141 ns, hold +0.055 ns, 135.77 mW); fbg_top_eco SIGNOFF FAIL, 30 passed, only on record (release 1.0 figures in runs/signoff.csv, since renewed); run ended 15:03 UTC"

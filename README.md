@@ -40,8 +40,14 @@ levels, the IR drop of both levels and the unchanged top database pass;
 the top's clock tree misses (0.629 ns of skew at the slow corner against
 0.60, the 35 registers behind the gated clock's east tap late), and the
 top's strict antenna check marks one gate inside `u_fiber0` (8 markers,
-worst 232.7). The assembly's sign-off step (`fbg_top_eco`) comes after the
-top's; its result is given below when the run ends.
+worst 232.7). The assembly with the ECO partition, `fbg_top_eco`, gives
+SIGNOFF FAIL with 30 checks passed (frozen among them, 6 of 6 items from
+the top's DEF), failed only on record: runs/signoff.csv still held release
+1.0's figures for the assembly's cell area, power and wire length. Those
+three rows now hold this run's figures (537,300 um2, 135.805 mW, 6.96749e6
+um); the assembly's sign-off has not been run again against them. After
+the ECO, flat timing in all four sessions and the IR drop of both levels
+pass. The run ended at 15:03 UTC, 5 hours 14 minutes after its start.
 
 **Since `57f1575`.** `ac49073` mends the clock repair that left the gated
 clock's branch late: repeaters every 500 um along a slow clock pin's route,
@@ -121,7 +127,7 @@ minimum RC. All of them rest on the kit's SRAM Liberty views.
 |---|---|---|---|---|
 | One `make signoff` from a clean checkout | one invocation | ran to its end in 298 minutes; every sign-off figure equal to the runs named below; failed on seven own-check steps (Open items) | release run (runs/release_1_0.rst) | `01ee022` |
 | One `make signoff` from a clean checkout, after the release | one invocation | every step started and ended in one invocation (02:32 to 06:13 UTC); `fbg_fiber` and `fbg_fiber_eco` SIGNOFF PASS (30 and 31 checks); the top's sign-off killed by the out-of-memory guard with trials beside it, the assembly's stopped by hand; flat timing, scan shift, BIST timing, layout geometry, reset and latency checks pass; the top's clock tree and strict antenna miss | clean run (runs/trials_after_release.rst) | `6911119` |
-| One `make signoff` from a clean checkout | one invocation; SIGNOFF PASS at every level; every own check passes | one invocation; `fbg_fiber` SIGNOFF PASS (30 checks), `fbg_fiber_eco` SIGNOFF PASS (31), `fbg_top` SIGNOFF PASS (30); `fbg_top_eco`: see Status; every own check passes but the top's clock tree and the top's strict antenna check | clean run of `57f1575` (runs/trials_after_release.rst) | `57f1575` |
+| One `make signoff` from a clean checkout | one invocation; SIGNOFF PASS at every level; every own check passes | one invocation; `fbg_fiber` SIGNOFF PASS (30 checks), `fbg_fiber_eco` SIGNOFF PASS (31), `fbg_top` SIGNOFF PASS (30); `fbg_top_eco` SIGNOFF FAIL, 30 passed, only on record (release 1.0's figures in runs/signoff.csv, since renewed); every own check passes but the top's clock tree and the top's strict antenna check | clean run of `57f1575` (runs/trials_after_release.rst) | `57f1575` |
 | Top setup, func slow; hold, fast; clean run | >= 0 | +0.141 ns and +0.055 ns (sign-off); flat timing of both levels the same | clean run of `57f1575` | `57f1575` |
 | Top clock tree, own check, clean run | skew <= 0.60 ns slow, 0.35 ns fast | 0.629 ns (miss) and 0.347 ns; pin slew 0.188 ns; the 35 registers behind the gated clock's east tap late | `check-clock`, clean run of `57f1575` | `57f1575` |
 | Top clock tree, own check, last commit's ECO on the clean run's routes | skew <= 0.60 ns slow, 0.35 ns fast; pin slew <= 0.22 and 0.15 ns | skew 0.213 and 0.155 ns; pin slew 0.188 and 0.109 ns; partitions' pins within 0.010 to 0.123 ns of their alignment | `check-clock` on trial top-45 | `ac49073` |
