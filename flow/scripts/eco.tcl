@@ -193,26 +193,29 @@ proc on_blockage { x y } {
   return 0
 }
 
-# Halfway along an L-shaped route from (x0 y0) to (x1 y1) whose bend stands
-# off the hard blockages, as the router runs a net from the band down a
-# spine. The straight midpoint of such a net lies on a partition, and moved
-# past the partition's nearest edge it landed beside the channels' window,
-# where legalization took the relief 1,409 um away (trial top-30).
-proc route_midpoint { x0 y0 x1 y1 } {
+# A point FRACTION along an L-shaped route from (x0 y0) to (x1 y1) whose
+# bend stands off the hard blockages, as the router runs a net from the band
+# down a spine. The straight midpoint of such a net lies on a partition, and
+# moved past the partition's nearest edge it landed beside the channels'
+# window, where legalization took the relief 1,409 um away (trial top-30).
+proc route_point { x0 y0 x1 y1 fraction } {
   foreach bend [list [list $x1 $y0] [list $x0 $y1]] {
     lassign $bend bx by
     if { [on_blockage $bx $by] } { continue }
     set first [expr { abs($bx - $x0) + abs($by - $y0) }]
     set second [expr { abs($x1 - $bx) + abs($y1 - $by) }]
-    set half [expr { ($first + $second) / 2.0 }]
-    if { $half <= $first } {
-      set f [expr { $first > 0 ? $half / $first : 0.0 }]
+    set along [expr { ($first + $second) * $fraction }]
+    if { $along <= $first } {
+      set f [expr { $first > 0 ? $along / $first : 0.0 }]
       return [list [expr { $x0 + $f * ($bx - $x0) }] [expr { $y0 + $f * ($by - $y0) }]]
     }
-    set f [expr { ($half - $first) / $second }]
+    set f [expr { ($along - $first) / $second }]
     return [list [expr { $bx + $f * ($x1 - $bx) }] [expr { $by + $f * ($y1 - $by) }]]
   }
-  return [list [expr { ($x0 + $x1) / 2.0 }] [expr { ($y0 + $y1) / 2.0 }]]
+  return [list [expr { $x0 + ($x1 - $x0) * $fraction }] [expr { $y0 + ($y1 - $y0) * $fraction }]]
+}
+proc route_midpoint { x0 y0 x1 y1 } {
+  return [route_point $x0 $y0 $x1 $y1 0.5]
 }
 
 # The middle of a pin's shapes, in database units

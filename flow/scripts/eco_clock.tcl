@@ -115,7 +115,7 @@ proc clock_repeaters { plan } {
       lappend pins [eco_pin $iterm]
     }
     # Repeaters at even steps of at most CLOCK_REPEATER_SEGMENT_UM along
-    # the route, from the driver's end: one halfway left 744 um segments of
+    # the route (route_point, eco.tcl), from the driver's end: one halfway left 744 um segments of
     # a 1,455 um route, 0.236 ns at the slow corner (trial top-44)
     set segments [expr { max(2, int(ceil($far / double($::env(CLOCK_REPEATER_SEGMENT_UM) * $dbu)))) }]
     for { set step 1 } { $step < $segments } { incr step } {
@@ -132,25 +132,6 @@ proc clock_repeaters { plan } {
     }
   }
   puts "$count clock repeaters"
-}
-
-# A point FRACTION along the L-shaped route from (x0 y0) to (x1 y1) whose
-# bend stands off the hard blockages, as route_midpoint finds its middle
-proc route_point { x0 y0 x1 y1 fraction } {
-  foreach bend [list [list $x1 $y0] [list $x0 $y1]] {
-    lassign $bend bx by
-    if { [on_blockage $bx $by] } { continue }
-    set first [expr { abs($bx - $x0) + abs($by - $y0) }]
-    set second [expr { abs($x1 - $bx) + abs($y1 - $by) }]
-    set along [expr { ($first + $second) * $fraction }]
-    if { $along <= $first } {
-      set f [expr { $first > 0 ? $along / $first : 0.0 }]
-      return [list [expr { $x0 + $f * ($bx - $x0) }] [expr { $y0 + $f * ($by - $y0) }]]
-    }
-    set f [expr { $second > 0 ? ($along - $first) / $second : 0.0 }]
-    return [list [expr { $bx + $f * ($x1 - $bx) }] [expr { $by + $f * ($y1 - $by) }]]
-  }
-  return [list [expr { $x0 + ($x1 - $x0) * $fraction }] [expr { $y0 + ($y1 - $y0) * $fraction }]]
 }
 
 # Balance the clk register tree on the extraction: the highest tree cells
