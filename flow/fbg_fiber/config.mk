@@ -105,6 +105,9 @@ export GRT_CONGESTION_ITERATIONS = 30
 export ANTENNA_DIODE = sg13g2_antennanp
 export ANTENNA_ITERATIONS = 5
 export ANTENNA_MARGIN = 10
+# A diode beside each gate of an input port, for the wire that the top runs
+# to the pin (grt.tcl)
+export INPUT_DIODES = 1
 # On the routed wires, diodes also go on nets within 40% of the ratios. The
 # kit's deck counts the SRAMs' own wiring from pin to gate, which the
 # router's check leaves out: on fiber-12 (a 20% margin) it still marked SRAM

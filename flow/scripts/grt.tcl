@@ -153,12 +153,21 @@ if { [info exists ::env(PARTITION_OUTPUT_BUFFER)] } {
   puts "$buffers partition outputs buffered at their pins"
 }
 
+# Place one antenna diode on a net at a point; the next legalize moves it
+# to a free site
+proc add_diode { net x y name } {
+  set block [ord::get_db_block]
+  set diode [odb::dbInst_create $block [[ord::get_db] findMaster $::env(ANTENNA_DIODE)] $name]
+  $diode setLocation $x $y
+  $diode setPlacementStatus PLACED
+  [$diode findITerm A] connect $net
+}
+
 # Put a diode beside each partition input and beside each gate that a
 # partition drives. The partition's abstract has no antenna values, so neither
 # the router nor check_antennas judges the wires that cross its edge.
 if { [info exists ::env(PARTITION_DIODES)] && $::env(PARTITION_DIODES) } {
   set dbu [$block getDbUnitsPerMicron]
-  set diode_master [[ord::get_db] findMaster $::env(ANTENNA_DIODE)]
   set offset [expr { round(($::env(PARTITION_HALO) + 2) * $dbu) }]
   set diodes 0
   foreach inst [$block getInsts] {
@@ -178,10 +187,7 @@ if { [info exists ::env(PARTITION_DIODES)] && $::env(PARTITION_DIODES) } {
         }
       }
       foreach {x y} $places {
-        set diode [odb::dbInst_create $block $diode_master partition_diode_$diodes]
-        $diode setLocation $x $y
-        $diode setPlacementStatus PLACED
-        [$diode findITerm A] connect $net
+        add_diode $net $x $y partition_diode_$diodes
         incr diodes
       }
     }
@@ -189,6 +195,31 @@ if { [info exists ::env(PARTITION_DIODES)] && $::env(PARTITION_DIODES) } {
   global_connect
   legalize
   puts "$diodes diodes at the partitions' edges"
+}
+
+# With INPUT_DIODES, a diode beside each gate that an input port drives. The
+# level's own antenna repair never sees the wire that the level above runs to
+# the pin, and a diode outside the pin at the level above joins the net only
+# on the upper metals: the strict antenna check of the clean run of 57f1575
+# marked the partition's input hold cell behind u_fiber0's feed_sum[2] in the
+# top's GDS (8 markers, worst ratio 232.7), and trial top-41 two more.
+if { [info exists ::env(INPUT_DIODES)] && $::env(INPUT_DIODES) } {
+  set diodes 0
+  foreach bterm [$block getBTerms] {
+    if { [$bterm getIoType] ne "INPUT" } { continue }
+    set net [$bterm getNet]
+    if { $net eq "NULL" || [$net isSpecial] || [$net getSigType] ne "SIGNAL" } { continue }
+    foreach load [$net getITerms] {
+      set master [[$load getInst] getMaster]
+      if { ![$load isInputSignal] || [$master isBlock] } { continue }
+      if { [$master getName] eq $::env(ANTENNA_DIODE) } { continue }
+      add_diode $net {*}[[$load getInst] getLocation] input_diode_$diodes
+      incr diodes
+    }
+  }
+  global_connect
+  legalize
+  puts "$diodes diodes at the gates of input ports"
 }
 
 # Route signals with the layer adjustments
