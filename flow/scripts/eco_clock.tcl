@@ -96,6 +96,45 @@ proc clock_repeater_plan { loads } {
   return $chosen
 }
 
+# The diodes on a net that lie nearer to one of the given loads than to the
+# driver or to any other load: they guard those loads' gates and go with
+# them behind a repeater. Left on the driver's net, the diode that the router
+# had put at the gated clock's east tap kept a 1.4 mm branch on that net
+# after the tap moved behind two repeaters (the clean run of b773776: 0.511
+# ns at the diode, 0.241 ns at the band's tap on the same net)
+proc following_diodes { net iterms } {
+  set moved {}
+  foreach iterm $iterms {
+    dict set moved [[$iterm getInst] getName] 1
+  }
+  set diodes {}
+  set others {}
+  foreach iterm [$net getITerms] {
+    if { [[[$iterm getInst] getMaster] getName] eq $::env(ANTENNA_DIODE) } {
+      lappend diodes $iterm
+    } else {
+      lappend others $iterm
+    }
+  }
+  set following {}
+  foreach diode $diodes {
+    lassign [iterm_center $diode] x0 y0
+    set nearest ""
+    foreach iterm $others {
+      lassign [iterm_center $iterm] x y
+      set distance [expr { abs($x - $x0) + abs($y - $y0) }]
+      if { $nearest eq "" || $distance < $best } {
+        set best $distance
+        set nearest $iterm
+      }
+    }
+    if { $nearest ne "" && [dict exists $moved [[$nearest getInst] getName]] } {
+      lappend following $diode
+    }
+  }
+  return $following
+}
+
 proc clock_repeaters { plan } {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -113,6 +152,9 @@ proc clock_repeaters { plan } {
         set load_y $y
       }
       lappend pins [eco_pin $iterm]
+    }
+    foreach diode [following_diodes $net $iterms] {
+      lappend pins [eco_pin $diode]
     }
     # Repeaters at even steps of at most CLOCK_REPEATER_SEGMENT_UM along
     # the route (route_point, eco.tcl), from the driver's end: one halfway left 744 um segments of
