@@ -329,8 +329,10 @@ therefore balances the ``clk`` register tree again on the extraction, before
 any other repair: buffers go in front of the highest tree cells whose
 registers all lead the median arrival by more than 0.075 ns, and balancing
 buffers of the tree stage come out of the chain in front of those whose
-registers all trail it; a clock pin over 0.20 ns of slew far from its driver
-gets a repeater halfway along its route.
+registers all trail it; a clock pin over 0.20 ns of slew more than 200 um
+from its driver gets repeaters at most 500 um apart along its route, which
+take along the antenna diodes that lie nearer to the pins they drive than
+to any other pin of the net.
 
 The own clock check (``make check-clock``) holds the top's ``clk`` registers
 within 0.60 ns of each other at the slow corner and 0.35 ns at the fast

@@ -166,3 +166,13 @@ clean-57f1575,fbg_top,route,0.260,0.00,-0.151,0 drt,28241,529772,12.7,clean make
 clean-57f1575,fbg_top,eco,0.137,0.00,-0.060,0 drt,28706,536137,12.8,clock: 49 added 19 removed 3 repeaters; 31 long-net repeaters; 54 sized; 152+82 hold buffers; 745 nets; antenna rounds 148 14 0
 clean-57f1575,fbg_top,eco_touchup,0.141,0.00,0.055,0 drt,28780,537300,12.9,"clock: 37 added 15 removed 1 repeater; 44+1 hold buffers; 175 nets; antenna rounds 4 2 0; own clock check 0.629 ns slow (miss, bound 0.60), 0.347 fast"
 clean-57f1575,fbg_top,final,0.141,0.00,0.055,,298817,537300,12.9,"fbg_top SIGNOFF PASS 30 (setup +0.141 ns, hold +0.055 ns, 135.77 mW); fbg_top_eco SIGNOFF FAIL, 30 passed, only on record (release 1.0 figures in runs/signoff.csv, since renewed); run ended 15:03 UTC"
+clean-b773776,fbg_fiber,grt,1.648,0.00,0.067,0,40217,643477,64.5,clean make signoff of b773776: 231 diodes at the gates of the partition's input ports
+clean-b773776,fbg_fiber,final,1.328,0.00,0.064,,88307,645498,64.7,"fbg_fiber SIGNOFF PASS 30, fbg_fiber_eco SIGNOFF PASS 31; strict antenna: no marker"
+clean-b773776,fbg_top,route,0.410,0.00,-0.152,0 drt,28296,529097,12.7,clean make signoff of b773776
+clean-b773776,fbg_top,eco,0.284,0.00,0.012,0 drt,28679,534911,12.8,clock: 26 added 4 removed 4 repeaters; 32 long-net repeaters; 55 sized; 181+41 hold buffers; antenna rounds 90 4 0
+clean-b773776,fbg_top,final,0.298,0.00,0.047,,298917,536375,12.8,"fbg_top SIGNOFF PASS 30 (135.3 mW); own clock check misses on pin slew (0.511 ns at ANTENNA_112/A, a diode left on the gated clock's old net); strict antenna 74 markers at 4 gates, worst 298.7"
+top-47,fbg_top,eco_touchup,0.345,0.00,0.086,0 drt,28756,536026,12.8,"8422810's ECO on clean-b773776's routes: the repeater takes the east tap's diode along; own clock check 0.397/0.269 ns skew, 0.160/0.103 ns pin slew (pass)"
+clean-8422810,fbg_fiber,final,1.328,0.00,0.064,,88307,645498,64.7,"fbg_fiber SIGNOFF PASS 30, fbg_fiber_eco SIGNOFF PASS 31 (the partition of clean-b773776 from global route on, byte for byte)"
+clean-8422810,fbg_top,eco,0.266,0.00,-0.043,0 drt,28681,534921,12.8,clock: 26 added 4 removed 4 repeaters (one taking a diode along); 32 long-net repeaters; 55 sized; 181+41 hold buffers; antenna rounds 91 5 0
+clean-8422810,fbg_top,eco_touchup,0.345,0.00,0.086,0 drt,28756,536026,12.8,"clock: 23 added 19 removed 1 repeater; 39+11 hold buffers; antenna rounds 17 0; own clock check 0.397/0.269 ns skew, 0.160/0.103 ns pin slew (pass)"
+clean-8422810,fbg_top,final,0.345,0.00,0.086,,298916,536026,12.8,"fbg_top SIGNOFF PASS 30 (135.28 mW); fbg_top_eco SIGNOFF PASS 31; every own check passes but the top's strict antenna (74 markers at 4 gates, worst 298.7); make signoff 17:43 to 21:11"

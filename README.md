@@ -28,54 +28,46 @@ was not run. The commits after it change the configuration (next
 paragraph), add the typical-corner SPEF to the hand-off, and record the
 release run and the trials.
 
-**Clean run of `57f1575`.** A fresh clone of `57f1575` ran `make
-signoff` in one invocation from an empty build folder on 2026-12-27 from
-09:49 UTC ("Clean run of 57f1575" in runs/trials_after_release.rst):
-`fbg_fiber` SIGNOFF PASS (30 checks), `fbg_fiber_eco` SIGNOFF PASS (31
-checks) and `fbg_top` SIGNOFF PASS (30 checks; setup +0.141 ns, hold
-+0.055 ns, 135.77 mW). Its own checks pass but for two: four-state reset,
-sample latency, BIST timing, layout geometry, scan shift and strict
-antenna of the partition before and after the ECO, flat timing of both
-levels, the IR drop of both levels and the unchanged top database pass;
-the top's clock tree misses (0.629 ns of skew at the slow corner against
-0.60, the 35 registers behind the gated clock's east tap late), and the
-top's strict antenna check marks one gate inside `u_fiber0` (8 markers,
-worst 232.7). The assembly with the ECO partition, `fbg_top_eco`, gives
-SIGNOFF FAIL with 30 checks passed (frozen among them, 6 of 6 items from
-the top's DEF), failed only on record: runs/signoff.csv still held release
-1.0's figures for the assembly's cell area, power and wire length. Those
-three rows now hold this run's figures (537,300 um2, 135.805 mW, 6.96749e6
-um); the assembly's sign-off has not been run again against them. After
-the ECO, flat timing in all four sessions and the IR drop of both levels
-pass. The run ended at 15:03 UTC, 5 hours 14 minutes after its start.
+**Clean run of `8422810`, the last flow commit.** A fresh clone of
+`8422810` ran `make signoff` in one invocation from an empty build folder
+on 2026-12-27 from 17:43 UTC ("Clean run of 8422810" in
+runs/trials_after_release.rst): `fbg_fiber` SIGNOFF PASS (30 checks),
+`fbg_fiber_eco` SIGNOFF PASS (31 checks), `fbg_top` SIGNOFF PASS (30
+checks; setup +0.345 ns, hold +0.086 ns, 135.28 mW) and `fbg_top_eco`
+SIGNOFF PASS (31 checks, frozen and record among them).
+Every own check passes but one: four-state reset, sample latency, layout
+geometry, BIST timing, scan shift, the clock trees of both levels (the
+top's skew 0.397 ns slow and 0.269 ns fast, pin slew 0.160 and 0.103 ns),
+flat timing of both levels in all four sessions, the IR drop of both
+levels added, the unchanged top database and the partition's strict
+antenna check, before and after the ECO where they apply. The top's strict
+antenna check misses: 74 markers at 4 gates, worst ratio 298.7, under the
+row in `signoff/pending` with the three attempts that missed it. The
+commits after `8422810` change only the records.
 
-**Since `57f1575`.** `ac49073` mends the clock repair that left the gated
-clock's branch late: repeaters every 500 um along a slow clock pin's route,
-and a late subtree's excess sought below a chain of balancing buffers once
-the chain is empty. Trial top-45 is that ECO on the clean run's routed top
-database: the own clock check passes with 0.213 ns of skew at the slow
-corner and 0.155 ns at the fast (runs/trials_after_release.rst), and
-`signoff run --only` with the layout and timing groups (15 checks: slack,
-clocks, electrical, antenna, routing, equivalence and the rest; not DRC,
-LVS, gate-level simulation or power) passes all 15, setup +0.108 ns, hold
-+0.082 ns. The commits after `ac49073` change only the records.
-
-**Earlier clean run.** A clean checkout of `6911119` ran `make signoff` in
-one invocation on 2026-12-27, 02:32 to 06:13 UTC: `fbg_fiber` and
-`fbg_fiber_eco` SIGNOFF PASS; its top's sign-off was killed by the
-out-of-memory guard with trial runs beside it. `776e0f1` starts the
-assembly's frozen check from the signed-off top's DEF, which signoff 1.6d
-accepts (6 of 6 items on release 1.0's assembly), and removes that check's
-'tool:' row. `57f1575` added the clock repair to both rounds of the routed
-ECO (flow/scripts/eco_clock.tcl; doc/plan.rst, Clocking); trial top-40, that
-ECO on top-38's routed database, gave SIGNOFF PASS with 30 checks and
-passed the own clock check (0.408 and 0.213 ns).
+**Clean runs since the release.** `6911119` (02:32 to 06:13 UTC on
+2026-12-27): the partition signed off, the top's sign-off killed by the
+out-of-memory guard with trials beside it. `57f1575`, with the routed
+ECO's clock repair (flow/scripts/eco_clock.tcl; doc/plan.rst, Clocking)
+and the assembly's frozen check started from the signed-off top's DEF
+(`776e0f1`; signoff 1.6d accepts it, so its 'tool:' row is gone): SIGNOFF
+PASS at `fbg_fiber`, `fbg_fiber_eco` and `fbg_top`, `fbg_top_eco` failed
+only on record (release 1.0's figures, since renewed); the top's clock
+tree missed (0.629 ns of skew against 0.60) and its strict antenna check
+marked one gate. `ac49073` spaced the clock repeaters at most 500 um apart;
+`b773776` added a diode at each gate of the partition's input ports, whose
+clean run gave SIGNOFF PASS at `fbg_fiber`, `fbg_fiber_eco` and `fbg_top`
+but missed the own clock check on one pin's slew (0.511 ns at a diode that
+the clock repair had left on a net 1.4 mm long), and its top's strict
+antenna check marked 74 markers at 4 gates; `8422810` lets a clock repeater take such diodes
+along.
 
 Since the release, the configuration has changed in the flow and in one
 check that is not synthesized (runs/trials_after_release.rst): the
 partition repairs antennas on its routes against limits lowered 40%
-(fiber-13: SIGNOFF PASS, no strict antenna marker) and its abstract carries
-the gate area behind each input pin; the top takes the clock trunk, routing
+(fiber-13: SIGNOFF PASS, no strict antenna marker), puts a diode beside
+each gate of its input ports, and its abstract carries the gate area
+behind each input pin; the top takes the clock trunk, routing
 obstructions over the partitions' open edge strips, antenna repair against
 limits lowered 20% at global route and the kit's limits in up to five
 routed rounds, a repeater fixed at the crossing of the channels for each
@@ -83,15 +75,18 @@ net between the spines, and a routed ECO that holds every cell it leaves
 alone in place, repairs BIST hold with the functional 0.10 ns margin, puts
 repeaters on nets over 3 mm, buffers SRAM outputs, sizes or relieves
 drivers within 10% of their slew and capacitance limits, balances the
-clock tree again on the extraction, and ends with a touch-up round from its
-own extraction; the spectrum memory's collision
+clock tree again on the extraction with repeaters on far clock pins, and
+ends with a touch-up round from its own extraction; the spectrum memory's
+collision
 check takes a reset as two low edges (RTL freeze, below).
 
-Trials top-30 to top-45, with the clean runs of `a0ba7a9`'s top flow
-(top-33), `6911119` and `57f1575`, are recorded in
-runs/trials_after_release.rst, with the worst paths of top-35 and top-38
-in runs/fbg_top_signoff35.rst and runs/fbg_top_signoff38.rst. The layout
-pictures above and in runs/ are the clean run of `57f1575`'s final
+Trials top-30 to top-47, with the clean runs of `a0ba7a9`'s top flow
+(top-33), `6911119`, `57f1575`, `b773776` and `8422810`, are recorded in
+runs/trials_after_release.rst. The worst setup and hold paths of both
+levels at sign-off in the clean run of `8422810` are in
+runs/fbg_top_signoff_final.rst (those of top-35 and top-38 in
+runs/fbg_top_signoff35.rst and runs/fbg_top_signoff38.rst). The layout
+pictures above and in runs/ are the clean run of `8422810`'s final
 databases.
 
 Release 1.0's results:
@@ -125,14 +120,21 @@ minimum RC. All of them rest on the kit's SRAM Liberty views.
 
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
+| One `make signoff` from a clean checkout of the last flow commit | one invocation; SIGNOFF PASS at every level; every own check passes | one invocation, 17:43 to 21:11 UTC; SIGNOFF PASS at `fbg_fiber` (30 checks), `fbg_fiber_eco` (31), `fbg_top` (30) and `fbg_top_eco` (31); every own check passes but the top's strict antenna check | clean run of `8422810` (runs/trials_after_release.rst) | `8422810` |
+| Top setup, func slow; hold, fast; last clean run | >= 0 | +0.345 ns and +0.086 ns (sign-off, runs/fbg_top_signoff_final.rst); flat timing of both levels +0.345 ns and +0.077 ns, all 4 sessions met | clean run of `8422810` | `8422810` |
+| Top clock tree, own check, last clean run | skew <= 0.60 ns slow, 0.35 ns fast; pin slew <= 0.22 and 0.15 ns | skew 0.397 and 0.269 ns; pin slew 0.160 and 0.103 ns; partitions' pins within 0.035 to 0.131 ns of their alignment | `check-clock`, clean run of `8422810` | `8422810` |
+| Strict antenna ratio, top, last clean run | <= 200 | 74 markers at 4 gates, worst 298.7 (pending row); the partition's GDS: none | `make signoff`, clean run of `8422810` | `8422810` |
+| Static IR drop, both levels added, last clean run | <= 3% per rail | VDD 4.367 mV (0.364%), VSS 4.085 mV (0.340%) | `make signoff`, clean run of `8422810` | `8422810` |
+| Partition sign-off with a diode at each gate of its input ports | SIGNOFF PASS | SIGNOFF PASS, 30 checks (ECO partition 31); setup +1.328 ns, hold +0.065 ns, 26.93 mW; 231 input diodes | clean runs of `b773776` and `8422810` | `b773776` |
+| One `make signoff` from a clean checkout of `b773776` | one invocation | stopped at 19:14 in its assembly's sign-off; `fbg_fiber`, `fbg_fiber_eco` and `fbg_top` SIGNOFF PASS (top setup +0.298 ns, hold +0.047 ns); own clock check missed on pin slew (0.511 ns at a diode left on the gated clock's old net); strict antenna 74 markers at 4 gates | clean run of `b773776` (runs/trials_after_release.rst) | `b773776` |
 | One `make signoff` from a clean checkout | one invocation | ran to its end in 298 minutes; every sign-off figure equal to the runs named below; failed on seven own-check steps (Open items) | release run (runs/release_1_0.rst) | `01ee022` |
 | One `make signoff` from a clean checkout, after the release | one invocation | every step started and ended in one invocation (02:32 to 06:13 UTC); `fbg_fiber` and `fbg_fiber_eco` SIGNOFF PASS (30 and 31 checks); the top's sign-off killed by the out-of-memory guard with trials beside it, the assembly's stopped by hand; flat timing, scan shift, BIST timing, layout geometry, reset and latency checks pass; the top's clock tree and strict antenna miss | clean run (runs/trials_after_release.rst) | `6911119` |
 | One `make signoff` from a clean checkout | one invocation; SIGNOFF PASS at every level; every own check passes | one invocation; `fbg_fiber` SIGNOFF PASS (30 checks), `fbg_fiber_eco` SIGNOFF PASS (31), `fbg_top` SIGNOFF PASS (30); `fbg_top_eco` SIGNOFF FAIL, 30 passed, only on record (release 1.0's figures in runs/signoff.csv, since renewed); every own check passes but the top's clock tree and the top's strict antenna check | clean run of `57f1575` (runs/trials_after_release.rst) | `57f1575` |
-| Top setup, func slow; hold, fast; clean run | >= 0 | +0.141 ns and +0.055 ns (sign-off); flat timing of both levels the same | clean run of `57f1575` | `57f1575` |
-| Top clock tree, own check, clean run | skew <= 0.60 ns slow, 0.35 ns fast | 0.629 ns (miss) and 0.347 ns; pin slew 0.188 ns; the 35 registers behind the gated clock's east tap late | `check-clock`, clean run of `57f1575` | `57f1575` |
-| Top clock tree, own check, last commit's ECO on the clean run's routes | skew <= 0.60 ns slow, 0.35 ns fast; pin slew <= 0.22 and 0.15 ns | skew 0.213 and 0.155 ns; pin slew 0.188 and 0.109 ns; partitions' pins within 0.010 to 0.123 ns of their alignment | `check-clock` on trial top-45 | `ac49073` |
-| Top sign-off's layout and timing groups, last commit's ECO on the clean run's routes | pass | 15 of 15 (slack, clocks, electrical, antenna, routing, equivalence and the rest; not DRC, LVS, gate-level simulation or power); setup +0.108 ns, hold +0.082 ns | `signoff run --only` on trial top-45 | `ac49073` |
-| Strict antenna ratio, top, clean run | <= 200 | 8 markers at one gate, worst 232.7: the hold delay cell behind `u_fiber0`'s pin `feed_sum[2]`; the partition's own GDS: none | `make signoff`, clean run of `57f1575` | `57f1575` |
+| Top setup, func slow; hold, fast; clean run of `57f1575` | >= 0 | +0.141 ns and +0.055 ns (sign-off); flat timing of both levels the same | clean run of `57f1575` | `57f1575` |
+| Top clock tree, own check, clean run of `57f1575` | skew <= 0.60 ns slow, 0.35 ns fast | 0.629 ns (miss) and 0.347 ns; pin slew 0.188 ns; the 35 registers behind the gated clock's east tap late | `check-clock`, clean run of `57f1575` | `57f1575` |
+| Top clock tree, own check, `ac49073`'s ECO on the clean run of `57f1575`'s routes | skew <= 0.60 ns slow, 0.35 ns fast; pin slew <= 0.22 and 0.15 ns | skew 0.213 and 0.155 ns; pin slew 0.188 and 0.109 ns; partitions' pins within 0.010 to 0.123 ns of their alignment | `check-clock` on trial top-45 | `ac49073` |
+| Top sign-off's layout and timing groups, `ac49073`'s ECO on the clean run of `57f1575`'s routes | pass | 15 of 15 (slack, clocks, electrical, antenna, routing, equivalence and the rest; not DRC, LVS, gate-level simulation or power); setup +0.108 ns, hold +0.082 ns | `signoff run --only` on trial top-45 | `ac49073` |
+| Strict antenna ratio, top, clean run of `57f1575` | <= 200 | 8 markers at one gate, worst 232.7: the hold delay cell behind `u_fiber0`'s pin `feed_sum[2]`; the partition's own GDS: none | `make signoff`, clean run of `57f1575` | `57f1575` |
 | Top sign-off, `57f1575`'s routed ECO on top-38's routes | SIGNOFF PASS | SIGNOFF PASS, 30 checks; setup +0.422 ns, hold +0.071 ns, 135.6 mW; no slew, capacitance or fanout pin over | `signoff run` on trial top-40 (runs/trials_after_release.rst) | `57f1575` |
 | Top clock tree, own check, `57f1575`'s ECO on top-38's routes | skew <= 0.60 ns slow, 0.35 ns fast; pin slew <= 0.22 and 0.15 ns | skew 0.408 and 0.213 ns; pin slew 0.191 and 0.126 ns; partitions' pins within 0.029 to 0.141 ns of their alignment; axi_clk within 0.158 ns | `check-clock` on top-40 | `57f1575` |
 | BIST timing, layout geometry and scan shift at the top, `57f1575`'s ECO on top-38's routes | pass | pass; BIST hold +0.224 ns slow, +0.109 ns fast; all 20 chains | top-40 | `57f1575` |
@@ -228,51 +230,39 @@ and bit [1] reads 0 (doc/integration.rst, Edge-lag ECO).
 Each sign-off miss has a row in `signoff/pending` with its figure. Besides
 those:
 
-- The top's clock tree: the clean run of `57f1575` misses the own clock
-  check by 29 ps (0.629 ns of skew at the slow corner against 0.60; fast
-  0.347 ns against 0.35): its two ECO rounds each put a repeater in front
-  of the gated clock's east branch and so left that branch's 35 registers,
-  0.4 ns late, to a round that does not follow. The last commit's ECO
-  (`ac49073`) spaces such repeaters at most 500 um apart and reaches below
-  emptied chains; on the clean run's routes (trial top-45) it gives 0.213
-  and 0.155 ns, and sign-off's layout and timing groups pass on it (15 of
-  15). It has not been through a clean run, and its full sign-off run (DRC,
-  LVS, gate-level simulation, power, IR drop) had not ended at landing. The tree's pin slew
-  margin is thin: with 716 more antenna diodes from a last antenna round
-  at limits 40% lower (trial top-41, not committed) one clock pin read
-  0.228 ns against 0.22, 1 mm from the repeater that drives it, with one of
-  those diodes on its net; antenna rounds run after the clock repair and
-  can load clock nets.
-- Strict antenna at the top: the clean run of `57f1575` marks one gate (8
-  markers, worst ratio 232.7), the input of the hold delay cell
-  (sg13g2_dlygate4sd3_1) right behind `u_fiber0`'s pin `feed_sum[2]`;
-  trial top-40's routes had 42 markers (worst 328.8) and top-38's 52, at
-  such hold cells inside `u_fiber2` and at two top cells on 1.2 mm nets. The
-  router's check passes them all; the kit's deck, made strict, counts a
-  diode or driver only where it joins the gate below the layer that it
-  judges, and the partition's own GDS has no marker, so the top's wire at
-  the pin makes the ratio although a diode stands outside each such pin at
-  the top. A last routed round against limits 40% lower in both ECO rounds
-  (trial top-41, not committed) left 18 markers, worst 214.8, only at two
-  such hold cells. A diode inside the partition beside each gate of its
-  input ports is the fix that these figures point to: trial top-43 built
-  that partition from global route (231 diodes) and was stopped in its
-  ECO, for memory, before any check. Earlier attempts: limits 20% lower at
-  global route and on the routes (top-20 to top-23, over two hours of
-  routing), a last round at 25% lower (top-37: 27 markers, worst 238.7).
-- The last commit's clock repair (`ac49073`) has not been through `make
-  signoff` from a clean checkout; the clean run of `57f1575` differs from it
-  only in that repair. The flow does not repeat exactly: the partition's
-  tree stage mirrored one cell fewer in the clean run of `57f1575` than in
-  that of `6911119`, with the same inputs and thread count, and every
-  database from there on differs (runs/trials_after_release.rst).
-- Run time: in the clean run of `57f1575` the partition to GDS took 42
-  minutes and the top from synthesis to GDS 1 hour 56 minutes, of which
-  the detailed route with its antenna rounds took 56 minutes, the routed
-  ECO 18 and its touch-up round 14; the top's sign-off run took 82 minutes,
-  most of it DRC, and 18.5 GB of memory at its peak, so the top's and the
-  assembly's sign-off runs go one after the other and the whole run takes
-  about six hours.
+- Strict antenna at the top: the clean run of `8422810` marks 4 gates (74
+  markers, worst ratio 298.7; `signoff/pending` names each): two top
+  buffers at the end of long Metal4 and Metal3 wires that reach their
+  driver only through a higher layer (298.7 and 200.04), a gate inside the
+  gate table's SRAM 45 um from its address pin (224.1), and `u_fiber0`'s
+  input hold cell behind `feed_sum[5]` (202.9). Sign-off's antenna check
+  passes them; the kit's deck, made strict, counts a diode or driver only
+  where it joins the gate below the layer that it judges. Three kinds of
+  attempt missed: limits lowered at global route and on the routes (top-20
+  to top-23, top-29 to top-35), a last routed round at limits 25% and 40%
+  lower (top-37, top-41: 18 markers, worst 214.8), and a diode beside each
+  gate of the partition's input ports (`b773776`), which the legalizer put
+  over 10 um from its gate in 73 of 231 cases (38 um at `feed_sum[5]`,
+  where the router joined it through Metal4). A diode fixed beside each
+  such gate and joined on Metal1 or Metal2, before the rows fill, is the
+  next step that these figures point to; it has not been tried.
+- The clock tree's pin slew margin is thin: 0.160 ns against 0.22 in the
+  last clean run, and antenna rounds run after the clock repair and can
+  load clock nets (trial top-41: one clock pin at 0.228 ns with a diode of
+  a last round on its net; the clean run of `b773776`: 0.511 ns at a diode
+  that the repair left behind, mended in `8422810`).
+- The flow does not repeat exactly every time: with the same inputs and 8
+  threads the partition's tree-stage database differs between clean runs
+  (detailed placement mirrored 19,115 or 19,116 cells); from global route
+  on, the clean runs of `b773776` and `8422810` have the same databases
+  byte for byte, while those of `6911119` and `57f1575` differ.
+- Run time: in the clean run of `8422810` the partition from synthesis to
+  GDS took 27 minutes and the top from floorplan to GDS 64 minutes (18:12
+  to 19:16; the detailed route 30, the routed ECO 10 and its touch-up 7);
+  the top's sign-off took 51 minutes, most of it
+  DRC (3,060 s), and the whole run 3 hours 28 minutes. The top's and the assembly's
+  sign-off runs go one after the other, since each takes about 18 GB of
+  memory at its peak.
 - Mutant survivors: in fbg_fiber `acc_engine` lines 155 and 186; at the top
   survivor 18 (the partition's BIST address bit 7, which no test can see
   since BIST contents are cleared before functional use) and five that are
