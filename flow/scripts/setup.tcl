@@ -155,6 +155,33 @@ proc legalize {} {
   detailed_placement -max_displacement $::env(DETAIL_PLACE_MAX_DISPLACEMENT)
 }
 
+# A place OFFSET beyond the edge of a block nearest one of its pins, less the
+# width of the cell to stand there (WIDTH um) on the west side
+proc outside_pin { iterm offset width } {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set box [[$iterm getInst] getBBox]
+  lassign [$iterm getAvgXY] found x y
+  set edges [list [expr { $x - [$box xMin] }] [expr { [$box xMax] - $x }] \
+    [expr { $y - [$box yMin] }] [expr { [$box yMax] - $y }]]
+  switch [lsearch $edges [tcl::mathfunc::min {*}$edges]] {
+    0 { set x [expr { [$box xMin] - $offset - $width * $dbu }] }
+    1 { set x [expr { [$box xMax] + $offset }] }
+    2 { set y [expr { [$box yMin] - $offset - 4 * $dbu }] }
+    3 { set y [expr { [$box yMax] + $offset }] }
+  }
+  return [list $x $y]
+}
+
+# Place one antenna diode on a net at a point; the next legalize moves it
+# to a free site
+proc add_diode { net x y name } {
+  set block [ord::get_db_block]
+  set diode [odb::dbInst_create $block [[ord::get_db] findMaster $::env(ANTENNA_DIODE)] $name]
+  $diode setLocation $x $y
+  $diode setPlacementStatus PLACED
+  [$diode findITerm A] connect $net
+}
+
 # Ports of one name, a bus from bit 0 upwards, or a range 'name[first:last]'
 proc bus_bits { name } {
   if { [regexp {^(\w+)\[(\d+):(\d+)\]$} $name -> bus first last] } {
