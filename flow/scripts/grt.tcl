@@ -195,6 +195,8 @@ if { [info exists ::env(INPUT_DIODES)] && $::env(INPUT_DIODES) } {
   puts "$diodes diodes at the gates of input ports"
 }
 
+rejoin_pin_diodes
+
 # Route signals with the layer adjustments
 set_flow_routing_layers
 foreach {layer adjustment} $::env(ROUTING_LAYER_ADJUSTMENT) {
@@ -255,6 +257,7 @@ report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 repair_electrical $::env(SLEW_MARGIN) $::env(CAP_MARGIN)
 global_route -start_incremental
+rejoin_pin_diodes
 legalize
 route_globally -end_incremental -congestion_report_file $::build/grt_congestion_design.rpt
 
@@ -264,6 +267,7 @@ repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -sequence "unbuffe
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 global_connect
 global_route -start_incremental
+rejoin_pin_diodes
 legalize
 route_globally -end_incremental -congestion_report_file $::build/grt_congestion_timing.rpt
 
@@ -278,6 +282,7 @@ if { [info exists ::env(FINAL_SLEW_MARGIN)] } {
   repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
   global_connect
   global_route -start_incremental
+  rejoin_pin_diodes
   legalize
   route_globally -end_incremental -allow_congestion -congestion_report_file $::build/grt_congestion_final.rpt
 }

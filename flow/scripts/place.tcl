@@ -83,7 +83,7 @@ proc fix_pin_diodes {} {
       lappend clock_ports [get_full_name $source]
     }
   }
-  # Each diode's net and the point that it should stand at
+  # Each diode's net, the point that it should stand at and its pin
   set wanted {}
   if { [info exists ::env(PIN_DIODES)] && $::env(PIN_DIODES) } {
     foreach bterm [$block getBTerms] {
@@ -95,7 +95,7 @@ proc fix_pin_diodes {} {
       set y [expr { ([$box yMin] + [$box yMax]) / 2 - $height / 2 }]
       set x [expr { min(max($x, [$core xMin]), [$core xMax] - $width) }]
       set y [expr { min(max($y, [$core yMin]), [$core yMax] - $height) }]
-      lappend wanted [list $net $x $y]
+      lappend wanted [list $net $x $y [list port [$bterm getName]]]
     }
   }
   if { [info exists ::env(MACRO_DIODE_PINS)] } {
@@ -111,14 +111,15 @@ proc fix_pin_diodes {} {
           if { [string match $pattern $pin] } { set named 1 }
         }
         if { !$named } { continue }
-        lappend wanted [list $net {*}[outside_pin $iterm $offset [expr { $width / double($dbu) }]]]
+        lappend wanted [list $net {*}[outside_pin $iterm $offset [expr { $width / double($dbu) }]] \
+          [list iterm [$inst getName] $pin]]
       }
     }
   }
   set taken {}
   set worst 0.0
   foreach item $wanted {
-    lassign $item net x y
+    lassign $item net x y pin
     lassign [free_site_near $x $y $width $taken] sx sy orient
     set name pin_diode_[llength $taken]
     add_diode $net $sx $sy $name
@@ -126,6 +127,7 @@ proc fix_pin_diodes {} {
     $diode setOrient $orient
     $diode setLocation $sx $sy
     $diode setPlacementStatus FIRM
+    odb::dbStringProperty_create $diode diode_pin $pin
     lappend taken [list $sx $sy [expr { $sx + $width }] [expr { $sy + $height }]]
     set worst [expr { max($worst, (abs($sx - $x) + abs($sy - $y)) / double($dbu)) }]
   }

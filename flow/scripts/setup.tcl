@@ -182,6 +182,35 @@ proc add_diode { net x y name } {
   [$diode findITerm A] connect $net
 }
 
+# Move each diode that fix_pin_diodes (place.tcl) fixed at a pin back to that
+# pin's net, where buffering or repair has moved it since: buffer_ports takes
+# every load of an input to the buffered side, and a buffer in front of a
+# macro pin leaves the net's other loads behind (the clean run of 9f93109,
+# stopped at the partition's route: none of its 222 pin diodes was on its
+# port's net). Each diode names its pin in the property diode_pin. A caller
+# on a routed database runs this inside an incremental global route.
+proc rejoin_pin_diodes {} {
+  set block [ord::get_db_block]
+  set moved 0
+  foreach inst [$block getInsts] {
+    set property [odb::dbStringProperty_find $inst diode_pin]
+    if { $property eq "NULL" } { continue }
+    lassign [$property getValue] kind owner pin
+    if { $kind eq "port" } {
+      set net [[$block findBTerm $owner] getNet]
+    } else {
+      set net [[[$block findInst $owner] findITerm $pin] getNet]
+    }
+    set iterm [$inst findITerm A]
+    if { $net ne "NULL" && [$iterm getNet] ne $net } {
+      $iterm disconnect
+      $iterm connect $net
+      incr moved
+    }
+  }
+  puts "$moved pin diodes moved back to their pin's net"
+}
+
 # Ports of one name, a bus from bit 0 upwards, or a range 'name[first:last]'
 proc bus_bits { name } {
   if { [regexp {^(\w+)\[(\d+):(\d+)\]$} $name -> bus first last] } {
