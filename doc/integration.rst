@@ -201,15 +201,23 @@ levels' netlists, and read each level's SPEF, the partition's once for each of
 Known limitations
 -----------------
 
-The partition is signed off before and after the ECO. The top is not: its
-last full sign-off run (top-16) leaves slew over the limit on 21 pins at the
-slow corner (worst 2.93 ns against 2.51 ns) and capacitance on 22 (worst
-464 fF against 300 fF), on long nets between the partitions and the band;
-register clock pins with up to 277 ps of slew at the typical corner against
-150 ps; one net over the antenna ratio (326 against 200); and a clock skew
-of 0.79 ns at the slow corner. Setup and hold are met at every corner. The
-README lists each open item with its run, and ``signoff/pending`` gives the
-figures.
+The partition and the top are signed off before and after the ECO: the last
+clean run of the flow that this commit holds gave SIGNOFF PASS at
+``fbg_fiber``, ``fbg_fiber_eco``, ``fbg_top`` and ``fbg_top_eco``, with
+setup and hold met at every corner in flat timing (the README names the run
+and its figures). One own check misses: the strict antenna check, the kit's
+antenna deck made to count a diode only where it joins the gate below the
+layer that it judges, marks 4 gates in the top's GDS (worst ratio 298.7
+against 200); sign-off's antenna check passes them. Two of them are top
+buffers on long wires, one is inside the gate table's SRAM under its
+address pins, and one is the input hold cell behind ``u_fiber0``'s pin
+``feed_sum[5]``. The partition's LEF gives each input pin the sum of the
+gate area behind it and no diffusion area. Where the partition joins a pin
+to its gates only on a higher layer than the one judged, the deck weighs
+the parent's wire against fewer gates than that sum (``mbist_bm[57]`` in
+the clean run of ``8422810``: twice the ratio that the router's check
+read), so give the wires that reach the partition's inputs a margin.
+``signoff/pending`` gives the figures.
 
 What you must do
 ----------------

@@ -176,3 +176,8 @@ clean-8422810,fbg_fiber,final,1.328,0.00,0.064,,88307,645498,64.7,"fbg_fiber SIG
 clean-8422810,fbg_top,eco,0.266,0.00,-0.043,0 drt,28681,534921,12.8,clock: 26 added 4 removed 4 repeaters (one taking a diode along); 32 long-net repeaters; 55 sized; 181+41 hold buffers; antenna rounds 91 5 0
 clean-8422810,fbg_top,eco_touchup,0.345,0.00,0.086,0 drt,28756,536026,12.8,"clock: 23 added 19 removed 1 repeater; 39+11 hold buffers; antenna rounds 17 0; own clock check 0.397/0.269 ns skew, 0.160/0.103 ns pin slew (pass)"
 clean-8422810,fbg_top,final,0.345,0.00,0.086,,298916,536026,12.8,"fbg_top SIGNOFF PASS 30 (135.28 mW); fbg_top_eco SIGNOFF PASS 31; every own check passes but the top's strict antenna (74 markers at 4 gates, worst 298.7); make signoff 17:43 to 21:11"
+clean-0a81eb2,fbg_fiber,final,1.289,0.00,0.057,,87243,646874,64.8,"222 diodes fixed at the input pins (211 joined to their pin through Metal3 or lower); fbg_fiber SIGNOFF PASS 30, fbg_fiber_eco SIGNOFF PASS 31; strict antenna: no marker"
+clean-0a81eb2,fbg_top,eco,0.420,0.00,0.012,0 drt,28205,529698,12.7,"7 clock repeaters; 38 long-net repeaters; 181+147 hold buffers; antenna rounds at limits 3% lower 140 7 8 0"
+clean-0a81eb2,fbg_top,eco_touchup,0.468,0.00,0.071,0 drt,28253,530347,12.7,"1 clock repeater; 1 long-net repeater; 24+7 hold buffers; antenna rounds 27 0"
+clean-0a81eb2,fbg_top,final,0.468,0.00,0.071,,298443,530347,12.7,"134.18 mW; 36 SRAM address diodes fixed beyond the keep-out (32 joined through Metal3 or lower); fbg_top SIGNOFF FAIL 28 (clocks: 3 pins at 151.68 ps typical against 150; record: setup 0.468 against 0.228 within 0.235); strict antenna 10 markers at 1 gate, worst 223.4"
+top-48,fbg_top,resize,,,,,,,,"SRAM address diodes inside the keep-out: stopped, DPL-0033 (no row under the keep-out's hard blockage)"

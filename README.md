@@ -42,8 +42,11 @@ flat timing of both levels in all four sessions, the IR drop of both
 levels added, the unchanged top database and the partition's strict
 antenna check, before and after the ECO where they apply. The top's strict
 antenna check misses: 74 markers at 4 gates, worst ratio 298.7, under the
-row in `signoff/pending` with the three attempts that missed it. The
-commits after `8422810` change only the records.
+row in `signoff/pending` with the attempts that missed it. The commits
+after `8422810` change only the records, but for `9f93109` and `0a81eb2`
+(antenna diodes fixed at pins), whose flow changes `9ecd574` took back
+after their clean run (next paragraph): the flow files are `8422810`'s,
+byte for byte.
 
 **Clean runs since the release.** `6911119` (02:32 to 06:13 UTC on
 2026-12-27): the partition signed off, the top's sign-off killed by the
@@ -60,7 +63,14 @@ clean run gave SIGNOFF PASS at `fbg_fiber`, `fbg_fiber_eco` and `fbg_top`
 but missed the own clock check on one pin's slew (0.511 ns at a diode that
 the clock repair had left on a net 1.4 mm long), and its top's strict
 antenna check marked 74 markers at 4 gates; `8422810` lets a clock repeater take such diodes
-along.
+along. `0a81eb2` fixed an antenna diode at each of the partition's input
+pins and beyond the keep-out of each of the top's SRAM address pins before
+placement: its clean run (22:31 UTC on 2026-12-27) cut the top's strict
+antenna markers to 10 at one gate (worst 223.4), with SIGNOFF PASS at
+`fbg_fiber` and `fbg_fiber_eco`, but `fbg_top` SIGNOFF FAIL on clocks (3
+register clock pins at 151.68 ps at the typical corner against 150, which
+the own clock check, judging the slow and fast corners, passed) and on
+record, so its flow was not kept.
 
 Since the release, the configuration has changed in the flow and in one
 check that is not synthesized (runs/trials_after_release.rst): the
@@ -124,6 +134,8 @@ minimum RC. All of them rest on the kit's SRAM Liberty views.
 | Top setup, func slow; hold, fast; last clean run | >= 0 | +0.345 ns and +0.086 ns (sign-off, runs/fbg_top_signoff_final.rst); flat timing of both levels +0.345 ns and +0.077 ns, all 4 sessions met | clean run of `8422810` | `8422810` |
 | Top clock tree, own check, last clean run | skew <= 0.60 ns slow, 0.35 ns fast; pin slew <= 0.22 and 0.15 ns | skew 0.397 and 0.269 ns; pin slew 0.160 and 0.103 ns; partitions' pins within 0.035 to 0.131 ns of their alignment | `check-clock`, clean run of `8422810` | `8422810` |
 | Strict antenna ratio, top, last clean run | <= 200 | 74 markers at 4 gates, worst 298.7 (pending row); the partition's GDS: none | `make signoff`, clean run of `8422810` | `8422810` |
+| One `make signoff` from a clean checkout of `0a81eb2` (diodes fixed at pins; flow since taken back) | one invocation; SIGNOFF PASS at every level | `fbg_fiber` SIGNOFF PASS (30 checks; setup +1.288 ns, hold +0.056 ns), `fbg_fiber_eco` SIGNOFF PASS (31); `fbg_top` SIGNOFF FAIL, 28 passed (setup +0.468 ns, hold +0.071 ns, 134.18 mW), failed on clocks (3 pins at 151.68 ps typical against 150) and record (setup above the recorded bound); flat timing, IR drop (0.347%, 0.335%), clock trees, BIST, scan, layout, reset and latency pass | clean run of `0a81eb2` (runs/trials_after_release.rst) | `0a81eb2` |
+| Strict antenna ratio, top, clean run of `0a81eb2` | <= 200 | 10 markers at 1 gate, worst 223.4 (inside the gate table's SRAM, under its pins A_ADDR[2..3] and A_BIST_ADDR[2..3]); the partition's GDS: none | `make signoff`, clean run of `0a81eb2` | `0a81eb2` |
 | Static IR drop, both levels added, last clean run | <= 3% per rail | VDD 4.367 mV (0.364%), VSS 4.085 mV (0.340%) | `make signoff`, clean run of `8422810` | `8422810` |
 | Partition sign-off with a diode at each gate of its input ports | SIGNOFF PASS | SIGNOFF PASS, 30 checks (ECO partition 31); setup +1.328 ns, hold +0.065 ns, 26.93 mW; 231 input diodes | clean runs of `b773776` and `8422810` | `b773776` |
 | One `make signoff` from a clean checkout of `b773776` | one invocation | stopped at 19:14 in its assembly's sign-off; `fbg_fiber`, `fbg_fiber_eco` and `fbg_top` SIGNOFF PASS (top setup +0.298 ns, hold +0.047 ns); own clock check missed on pin slew (0.511 ns at a diode left on the gated clock's old net); strict antenna 74 markers at 4 gates | clean run of `b773776` (runs/trials_after_release.rst) | `b773776` |
@@ -230,22 +242,34 @@ and bit [1] reads 0 (doc/integration.rst, Edge-lag ECO).
 Each sign-off miss has a row in `signoff/pending` with its figure. Besides
 those:
 
-- Strict antenna at the top: the clean run of `8422810` marks 4 gates (74
-  markers, worst ratio 298.7; `signoff/pending` names each): two top
-  buffers at the end of long Metal4 and Metal3 wires that reach their
-  driver only through a higher layer (298.7 and 200.04), a gate inside the
-  gate table's SRAM 45 um from its address pin (224.1), and `u_fiber0`'s
-  input hold cell behind `feed_sum[5]` (202.9). Sign-off's antenna check
-  passes them; the kit's deck, made strict, counts a diode or driver only
-  where it joins the gate below the layer that it judges. Three kinds of
-  attempt missed: limits lowered at global route and on the routes (top-20
-  to top-23, top-29 to top-35), a last routed round at limits 25% and 40%
-  lower (top-37, top-41: 18 markers, worst 214.8), and a diode beside each
-  gate of the partition's input ports (`b773776`), which the legalizer put
-  over 10 um from its gate in 73 of 231 cases (38 um at `feed_sum[5]`,
-  where the router joined it through Metal4). A diode fixed beside each
-  such gate and joined on Metal1 or Metal2, before the rows fill, is the
-  next step that these figures point to; it has not been tried.
+- Strict antenna at the top: the clean run of `8422810`, whose flow files
+  the final commit has, marks 4 gates (74 markers, worst ratio 298.7;
+  `signoff/pending` names each): two top buffers at the end of long Metal4
+  and Metal3 wires that reach their driver and diode only through a higher
+  layer (298.7; 200.04, which the router's check reads as 199.57 since it
+  leaves out the gate's own Metal1), a gate inside the gate table's SRAM
+  under its address pins (224.1), and `u_fiber0`'s input hold cell behind
+  `feed_sum[5]` (202.9). Sign-off's antenna check passes them; the kit's
+  deck, made strict, counts a diode or driver only where it joins the gate
+  below the layer that it judges. Four kinds of attempt missed: limits
+  lowered at global route and on the routes (top-20 to top-23, top-29 to
+  top-35), a last routed round at limits 25% and 40% lower (top-37,
+  top-41: 18 markers, worst 214.8), a diode beside each gate of the
+  partition's input ports (`b773776`, 74 markers), and diodes fixed at the
+  pins before placement with routed rounds 3% under the limits (`0a81eb2`:
+  10 markers at one gate, worst 223.4, the best figure; 211 of the
+  partition's 222 input-pin diodes and 32 of the 36 SRAM address diodes
+  joined their pin below Metal4; the marked gate lies under four address
+  pins, of whose diodes that of A_BIST_ADDR[2] alone joined through Metal4
+  only). That run's top sign-off failed on clock slew, so its
+  flow was taken back; diodes inside the SRAM keep-out stopped at resize
+  (top-48). Next: `0a81eb2`'s diodes with each SRAM address diode joined
+  below Metal4, in a run whose clock repair holds the typical corner.
+- The own clock check judges pin slew at the slow (0.22 ns) and fast
+  (0.15 ns) corners, and sign-off also at the typical (150 ps): in the
+  clean run of `0a81eb2` the check passed at 0.188 ns slow while sign-off
+  read 151.68 ps typical on the same 3 pins. The slow corner's bar does not
+  cover the typical corner's; the clean run of `8422810` passes both.
 - The clock tree's pin slew margin is thin: 0.160 ns against 0.22 in the
   last clean run, and antenna rounds run after the clock repair and can
   load clock nets (trial top-41: one clock pin at 0.228 ns with a diode of
