@@ -179,5 +179,5 @@ clean-8422810,fbg_top,final,0.345,0.00,0.086,,298916,536026,12.8,"fbg_top SIGNOF
 clean-0a81eb2,fbg_fiber,final,1.289,0.00,0.057,,87243,646874,64.8,"222 diodes fixed at the input pins (211 joined to their pin through Metal3 or lower); fbg_fiber SIGNOFF PASS 30, fbg_fiber_eco SIGNOFF PASS 31; strict antenna: no marker"
 clean-0a81eb2,fbg_top,eco,0.420,0.00,0.012,0 drt,28205,529698,12.7,"7 clock repeaters; 38 long-net repeaters; 181+147 hold buffers; antenna rounds at limits 3% lower 140 7 8 0"
 clean-0a81eb2,fbg_top,eco_touchup,0.468,0.00,0.071,0 drt,28253,530347,12.7,"1 clock repeater; 1 long-net repeater; 24+7 hold buffers; antenna rounds 27 0"
-clean-0a81eb2,fbg_top,final,0.468,0.00,0.071,,298443,530347,12.7,"134.18 mW; 36 SRAM address diodes fixed beyond the keep-out (32 joined through Metal3 or lower); fbg_top SIGNOFF FAIL 28 (clocks: 3 pins at 151.68 ps typical against 150; record: setup 0.468 against 0.228 within 0.235); strict antenna 10 markers at 1 gate, worst 223.4"
+clean-0a81eb2,fbg_top,final,0.468,0.00,0.071,,298443,530347,12.7,"134.18 mW; 36 SRAM address diodes fixed beyond the keep-out (32 joined through Metal3 or lower); fbg_top SIGNOFF FAIL 28 (clocks: 3 pins at 151.68 ps typical against 150; record: setup 0.468 against 0.228 within 0.235); fbg_top_eco SIGNOFF FAIL 29 (the same two); strict antenna 10 markers at 1 gate, worst 223.4"
 top-48,fbg_top,resize,,,,,,,,"SRAM address diodes inside the keep-out: stopped, DPL-0033 (no row under the keep-out's hard blockage)"

@@ -134,7 +134,7 @@ minimum RC. All of them rest on the kit's SRAM Liberty views.
 | Top setup, func slow; hold, fast; last clean run | >= 0 | +0.345 ns and +0.086 ns (sign-off, runs/fbg_top_signoff_final.rst); flat timing of both levels +0.345 ns and +0.077 ns, all 4 sessions met | clean run of `8422810` | `8422810` |
 | Top clock tree, own check, last clean run | skew <= 0.60 ns slow, 0.35 ns fast; pin slew <= 0.22 and 0.15 ns | skew 0.397 and 0.269 ns; pin slew 0.160 and 0.103 ns; partitions' pins within 0.035 to 0.131 ns of their alignment | `check-clock`, clean run of `8422810` | `8422810` |
 | Strict antenna ratio, top, last clean run | <= 200 | 74 markers at 4 gates, worst 298.7 (pending row); the partition's GDS: none | `make signoff`, clean run of `8422810` | `8422810` |
-| One `make signoff` from a clean checkout of `0a81eb2` (diodes fixed at pins; flow since taken back) | one invocation; SIGNOFF PASS at every level | `fbg_fiber` SIGNOFF PASS (30 checks; setup +1.288 ns, hold +0.056 ns), `fbg_fiber_eco` SIGNOFF PASS (31); `fbg_top` SIGNOFF FAIL, 28 passed (setup +0.468 ns, hold +0.071 ns, 134.18 mW), failed on clocks (3 pins at 151.68 ps typical against 150) and record (setup above the recorded bound); flat timing, IR drop (0.347%, 0.335%), clock trees, BIST, scan, layout, reset and latency pass | clean run of `0a81eb2` (runs/trials_after_release.rst) | `0a81eb2` |
+| One `make signoff` from a clean checkout of `0a81eb2` (diodes fixed at pins; flow since taken back) | one invocation; SIGNOFF PASS at every level | `fbg_fiber` SIGNOFF PASS (30 checks; setup +1.288 ns, hold +0.056 ns), `fbg_fiber_eco` SIGNOFF PASS (31); `fbg_top` SIGNOFF FAIL, 28 passed (setup +0.468 ns, hold +0.071 ns, 134.18 mW), failed on clocks (3 pins at 151.68 ps typical against 150) and record (setup above the recorded bound); `fbg_top_eco` SIGNOFF FAIL, 29 passed, on the same two; flat timing, IR drop (0.347%, 0.335%), clock trees, BIST, scan, layout, reset and latency pass | clean run of `0a81eb2` (runs/trials_after_release.rst) | `0a81eb2` |
 | Strict antenna ratio, top, clean run of `0a81eb2` | <= 200 | 10 markers at 1 gate, worst 223.4 (inside the gate table's SRAM, under its pins A_ADDR[2..3] and A_BIST_ADDR[2..3]); the partition's GDS: none | `make signoff`, clean run of `0a81eb2` | `0a81eb2` |
 | Static IR drop, both levels added, last clean run | <= 3% per rail | VDD 4.367 mV (0.364%), VSS 4.085 mV (0.340%) | `make signoff`, clean run of `8422810` | `8422810` |
 | Partition sign-off with a diode at each gate of its input ports | SIGNOFF PASS | SIGNOFF PASS, 30 checks (ECO partition 31); setup +1.328 ns, hold +0.065 ns, 26.93 mW; 231 input diodes | clean runs of `b773776` and `8422810` | `b773776` |
@@ -269,7 +269,9 @@ those:
   (0.15 ns) corners, and sign-off also at the typical (150 ps): in the
   clean run of `0a81eb2` the check passed at 0.188 ns slow while sign-off
   read 151.68 ps typical on the same 3 pins. The slow corner's bar does not
-  cover the typical corner's; the clean run of `8422810` passes both.
+  cover the typical corner's; the clean run of `8422810` passes both. The
+  routed ECO's clock repair leaves such pins (0.17 to 0.20 ns at the slow
+  corner behind a driver that has no larger size) as they are.
 - The clock tree's pin slew margin is thin: 0.160 ns against 0.22 in the
   last clean run, and antenna rounds run after the clock repair and can
   load clock nets (trial top-41: one clock pin at 0.228 ns with a diode of
