@@ -345,8 +345,11 @@ mean register arrival, and a register within 0.60 ns of every other stands
 less than 0.60 ns from that mean, 5% of the 11.764 ns period. At the fast
 corner, where hold binds, 0.35 ns of spread asks at most about one and a
 half delay cells of padding on a path from the latest to the earliest
-register (sg13g2_dlygate4sd3_1, 0.24 ns fast). The slew bounds keep the
-typical corner near sign-off's 150 ps. Inside the partition, the SRAMs' clock pins are
+register (sg13g2_dlygate4sd3_1, 0.24 ns fast). The check also runs at the
+typical corner, where the slew bound is sign-off's 150 ps and the other bounds
+are the slow corner's (the SRAM advance, the fast corner's): in the clean run
+of 0a81eb2 a slow-corner pin at 0.188 ns, within 0.22, read 151.68 ps at the
+typical corner in sign-off. Inside the partition, the SRAMs' clock pins are
 taken from the tree ahead of the registers, with an advance of at least 1.0 ns
 at the slow corner and 0.45 ns at the fast corner, measured at the pins. The
 advance serves the read path, and it is also what meets the SRAMs' input hold

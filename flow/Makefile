@@ -198,7 +198,7 @@ CLOCK_DB ?= $(BUILD)/cts.odb
 CLOCK_RUN = CLOCK_DB=$(CLOCK_DB) $(OPENROAD) $(SCRIPTS)/clock_check.tcl
 check-clock: $(CLOCK_DB) $(SCRIPTS)/clock_check.tcl
 	@mkdir -p $(BUILD)/logs
-	@status=0; for corner in slow fast; do for mode in func shift; do \
+	@status=0; for corner in slow typ fast; do for mode in func shift; do \
 	  CLOCK_CORNER=$$corner CLOCK_MODE=$$mode CLOCK_SDC=$(PROJECT_ROOT)/constraints/$(DESIGN_NAME)_$$mode.sdc \
 	    CLOCK_REPORT=$(BUILD)/clock_$${corner}_$$mode.rpt $(CLOCK_RUN) > $(BUILD)/logs/clock_$${corner}_$$mode.log 2>&1 || status=1; \
 	  grep -h "^clock\|rror" $(BUILD)/logs/clock_$${corner}_$$mode.log; \

@@ -5,7 +5,9 @@ source $::env(FLOW_DIR)/scripts/setup.tcl
 # Bounds, each overridable from the environment. The SRAM lead is the
 # partition's minimum for the SRAM input hold. The skew and insertion bounds
 # keep the registers within the port budgets' allowance and the top's tree
-# within reach. The slew bounds keep the typical corner near sign-off's 150 ps.
+# within reach. The typical corner's slew bound is sign-off's 150 ps; its
+# other bounds are the slow corner's, and the SRAM lead's the fast corner's
+# (that lead serves the SRAM input hold, which is judged at the fast corner).
 # At the top, the registers must trail each partition's clock pin by the
 # partition's insertion delay, and those of axi_clk match those of clk.
 set corner $::env(CLOCK_CORNER)
@@ -17,6 +19,7 @@ if { $top } {
     slow,insertion 7.0   fast,insertion 3.5
     slow,align 0.30   fast,align 0.30
     slow,slew 0.22   fast,slew 0.15
+    typ,skew 0.60   typ,insertion 7.0   typ,align 0.30   typ,slew 0.15
   }
 } else {
   array set bound {
@@ -24,6 +27,7 @@ if { $top } {
     slow,insertion 3.0   fast,insertion 1.5
     slow,lead 1.0   fast,lead 0.45
     slow,slew 0.22   fast,slew 0.15
+    typ,skew 0.40   typ,insertion 3.0   typ,lead 0.45   typ,slew 0.15
   }
 }
 foreach quantity {skew insertion lead align slew} {
@@ -135,7 +139,7 @@ if { $top } {
   set in [open $::env(FIBER_VIEWS)/fbg_fiber_${corner}_latency.txt]
   lassign [read $in] late early
   close $in
-  set partition_latency [expr { $corner eq "slow" ? $late : $early }]
+  set partition_latency [expr { $corner eq "fast" ? $early : $late }]
 }
 
 # Slew at every pin of the tree

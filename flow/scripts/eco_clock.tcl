@@ -58,16 +58,26 @@ proc eco_arrival { iterm } {
 # the largest buffer; the result buffer SRAM's A_CLK at 0.290 ns, 470 um
 # away). Nearer pins are left to the sizing of their drivers. Returns the
 # far loads of each net by the net's name.
+# A register's clock pin (a flop) whose driver has no larger size takes the
+# lower bound CLOCK_LEAF_REPEATER_SLEW_NS, since sizing cannot mend it; the
+# trunk's pins keep CLOCK_REPEATER_SLEW_NS.
 proc clock_repeater_plan { loads } {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set reach [expr { $::env(CLOCK_REPEATER_UM) * $dbu }]
   set plan {}
   foreach iterm $loads {
     set slew [get_property [eco_pin $iterm] slew_max]
-    if { ![string is double -strict $slew] || $slew <= $::env(CLOCK_REPEATER_SLEW_NS) } { continue }
+    if { ![string is double -strict $slew] } { continue }
     set net [$iterm getNet]
     set driver [$net getFirstOutput]
     if { $driver eq "NULL" } { continue }
+    set bound $::env(CLOCK_REPEATER_SLEW_NS)
+    if { [info exists ::env(CLOCK_LEAF_REPEATER_SLEW_NS)] &&
+         [regexp {^sg13g2_s?df} [[[$iterm getInst] getMaster] getName]] &&
+         [next_size [$driver getInst]] eq "" } {
+      set bound $::env(CLOCK_LEAF_REPEATER_SLEW_NS)
+    }
+    if { $slew <= $bound } { continue }
     lassign [iterm_center $driver] x0 y0
     lassign [iterm_center $iterm] x y
     if { abs($x - $x0) + abs($y - $y0) <= $reach } { continue }

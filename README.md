@@ -265,13 +265,14 @@ those:
   flow was taken back; diodes inside the SRAM keep-out stopped at resize
   (top-48). Next: `0a81eb2`'s diodes with each SRAM address diode joined
   below Metal4, in a run whose clock repair holds the typical corner.
-- The own clock check judges pin slew at the slow (0.22 ns) and fast
-  (0.15 ns) corners, and sign-off also at the typical (150 ps): in the
+- The own clock check judged pin slew at the slow (0.22 ns) and fast
+  (0.15 ns) corners only, and sign-off also at the typical (150 ps): in the
   clean run of `0a81eb2` the check passed at 0.188 ns slow while sign-off
-  read 151.68 ps typical on the same 3 pins. The slow corner's bar does not
-  cover the typical corner's; the clean run of `8422810` passes both. The
-  routed ECO's clock repair leaves such pins (0.17 to 0.20 ns at the slow
-  corner behind a driver that has no larger size) as they are.
+  read 151.68 ps typical on the same 3 pins. The check now also runs at the
+  typical corner with sign-off's 150 ps (on that run's routed top it reads
+  0.152 ns there and fails), and the routed ECO's clock repair puts a
+  repeater in front of a register pin over 0.17 ns at the slow corner whose
+  driver has no larger size (`CLOCK_LEAF_REPEATER_SLEW_NS`).
 - The clock tree's pin slew margin is thin: 0.160 ns against 0.22 in the
   last clean run, and antenna rounds run after the clock repair and can
   load clock nets (trial top-41: one clock pin at 0.228 ns with a diode of
