@@ -242,12 +242,41 @@ proc eco_arrival_any { iterm } {
   if { ![string is double -strict $value] } { return 0.0 }
   return $value
 }
-# A delay buffer of the placement's balancing or of an earlier ECO round
+# A delay buffer of the placement's balancing or of an earlier ECO round,
+# unless its removal would leave one of its loads further than
+# CLOCK_REPEATER_UM from the first driver above it that stays: the repeater
+# plan is made before the balancing, so nothing would mend that wire in the
+# round (trial t49: removing clk_tree_delay_383 to 386 put four registers
+# about 900 um from a repeater, 0.211 ns at the slow corner and 0.172 ns at
+# the typical after the last round)
+proc delay_driver { inst } {
+  set seen 0
+  while { $seen < 64 } {
+    set driver [[[clock_input_iterm $inst] getNet] getFirstOutput]
+    if { $driver eq "NULL" } { return "NULL" }
+    set inst [$driver getInst]
+    set name [$inst getName]
+    if { ![string match clk_tree_delay_* $name] && ![string match *clk_eco_delay_* $name] } { return $driver }
+    incr seen
+  }
+  return "NULL"
+}
 proc removable_delay { inst } {
   set name [$inst getName]
   if { ![string match clk_tree_delay_* $name] && ![string match *clk_eco_delay_* $name] } { return 0 }
   if { [[$inst getMaster] getName] ne $::env(CLOCK_BALANCE_BUF) } { return 0 }
-  return [expr { [clock_output_net $inst] ne "NULL" }]
+  set output [clock_output_net $inst]
+  if { $output eq "NULL" } { return 0 }
+  set driver [delay_driver $inst]
+  if { $driver eq "NULL" } { return 0 }
+  set reach [expr { $::env(CLOCK_REPEATER_UM) * [[ord::get_db_block] getDbUnitsPerMicron] }]
+  lassign [iterm_center $driver] x0 y0
+  foreach iterm [$output getITerms] {
+    if { [$iterm isOutputSignal] } { continue }
+    lassign [iterm_center $iterm] x y
+    if { abs($x - $x0) + abs($y - $y0) > $reach } { return 0 }
+  }
+  return 1
 }
 proc balance_plan { net target half skip } {
   set actions {}
