@@ -105,9 +105,8 @@ handoff-eco:
 # The steps run side by side where their inputs allow, SIGNOFF_JOBS at a time,
 # each one's output shown when it ends. Each step runs even when another
 # fails, and the target fails at the end if any did. The sign-off runs of the
-# top and of the assembly are the memory-heavy steps (over 18 GB each at their
-# peak) and run side by side, which leaves about 10 GB of the machine's 47 for
-# the rest; trials beside them have been stopped by the kernel's memory guard.
+# top are the memory-heavy steps (over 18 GB each at their peak), so the one
+# with the ECO waits for the frozen one.
 # Steps off the longest chain (fiber, top, top sign-off) run at a lower
 # priority. Each step's own make runs serially, so thread counts stay pinned.
 SIGNOFF_FAILED = build/signoff/failed
@@ -174,7 +173,7 @@ $(STEP)/fiber-eco-signoff: $(STEP)/eco
 	$(call step,fbg_fiber_eco sign-off,$(LOW) signoff run signoff/fbg_fiber_eco.toml --out build/signoff/fbg_fiber_eco)
 $(STEP)/eco-assembly: $(STEP)/eco $(STEP)/top
 	$(call step,assembly with the ECO,$(SERIAL) eco-assembly)
-$(STEP)/top-eco-signoff: $(STEP)/eco-assembly
+$(STEP)/top-eco-signoff: $(STEP)/eco-assembly | $(STEP)/top-signoff
 	$(call step,fbg_top_eco sign-off,signoff run signoff/fbg_top_eco.toml --out build/signoff/fbg_top_eco)
 $(STEP)/handoff-eco: $(STEP)/fiber-eco-signoff $(STEP)/top-eco-signoff
 	$(call step,hand-off views after the ECO,$(SERIAL) handoff-eco)

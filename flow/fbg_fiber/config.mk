@@ -108,8 +108,6 @@ export ANTENNA_MARGIN = 10
 # A diode beside each gate of an input port, for the wire that the top runs
 # to the pin (grt.tcl)
 export INPUT_DIODES = 1
-# and one fixed at each input pin before placement (place.tcl)
-export PIN_DIODES = 1
 # On the routed wires, diodes also go on nets within 40% of the ratios. The
 # kit's deck counts the SRAMs' own wiring from pin to gate, which the
 # router's check leaves out: on fiber-12 (a 20% margin) it still marked SRAM
