@@ -181,3 +181,10 @@ clean-0a81eb2,fbg_top,eco,0.420,0.00,0.012,0 drt,28205,529698,12.7,"7 clock repe
 clean-0a81eb2,fbg_top,eco_touchup,0.468,0.00,0.071,0 drt,28253,530347,12.7,"1 clock repeater; 1 long-net repeater; 24+7 hold buffers; antenna rounds 27 0"
 clean-0a81eb2,fbg_top,final,0.468,0.00,0.071,,298443,530347,12.7,"134.18 mW; 36 SRAM address diodes fixed beyond the keep-out (32 joined through Metal3 or lower); fbg_top SIGNOFF FAIL 28 (clocks: 3 pins at 151.68 ps typical against 150; record: setup 0.468 against 0.228 within 0.235); fbg_top_eco SIGNOFF FAIL 29 (the same two); strict antenna 10 markers at 1 gate, worst 223.4"
 top-48,fbg_top,resize,,,,,,,,"SRAM address diodes inside the keep-out: stopped, DPL-0033 (no row under the keep-out's hard blockage)"
+clean-6387450,fbg_fiber,final,1.289,0.00,0.057,,87243,646874,64.8,"routed database equal to the clean run of 0a81eb2's; fbg_fiber SIGNOFF PASS 30, fbg_fiber_eco SIGNOFF PASS 31"
+clean-6387450,fbg_top,route,-0.199,-0.67,-0.181,0 drt,27914,526811,12.6,"36 SRAM address buffers (at most 10.1 um from their points) and 36 pin diodes (14.8 um); 34 clock pins over the repeater bounds on the routes"
+clean-6387450,fbg_top,final,0.197,0.00,0.053,,298453,534631,12.8,"own clock check: typical 0.172 ns against 0.150 (miss), slow 0.211 ns; stopped at 05:55 UTC during the top's sign-off"
+t49,fbg_top,final,0.197,0.00,0.053,,298453,534631,12.8,"6387450's top at 6 threads on the clean run of 0a81eb2's power grid; every stage equal to the clean run of 6387450's; strict antenna: no marker in 31 rules"
+t50,fbg_top,final,0.192,0.00,0.095,,298453,534653,12.8,"t49's routed ECO, touch-up with 261c5b3's balancing; own clock check passes: pin slew 0.169/0.137/0.115 ns slow/typical/fast, skew 0.243/0.197/0.159 ns"
+run-261c5b3,fbg_top,eco,0.314,0.00,-0.004,0 drt,28315,533216,12.8,"on the clean run of 6387450's build from the routed ECO; 11 clock repeaters, 63 delay cells removed; 28 long-net repeaters; 195+76 hold buffers; antenna rounds 79 8 2 0"
+run-261c5b3,fbg_top,final,0.213,0.00,0.100,,298398,534402,12.8,"fbg_top SIGNOFF FAIL 28 (clocks: 5 pins at 213.09 ps typical; electrical: 626.4 fF against 600), fbg_top_eco SIGNOFF FAIL 29 on the same two; own clock check 0.254/0.213/0.183 ns slow/typical/fast (miss); strict antenna: no marker at either level, before or after the ECO; flat timing and IR drop pass"

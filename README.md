@@ -43,10 +43,17 @@ levels added, the unchanged top database and the partition's strict
 antenna check, before and after the ECO where they apply. The top's strict
 antenna check misses: 74 markers at 4 gates, worst ratio 298.7, under the
 row in `signoff/pending` with the attempts that missed it. The commits
-after `8422810` change only the records, but for `9f93109` and `0a81eb2`
-(antenna diodes fixed at pins), whose flow changes `9ecd574` took back
-after their clean run (next paragraph): the flow files are `8422810`'s,
-byte for byte.
+after `8422810` change the records and the own clock check, and two
+attempts whose flow changes were taken back after their runs (next
+paragraph): `9f93109` and `0a81eb2` (antenna diodes fixed at pins, taken
+back in `9ecd574`), and `6387450` to `261c5b3` (those diodes, a buffer at
+each SRAM address pin and changes to the routed ECO's clock repair, taken
+back in `cb4914f`). The flow files are `8422810`'s, byte for byte, but for
+the own clock check, which now also judges the typical corner at
+sign-off's 150 ps (flow/scripts/clock_check.tcl and the check-clock target
+of flow/Makefile): run on the clean run of `8422810`'s final databases, it
+passes at both levels and after the ECO (the top's pin slew 0.125 ns at
+the typical corner, the partition's 0.088 ns).
 
 **Clean runs since the release.** `6911119` (02:32 to 06:13 UTC on
 2026-12-27): the partition signed off, the top's sign-off killed by the
@@ -70,7 +77,29 @@ antenna markers to 10 at one gate (worst 223.4), with SIGNOFF PASS at
 `fbg_fiber` and `fbg_fiber_eco`, but `fbg_top` SIGNOFF FAIL on clocks (3
 register clock pins at 151.68 ps at the typical corner against 150, which
 the own clock check, judging the slow and fast corners, passed) and on
-record, so its flow was not kept.
+record, so its flow was not kept. `6387450` took those diodes again with a
+buffer fixed beyond the keep-out of each SRAM address pin, which drives
+the pin alone, a lower repeater bound in the routed ECO for register clock
+pins whose driver has no larger size, and the typical corner in the own
+clock check. Its clean run (03:18 UTC on 2026-12-28; the clone was
+fast-forwarded to `7b26e51`, which changes runs/signoff.csv alone, before
+the top's sign-off) gave SIGNOFF PASS at `fbg_fiber` and `fbg_fiber_eco`;
+trial t49, whose stages equal that run's, left no strict antenna marker in
+the top's GDS; the top's own clock check missed at the typical corner
+(0.172 ns against 0.150), and the run was stopped. `261c5b3` keeps the
+ECO's clock balancing from removing a delay cell whose loads would then
+lie over 200 um from their driver (trial t50: every corner passes, 0.137
+ns typical). Its `make signoff`, on that run's build from the routed ECO
+on (no clean-checkout run), gave SIGNOFF PASS at `fbg_fiber` and
+`fbg_fiber_eco`, and `fbg_top` SIGNOFF FAIL, 28 passed (setup +0.213 ns,
+hold +0.100 ns, 135.63 mW), on clocks (5 register clock pins at 213.09 ps
+at the typical corner) and electrical (one pin at 626.4 fF against 600 at
+the slow corner), `fbg_top_eco` SIGNOFF FAIL, 29 passed (frozen among
+them), on the same two, with no strict antenna marker at either level; the
+top's own clock check missed at every corner (0.254 ns slow, 0.213 ns
+typical) on five registers that the result buffer's SRAM separates from
+their leaf buffer, where the repair puts each repeater back beside its
+driver. Its flow was taken back as well.
 
 Since the release, the configuration has changed in the flow and in one
 check that is not synthesized (runs/trials_after_release.rst): the
@@ -90,9 +119,10 @@ ends with a touch-up round from its own extraction; the spectrum memory's
 collision
 check takes a reset as two low edges (RTL freeze, below).
 
-Trials top-30 to top-47, with the clean runs of `a0ba7a9`'s top flow
-(top-33), `6911119`, `57f1575`, `b773776` and `8422810`, are recorded in
-runs/trials_after_release.rst. The worst setup and hold paths of both
+Trials top-30 to top-48 and t49 to t51, with the clean runs of `a0ba7a9`'s
+top flow (top-33), `6911119`, `57f1575`, `b773776`, `8422810`, `0a81eb2`
+and `6387450` and the run of `261c5b3` on the last one's build, are
+recorded in runs/trials_after_release.rst. The worst setup and hold paths of both
 levels at sign-off in the clean run of `8422810` are in
 runs/fbg_top_signoff_final.rst (those of top-35 and top-38 in
 runs/fbg_top_signoff35.rst and runs/fbg_top_signoff38.rst). The layout
@@ -136,6 +166,11 @@ minimum RC. All of them rest on the kit's SRAM Liberty views.
 | Strict antenna ratio, top, last clean run | <= 200 | 74 markers at 4 gates, worst 298.7 (pending row); the partition's GDS: none | `make signoff`, clean run of `8422810` | `8422810` |
 | One `make signoff` from a clean checkout of `0a81eb2` (diodes fixed at pins; flow since taken back) | one invocation; SIGNOFF PASS at every level | `fbg_fiber` SIGNOFF PASS (30 checks; setup +1.288 ns, hold +0.056 ns), `fbg_fiber_eco` SIGNOFF PASS (31); `fbg_top` SIGNOFF FAIL, 28 passed (setup +0.468 ns, hold +0.071 ns, 134.18 mW), failed on clocks (3 pins at 151.68 ps typical against 150) and record (setup above the recorded bound); `fbg_top_eco` SIGNOFF FAIL, 29 passed, on the same two; flat timing, IR drop (0.347%, 0.335%), clock trees, BIST, scan, layout, reset and latency pass | clean run of `0a81eb2` (runs/trials_after_release.rst) | `0a81eb2` |
 | Strict antenna ratio, top, clean run of `0a81eb2` | <= 200 | 10 markers at 1 gate, worst 223.4 (inside the gate table's SRAM, under its pins A_ADDR[2..3] and A_BIST_ADDR[2..3]); the partition's GDS: none | `make signoff`, clean run of `0a81eb2` | `0a81eb2` |
+| One `make signoff` from a clean checkout of `6387450` (SRAM address buffers; flow since taken back) | one invocation; SIGNOFF PASS at every level | stopped at 05:55 UTC after the top's own clock check missed at the typical corner (0.172 ns against 0.150); `fbg_fiber` SIGNOFF PASS (30 checks), `fbg_fiber_eco` SIGNOFF PASS (31); the top's flow ended at setup +0.197 ns, hold +0.053 ns | clean run of `6387450` (runs/trials_after_release.rst) | `6387450`, `7b26e51` |
+| Strict antenna ratio, top, `6387450`'s flow | <= 200 | no marker in 31 rules | `tests/check_antenna.py` on trial t49, whose stages equal that clean run's | `6387450` |
+| Top clock tree, own check, `261c5b3`'s touch-up on t49's routed ECO | pin slew <= 0.22, 0.15 and 0.15 ns slow, typical and fast | 0.169, 0.137 and 0.115 ns; skew 0.243, 0.197 and 0.159 ns | `check-clock` on trial t50 | `261c5b3` |
+| `make signoff` of `261c5b3` on the clean run of `6387450`'s build, redone from the routed ECO on | SIGNOFF PASS at every level; every own check passes | `fbg_fiber` SIGNOFF PASS (30 checks), `fbg_fiber_eco` SIGNOFF PASS (31); `fbg_top` SIGNOFF FAIL, 28 passed (setup +0.213 ns, hold +0.100 ns, 135.63 mW; record passes), on clocks (5 of 3,357 register clock pins at 213.09 ps typical against 150) and electrical (`u_result_collect/place15353/X` 626.4 fF against 600, slow); `fbg_top_eco` SIGNOFF FAIL, 29 passed, on the same two; strict antenna: no marker at either level, before or after the ECO; own top clock check misses at every corner (0.254, 0.213, 0.183 ns) | runs/trials_after_release.rst | `261c5b3` |
+| Own clock check at the typical corner, on the clean run of `8422810`'s final databases | pin slew <= 0.15 ns | the top 0.125 ns, the partition 0.088 ns, the partition after the ECO 0.088 ns | `check-clock` | `cb4914f` |
 | Static IR drop, both levels added, last clean run | <= 3% per rail | VDD 4.367 mV (0.364%), VSS 4.085 mV (0.340%) | `make signoff`, clean run of `8422810` | `8422810` |
 | Partition sign-off with a diode at each gate of its input ports | SIGNOFF PASS | SIGNOFF PASS, 30 checks (ECO partition 31); setup +1.328 ns, hold +0.065 ns, 26.93 mW; 231 input diodes | clean runs of `b773776` and `8422810` | `b773776` |
 | One `make signoff` from a clean checkout of `b773776` | one invocation | stopped at 19:14 in its assembly's sign-off; `fbg_fiber`, `fbg_fiber_eco` and `fbg_top` SIGNOFF PASS (top setup +0.298 ns, hold +0.047 ns); own clock check missed on pin slew (0.511 ns at a diode left on the gated clock's old net); strict antenna 74 markers at 4 gates | clean run of `b773776` (runs/trials_after_release.rst) | `b773776` |
@@ -251,33 +286,45 @@ those:
   under its address pins (224.1), and `u_fiber0`'s input hold cell behind
   `feed_sum[5]` (202.9). Sign-off's antenna check passes them; the kit's
   deck, made strict, counts a diode or driver only where it joins the gate
-  below the layer that it judges. Four kinds of attempt missed: limits
-  lowered at global route and on the routes (top-20 to top-23, top-29 to
-  top-35), a last routed round at limits 25% and 40% lower (top-37,
-  top-41: 18 markers, worst 214.8), a diode beside each gate of the
-  partition's input ports (`b773776`, 74 markers), and diodes fixed at the
-  pins before placement with routed rounds 3% under the limits (`0a81eb2`:
-  10 markers at one gate, worst 223.4, the best figure; 211 of the
-  partition's 222 input-pin diodes and 32 of the 36 SRAM address diodes
-  joined their pin below Metal4; the marked gate lies under four address
-  pins, of whose diodes that of A_BIST_ADDR[2] alone joined through Metal4
-  only). That run's top sign-off failed on clock slew, so its
-  flow was taken back; diodes inside the SRAM keep-out stopped at resize
-  (top-48). Next: `0a81eb2`'s diodes with each SRAM address diode joined
-  below Metal4, in a run whose clock repair holds the typical corner.
+  below the layer that it judges. Five kinds of attempt: limits lowered at
+  global route and on the routes (top-20 to top-23, top-29 to top-35), a
+  last routed round at limits 25% and 40% lower (top-37, top-41: 18
+  markers, worst 214.8), a diode beside each gate of the partition's input
+  ports (`b773776`, 74 markers), diodes fixed at the pins before placement
+  with routed rounds 3% under the limits (`0a81eb2`: 10 markers at one
+  gate, worst 223.4, inside the gate table's SRAM, whose A_BIST_ADDR[2]
+  diode the router joined only through Metal4), and those diodes with a
+  buffer fixed at each SRAM address pin (`6387450`: no marker in trial
+  t49's GDS, whose stages equal the clean run of `6387450`'s, and in the
+  run of `261c5b3`: none at either level, before or after the ECO). The
+  last one clears the strict antenna check, but the top's clock check
+  missed in both of its runs, so its flow was taken back, as that of
+  `0a81eb2` had been. Next: `261c5b3`'s flow with the clock repair below
+  mended, in one clean run.
 - The own clock check judged pin slew at the slow (0.22 ns) and fast
-  (0.15 ns) corners only, and sign-off also at the typical (150 ps): in the
-  clean run of `0a81eb2` the check passed at 0.188 ns slow while sign-off
-  read 151.68 ps typical on the same 3 pins. The check now also runs at the
-  typical corner with sign-off's 150 ps (on that run's routed top it reads
-  0.152 ns there and fails), and the routed ECO's clock repair puts a
-  repeater in front of a register pin over 0.17 ns at the slow corner whose
-  driver has no larger size (`CLOCK_LEAF_REPEATER_SLEW_NS`).
+  (0.15 ns) corners only until `6387450`, and sign-off also judges the
+  typical (150 ps): in the clean run of `0a81eb2` the check passed at 0.188
+  ns slow while sign-off read 151.68 ps typical on the same 3 pins. The
+  check now also runs at the typical corner with sign-off's bar; it fails on
+  that run's routed top (0.152 ns) and passes on the clean run of
+  `8422810`'s (0.125 ns).
 - The clock tree's pin slew margin is thin: 0.160 ns against 0.22 in the
   last clean run, and antenna rounds run after the clock repair and can
   load clock nets (trial top-41: one clock pin at 0.228 ns with a diode of
   a last round on its net; the clean run of `b773776`: 0.511 ns at a diode
-  that the repair left behind, mended in `8422810`).
+  that the repair left behind, mended in `8422810`). The routed ECO's
+  clock repair depends on where the placement leaves the leaves: with the
+  SRAM address buffers, the tree's registers moved, and the repair left
+  four or five registers 400 to 900 um from their last buffer. Two causes
+  were read off the databases: the balancing removed delay cells after the
+  repeater plan was made, so that their loads fell to a far repeater
+  (mended in `261c5b3`, trial t50), and a repeater whose halfway point lies
+  on the result buffer's SRAM keep-out is moved to the blockage's edge
+  nearest that point, beside its own driver, while its loads lie beyond the
+  blockage (`261c5b3`'s run: 0.254 ns slow, 0.213 ns typical). A
+  repeater so displaced belongs on its loads' side of the blockage; that
+  change (trial t51) was stopped before its first round ended, to leave
+  memory to the two sign-off runs, and is not in any commit.
 - The flow does not repeat exactly every time: with the same inputs and 8
   threads the partition's tree-stage database differs between clean runs
   (detailed placement mirrored 19,115 or 19,116 cells); from global route
@@ -289,7 +336,9 @@ those:
   the top's sign-off took 51 minutes, most of it
   DRC (3,060 s), and the whole run 3 hours 28 minutes. The top's and the assembly's
   sign-off runs go one after the other, since each takes about 18 GB of
-  memory at its peak.
+  memory at its peak: run side by side in the run of `261c5b3`, with the
+  strict antenna checks and scan shift beside them, the machine had 44.5
+  GB of its 48 in use at the peak.
 - Mutant survivors: in fbg_fiber `acc_engine` lines 155 and 186; at the top
   survivor 18 (the partition's BIST address bit 7, which no test can see
   since BIST contents are cleared before functional use) and five that are
