@@ -19,7 +19,6 @@ if { $top } {
     slow,insertion 7.0   fast,insertion 3.5
     slow,align 0.30   fast,align 0.30
     slow,slew 0.22   fast,slew 0.15
-    typ,skew 0.60   typ,insertion 7.0   typ,align 0.30   typ,slew 0.15
   }
 } else {
   array set bound {
@@ -27,9 +26,14 @@ if { $top } {
     slow,insertion 3.0   fast,insertion 1.5
     slow,lead 1.0   fast,lead 0.45
     slow,slew 0.22   fast,slew 0.15
-    typ,skew 0.40   typ,insertion 3.0   typ,lead 0.45   typ,slew 0.15
   }
 }
+# The typical corner, as the comment above gives it
+foreach quantity {skew insertion align} {
+  if { [info exists bound(slow,$quantity)] } { set bound(typ,$quantity) $bound(slow,$quantity) }
+}
+if { [info exists bound(fast,lead)] } { set bound(typ,lead) $bound(fast,lead) }
+set bound(typ,slew) 0.15
 foreach quantity {skew insertion lead align slew} {
   set name CLOCK_[string toupper $quantity]_[string toupper $corner]_NS
   if { [info exists ::env($name)] && $::env($name) ne "" } {
