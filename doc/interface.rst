@@ -113,8 +113,8 @@ Port                         Dir   Width  Function
 ``axi_rst_n``                in    1      ``axi_clk`` domain reset, active low.
 ``adc_data``                 in    96     Channel c, sample k of the cycle at bits [24c+12k +: 12], unsigned.
 ``laser_trig``               out   1      One-cycle pulse at each laser pulse.
-``laser_step``               out   1      High with ``laser_trig`` on the first pulse of each step.
-``laser_sweep``              out   1      High with ``laser_trig`` on the first pulse of each sweep.
+``laser_step``               out   1      High with ``laser_trig`` on the first pulse of each step, 0 otherwise.
+``laser_sweep``              out   1      High with ``laser_trig`` on the first pulse of each sweep, 0 otherwise.
 ``m_axis_tdata``             out   64     Result word.
 ``m_axis_tvalid``            out   1      AXI4-Stream valid.
 ``m_axis_tready``            in    1      AXI4-Stream ready.
@@ -208,8 +208,8 @@ Gating. Channel c has its grating count N[c] (1 to 256), its gate width W[c]
 (2 to 64 samples), its scale S[c] (0 to 7) and N[c] start offsets start[c][g]
 (12 bits, in samples) in the gate table. In each pulse the gate unit handles
 gratings g = 0 to N[c]-1 in order. Gate g opens at sample
-o = max(start[c][g], e) where e is the sample at which gate g-1 closed (0 for
-g = 0), and covers samples o to o+W[c]-1. Its sum is
+o = max(start[c][g], e), where e is the first sample after gate g-1 (its
+o + W[c]), or 0 for g = 0, and covers samples o to o+W[c]-1. Its sum is
 
     sum = d[o] + d[o+1] + ... + d[o+W-1]
 
@@ -301,14 +301,18 @@ Sweep-level flow control. The sequencer starts a sweep (fires its first
 trigger) only when ``CTRL.run`` is 1 and every partition can take a new sweep,
 which needs the correlation of the sweep before the previous one to be done.
 When the result buffer is full the partitions hold their results, their
-correlation stops, and the next sweep start waits. Nothing is dropped. If a
+correlation stops, and the next sweep start waits. Nothing is dropped. Results
+also wait in the partitions and the stream output, so while ``m_axis_`` stalls
+more sweeps can start than the buffer holds. How many is not specified. If a
 sweep start waits beyond the end of the previous sweep for this reason,
 ``STICKY.held`` is set. After ``rst_n`` rises, each partition clears its
 spectrum memory for 2,049 cycles before it can take a sweep, so a first sweep
 whose start falls in that time waits for the clear and also sets
 ``STICKY.held``. The count N[c], P and PERIOD are latched at the first
 trigger of a sweep and apply to the whole sweep, to its correlation and to its
-packet, whatever is written later.
+packet, whatever is written later. When nothing holds it, the first trigger of a
+sweep comes 53 cycles after the end of the previous sweep, and at the earliest
+25 cycles after the AW and W handshakes of a ``CTRL.run`` = 1 write.
 
 Stream. ``m_axis_`` follows AXI4-Stream: a word is transferred in a cycle with
 ``tvalid`` and ``tready`` both 1, and ``tvalid``, ``tdata`` and ``tlast`` hold
@@ -321,8 +325,9 @@ Registers are 32 bits at word addresses. Unlisted bits read as 0 and are
 ignored on write. Writes to read-only registers are ignored and return OKAY. An access to an address not listed here returns SLVERR (a
 read returns 0) and sets ``STICKY.decode``. "Stop only" registers accept a
 write only while ``STATUS.running`` is 0. A write to them while it is 1, or a
-template write refused as described below, has no effect, returns SLVERR and
-sets ``STICKY.refused``. Reads are always allowed.
+template write or read refused as described below, has no effect, returns
+SLVERR (a read returns 0) and sets ``STICKY.refused``. Reads of other registers
+are always allowed.
 
 ================================  =========  =======================================================================
 Address                           Access     Content
@@ -333,10 +338,10 @@ Address                           Access     Content
 0x000C STICKY                     RW1C       [3:0] sat per channel, [7:4] fault per channel, [8] held, [9] decode, [10] refused, [11] done.
 0x0010 IRQ_EN                     RW         [11:0] interrupt enables for STICKY.
 0x0020 PULSES                     stop only  [2:0] P - 1.
-0x0024 PERIOD                     stop only  [15:0] pulse period in cycles; values below 64 act as 64.
-0x0040 + 4c CHAN c                stop only  [11:0] DARK, [14:12] S, [22:16] W; W below 2 acts as 2, above 64 as 64.
+0x0024 PERIOD                     stop only  [15:0] pulse period in cycles; values below 64 act as 64. Reads return the value written.
+0x0040 + 4c CHAN c                stop only  [11:0] DARK, [14:12] S, [22:16] W; W below 2 acts as 2, above 64 as 64. Reads return the value written.
 0x0050 + 4c COUNT c               stop only  [7:0] N - 1.
-0x1000 + 4 (256 c + g) GATE c, g  stop only  [11:0] start[c][g]. Reads wait for a cycle that the gate reader leaves free.
+0x1000 + 4 (256 c + g) GATE c, g  stop only  [11:0] start[c][g]. Reads wait for a gate reader cycle.
 0x2000 + 0x200 f + 4 i TMPL f, i  see below  [15:0] t[i] of fiber f, i = 0 to 95; reads sign-extend to 32 bits.
 ================================  =========  =======================================================================
 
@@ -347,13 +352,19 @@ was last written, or an unknown value after power-up.
 ``STATUS.running`` is 1 from the write of ``CTRL.run`` = 1 until the sequencer
 has sent the end of the last sweep to the partitions and 16 more cycles have
 passed. ``STATUS.busy[f]`` is 1 while partition f has any sweep awaiting or in
-correlation, or a result that the collector has not taken.
+correlation, or a result that the collector has not taken. A sweep counts from
+its end, not during its acquisition, and ``busy[f]`` rises at most 16 cycles
+after the end.
 
 Template access. A template write or read of fiber f is carried out only while
 ``STATUS.running`` is 0 and ``STATUS.busy[f]`` is 0. Otherwise it is refused.
 
 STICKY bits are set by hardware and cleared by writing 1. When hardware sets a
-bit in the same cycle as software clears it, the bit stays set. The bits are:
+bit in the same cycle as software clears it, the bit stays set. ``sat[c]`` is
+set 5 cycles after the gate's last sample is at the pins, ``fault[c]`` 4 cycles
+after a late gate's first sample, or 3 cycles after the trigger or sweep end
+that closes or skips a gate, and ``done`` 2 cycles after the transfer with
+``m_axis_tlast``. The bits are:
 ``sat[c]`` (a gate of channel c saturated), ``fault[c]`` (a gate of channel c
 was faulty), ``held`` (a sweep start waited for a partition or the result
 buffer), ``decode``, ``refused`` and ``done`` (a packet ended with
@@ -364,7 +375,10 @@ Register access timing
 
 The AXI4-Lite slave holds at most one write and one read. AW and W may come in
 either order and are accepted independently, each when its holding register is
-empty. When a write and a read are both ready to be carried out in the same
+empty. A write is carried out even while the response of the write before it
+waits for ``s_axil_bready``, and its response then waits behind that one. The
+first of AW and W of a new write is accepted only while at most one write is in
+progress or answered and not taken. When a write and a read are both ready to be carried out in the same
 cycle, the write is carried out first, so a read of the same address returns the
 new value. No order between a write and a read that arrive in different cycles
 is guaranteed beyond AXI4-Lite's.
@@ -372,8 +386,11 @@ is guaranteed beyond AXI4-Lite's.
 While the sequencer is stopped, a register operation takes at most 9 ``clk``
 cycles once it reaches the ``clk`` side: gate table reads wait for a free
 reader cycle (at most 4 cycles), and template reads go to the partition and
-back. While the sequencer runs, a gate table read can wait up to one pulse
-period, because the reader may use every cycle while gates are dense. A reset
+back. While the sequencer runs, a gate table read waits at most one pulse
+period (PERIOD cycles) for a reader cycle, because dense gates can keep the
+reader busy. Counted at the ports, from the handshake (AW and W both, or AR)
+to BVALID or RVALID, this is at most 13 ``clk`` cycles, plus the wait of a gate
+table read and any operation that the slave carries out before it. A reset
 of one side during such a long operation behaves as described above; the first
 access after the reset is then only answered later. There is no other ordering
 rule.
@@ -384,7 +401,7 @@ Conflicts on one resource
 =====================================================  =============================================================
 Requests that meet                                     Outcome
 =====================================================  =============================================================
-Gate table reader and a register read of the table     The reader goes first; the register read waits (see `Register access timing`_).
+Gate table reader and a register read of the table     The reader goes first for at most one pulse period (see `Register access timing`_).
 Gate table reader and a register write                 Cannot meet: writes are stop only.
 Template write or read and the MAC lanes               Cannot meet: refused with SLVERR while the partition is busy.
 Result buffer write and stream read in one cycle       Both take effect; the buffer holds at most 1024 words and 8 sweep ends.
@@ -405,8 +422,10 @@ and mask reach the SRAMs through buffers only, and the SRAM samples them on its
 own clock (``clk``). For a BIST read whose strobes are at the pins in cycle T,
 ``mbist_dout`` shows the word read from cycle T+5 on, provided ``mbist_sel``
 holds the SRAM number from cycle T to T+5. ``mbist_dout`` holds its value until
+the next read or a change of ``mbist_sel``, after which it is unspecified until
 the next read. SRAMs narrower than 64 bits return their width in the low bits
-and 0 above.
+and 0 above. Word {c, g[7:2]} of SRAM 16 holds start[c][g] in bits
+[12 g[1:0] +: 12].
 
 Partition ``fbg_fiber``
 -----------------------

@@ -43,13 +43,28 @@ signed samples.
 
 Each channel has a gate unit. It takes the start offsets of its gratings from
 the 256x48 gate table, whose word at address {channel, grating[7:2]} holds the
-12-bit offsets of four consecutive gratings. A reader serves the four channels
-in turn, one word a cycle, and each channel thus receives four offsets every
-four cycles. That matches the fastest consumption, because a gate is at least
-two samples (one cycle) long. Each channel keeps three words in a prefetch
-queue, because two words can starve a channel when all four channels run
-identical dense gates. Register reads of the table take a cycle that the reader
-leaves free.
+12-bit offsets of four consecutive gratings. The table has one port that reads
+one word a cycle, and a gate is at least two samples (one cycle) long, so four
+channels of dense gates can use four offsets a cycle between them.
+
+The first word of each channel (gratings 0 to 3) is read once, while the
+sequencer primes a sweep, into a register of the gate unit. Every pulse
+therefore starts on time, whatever the pulse before left unread, and the later
+words of a channel are needed at most once every four cycles: four gates take
+four cycles, and the short last word of a pulse is followed by the four gates
+of the first word. A legal layout has at most PERIOD gates a channel, so a
+pulse needs at most ceil(PERIOD / 4) - 1 later words a channel, which is at most
+PERIOD - 1 reads for all four channels and leaves at least one cycle a pulse.
+
+Each channel keeps three later words queued or in flight. The reader serves
+the channels with room in turn, so a channel waits at most four cycles, or five
+when a register read is forced in, and the word arrives three cycles later.
+The third word behind a word that has just been used up is needed at least
+nine cycles later, so the queue never runs dry. A register read of the table
+takes a cycle that no channel needs, or the next cycle once it has waited one
+pulse period, which the spare cycle of each pulse pays back. At a trigger, the
+gate unit drops any word of the pulse before that unopened gates left behind,
+and the reader restarts that channel at word 1 of the new pulse.
 
 The gate unit sums the samples of the gate, shifts the sum right by the
 channel's scale S and saturates it to 13 bits signed. A 16-bit point then

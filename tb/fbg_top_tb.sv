@@ -1243,7 +1243,7 @@ module fbg_top_tb;
 
         // Leave a read of the result buffer on mbist_dout; rst_n must clear it
         mbist_sel = 5'd17;
-        wait_clk(4);
+        wait_clk(6);
         if (mbist_dout === '0)
             fail("mbist_dout is 0 after the memory test");
         reset_pulse(1'b1, 1'b0);

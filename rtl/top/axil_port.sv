@@ -44,6 +44,8 @@ module axil_port (
     logic        ar_doomed;
     logic [13:0] ar_addr;
     logic        outstanding;
+    logic        b_pending;
+    logic [1:0]  b_pending_resp;
 
     // The clk side reset comes from its reset-tree register and is timed as
     // an ordinary synchronous path, so it is used here without a synchronizer.
@@ -65,7 +67,7 @@ module axil_port (
     logic write_issue;
     logic read_refuse;
     logic read_issue;
-    assign write_ready  = aw_full && w_full && !outstanding && !s_axil_bvalid;
+    assign write_ready  = aw_full && w_full && !outstanding;
     assign read_ready   = ar_full && !outstanding && !s_axil_rvalid;
     assign write_refuse = write_ready && (aw_doomed || w_doomed || !core_alive);
     assign write_issue  = write_ready && !write_refuse;
@@ -77,6 +79,38 @@ module axil_port (
     logic op_abort;
     assign op_done  = outstanding && core_alive && (bridge_ack == bridge_req);
     assign op_abort = outstanding && !core_alive;
+
+    // Queue a write response behind one that the master has not taken yet,
+    // so that a held write never waits for BREADY and a read that arrives
+    // with it cannot overtake it
+    logic       write_answer;
+    logic [1:0] write_resp;
+    logic       b_take;
+    logic       bvalid_next;
+    logic       b_pending_next;
+    assign write_answer = write_refuse || ((op_done || op_abort) && bridge_write);
+    assign write_resp   = (write_refuse || op_abort || bridge_error) ? RESP_SLVERR : RESP_OKAY;
+    assign b_take       = s_axil_bvalid && s_axil_bready;
+
+    always_comb begin
+        bvalid_next    = s_axil_bvalid;
+        b_pending_next = b_pending;
+        if (b_take) begin
+            bvalid_next    = b_pending || write_answer;
+            b_pending_next = b_pending && write_answer;
+        end else if (write_answer) begin
+            bvalid_next    = 1'b1;
+            b_pending_next = s_axil_bvalid;
+        end
+    end
+
+    // Accept the first half of a new write only while its response will
+    // find room. Writes issued or answered but not taken use the room.
+    logic       outstanding_next;
+    logic [1:0] write_room_used;
+    assign outstanding_next = (write_issue || read_issue) || (outstanding && !(op_done || op_abort));
+    assign write_room_used  = 2'(outstanding_next && (write_issue || (!read_issue && bridge_write)))
+                            + 2'(bvalid_next) + 2'(b_pending_next);
 
     // Next state of the holding registers
     logic aw_full_next;
@@ -166,8 +200,8 @@ module axil_port (
             s_axil_wready  <= 1'b0;
             s_axil_arready <= 1'b0;
         end else begin
-            s_axil_awready <= core_alive && !aw_full_next;
-            s_axil_wready  <= core_alive && !w_full_next;
+            s_axil_awready <= core_alive && !aw_full_next && (w_full_next || write_room_used < 2'd2);
+            s_axil_wready  <= core_alive && !w_full_next && (aw_full_next || write_room_used < 2'd2);
             s_axil_arready <= core_alive && !ar_full_next;
         end
     end
@@ -203,18 +237,22 @@ module axil_port (
         end
     end
 
-    // Write response
+    // Write response and the one queued behind it
     always_ff @(posedge axi_clk or negedge rst_n) begin
         if (!rst_n) begin
-            s_axil_bvalid <= 1'b0;
-            s_axil_bresp  <= RESP_OKAY;
+            s_axil_bvalid  <= 1'b0;
+            s_axil_bresp   <= RESP_OKAY;
+            b_pending      <= 1'b0;
+            b_pending_resp <= RESP_OKAY;
         end else begin
-            if (write_refuse || ((op_done || op_abort) && bridge_write)) begin
-                s_axil_bvalid <= 1'b1;
-                s_axil_bresp  <= (write_refuse || op_abort || bridge_error) ? RESP_SLVERR : RESP_OKAY;
-            end else if (s_axil_bready) begin
-                s_axil_bvalid <= 1'b0;
-            end
+            s_axil_bvalid <= bvalid_next;
+            b_pending     <= b_pending_next;
+            if (b_take && b_pending)
+                s_axil_bresp <= b_pending_resp;
+            else if (write_answer && (b_take || !s_axil_bvalid))
+                s_axil_bresp <= write_resp;
+            if (write_answer && s_axil_bvalid && !(b_take && !b_pending))
+                b_pending_resp <= write_resp;
         end
     end
 

@@ -120,19 +120,21 @@ module fbg_top (
     // Sequencer to gate units
     logic            sweep_start;
     logic [3:0][7:0] count_last;
+    logic [15:0]     period_last;
     logic            pulse_next;
     logic            pulse_next_end;
     logic [5:0]      pulse_next_step;
     logic            pulse_next_first;
+    logic            pulse_next_sweep;
 
     // Samples and gate words
     logic [3:0][1:0][12:0] sample;
     logic [3:0]            word_valid;
-    logic [1:0]            word_epoch;
+    logic                  word_first;
+    logic [3:0]            word_epoch;
     logic [47:0]           word_data;
     logic [3:0][1:0]       fifo_count;
-    logic [3:0]            resync;
-    logic [3:0][1:0]       expect_epoch;
+    logic [3:0][3:0]       expect_epoch;
 
     // Partition ports
     logic [3:0]        feed_valid;
@@ -269,10 +271,12 @@ module fbg_top (
         .laser_sweep     (laser_sweep),
         .sweep_start     (sweep_start),
         .count_last      (count_last),
+        .period_last     (period_last),
         .pulse_next      (pulse_next),
         .pulse_next_end  (pulse_next_end),
         .pulse_next_step (pulse_next_step),
         .pulse_next_first(pulse_next_first),
+        .pulse_next_sweep(pulse_next_sweep),
         .running         (running),
         .held_event      (held_event)
     );
@@ -281,11 +285,12 @@ module fbg_top (
         .clk         (clk),
         .rst_n       (core_rst_n),
         .prime       (sweep_start),
+        .period      (period_last),
         .count_last  (count_last),
         .fifo_count  (fifo_count),
-        .resync      (resync),
-        .resync_epoch(expect_epoch),
+        .expect_epoch(expect_epoch),
         .word_valid  (word_valid),
+        .word_first  (word_first),
         .word_epoch  (word_epoch),
         .word_data   (word_data),
         .table_req   (table_req),
@@ -320,11 +325,12 @@ module fbg_top (
                 .pulse_next_end  (pulse_next_end),
                 .pulse_next_step (pulse_next_step),
                 .pulse_next_first(pulse_next_first),
+                .pulse_next_sweep(pulse_next_sweep),
                 .word_valid      (word_valid[f]),
+                .word_first      (word_first),
                 .word_epoch      (word_epoch),
                 .word_data       (word_data),
                 .fifo_count      (fifo_count[f]),
-                .resync          (resync[f]),
                 .expect_epoch    (expect_epoch[f]),
                 .feed_valid      (feed_valid[f]),
                 .feed_swap       (feed_swap[f]),

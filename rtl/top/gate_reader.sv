@@ -5,13 +5,14 @@ module gate_reader (
     input  logic             rst_n,
 
     input  logic             prime,
+    input  logic [15:0]      period,
     input  logic [3:0][7:0]  count_last,
     input  logic [3:0][1:0]  fifo_count,
-    input  logic [3:0]       resync,
-    input  logic [3:0][1:0]  resync_epoch,
+    input  logic [3:0][3:0]  expect_epoch,
 
     output logic [3:0]       word_valid,
-    output logic [1:0]       word_epoch,
+    output logic             word_first,
+    output logic [3:0]       word_epoch,
     output logic [47:0]      word_data,
 
     input  logic             table_req,
@@ -31,10 +32,12 @@ module gate_reader (
     output logic [47:0]      sram_dout
 );
 
-    logic [1:0]      slot;
+    logic [1:0]      turn;
+    logic [3:0]      first_due;
     logic [3:0][5:0] fetch_word;
-    logic [3:0][1:0] fetch_epoch;
+    logic [3:0][3:0] fetch_epoch;
     logic            table_busy;
+    logic [15:0]     table_wait;
 
     // Memory command registers
     logic            mem_enable;
@@ -47,62 +50,123 @@ module gate_reader (
     // Read pipeline: command cycle, then data cycle
     logic            issue_valid;
     logic [1:0]      issue_channel;
-    logic [1:0]      issue_epoch;
+    logic            issue_first;
+    logic [3:0]      issue_epoch;
     logic            issue_table;
     logic [1:0]      issue_field;
     logic            data_valid;
     logic [1:0]      data_channel;
-    logic [1:0]      data_epoch;
+    logic            data_first;
+    logic [3:0]      data_epoch;
     logic            data_table;
     logic [1:0]      data_field;
 
-    // Count each channel's words in flight
-    logic [3:0] in_flight;
+    // Count each channel's queued words in flight
+    logic [3:0] in_flight_issue;
+    logic [3:0] in_flight_data;
+    always_comb begin
+        for (int c = 0; c < 4; c++) begin
+            in_flight_issue[c] = issue_valid && !issue_first && issue_channel == 2'(c);
+            in_flight_data[c]  = data_valid && !data_first && data_channel == 2'(c);
+        end
+    end
+
+    // Find the channels with room for another queued word. A channel of
+    // four gratings or fewer lives on its first word alone.
+    logic [3:0] need;
     always_comb begin
         for (int c = 0; c < 4; c++)
-            in_flight[c] = (issue_valid && issue_channel == 2'(c)) || (data_valid && data_channel == 2'(c));
+            need[c] = !prime && count_last[c][7:2] != 6'd0 &&
+                      ({1'b0, fifo_count[c]} + {2'b00, in_flight_issue[c]} + {2'b00, in_flight_data[c]} < 3'd3);
     end
 
-    // Serve the channel of this slot, else the register access
-    logic need;
-    logic table_issue;
-    assign need        = !prime && ({1'b0, fifo_count[slot]} + {2'b00, in_flight[slot]} < 3'd3);
-    assign table_issue = !need && table_req && !table_busy;
+    // Pick a channel: first words after the prime, then the needy channels
+    // in turn. A register access takes a cycle that no channel needs, or any
+    // cycle once it has waited a pulse period, which a legal gate layout
+    // leaves to spare.
+    logic       table_forced;
+    logic       table_issue;
+    logic       fetch;
+    logic       fetch_first;
+    logic [1:0] fetch_channel;
+    assign table_forced = table_wait >= period;
 
-    // Run the slot counter
+    always_comb begin
+        fetch         = 1'b0;
+        fetch_first   = 1'b0;
+        fetch_channel = '0;
+        table_issue   = 1'b0;
+        if (table_req && !table_busy && table_forced) begin
+            table_issue = 1'b1;
+        end else if (!prime && first_due != 4'd0) begin
+            fetch       = 1'b1;
+            fetch_first = 1'b1;
+            for (int c = 3; c >= 0; c--)
+                if (first_due[c])
+                    fetch_channel = 2'(c);
+        end else if (need != 4'd0) begin
+            fetch = 1'b1;
+            for (int k = 3; k >= 0; k--)
+                if (need[2'(turn + 2'(k))])
+                    fetch_channel = turn + 2'(k);
+        end else begin
+            table_issue = table_req && !table_busy;
+        end
+    end
+
+    // Rotate the turn past the channel served
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n)
-            slot <= '0;
-        else
-            slot <= slot + 2'd1;
+            turn <= '0;
+        else if (fetch && !fetch_first)
+            turn <= fetch_channel + 2'd1;
     end
 
-    // Step the fetch pointers. A channel whose unit has moved to the next
-    // pulse while its fetcher is still on the old one (gates left unopened)
-    // restarts at word 0. The epoch counts pulses modulo 4, which covers
-    // three queued words and one in flight.
+    // Count the cycles that a register access waits
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            table_wait <= '0;
+        else if (table_req && !table_busy && !table_issue)
+            table_wait <= (table_wait == 16'hffff) ? table_wait : table_wait + 16'd1;
+        else
+            table_wait <= '0;
+    end
+
+    // Step the fetch pointers over words 1 to last of each pulse. The epoch
+    // counts pulses modulo 16. A channel whose gate unit has moved past the
+    // fetcher's pulse (gates left unopened) restarts at word 1 of the unit's
+    // pulse.
     genvar ch;
     generate
         for (ch = 0; ch < 4; ch++) begin : g_fetch
             logic [5:0] last_word;
+            logic [3:0] lead;
             assign last_word = count_last[ch][7:2];
+            assign lead      = fetch_epoch[ch] - expect_epoch[ch];
 
             always_ff @(posedge clk or negedge rst_n) begin
                 if (!rst_n) begin
-                    fetch_word[ch]  <= '0;
+                    fetch_word[ch]  <= 6'd1;
                     fetch_epoch[ch] <= '0;
+                    first_due[ch]   <= 1'b0;
                 end else if (prime) begin
-                    fetch_word[ch]  <= '0;
+                    fetch_word[ch]  <= 6'd1;
                     fetch_epoch[ch] <= '0;
-                end else if (resync[ch] && fetch_epoch[ch] == resync_epoch[ch] - 2'd1) begin
-                    fetch_word[ch]  <= '0;
-                    fetch_epoch[ch] <= resync_epoch[ch];
-                end else if (need && slot == 2'(ch)) begin
-                    if (fetch_word[ch] == last_word) begin
-                        fetch_word[ch]  <= '0;
-                        fetch_epoch[ch] <= fetch_epoch[ch] + 2'd1;
-                    end else begin
-                        fetch_word[ch] <= fetch_word[ch] + 6'd1;
+                    first_due[ch]   <= 1'b1;
+                end else begin
+                    if (fetch && fetch_first && fetch_channel == 2'(ch))
+                        first_due[ch] <= 1'b0;
+
+                    if (lead[3]) begin
+                        fetch_word[ch]  <= 6'd1;
+                        fetch_epoch[ch] <= expect_epoch[ch];
+                    end else if (fetch && !fetch_first && fetch_channel == 2'(ch)) begin
+                        if (fetch_word[ch] >= last_word) begin
+                            fetch_word[ch]  <= 6'd1;
+                            fetch_epoch[ch] <= fetch_epoch[ch] + 4'd1;
+                        end else begin
+                            fetch_word[ch] <= fetch_word[ch] + 6'd1;
+                        end
                     end
                 end
             end
@@ -119,15 +183,15 @@ module gate_reader (
             mem_din    <= '0;
             mem_bm     <= '0;
         end else begin
-            mem_enable <= need || table_issue;
+            mem_enable <= fetch || table_issue;
             mem_write  <= table_issue && table_write;
-            mem_read   <= need || (table_issue && !table_write);
-            if (need) begin
-                mem_addr <= {slot, fetch_word[slot]};
-            end else if (table_issue) begin
+            mem_read   <= fetch || (table_issue && !table_write);
+            if (table_issue) begin
                 mem_addr <= {table_addr[9:8], table_addr[7:2]};
                 mem_din  <= {4{table_wdata}};
                 mem_bm   <= 48'hfff << (12 * table_addr[1:0]);
+            end else if (fetch) begin
+                mem_addr <= {fetch_channel, fetch_first ? 6'd0 : fetch_word[fetch_channel]};
             end
         end
     end
@@ -137,11 +201,13 @@ module gate_reader (
         if (!rst_n) begin
             issue_valid   <= 1'b0;
             issue_channel <= '0;
+            issue_first   <= 1'b0;
             issue_epoch   <= '0;
             issue_table   <= 1'b0;
             issue_field   <= '0;
             data_valid    <= 1'b0;
             data_channel  <= '0;
+            data_first    <= 1'b0;
             data_epoch    <= '0;
             data_table    <= 1'b0;
             data_field    <= '0;
@@ -149,14 +215,16 @@ module gate_reader (
             table_done    <= 1'b0;
             table_rdata   <= '0;
         end else begin
-            issue_valid   <= need;
-            issue_channel <= slot;
-            issue_epoch   <= fetch_epoch[slot];
+            issue_valid   <= fetch;
+            issue_channel <= fetch_channel;
+            issue_first   <= fetch_first;
+            issue_epoch   <= fetch_epoch[fetch_channel];
             issue_table   <= table_issue;
             issue_field   <= table_addr[1:0];
 
             data_valid   <= issue_valid && !prime;
             data_channel <= issue_channel;
+            data_first   <= issue_first;
             data_epoch   <= issue_epoch;
             data_table   <= issue_table;
             data_field   <= issue_field;
@@ -177,6 +245,7 @@ module gate_reader (
         for (int c = 0; c < 4; c++)
             word_valid[c] = data_valid && !prime && data_channel == 2'(c);
     end
+    assign word_first = data_first;
     assign word_epoch = data_epoch;
     assign word_data  = sram_dout;
 

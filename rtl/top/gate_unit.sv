@@ -15,13 +15,14 @@ module gate_unit (
     input  logic              pulse_next_end,
     input  logic [5:0]        pulse_next_step,
     input  logic              pulse_next_first,
+    input  logic              pulse_next_sweep,
 
     input  logic              word_valid,
-    input  logic [1:0]        word_epoch,
+    input  logic              word_first,
+    input  logic [3:0]        word_epoch,
     input  logic [47:0]       word_data,
     output logic [1:0]        fifo_count,
-    output logic              resync,
-    output logic [1:0]        expect_epoch,
+    output logic [3:0]        expect_epoch,
 
     output logic              feed_valid,
     output logic              feed_swap,
@@ -38,9 +39,10 @@ module gate_unit (
     output logic              fault_event
 );
 
-    // Offset prefetch queue
+    // First word of the table and the prefetch queue of the later words
+    logic [47:0]      first_word;
     logic [2:0][47:0] queue_word;
-    logic [2:0][1:0]  queue_epoch;
+    logic [2:0][3:0]  queue_epoch;
     logic [1:0]       queue_head;
     logic [1:0]       queue_tail;
 
@@ -68,29 +70,27 @@ module gate_unit (
     logic               sum_first;
     logic               sum_invalid;
 
-    // Start pulse pipeline, matched to the feed
-    logic               start_d2;
-    logic               start_d3;
-
-    // Look at the head of the queue
+    // Take gratings 0 to 3 from the first word, which is loaded once a sweep,
+    // so that every pulse starts on time whatever the pulse before left in
+    // the queue, and the later ones from the head of the queue
+    logic        from_first;
     logic        head_valid;
     logic [47:0] head_word;
-    logic [1:0]  head_epoch;
+    logic [3:0]  head_epoch;
+    logic [47:0] offset_word;
     logic [11:0] start_offset;
+    assign from_first   = next_grating[7:2] == 6'd0;
     assign head_valid   = fifo_count != 2'd0;
     assign head_word    = queue_word[queue_head];
     assign head_epoch   = queue_epoch[queue_head];
-    assign start_offset = head_word[12*next_grating[1:0] +: 12];
+    assign offset_word  = from_first ? first_word : head_word;
+    assign start_offset = offset_word[12*next_grating[1:0] +: 12];
 
-    // Decide whether the next gate can open in this cycle. A head word from
-    // the pulse before is dropped: it is left over when gates of that pulse
-    // never opened.
+    // Decide whether the next gate can open in this cycle
     logic wants;
     logic offset_ready;
-    logic discard;
     assign wants        = active && !all_opened;
-    assign offset_ready = wants && head_valid && (head_epoch == expect_epoch);
-    assign discard      = wants && head_valid && (head_epoch != expect_epoch);
+    assign offset_ready = wants && (from_first || (head_valid && head_epoch == expect_epoch));
 
     // Sample positions of this cycle
     logic [12:0] position_even;
@@ -188,11 +188,40 @@ module gate_unit (
             fault_grating = next_grating_next;
     end
 
-    // Pop a used or stale word
-    logic pop;
-    assign pop = discard || (opened && (next_grating[1:0] == 2'd3 || last_grating));
+    // Pop a used word, or at a trigger every word of the pulse before, which
+    // is left over when some of its gates never opened
+    logic       pulse_change;
+    logic [3:0] epoch_next;
+    logic [1:0] stale_count;
+    logic [1:0] drop_count;
+    logic       word_stale;
+    logic       push;
+    assign pulse_change = active && pulse_next && !sweep_start;
+    assign epoch_next   = (pulse_change && !pulse_next_end) ? expect_epoch + 4'd1 : expect_epoch;
 
-    // Gate the queue storage
+    always_comb begin
+        logic [2:0] index;
+        stale_count = '0;
+        for (int k = 0; k < 3; k++) begin
+            index = {1'b0, queue_head} + 3'(k);
+            if (index >= 3'd3)
+                index = index - 3'd3;
+            if (2'(k) < fifo_count && queue_epoch[index[1:0]] == expect_epoch)
+                stale_count = stale_count + 2'd1;
+        end
+    end
+
+    assign word_stale = (word_epoch - epoch_next) >= 4'd8;
+    assign push       = word_valid && !word_first && !word_stale;
+
+    always_comb begin
+        if (pulse_change)
+            drop_count = stale_count;
+        else
+            drop_count = 2'(opened && !from_first && (next_grating[1:0] == 2'd3 || last_grating));
+    end
+
+    // Gate the word storage
     // The gate stays open in reset: a reset that is low from the start has
     // no falling edge, and these flops then clear on a clock edge instead.
     logic queue_clk;
@@ -206,15 +235,21 @@ module gate_unit (
     // Store fetched words
     always_ff @(posedge queue_clk or negedge rst_n) begin
         if (!rst_n) begin
+            first_word  <= '0;
             queue_word  <= '0;
             queue_epoch <= '0;
-        end else if (word_valid) begin
+        end else if (word_valid && word_first) begin
+            first_word <= word_data;
+        end else if (push) begin
             queue_word[queue_tail]  <= word_data;
             queue_epoch[queue_tail] <= word_epoch;
         end
     end
 
     // Move the queue pointers
+    logic [2:0] head_sum;
+    assign head_sum = {1'b0, queue_head} + {1'b0, drop_count};
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             queue_head <= '0;
@@ -225,14 +260,10 @@ module gate_unit (
             queue_tail <= '0;
             fifo_count <= '0;
         end else begin
-            if (word_valid)
+            if (push)
                 queue_tail <= (queue_tail == 2'd2) ? 2'd0 : queue_tail + 2'd1;
-            if (pop)
-                queue_head <= (queue_head == 2'd2) ? 2'd0 : queue_head + 2'd1;
-            if (word_valid && !pop)
-                fifo_count <= fifo_count + 2'd1;
-            else if (pop && !word_valid)
-                fifo_count <= fifo_count - 2'd1;
+            queue_head <= (head_sum >= 3'd3) ? 2'(head_sum - 3'd3) : head_sum[1:0];
+            fifo_count <= fifo_count - drop_count + 2'(push);
         end
     end
 
@@ -250,10 +281,8 @@ module gate_unit (
             step_q        <= '0;
             first_q       <= 1'b0;
             expect_epoch  <= '0;
-            resync        <= 1'b0;
             marker_due    <= 1'b0;
         end else begin
-            resync     <= 1'b0;
             marker_due <= pulse_next && pulse_next_end;
 
             open_q   <= busy_odd;
@@ -278,10 +307,7 @@ module gate_unit (
                 step_q       <= pulse_next_step;
                 first_q      <= pulse_next_first;
                 active       <= !pulse_next_end;
-                if (active && !pulse_next_end) begin
-                    expect_epoch <= expect_epoch + 2'd1;
-                    resync       <= !all_opened_next;
-                end
+                expect_epoch <= epoch_next;
             end
         end
     end
@@ -345,8 +371,6 @@ module gate_unit (
             feed_sat     <= 1'b0;
             feed_invalid <= 1'b0;
             sat_event    <= 1'b0;
-            start_d2     <= 1'b0;
-            start_d3     <= 1'b0;
             ctl_start    <= 1'b0;
             ctl_count    <= '0;
         end else begin
@@ -367,10 +391,8 @@ module gate_unit (
             feed_sat  <= sum_valid && !sum_swap && (clamp_high || clamp_low);
             sat_event <= sum_valid && !sum_swap && (clamp_high || clamp_low);
 
-            start_d2  <= sweep_start;
-            start_d3  <= start_d2;
-            ctl_start <= start_d3;
-            if (start_d3)
+            ctl_start <= pulse_next_sweep;
+            if (pulse_next_sweep)
                 ctl_count <= count_last;
         end
     end

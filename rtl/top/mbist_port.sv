@@ -67,17 +67,27 @@ module mbist_port (
         end
     end
 
-    // Register the selected read-back
-    logic [63:0] table_word;
-    logic [63:0] buffer_word;
-    assign table_word  = (select_q == 5'd16) ? {16'd0, table_dout} : 64'd0;
-    assign buffer_word = (select_q == 5'd17) ? buffer_dout : 64'd0;
+    // Delay the top's own SRAM words by three stages, the partitions' path
+    // less this port's two, so that every SRAM shows a read at T+5
+    logic [2:0][63:0] local_dout_q;
 
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            local_dout_q <= '0;
+        end else begin
+            local_dout_q[0] <= (select_q == 5'd16) ? {16'd0, table_dout} :
+                               (select_q == 5'd17) ? buffer_dout : 64'd0;
+            local_dout_q[1] <= local_dout_q[0];
+            local_dout_q[2] <= local_dout_q[1];
+        end
+    end
+
+    // Register the selected read-back
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n)
             mbist_dout <= '0;
         else
-            mbist_dout <= fiber_dout_q[0] | fiber_dout_q[1] | fiber_dout_q[2] | fiber_dout_q[3] | table_word | buffer_word;
+            mbist_dout <= fiber_dout_q[0] | fiber_dout_q[1] | fiber_dout_q[2] | fiber_dout_q[3] | local_dout_q[2];
     end
 
 endmodule

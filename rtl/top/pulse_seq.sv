@@ -17,10 +17,12 @@ module pulse_seq (
 
     output logic            sweep_start,
     output logic [3:0][7:0] count_last,
+    output logic [15:0]     period_last,
     output logic            pulse_next,
     output logic            pulse_next_end,
     output logic [5:0]      pulse_next_step,
     output logic            pulse_next_first,
+    output logic            pulse_next_sweep,
 
     output logic            running,
     output logic            held_event
@@ -31,7 +33,8 @@ module pulse_seq (
     // more; the rest lets ctl_ready settle after the swap.
     localparam int GAP_CYCLES   = 32;
     // Cycles from the start decision to the first trigger, enough for the
-    // gate reader to fill three words of every channel after the flush
+    // gate reader to load the first word and three queued words of every
+    // channel
     localparam int PRIME_CYCLES = 20;
     // Cycles that STATUS.running stays up after the sweep end
     localparam int TAIL_CYCLES  = 20;
@@ -53,6 +56,8 @@ module pulse_seq (
     logic [2:0]  pulses_last;
     logic [15:0] period_latched;
     logic        sweep_end;
+
+    assign period_last = period_latched;
 
     // Decide a sweep start
     logic gap_done;
@@ -136,9 +141,15 @@ module pulse_seq (
                         prime_count <= 5'(PRIME_CYCLES - 1);
                     end
                 end
+                // Drop the sweep when run was cleared during the prime, so
+                // that no trigger follows an acknowledged stop. The gate units
+                // are primed again at the next start, and the partitions
+                // learn of a sweep only at its first trigger.
                 PRIME: begin
                     if (prime_count != 5'd0) begin
                         prime_count <= prime_count - 5'd1;
+                    end else if (!run) begin
+                        state <= IDLE;
                     end else begin
                         state        <= RUN;
                         laser_trig   <= 1'b1;
@@ -182,11 +193,13 @@ module pulse_seq (
             pulse_next_end   <= 1'b0;
             pulse_next_step  <= '0;
             pulse_next_first <= 1'b0;
+            pulse_next_sweep <= 1'b0;
         end else begin
             pulse_next       <= laser_trig || sweep_end;
             pulse_next_end   <= sweep_end;
             pulse_next_step  <= step_index;
             pulse_next_first <= laser_step;
+            pulse_next_sweep <= laser_sweep;
         end
     end
 
