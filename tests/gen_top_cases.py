@@ -27,6 +27,10 @@ SEC_PROFILE = 0x0700
 SEC_AMP = 0x0800
 SEC_SHIFT = 0x0C00
 SEC_EXPECTED = 0x1000
+SEC_IGNORE = 0x1800
+
+# Fields of a result word that a grating with an unspecified value still has: fiber, grat, inval and the reserved bits
+SPECIFIED_LOW = 0xFFC0000B
 
 
 # Spectrum and template shapes
@@ -88,7 +92,21 @@ def config(pulses, period_raw, channels):
 
 # Case file writer
 
-def write_case(name, cfg, note):
+def unspecified_gratings(ch, period):
+    """Gratings whose value the layout rule leaves open: from the first gate that is
+    faulty but has a value, every grating that gets a value. Gates without a value
+    in any pulse give fully specified zero results."""
+    gates = am.gate_pulse([0] * (2 * period), ch["count"], ch["width"], ch["scale"], ch["starts"])
+    loose = False
+    marks = []
+    for value, _, faulty in gates:
+        if value is not None and faulty:
+            loose = True
+        marks.append(loose and value is not None)
+    return marks
+
+
+def write_case(name, cfg, note, loose=False):
     result = am.sweep(cfg)
     words = am.sweep_words(cfg, result)
     sticky = am.sticky_bits(result)
@@ -108,6 +126,11 @@ def write_case(name, cfg, note):
             image[SEC_SHIFT + 256 * c + g] = ch["shift"][g]
             image[SEC_EXPECTED + 2 * (256 * c + g)] = words[c][g] & 0xFFFFFFFF
             image[SEC_EXPECTED + 2 * (256 * c + g) + 1] = words[c][g] >> 32
+        if loose:
+            for g, open_value in enumerate(unspecified_gratings(ch, cfg["period"])):
+                if open_value:
+                    image[SEC_IGNORE + 2 * (256 * c + g)] = ~SPECIFIED_LOW & 0xFFFFFFFF
+                    image[SEC_IGNORE + 2 * (256 * c + g) + 1] = 0xFFFFFFFF
         for i in range(96):
             image[SEC_TEMPLATE + 128 * c + i] = ch["template"][i] & 0xFFFF
         for i in range(64):
@@ -133,8 +156,10 @@ def write_case(name, cfg, note):
 
     invalid = [sum(r["invalid"]) for r in result]
     saturated = [sum(r["saturated"]) for r in result]
+    ignored = sum(1 for address in image if SEC_IGNORE <= address < SEC_IGNORE + 2048) // 2
     print(f"wrote {os.path.relpath(path, ROOT)}: words {sum(len(w) for w in words)}, "
-          f"invalid {invalid}, saturated {saturated}, sticky 0x{sticky:02x}")
+          f"invalid {invalid}, saturated {saturated}, sticky 0x{sticky:02x}"
+          + (f", {ignored} values unspecified" if ignored else ""))
     return result
 
 
@@ -338,6 +363,35 @@ def case_few():
     return config(1, 64, channels)
 
 
+def case_dense(period, pulses, starts, seed):
+    rng = random.Random(seed)
+    channels = []
+    for c in range(4):
+        count = len(starts[c])
+        channels.append(channel(
+            count, 2, 0, 100, 110, starts[c],
+            [rng.randint(600, 1900) for _ in range(count)], shifts(rng, count, 9),
+            profile(40, 200, 4), template(2600, 5, 120)))
+    return config(pulses, period, channels)
+
+
+def tail(period, count):
+    # Gate 0 at sample 0, the others packed against the end of the pulse
+    return [0] + spaced(2 * period - 2 * (count - 1), 2, count - 1)
+
+
+def case_order(starts, seed):
+    rng = random.Random(seed)
+    channels = []
+    for c in range(4):
+        shape = starts if c == 0 else spaced(10 + c, 6, 4)
+        channels.append(channel(
+            len(shape), 2, 0, 100, 110, shape,
+            [rng.randint(600, 1900) for _ in shape], shifts(rng, len(shape)),
+            profile(40, 200, 4), template(2600, 5, 120)))
+    return config(1, 64, channels)
+
+
 MIX_BIG = 256
 
 
@@ -366,6 +420,23 @@ def main():
     write_case("limits_full", case_limits_full(), "buffer-filling sweeps")
     write_case("resets", case_resets(), "short sweeps for resets")
     write_case("few", case_few(), "few gratings, a packet ending on fiber 0")
+
+    # Legal dense gates, and gates that break the layout rule
+    small = spaced(0, 2, 4)
+    for count, pulses in ((9, 4), (13, 2), (57, 3)):
+        write_case(f"dense_tail{count}", case_dense(64, pulses, [tail(64, count), small, small, small], 1100 + count),
+                   f"gate 0 at sample 0, {count - 1} gates against the end of the pulse, P = {pulses}")
+    write_case("dense_tail544", case_dense(544, 4, [tail(544, 13), small, small, small], 1544),
+               "gate 0 at sample 0, 12 gates against the end of a long pulse, P = 4")
+    for period in (65, 129):
+        write_case(f"dense_row{period}", case_dense(period, 1, [spaced(0, 2, period), small, small, small], 1200 + period),
+                   f"{period} back-to-back gates filling the pulse on fiber 0")
+    for period in (64, 65):
+        write_case(f"dense_all{period}", case_dense(period, 1, [spaced(0, 2, period)] * 4, 1300 + period),
+                   f"{period} back-to-back gates filling the pulse on every fiber")
+    write_case("order_far", case_order([0, 2, 200], 1401), "a gate that never opens after two good ones", True)
+    write_case("order_tail", case_order([1, 125, 127], 1402), "a gate still open at the next trigger", True)
+    write_case("order_many", case_order([0, 2, 4, 200, 210, 220], 1403), "three gates that never open", True)
 
 
 if __name__ == "__main__":
