@@ -5,7 +5,7 @@
 module fbg_top_tb;
 
     // Case file map, as tests/gen_top_cases.py writes it
-    localparam int CASE_WORDS = 'h1800;
+    localparam int CASE_WORDS = 'h2000;
     localparam int SLOTS = 8;
     localparam logic [31:0] CASE_TAG = 32'hFB60_0001;
     localparam int HDR_PULSES = 1;
@@ -20,6 +20,7 @@ module fbg_top_tb;
     localparam int SEC_AMP = 'h0800;
     localparam int SEC_SHIFT = 'h0C00;
     localparam int SEC_EXPECTED = 'h1000;
+    localparam int SEC_IGNORE = 'h1800;
     localparam int LEVEL_SPAN = 4224;
 
     // Register map
@@ -118,7 +119,7 @@ module fbg_top_tb;
     function automatic void fail(string message);
         $display("BENCH FAIL [%0d] %s: %s", cycle, test_name, message);
         errors++;
-        if (errors >= 20) begin
+        if (errors >= 40) begin
             $display("BENCH FAIL [%0d] %s: stopping after %0d errors", cycle, test_name, errors);
             $finish;
         end
@@ -196,6 +197,11 @@ module fbg_top_tb;
 
     function automatic logic [63:0] case_word(int slot, int c, int g);
         int address = SEC_EXPECTED + 2 * (256 * c + g);
+        return {case_mem[slot][address + 1], case_mem[slot][address]};
+    endfunction
+
+    function automatic logic [63:0] case_ignore(int slot, int c, int g);
+        int address = SEC_IGNORE + 2 * (256 * c + g);
         return {case_mem[slot][address + 1], case_mem[slot][address]};
     endfunction
 
@@ -334,6 +340,7 @@ module fbg_top_tb;
     int pkt_count [4];
     int pkt_total = 0;
     int pkt_expected = 0;
+    int pkt_wrong = 0;
     int packets_done = 0;
     int words_seen = 0;
     longint packet_end_cycles [$];
@@ -351,6 +358,13 @@ module fbg_top_tb;
     logic [63:0] stall_data;
     logic stall_last;
 
+    function automatic string mask_text(logic [63:0] ignore);
+        string text = "";
+        if (ignore != 0)
+            text = $sformatf(" under mask %h", ~ignore);
+        return text;
+    endfunction
+
     task automatic take_word();
         logic [63:0] word = m_axis_tdata;
         int f = int'(word[31:30]);
@@ -365,6 +379,7 @@ module fbg_top_tb;
             previous_last_fiber = packet_last_fiber;
             packet_first_fiber = f;
             pkt_total = 0;
+            pkt_wrong = 0;
             pkt_expected = case_total(pkt_slot);
             for (int c = 0; c < 4; c++) begin
                 pkt_index[c] = 0;
@@ -377,9 +392,14 @@ module fbg_top_tb;
             fail($sformatf("fiber %0d: word beyond its %0d gratings: %h (%s)", f, pkt_count[f], word, word_fields(word)));
         end else begin
             logic [63:0] expected = case_word(pkt_slot, f, g);
-            if (word !== expected)
-                fail($sformatf("fiber %0d grating %0d: expected %h (%s), got %h (%s)",
-                               f, g, expected, word_fields(expected), word, word_fields(word)));
+            logic [63:0] ignore = case_ignore(pkt_slot, f, g);
+            // Report the first wrong word of a packet and count the others
+            if ((word & ~ignore) !== (expected & ~ignore)) begin
+                if (pkt_wrong == 0)
+                    fail($sformatf("fiber %0d grating %0d: expected %h (%s)%s, got %h (%s)",
+                                   f, g, expected, word_fields(expected), mask_text(ignore), word, word_fields(word)));
+                pkt_wrong++;
+            end
             if (last_word_cycle[f] >= 0 && ready_mode == 0) begin
                 word_gap_sum += cycle - last_word_cycle[f];
                 word_gap_count++;
@@ -396,6 +416,8 @@ module fbg_top_tb;
             for (int c = 0; c < 4; c++)
                 if (pkt_index[c] != pkt_count[c])
                     fail($sformatf("packet ended with %0d of %0d words of fiber %0d", pkt_index[c], pkt_count[c], c));
+            if (pkt_wrong > 1)
+                note($sformatf("%0d of %0d words of the packet differ from the expected ones", pkt_wrong, pkt_total));
             pkt_active = 1'b0;
             packets_done++;
             packet_end_cycles.push_back(cycle);
@@ -445,6 +467,11 @@ module fbg_top_tb;
     logic [1:0] b_stall_resp;
     logic [1:0] r_stall_resp;
     logic [31:0] r_stall_data;
+    longint aw_cycle = -1;
+    longint w_cycle = -1;
+    longint b_cycle = -1;
+    longint ar_cycle = -1;
+    longint r_cycle = -1;
 
     always @(posedge axi_clk) begin
         if (!axi_rst_n) begin
@@ -484,6 +511,18 @@ module fbg_top_tb;
                 w_count++;
             if (s_axil_arvalid && s_axil_arready)
                 ar_count++;
+
+            // Record the handshake cycles for the latency checks
+            if (s_axil_awvalid && s_axil_awready)
+                aw_cycle = cycle;
+            if (s_axil_wvalid && s_axil_wready)
+                w_cycle = cycle;
+            if (s_axil_bvalid && s_axil_bready)
+                b_cycle = cycle;
+            if (s_axil_arvalid && s_axil_arready)
+                ar_cycle = cycle;
+            if (s_axil_rvalid && s_axil_rready)
+                r_cycle = cycle;
             b_stall = s_axil_bvalid && !s_axil_bready;
             b_stall_resp = s_axil_bresp;
             r_stall = s_axil_rvalid && !s_axil_rready;
@@ -1871,6 +1910,437 @@ module fbg_top_tb;
         check_sticky(0, 0, 0);
     endtask
 
+    // Clear the bench's counts between the tests of one run
+    task automatic restart_bench();
+        sweeps_started = 0;
+        sweeps_ended = 0;
+        packets_done = 0;
+        words_seen = 0;
+        sweep_start_cycles.delete();
+        packet_end_cycles.delete();
+        word_gap_sum = 0;
+        word_gap_count = 0;
+        packet_first_fiber = -1;
+        packet_last_fiber = -1;
+        previous_last_fiber = -1;
+        ready_mode = 0;
+        release_last = 1'b0;
+        watchdog_limit = cycle + 4_000_000;
+    endtask
+
+    // Run one case's sweeps back to back and wait for their packets
+    task automatic sweep_case(string name, int sweeps);
+        int first_packet = packets_done;
+        int target = sweeps_started + sweeps;
+        wait_not_running(200_000);
+        load_case(0, name);
+        program_case(0);
+        write_ok(REG_STICKY, 32'hFFF);
+        write_ok(REG_CTRL, 1);
+        wait_sweeps(target, 400_000);
+        write_ok(REG_CTRL, 0);
+        wait_packets(first_packet + sweeps, 400_000);
+        check_sticky(0, 0, 0);
+        note($sformatf("case %s: %0d sweeps checked, %0d errors so far", name, sweeps, errors));
+    endtask
+
+    // Legal dense gates: packed at the end of the pulse, filling the pulse, on one or all fibers
+    task automatic test_dense();
+        power_on();
+        sweep_case("dense_tail9", 3);
+        sweep_case("dense_tail13", 2);
+        sweep_case("dense_tail57", 1);
+        sweep_case("dense_row65", 1);
+        sweep_case("dense_row129", 1);
+        sweep_case("dense_all64", 1);
+        sweep_case("dense_all65", 1);
+        sweep_case("dense_tail544", 2);
+    endtask
+
+    // Gates that never open or stay open at the trigger must not move gate 0 of the next pulse
+    task automatic test_gate_order();
+        power_on();
+        sweep_case("order_far", 2);
+        sweep_case("order_tail", 2);
+        sweep_case("order_many", 2);
+    endtask
+
+    // Read a register and check its data and the cycles from the AR handshake to RVALID
+    int longest_read = 0;
+
+    task automatic timed_read(logic [15:0] address, logic [31:0] expected, int limit, string what);
+        logic [31:0] data;
+        logic [1:0] resp;
+        bit aborted;
+        int latency;
+        axil_read(address, data, resp, aborted);
+        latency = int'(r_cycle - ar_cycle);
+        if (aborted || resp !== 2'd0) begin
+            fail($sformatf("%s: read of %h aborted %0d, response %0d", what, address, aborted, resp));
+            return;
+        end
+        if (data !== expected)
+            fail($sformatf("%s: read of %h gave %h, expected %h", what, address, data, expected));
+        if (latency > limit)
+            fail($sformatf("%s: read of %h answered %0d cycles after its AR handshake in cycle %0d, limit %0d",
+                           what, address, latency, ar_cycle, limit));
+        if (latency > longest_read)
+            longest_read = latency;
+    endtask
+
+    task automatic timed_write(logic [15:0] address, logic [31:0] data, int limit, string what);
+        logic [1:0] resp;
+        bit aborted;
+        int latency;
+        axil_write(address, data, resp, aborted);
+        latency = int'(b_cycle - (aw_cycle > w_cycle ? aw_cycle : w_cycle));
+        if (aborted || resp !== 2'd0)
+            fail($sformatf("%s: write of %h to %h aborted %0d, response %0d", what, data, address, aborted, resp));
+        else if (latency > limit)
+            fail($sformatf("%s: write to %h answered %0d cycles after its AW and W handshakes, limit %0d",
+                           what, address, latency, limit));
+    endtask
+
+    // Read random gate table entries back to back until the sweep ends
+    task automatic poll_gates(int limit, output int reads);
+        reads = 0;
+        while (in_sweep) begin
+            int c = random_range(0, 3);
+            int g = random_range(0, case_count(0, c) - 1);
+            timed_read(gate_address(c, g), 32'(gate_shadow[c][g]), limit, "polled gate read");
+            reads++;
+        end
+    endtask
+
+    // Gate table reads while every channel runs 64 back-to-back gates
+    task automatic test_gate_read();
+        int limit;
+        int reads;
+        longint first;
+        load_case(0, "dense_all64");
+        power_on();
+        program_case(0);
+        write_ok(REG_STICKY, 32'hFFF);
+        limit = case_period(0) + 13;
+
+        // Measure a gate read while stopped
+        longest_read = 0;
+        timed_read(gate_address(2, 17), 32'(case_start(0, 2, 17)), 13, "gate read while stopped");
+        note($sformatf("gate read while stopped: %0d cycles from AR to RVALID", longest_read));
+
+        note("gate reads during a dense sweep");
+        longest_read = 0;
+        write_ok(REG_CTRL, 1);
+        wait_sweeps(1, 50_000);
+        write_ok(REG_CTRL, 0);
+        first = sweep_start_cycles[$];
+        while (cycle < first + 200)
+            @(negedge clk);
+        timed_read(gate_address(2, 17), 32'(case_start(0, 2, 17)), limit, "gate 2,17 read 200 cycles into the sweep");
+        poll_gates(limit, reads);
+        note($sformatf("%0d gate reads polled during the sweep, longest %0d cycles (limit %0d)", reads, longest_read, limit));
+        wait_packets(1, 200_000);
+        check_sticky(0, 0, 0);
+
+        note("axi_rst_n during a gate read in a dense sweep");
+        wait_not_running(100_000);
+        longest_read = 0;
+        write_ok(REG_CTRL, 1);
+        wait_sweeps(2, 100_000);
+        write_ok(REG_CTRL, 0);
+        first = sweep_start_cycles[$];
+        while (cycle < first + 300)
+            @(negedge clk);
+        fork
+            begin
+                logic [31:0] data;
+                logic [1:0] resp;
+                bit aborted;
+                axil_read(gate_address(1, 40), data, resp, aborted);
+            end
+            begin
+                int accepted = ar_count;
+                while (ar_count == accepted)
+                    @(negedge clk);
+                wait_clk(6);
+                reset_pulse(1'b0, 1'b1);
+            end
+        join
+        timed_read(REG_ID, ID_VALUE, limit, "first read after axi_rst_n");
+        timed_write(REG_IRQ_EN, 32'h0A5, limit, "first write after axi_rst_n");
+        timed_read(REG_IRQ_EN, 32'h0A5, limit, "IRQ_EN read after axi_rst_n");
+        timed_read(gate_address(3, 63), 32'(case_start(0, 3, 63)), limit, "gate read after axi_rst_n");
+        poll_gates(limit, reads);
+        note($sformatf("%0d gate reads polled after the reset, longest %0d cycles", reads, longest_read));
+        write_ok(REG_IRQ_EN, 0);
+        wait_packets(2, 200_000);
+        check_sticky(0, 0, 0);
+    endtask
+
+    // One write, then a second write and a read of the same register. Each step of the loop is
+    // one sampling point, half a clk cycle before an axi_clk edge.
+    logic [31:0] irq_en_value = 0;
+
+    task automatic ordered_trial(int gap, int bready_low, int ar_delay, output bit coincident);
+        logic [31:0] first = random32() & 32'hFFF;
+        logic [31:0] second = first ^ ((random32() & 32'hFFF) | 32'h1);
+        logic [31:0] rdata = 'x;
+        logic [1:0] rresp = 'x;
+        logic [1:0] bresp [2];
+        int step = 0;
+        int phase = 0;
+        int second_step = -1;
+        int aw_step = -1;
+        int w_step = -1;
+        int ar_step = -1;
+        int b_seen = 0;
+        int r_seen = 0;
+        coincident = 1'b0;
+        axi_align();
+        s_axil_rready = 1'b1;
+        s_axil_bready = bready_low == 0;
+        s_axil_awaddr = REG_IRQ_EN;
+        s_axil_wdata = first;
+        s_axil_awvalid = 1'b1;
+        s_axil_wvalid = 1'b1;
+        while (b_seen < 2 || r_seen < 1) begin
+            bit aw_now;
+            bit w_now;
+            bit ar_now;
+
+            // Present the second write and the read on their steps
+            if (phase == 1 && step == second_step) begin
+                s_axil_awaddr = REG_IRQ_EN;
+                s_axil_wdata = second;
+                s_axil_awvalid = 1'b1;
+                s_axil_wvalid = 1'b1;
+            end
+            if (phase == 1 && step == second_step + ar_delay) begin
+                s_axil_araddr = REG_IRQ_EN;
+                s_axil_arvalid = 1'b1;
+            end
+
+            // Sample the handshakes of the coming edge
+            aw_now = s_axil_awvalid && s_axil_awready;
+            w_now = s_axil_wvalid && s_axil_wready;
+            ar_now = s_axil_arvalid && s_axil_arready;
+            if (s_axil_bvalid && s_axil_bready) begin
+                if (b_seen < 2)
+                    bresp[b_seen] = s_axil_bresp;
+                b_seen++;
+            end
+            if (s_axil_rvalid && s_axil_rready) begin
+                rdata = s_axil_rdata;
+                rresp = s_axil_rresp;
+                r_seen++;
+            end
+            if (phase == 1 && step >= second_step) begin
+                if (aw_now)
+                    aw_step = step;
+                if (w_now)
+                    w_step = step;
+                if (ar_now)
+                    ar_step = step;
+            end
+            axi_step();
+            step++;
+            if (aw_now)
+                s_axil_awvalid = 1'b0;
+            if (w_now)
+                s_axil_wvalid = 1'b0;
+            if (ar_now)
+                s_axil_arvalid = 1'b0;
+            if (step >= bready_low)
+                s_axil_bready = 1'b1;
+            if (phase == 0 && !s_axil_awvalid && !s_axil_wvalid) begin
+                phase = 1;
+                second_step = step + gap;
+            end
+            if (step > 400) begin
+                fail($sformatf("ordered trial (gap %0d, bready low %0d, AR delay %0d): %0d responses of 2, %0d reads of 1 after 400 axi_clk cycles",
+                               gap, bready_low, ar_delay, b_seen, r_seen));
+                drop_write();
+                drop_read();
+                return;
+            end
+        end
+        s_axil_bready = 1'b0;
+        s_axil_rready = 1'b0;
+
+        // Judge the read by the order of the handshakes
+        coincident = aw_step == ar_step && w_step == ar_step;
+        if (b_seen != 2 || r_seen != 1 || bresp[0] !== 0 || bresp[1] !== 0 || rresp !== 0)
+            fail($sformatf("ordered trial (gap %0d, bready low %0d, AR delay %0d): %0d write and %0d read responses, bresp %0d %0d, rresp %0d",
+                           gap, bready_low, ar_delay, b_seen, r_seen, bresp[0], bresp[1], rresp));
+        else if (coincident && rdata !== second)
+            fail($sformatf("write of %h and read of IRQ_EN accepted on one edge (gap %0d, bready low %0d, AR delay %0d, step %0d): read %h, the value written before was %h",
+                           second, gap, bready_low, ar_delay, ar_step, rdata, first));
+        else if (!coincident && rdata !== second && rdata !== first && rdata !== irq_en_value)
+            fail($sformatf("read of IRQ_EN gave %h, written %h then %h over %h", rdata, first, second, irq_en_value));
+        read_expect(REG_IRQ_EN, second);
+        irq_en_value = second;
+    endtask
+
+    task automatic test_write_read();
+        int coincident_trials [2] = '{0, 0};
+        int trials [2] = '{0, 0};
+        power_on();
+        irq_en_value = 0;
+
+        // Vary the gap after the first write, the time BREADY stays low and the AR delay
+        for (int bready_low = 0; bready_low <= 6; bready_low += 2)
+            for (int gap = 0; gap <= 4; gap++)
+                for (int ar_delay = 0; ar_delay <= (bready_low == 0 ? 2 : 8); ar_delay++) begin
+                    bit coincident;
+                    int family = bready_low != 0;
+                    ordered_trial(gap, bready_low, ar_delay, coincident);
+                    trials[family]++;
+                    coincident_trials[family] += coincident;
+                end
+        note($sformatf("same-edge write and read in %0d of %0d trials with BREADY high, %0d of %0d with BREADY low first",
+                       coincident_trials[0], trials[0], coincident_trials[1], trials[1]));
+        if (coincident_trials[0] == 0 || coincident_trials[1] == 0)
+            fail("no trial had the write and the read accepted on one edge, so the order was not checked");
+        write_ok(REG_IRQ_EN, 0);
+    endtask
+
+    // BIST reads in consecutive cycles, each checked 5 cycles after its strobes
+    task automatic test_bist_latency();
+        localparam int WORDS = 16;
+        logic [63:0] words [SRAMS][WORDS];
+        power_on();
+        while (cycle < last_release + 2048 + 16)
+            @(negedge clk);
+
+        note("BIST writes of words 0 to 15 in all 18 SRAMs");
+        for (int sram = 0; sram < SRAMS; sram++)
+            for (int address = 0; address < WORDS; address++) begin
+                logic [31:0] high = random32();
+                logic [31:0] low = random32();
+                words[sram][address] = {high, 8'(sram), 8'(address), low[15:0]};
+                bist_access(sram, 1'b1, 11'(address), words[sram][address], '1);
+            end
+
+        note("BIST reads of 16 consecutive cycles with mbist_en all ones");
+        for (int sram = 0; sram < SRAMS; sram++) begin
+            logic [63:0] mask = sram_data_mask(sram);
+            int wrong = 0;
+            string first_wrong = "";
+            @(negedge clk);
+            mbist_en = '1;
+            mbist_sel = 5'(sram);
+            mbist_bm = '1;
+            for (int i = 0; i < WORDS + 8; i++) begin
+                if (i >= 5) begin
+                    int read = i - 5 < WORDS ? i - 5 : WORDS - 1;
+                    logic [63:0] expected = words[sram][read] & mask;
+                    if (mbist_dout !== expected) begin
+                        if (wrong == 0) begin
+                            first_wrong = $sformatf("read of address %0d shows %h, expected %h", read, mbist_dout, expected);
+                            for (int k = 0; k < WORDS; k++)
+                                if (mbist_dout === (words[sram][k] & mask))
+                                    first_wrong = {first_wrong, $sformatf(" (the word of address %0d)", k)};
+                        end
+                        wrong++;
+                    end
+                end
+                if (i < WORDS) begin
+                    mbist_addr = 11'(i);
+                    mbist_din = ~words[sram][i];
+                    mbist_men = 1'b1;
+                    mbist_ren = 1'b1;
+                end else begin
+                    mbist_men = 1'b0;
+                    mbist_ren = 1'b0;
+                end
+                @(negedge clk);
+            end
+            if (wrong > 0)
+                fail($sformatf("SRAM %0d: %0d of %0d checks wrong 5 cycles after the strobes, first %s",
+                               sram, wrong, WORDS + 3, first_wrong));
+        end
+        mbist_en = '0;
+        mbist_sel = '0;
+        mbist_addr = '0;
+        mbist_din = '0;
+
+        // BIST leaves the gate table and the spectrum memory with its own data
+        for (int c = 0; c < 4; c++)
+            for (int g = 0; g < 256; g++)
+                gate_shadow[c][g] = -1;
+        reset_pulse(1'b1, 1'b1);
+    endtask
+
+    // Write CTRL.run = 0 and check that no sweep starts after its BVALID, except one in acquisition then
+    task automatic stop_trial(string what);
+        longint answered;
+        longint allowed = -1;
+        string situation;
+        int sweep_length = 64 * case_pulses(0) * case_period(0);
+        write_ok(REG_CTRL, 0);
+        answered = b_cycle;
+        foreach (sweep_start_cycles[i])
+            if (sweep_start_cycles[i] <= answered && answered < sweep_start_cycles[i] + sweep_length)
+                allowed = sweep_start_cycles[i];
+        situation = allowed >= 0 ? "after the sweep in acquisition" : "with no sweep in acquisition";
+        wait_not_running(50_000);
+        wait_clk(200);
+        for (int i = 0; i < sweep_start_cycles.size(); i++)
+            if (sweep_start_cycles[i] > answered && sweep_start_cycles[i] != allowed)
+                fail($sformatf("%s: sweep started in cycle %0d, %0d cycles after the BVALID of CTRL.run = 0 in cycle %0d, %s",
+                               what, sweep_start_cycles[i], sweep_start_cycles[i] - answered, answered, situation));
+        wait_idle(200_000);
+    endtask
+
+    task automatic test_run_stop();
+        load_case(0, "resets");
+        power_on();
+        program_case(0);
+        write_ok(REG_STICKY, 32'hFFF);
+
+        note("CTRL.run = 0 written after the end of a sweep");
+        for (int trial = 0; trial < 9; trial++) begin
+            int delay = 5 * trial;
+            longint ended;
+            write_ok(REG_CTRL, 1);
+            wait_sweeps(sweeps_started + 1, 50_000);
+            while (in_sweep)
+                @(negedge clk);
+            ended = cycle;
+            wait_clk(delay);
+            stop_trial($sformatf("stop %0d cycles after the sweep end in cycle %0d", cycle - ended, ended));
+        end
+
+        note("CTRL.run = 1 and 0 from idle");
+        for (int delay = 0; delay < 8; delay++) begin
+            longint started;
+            write_ok(REG_CTRL, 1);
+            started = aw_cycle > w_cycle ? aw_cycle : w_cycle;
+            wait_clk(delay);
+            stop_trial($sformatf("stop %0d cycles after CTRL.run = 1 in cycle %0d", cycle - started, started));
+        end
+
+        // Sweeps must still start and complete normally
+        note("sweeps after the stops");
+        begin
+            longint written;
+            int first_packet = packets_done;
+            write_ok(REG_STICKY, 32'hFFF);
+            write_ok(REG_CTRL, 1);
+            written = aw_cycle > w_cycle ? aw_cycle : w_cycle;
+            wait_sweeps(sweeps_started + 1, 50_000);
+            note($sformatf("first trigger %0d cycles after the AW and W handshakes of CTRL.run = 1",
+                           sweep_start_cycles[$] - written));
+            wait_sweeps(sweeps_started + 1, 50_000);
+            note($sformatf("second sweep started %0d cycles after the end of the first",
+                           sweep_start_cycles[$] - sweep_start_cycles[$ - 1] - 64 * case_pulses(0) * case_period(0)));
+            stop_trial("stop after two sweeps");
+            if (packets_done != first_packet + 2)
+                fail($sformatf("%0d packets after two sweeps", packets_done - first_packet));
+            check_sticky(0, 0, 0);
+        end
+    endtask
+
     // Run selection
     initial begin
         int seed = 0;
@@ -1887,24 +2357,48 @@ module fbg_top_tb;
             if (start_state == 0)
                 start_state = 32'h6A09_E667;
         end
-        case (test_name)
-            "workload": test_workload();
-            "r2": test_r2();
-            "r3": test_r3();
-            "r5": test_r5();
-            "r6": test_r6();
-            "r7": test_r7();
-            "r8": test_r8();
-            "r9": test_r9();
-            "mix": test_mix();
-            "limits": test_limits();
-            "resets": test_resets();
-            default: fail("unknown test");
-        endcase
-        wait_clk(16);
-        if (pkt_queue.size() != 0 || pkt_active)
-            fail($sformatf("%0d packets still awaited at the end", pkt_queue.size() + pkt_active));
-        note($sformatf("%0d sweeps, %0d packets, %0d words in %0d cycles", sweeps_started, packets_done, words_seen, cycle));
+        // Split a comma-separated list and run its tests in turn
+        begin
+            string names [$];
+            string list;
+            int from = 0;
+            list = test_name;
+            for (int i = 0; i <= list.len(); i++)
+                if (i == list.len() || list[i] == ",") begin
+                    names.push_back(list.substr(from, i - 1));
+                    from = i + 1;
+                end
+            foreach (names[n]) begin
+                test_name = names[n];
+                restart_bench();
+                note("test start");
+                case (test_name)
+                    "workload": test_workload();
+                    "r2": test_r2();
+                    "r3": test_r3();
+                    "r5": test_r5();
+                    "r6": test_r6();
+                    "r7": test_r7();
+                    "r8": test_r8();
+                    "r9": test_r9();
+                    "mix": test_mix();
+                    "limits": test_limits();
+                    "resets": test_resets();
+                    "dense": test_dense();
+                    "gate_order": test_gate_order();
+                    "gate_read": test_gate_read();
+                    "write_read": test_write_read();
+                    "bist_latency": test_bist_latency();
+                    "run_stop": test_run_stop();
+                    default: fail("unknown test");
+                endcase
+                wait_clk(16);
+                if (pkt_queue.size() != 0 || pkt_active)
+                    fail($sformatf("%0d packets still awaited at the end", pkt_queue.size() + pkt_active));
+                note($sformatf("%0d sweeps, %0d packets, %0d words, %0d errors so far, cycle %0d",
+                               sweeps_started, packets_done, words_seen, errors, cycle));
+            end
+        end
         if (errors == 0)
             $display("BENCH PASS");
         else
