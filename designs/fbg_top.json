@@ -64,16 +64,16 @@
     "seconds": 20,
     "plusargs": [
       "+test=workload",
-      "+test=r2",
-      "+test=r3",
+      "+test=r2,run_stop",
+      "+test=r3,gate_read",
       "+test=r5 +seed=5",
-      "+test=r6",
-      "+test=r7",
-      "+test=r8",
+      "+test=r6,dense",
+      "+test=r7,gate_order",
+      "+test=r8,bist_latency",
       "+test=r9 +sram_init=random +seed=9",
       "+test=mix",
       "+test=mix +sram_init=random +seed=3",
-      "+test=limits",
+      "+test=limits,write_read",
       "+test=resets +seed=5"
     ]
   },

@@ -64,16 +64,16 @@
     "seconds": 20,
     "plusargs": [
       "+test=workload +data=top_eco",
-      "+test=r2 +data=top_eco",
-      "+test=r3 +data=top_eco",
+      "+test=r2,run_stop +data=top_eco",
+      "+test=r3,gate_read +data=top_eco",
       "+test=r5 +seed=5 +data=top_eco",
-      "+test=r6 +data=top_eco",
-      "+test=r7 +data=top_eco",
-      "+test=r8 +data=top_eco",
+      "+test=r6,dense +data=top_eco",
+      "+test=r7,gate_order +data=top_eco",
+      "+test=r8,bist_latency +data=top_eco",
       "+test=r9 +sram_init=random +seed=9 +data=top_eco",
       "+test=mix +data=top_eco",
       "+test=mix +sram_init=random +seed=3 +data=top_eco",
-      "+test=limits +data=top_eco",
+      "+test=limits,write_read +data=top_eco",
       "+test=resets +seed=5 +data=top_eco"
     ]
   },
