@@ -1910,8 +1910,10 @@ module fbg_top_tb;
         check_sticky(0, 0, 0);
     endtask
 
-    // Clear the bench's counts between the tests of one run
+    // Clear the bench's counts between the tests of one run. The trigger and stream monitors stay
+    // held until the next test's power_on, so a sweep left running by the last test is not counted.
     task automatic restart_bench();
+        monitor_hold = 1'b1;
         sweeps_started = 0;
         sweeps_ended = 0;
         packets_done = 0;
