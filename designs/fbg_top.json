@@ -73,7 +73,7 @@
       "+test=r9 +sram_init=random +seed=9",
       "+test=mix",
       "+test=mix +sram_init=random +seed=3",
-      "+test=limits,write_read",
+      "+test=limits,write_read,write_queue",
       "+test=resets +seed=5"
     ]
   },

@@ -73,7 +73,7 @@
       "+test=r9 +sram_init=random +seed=9 +data=top_eco",
       "+test=mix +data=top_eco",
       "+test=mix +sram_init=random +seed=3 +data=top_eco",
-      "+test=limits,write_read +data=top_eco",
+      "+test=limits,write_read,write_queue +data=top_eco",
       "+test=resets +seed=5 +data=top_eco"
     ]
   },

@@ -2206,6 +2206,259 @@ module fbg_top_tb;
         write_ok(REG_IRQ_EN, 0);
     endtask
 
+    // Three writes behind a response that waits for BREADY. Write 1 is answered first, write 2
+    // follows while that answer waits, and write 3 is presented once write 2 is accepted. Steps
+    // are sampling points as in ordered_trial, counted from the presentation of write 1.
+    localparam int QUEUE_BOUND = 20;
+    localparam int QUEUE_HOLD = 30;
+    localparam int QUEUE_QUIET = 10;
+    localparam logic [15:0] UNLISTED [4] = '{16'h0014, 16'h0030, 16'h2800, 16'hFFFC};
+
+    task automatic queue_trial(bit first_error, int order, int bready_delay, output int gap, output int held,
+                              output bit aborted);
+        logic [15:0] address [3];
+        logic [31:0] data [3];
+        logic [1:0] expected [3];
+        logic [31:0] old_value;
+        logic [31:0] value;
+        logic [15:0] check_address;
+        logic [31:0] check_mask;
+        logic [31:0] check_value;
+        int aw_due [3] = '{0, -1, -1};
+        int w_due [3] = '{0, -1, -1};
+        int aw_step [3] = '{-1, -1, -1};
+        int w_step [3] = '{-1, -1, -1};
+        int aw_owner = -1;
+        int w_owner = -1;
+        int b_step [$];
+        logic [1:0] bresp [$];
+        int answered = -1;
+        int accepted = -1;
+        int rise = -1;
+        int ar_due = -1;
+        int ar_step = -1;
+        int r_step = -1;
+        logic [31:0] rdata = 'x;
+        logic [1:0] rresp = 'x;
+        int step = 0;
+        string what;
+        gap = -1;
+        held = -1;
+        aborted = 1'b0;
+
+        // Pick the writes, one OKAY and one SLVERR, and write 3 like write 1
+        old_value = random32() & 32'hFFF;
+        value = old_value ^ ((random32() & 32'hFFF) | 32'h1);
+        for (int n = 0; n < 3; n++) begin
+            bit error = (n == 1) ? !first_error : first_error;
+            address[n] = error ? UNLISTED[(order + n) % 4] : REG_IRQ_EN;
+            data[n] = error ? 32'h1 : (n == 1 ? value : value ^ 32'h800);
+            expected[n] = error ? 2'd2 : 2'd0;
+        end
+        if (first_error) begin
+            check_address = REG_IRQ_EN;
+            check_mask = 32'hFFFF_FFFF;
+            check_value = value;
+        end else begin
+            check_address = REG_STICKY;
+            check_mask = 32'(1 << STICKY_DECODE);
+            check_value = 32'(1 << STICKY_DECODE);
+        end
+
+        // Start from a known IRQ_EN and a clear STICKY.decode
+        write_ok(REG_IRQ_EN, old_value);
+        write_ok(REG_STICKY, 32'(1 << STICKY_DECODE));
+        read_expect(REG_STICKY, 0, 32'(1 << STICKY_DECODE));
+        if (s_axil_bvalid || s_axil_rvalid)
+            fail("BVALID or RVALID high before the trial");
+        what = $sformatf("%s, BREADY %0d steps after it, from cycle %0d",
+                         queue_series(first_error, order), bready_delay, cycle);
+
+        axi_align();
+        s_axil_bready = 1'b0;
+        s_axil_rready = 1'b1;
+        while (b_step.size() < 3 || r_step < 0 || step < b_step[2] + QUEUE_QUIET) begin
+            bit aw_now;
+            bit w_now;
+            bit ar_now;
+
+            // Present write 2 once write 1 is answered, in the trial's order
+            if (answered < 0 && aw_step[0] >= 0 && w_step[0] >= 0 && s_axil_bvalid) begin
+                answered = step;
+                aw_due[1] = step + (order == 2 ? 2 : 0);
+                w_due[1] = step + (order == 1 ? 2 : 0);
+            end
+            for (int n = 0; n < 3; n++) begin
+                if (step == aw_due[n]) begin
+                    s_axil_awaddr = address[n];
+                    s_axil_awvalid = 1'b1;
+                    aw_owner = n;
+                end
+                if (step == w_due[n]) begin
+                    s_axil_wdata = data[n];
+                    s_axil_wvalid = 1'b1;
+                    w_owner = n;
+                end
+            end
+
+            // Sample the write handshakes of the coming edge
+            aw_now = s_axil_awvalid && s_axil_awready;
+            w_now = s_axil_wvalid && s_axil_wready;
+            if (aw_now)
+                aw_step[aw_owner] = step;
+            if (w_now)
+                w_step[w_owner] = step;
+
+            // Once write 2 is in, present write 3 and the read and schedule BREADY
+            if (accepted < 0 && aw_step[1] >= 0 && w_step[1] >= 0) begin
+                accepted = step;
+                aw_due[2] = step + 1 + ((order + 1) % 3 == 2 ? 2 : 0);
+                w_due[2] = step + 1 + ((order + 1) % 3 == 1 ? 2 : 0);
+                ar_due = step + 1;
+                rise = step + bready_delay;
+            end
+            if (rise >= 0 && step >= rise)
+                s_axil_bready = 1'b1;
+            if (step == ar_due) begin
+                s_axil_araddr = check_address;
+                s_axil_arvalid = 1'b1;
+            end
+            ar_now = s_axil_arvalid && s_axil_arready;
+            if (ar_now)
+                ar_step = step;
+
+            // Record the responses
+            if (s_axil_bvalid && b_step.size() >= 3)
+                fail($sformatf("%s: BVALID (bresp %0d) at step %0d after the three responses", what, s_axil_bresp, step));
+            if (s_axil_bvalid && s_axil_bready) begin
+                b_step.push_back(step);
+                bresp.push_back(s_axil_bresp);
+            end
+            if (s_axil_rvalid && s_axil_rready) begin
+                r_step = step;
+                rdata = s_axil_rdata;
+                rresp = s_axil_rresp;
+            end
+
+            // Write 3 must wait until a response has been taken
+            if ((aw_now && aw_owner == 2) || (w_now && w_owner == 2))
+                if (b_step.size() == 0 || b_step[0] == step)
+                    fail($sformatf("%s: write 3 %s accepted at step %0d with write 1 answered at step %0d and not taken, write 2 accepted at step %0d (AWVALID %0d AWREADY %0d WVALID %0d WREADY %0d BVALID %0d BREADY %0d)",
+                                   what, aw_now && aw_owner == 2 ? "AW" : "W", step, answered, accepted,
+                                   s_axil_awvalid, s_axil_awready, s_axil_wvalid, s_axil_wready, s_axil_bvalid, s_axil_bready));
+
+            // Bound every wait
+            for (int n = 0; n < 3; n++) begin
+                int from_aw = aw_due[n];
+                int from_w = w_due[n];
+                if (n == 2) begin
+                    int taken = b_step.size() > 0 ? b_step[0] : 1 << 30;
+                    from_aw = from_aw > taken ? from_aw : taken;
+                    from_w = from_w > taken ? from_w : taken;
+                end
+                if (aw_due[n] >= 0 && aw_step[n] < 0 && step - from_aw >= QUEUE_BOUND) begin
+                    fail($sformatf("%s: AW of write %0d presented at step %0d not accepted by step %0d (AWREADY %0d, BVALID %0d, %0d responses taken)",
+                                   what, n + 1, aw_due[n], step, s_axil_awready, s_axil_bvalid, b_step.size()));
+                    aborted = 1'b1;
+                end
+                if (w_due[n] >= 0 && w_step[n] < 0 && step - from_w >= QUEUE_BOUND) begin
+                    fail($sformatf("%s: W of write %0d presented at step %0d not accepted by step %0d (WREADY %0d, BVALID %0d, %0d responses taken)",
+                                   what, n + 1, w_due[n], step, s_axil_wready, s_axil_bvalid, b_step.size()));
+                    aborted = 1'b1;
+                end
+            end
+            if (answered < 0 && aw_step[0] >= 0 && w_step[0] >= 0
+                    && step - (aw_step[0] > w_step[0] ? aw_step[0] : w_step[0]) >= QUEUE_BOUND) begin
+                fail($sformatf("%s: write 1 not answered %0d steps after its handshakes", what, QUEUE_BOUND));
+                aborted = 1'b1;
+            end
+            if (ar_due >= 0 && r_step < 0 && step - ar_due >= 2 * QUEUE_BOUND) begin
+                fail($sformatf("%s: read of %h presented at step %0d not answered by step %0d (AR handshake at step %0d)",
+                               what, check_address, ar_due, step, ar_step));
+                aborted = 1'b1;
+            end
+            if (step > 300 || b_step.size() > 3) begin
+                fail($sformatf("%s: %0d responses after %0d steps", what, b_step.size(), step));
+                aborted = 1'b1;
+            end
+            if (aborted) begin
+                drop_write();
+                drop_read();
+                return;
+            end
+
+            axi_step();
+            step++;
+            if (aw_now)
+                s_axil_awvalid = 1'b0;
+            if (w_now)
+                s_axil_wvalid = 1'b0;
+            if (ar_now)
+                s_axil_arvalid = 1'b0;
+        end
+        s_axil_bready = 1'b0;
+        s_axil_rready = 1'b0;
+        gap = b_step[1] - b_step[0];
+        held = (aw_step[2] < w_step[2] ? aw_step[2] : w_step[2]) - accepted - 1;
+
+        // Responses in order and the effect of write 2
+        if (bresp[0] !== expected[0] || bresp[1] !== expected[1] || bresp[2] !== expected[2])
+            fail($sformatf("%s: responses %0d %0d %0d at steps %0d %0d %0d, expected %0d %0d %0d",
+                           what, bresp[0], bresp[1], bresp[2], b_step[0], b_step[1], b_step[2],
+                           expected[0], expected[1], expected[2]));
+        if (rresp !== 2'd0 || (rdata & check_mask) !== check_value)
+            fail($sformatf("%s: read of %h at step %0d gave response %0d, data %h, expected %h under mask %h",
+                           what, check_address, r_step, rresp, rdata, check_value, check_mask));
+        if (bready_delay >= QUEUE_HOLD && r_step >= rise)
+            fail($sformatf("%s: read of %h answered at step %0d, not before BREADY rose at step %0d",
+                           what, check_address, r_step, rise));
+        read_expect(REG_IRQ_EN, first_error ? value : value ^ 32'h800);
+    endtask
+
+    function automatic string queue_series(bit first_error, int order);
+        string first = first_error ? "SLVERR" : "OKAY";
+        string halves [3] = '{"AW with W", "AW first", "W first"};
+        return $sformatf("write 1 %s, write 2 %s", first, halves[order]);
+    endfunction
+
+    task automatic test_write_queue();
+        int delays [$] = '{0, 1, 2, 3, 4, 5, 6, 7, 8, 9, 10, 11, 12, QUEUE_HOLD};
+        power_on();
+
+        // Sweep the order of the responses, the order of AW and W, and the rise of BREADY
+        for (int first_error = 0; first_error < 2; first_error++)
+            for (int order = 0; order < 3; order++) begin
+                string series = queue_series(first_error, order);
+                string gap_text = "";
+                int gaps [$];
+                int held;
+                int coincident = -1;
+                foreach (delays[i]) begin
+                    int gap;
+                    bit aborted;
+                    queue_trial(first_error, order, delays[i], gap, held, aborted);
+                    if (aborted)
+                        return;
+                    gaps.push_back(gap);
+                    gap_text = {gap_text, $sformatf(" %0d", gap)};
+                end
+
+                // Find the delay whose BREADY met the answer of write 2
+                for (int i = 1; i < delays.size() - 1; i++)
+                    if (coincident < 0 && gaps[i] == 1 && gaps[i - 1] > 1)
+                        coincident = delays[i];
+                note($sformatf("%s: steps between the first two responses%s, write 3 held %0d steps with BREADY low",
+                               series, gap_text, held));
+                if (coincident < 0)
+                    fail($sformatf("%s: no BREADY rise met the answer of write 2, steps between responses%s",
+                                   series, gap_text));
+                else
+                    note($sformatf("%s: BREADY rose in the cycle write 2 was answered at delay %0d", series, coincident));
+            end
+        write_ok(REG_STICKY, 32'(1 << STICKY_DECODE));
+        write_ok(REG_IRQ_EN, 0);
+    endtask
+
     // BIST reads in consecutive cycles, each checked 5 cycles after its strobes
     task automatic test_bist_latency();
         localparam int WORDS = 16;
@@ -2390,6 +2643,7 @@ module fbg_top_tb;
                     "gate_order": test_gate_order();
                     "gate_read": test_gate_read();
                     "write_read": test_write_read();
+                    "write_queue": test_write_queue();
                     "bist_latency": test_bist_latency();
                     "run_stop": test_run_stop();
                     default: fail("unknown test");
