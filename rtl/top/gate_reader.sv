@@ -76,7 +76,7 @@ module gate_reader (
     logic [3:0] need;
     always_comb begin
         for (int c = 0; c < 4; c++)
-            need[c] = !prime && count_last[c][7:2] != 6'd0 &&
+            need[c] = !prime && (count_last[c] >= 8'd4) &&
                       ({1'b0, fifo_count[c]} + {2'b00, in_flight_issue[c]} + {2'b00, in_flight_data[c]} < 3'd3);
     end
 
