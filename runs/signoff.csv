@@ -35,7 +35,7 @@ fbg_top,exceptions,9
 fbg_top,hold_slack_ns,0.069025
 fbg_top,max_delays_ns,5
 fbg_top,period_ns,11.764
-fbg_top,power_mw,30.095
+fbg_top,power_mw,137.79
 fbg_top,setup_slack_ns,0.25038
 fbg_top,synth_cells,18928
 fbg_top,timed_endpoints,20336
@@ -49,7 +49,7 @@ fbg_top_eco,exceptions,9
 fbg_top_eco,hold_slack_ns,0.069025
 fbg_top_eco,max_delays_ns,5
 fbg_top_eco,period_ns,11.764
-fbg_top_eco,power_mw,30.095
+fbg_top_eco,power_mw,137.79
 fbg_top_eco,setup_slack_ns,0.25038
 fbg_top_eco,synth_cells,18928
 fbg_top_eco,timed_endpoints,20336
