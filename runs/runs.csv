@@ -188,3 +188,8 @@ t49,fbg_top,final,0.197,0.00,0.053,,298453,534631,12.8,"6387450's top at 6 threa
 t50,fbg_top,final,0.192,0.00,0.095,,298453,534653,12.8,"t49's routed ECO, touch-up with 261c5b3's balancing; own clock check passes: pin slew 0.169/0.137/0.115 ns slow/typical/fast, skew 0.243/0.197/0.159 ns"
 run-261c5b3,fbg_top,eco,0.314,0.00,-0.004,0 drt,28315,533216,12.8,"on the clean run of 6387450's build from the routed ECO; 11 clock repeaters, 63 delay cells removed; 28 long-net repeaters; 195+76 hold buffers; antenna rounds 79 8 2 0"
 run-261c5b3,fbg_top,final,0.213,0.00,0.100,,298398,534402,12.8,"fbg_top SIGNOFF FAIL 28 (clocks: 5 pins at 213.09 ps typical; electrical: 626.4 fF against 600), fbg_top_eco SIGNOFF FAIL 29 on the same two; own clock check 0.254/0.213/0.183 ns slow/typical/fast (miss); strict antenna: no marker at either level, before or after the ECO; flat timing and IR drop pass"
+run-6fe3bb6,fbg_fiber,final,1.328,0.00,0.064,,88307,645498,64.7,"partition files of bca8654 (equal to 6fe3bb6's); fbg_fiber SIGNOFF PASS 30, fbg_fiber_eco SIGNOFF PASS 31"
+run-6fe3bb6,fbg_top,route,-0.386,-2.26,0.000,0 drt,30795,579768,13.9,"top RTL after the port-fault repair, 8422810's flow files"
+run-6fe3bb6,fbg_top,eco,0.263,0.00,-0.022,0 drt,31236,585877,14.0,"clock: 23 added 19 removed, 8 repeaters; long-net repeaters on nets over 3 mm"
+run-6fe3bb6,fbg_top,eco_touchup,0.250,0.00,0.069,0 drt,31258,586113,14.0,"antenna rounds 16 8 2 1 0; own clock check 0.449/0.395/0.327 ns skew, 0.178/0.135/0.110 ns pin slew (pass)"
+run-6fe3bb6,fbg_top,final,0.250,0.00,0.069,,299460,586113,14.0,"sign-off and own checks run by check on this build (runs/fbg_top_port_faults.rst)"

@@ -19,115 +19,52 @@ tests) and `integration.rst` (notes for chip integration).
 
 ## Status
 
-**Release 1.0 is commit `01ee022`.** `make signoff` ran once, in one
-invocation, on a clean checkout of it with an empty build folder (02:54 to
-07:52 UTC on 2026-12-26, 298 minutes, runs/release_1_0.rst), and every sign-off figure
-it gave equals the one in the table below. The release is declared with the
-misses below open; `signoff run --release`, whose bars allow nothing open,
-was not run. The commits after it change the configuration (next
-paragraph), add the typical-corner SPEF to the hand-off, and record the
-release run and the trials.
+**Release 1.0 is commit `01ee022`.** The RTL of the top has changed since
+(RTL freeze, below): six faults seen at its ports were mended in `6fe3bb6`,
+with a bench run for each (runs/fbg_top_port_faults.rst), and `dc03a7e`
+rewrote one expression of the gate reader with the same logic. The partition
+and its edge-lag ECO are unchanged.
 
-**Clean run of `8422810`, the last flow commit.** A fresh clone of
-`8422810` ran `make signoff` in one invocation from an empty build folder
-on 2026-12-27 from 17:43 UTC ("Clean run of 8422810" in
-runs/trials_after_release.rst): `fbg_fiber` SIGNOFF PASS (30 checks),
-`fbg_fiber_eco` SIGNOFF PASS (31 checks), `fbg_top` SIGNOFF PASS (30
-checks; setup +0.345 ns, hold +0.086 ns, 135.28 mW) and `fbg_top_eco`
-SIGNOFF PASS (31 checks, frozen and record among them).
-Every own check passes but one: four-state reset, sample latency, layout
-geometry, BIST timing, scan shift, the clock trees of both levels (the
-top's skew 0.397 ns slow and 0.269 ns fast, pin slew 0.160 and 0.103 ns),
-flat timing of both levels in all four sessions, the IR drop of both
-levels added, the unchanged top database and the partition's strict
-antenna check, before and after the ECO where they apply. The top's strict
-antenna check misses: 74 markers at 4 gates, worst ratio 298.7, under the
-row in `signoff/pending` with the attempts that missed it. The commits
-after `8422810` change the records and the own clock check, and two
-attempts whose flow changes were taken back after their runs (next
-paragraph): `9f93109` and `0a81eb2` (antenna diodes fixed at pins, taken
-back in `9ecd574`), and `6387450` to `261c5b3` (those diodes, a buffer at
-each SRAM address pin and changes to the routed ECO's clock repair, taken
-back in `cb4914f`). The flow files are `8422810`'s, byte for byte, but for
-the own clock check, which now also judges the typical corner at
-sign-off's 150 ps (flow/scripts/clock_check.tcl and the check-clock target
-of flow/Makefile): run on the clean run of `8422810`'s final databases, it
-passes at both levels and after the ECO (the top's pin slew 0.125 ns at
-the typical corner, the partition's 0.088 ns).
+**The top laid out again.** A clone of `6fe3bb6` took the top from synthesis
+to GDS and views with `8422810`'s flow files (setup +0.250 ns, hold +0.069
+ns, 586,113 um2), on a partition built in the same clone from `bca8654`'s
+partition files, which are `6fe3bb6`'s. The sign-off and own-check steps of
+`make signoff` were then run one by one on that build, with the checkout
+fast-forwarded to the final commits, which change no flow input; `make
+signoff` did not run as one invocation from a clean checkout, since a top
+sign-off takes over an hour and the two would not have ended in time. What
+was run and what it gave:
 
-**Clean runs since the release.** `6911119` (02:32 to 06:13 UTC on
-2026-12-27): the partition signed off, the top's sign-off killed by the
-out-of-memory guard with trials beside it. `57f1575`, with the routed
-ECO's clock repair (flow/scripts/eco_clock.tcl; doc/plan.rst, Clocking)
-and the assembly's frozen check started from the signed-off top's DEF
-(`776e0f1`; signoff 1.6d accepts it, so its 'tool:' row is gone): SIGNOFF
-PASS at `fbg_fiber`, `fbg_fiber_eco` and `fbg_top`, `fbg_top_eco` failed
-only on record (release 1.0's figures, since renewed); the top's clock
-tree missed (0.629 ns of skew against 0.60) and its strict antenna check
-marked one gate. `ac49073` spaced the clock repeaters at most 500 um apart;
-`b773776` added a diode at each gate of the partition's input ports, whose
-clean run gave SIGNOFF PASS at `fbg_fiber`, `fbg_fiber_eco` and `fbg_top`
-but missed the own clock check on one pin's slew (0.511 ns at a diode that
-the clock repair had left on a net 1.4 mm long), and its top's strict
-antenna check marked 74 markers at 4 gates; `8422810` lets a clock repeater take such diodes
-along. `0a81eb2` fixed an antenna diode at each of the partition's input
-pins and beyond the keep-out of each of the top's SRAM address pins before
-placement: its clean run (22:31 UTC on 2026-12-27) cut the top's strict
-antenna markers to 10 at one gate (worst 223.4), with SIGNOFF PASS at
-`fbg_fiber` and `fbg_fiber_eco`, but `fbg_top` SIGNOFF FAIL on clocks (3
-register clock pins at 151.68 ps at the typical corner against 150, which
-the own clock check, judging the slow and fast corners, passed) and on
-record, so its flow was not kept. `6387450` took those diodes again with a
-buffer fixed beyond the keep-out of each SRAM address pin, which drives
-the pin alone, a lower repeater bound in the routed ECO for register clock
-pins whose driver has no larger size, and the typical corner in the own
-clock check. Its clean run (03:18 UTC on 2026-12-28; the clone was
-fast-forwarded to `7b26e51`, which changes runs/signoff.csv alone, before
-the top's sign-off) gave SIGNOFF PASS at `fbg_fiber` and `fbg_fiber_eco`;
-trial t49, whose stages equal that run's, left no strict antenna marker in
-the top's GDS; the top's own clock check missed at the typical corner
-(0.172 ns against 0.150), and the run was stopped. `261c5b3` keeps the
-ECO's clock balancing from removing a delay cell whose loads would then
-lie over 200 um from their driver (trial t50: every corner passes, 0.137
-ns typical). Its `make signoff`, on that run's build from the routed ECO
-on (no clean-checkout run), gave SIGNOFF PASS at `fbg_fiber` and
-`fbg_fiber_eco`, and `fbg_top` SIGNOFF FAIL, 28 passed (setup +0.213 ns,
-hold +0.100 ns, 135.63 mW), on clocks (5 register clock pins at 213.09 ps
-at the typical corner) and electrical (one pin at 626.4 fF against 600 at
-the slow corner), `fbg_top_eco` SIGNOFF FAIL, 29 passed (frozen among
-them), on the same two, with no strict antenna marker at either level; the
-top's own clock check missed at every corner (0.254 ns slow, 0.213 ns
-typical) on five registers that the result buffer's SRAM separates from
-their leaf buffer, where the repair puts each repeater back beside its
-driver. Its flow was taken back as well.
+- `fbg_fiber` SIGNOFF PASS (30 checks) and `fbg_fiber_eco` SIGNOFF PASS
+  (31 checks).
+- `fbg_top`: its whole sign-off run passed 26 checks (slack, clocks,
+  electrical, antenna, equivalence, crossings, bench, coverage, mutants,
+  gate-level simulation, routing, grid, IR drop and the rest). DRC ended in
+  error there (KLayout killed for memory, with the partitions' sign-offs
+  beside it), LVS and levels waited for the partition's own sign-off, and
+  record held the earlier RTL's figures. Run again by check on the same
+  build: power (137.79 mW) and IR drop pass, and DRC, LVS, levels and
+  record had not ended when this was written (LVS passed, 12 of 12). The top is therefore not signed off by one
+  SIGNOFF PASS.
+- `fbg_top_eco`: equivalence, frozen, slack, clocks, electrical, levels and
+  record pass, run by check; its bench, DRC, LVS, gate-level simulation and
+  the other checks were not run on the repaired top, so the assembly is not
+  signed off.
+- Own checks pass: scan shift, four-state reset, sample latency, BIST timing
+  and layout geometry of both levels, the clock trees of both levels (the
+  top's skew 0.449, 0.395 and 0.327 ns and pin slew 0.178, 0.135 and 0.110
+  ns at the slow, typical and fast corners), flat timing in all four
+  sessions (+0.150 ns setup, +0.069 ns hold), the IR drop of both levels
+  added (0.386% and 0.365%), and after the ECO the unchanged top database,
+  layout geometry, BIST timing and the partition's clock tree, and scan shift after the ECO. Flat timing after the ECO had not ended when this was written.
+  The top's strict antenna check misses (10 markers at one gate inside the
+  result buffer's SRAM, worst 224.0; pending row), and the assembly's strict
+  antenna check was not run.
 
-Since the release, the configuration has changed in the flow and in one
-check that is not synthesized (runs/trials_after_release.rst): the
-partition repairs antennas on its routes against limits lowered 40%
-(fiber-13: SIGNOFF PASS, no strict antenna marker), puts a diode beside
-each gate of its input ports, and its abstract carries the gate area
-behind each input pin; the top takes the clock trunk, routing
-obstructions over the partitions' open edge strips, antenna repair against
-limits lowered 20% at global route and the kit's limits in up to five
-routed rounds, a repeater fixed at the crossing of the channels for each
-net between the spines, and a routed ECO that holds every cell it leaves
-alone in place, repairs BIST hold with the functional 0.10 ns margin, puts
-repeaters on nets over 3 mm, buffers SRAM outputs, sizes or relieves
-drivers within 10% of their slew and capacitance limits, balances the
-clock tree again on the extraction with repeaters on far clock pins, and
-ends with a touch-up round from its own extraction; the spectrum memory's
-collision
-check takes a reset as two low edges (RTL freeze, below).
-
-Trials top-30 to top-48 and t49 to t51, with the clean runs of `a0ba7a9`'s
-top flow (top-33), `6911119`, `57f1575`, `b773776`, `8422810`, `0a81eb2`
-and `6387450` and the run of `261c5b3` on the last one's build, are
-recorded in runs/trials_after_release.rst. The worst setup and hold paths of both
-levels at sign-off in the clean run of `8422810` are in
-runs/fbg_top_signoff_final.rst (those of top-35 and top-38 in
-runs/fbg_top_signoff35.rst and runs/fbg_top_signoff38.rst). The layout
-pictures above and in runs/ are the clean run of `8422810`'s final
-databases.
+Earlier runs, from release 1.0 to the clean run of `8422810` (the last
+clean run, SIGNOFF PASS at all four levels on the earlier RTL) and the
+attempts after it, are in runs/release_1_0.rst and
+runs/trials_after_release.rst; the target table below names each run.
 
 Release 1.0's results:
 
@@ -160,6 +97,12 @@ minimum RC. All of them rest on the kit's SRAM Liberty views.
 
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
+| Top sign-off of the repaired RTL, run by check | SIGNOFF PASS | not one SIGNOFF PASS: the whole run passed 26 checks (DRC killed for memory, LVS and levels waiting for the partition, record of the earlier RTL); by check afterwards power 137.79 mW, IR drop and LVS (12 of 12) pass, DRC not ended when recorded | top laid out from `6fe3bb6` (runs/fbg_top_port_faults.rst) | `6fe3bb6`, `dc03a7e` |
+| Assembly with the ECO partition, repaired top | SIGNOFF PASS | not signed off: equivalence, frozen, slack, clocks, electrical, levels and record pass by check; bench, DRC, LVS, gate-level simulation and the rest not run | the same build | `dc03a7e` |
+| Top setup, func slow; hold, fast; repaired top | >= 0 | +0.250 ns and +0.069 ns (sign-off); flat timing of both levels in all 4 sessions met | the same build | `6fe3bb6` |
+| Top clock tree, own check, repaired top | skew <= 0.60, 0.60 and 0.35 ns; pin slew <= 0.22, 0.15 and 0.15 ns (slow, typical, fast) | skew 0.449, 0.395 and 0.327 ns; pin slew 0.178, 0.135 and 0.110 ns | `check-clock`, the same build | `6fe3bb6` |
+| Strict antenna ratio, repaired top | <= 200 | 10 markers at 1 gate, worst 224.0, inside the result buffer's SRAM (pending row); the partition's GDS: none | `make check-antenna`, the same build | `6fe3bb6` |
+| Gate table read while the sequencer runs | within one pulse period for a reader cycle; PERIOD + 13 cycles at the ports | 68 cycles at PERIOD 64 (limit 77), 62 after an `axi_rst_n` pulse | bench run `r3,gate_read` | `6fe3bb6` |
 | One `make signoff` from a clean checkout of the last flow commit | one invocation; SIGNOFF PASS at every level; every own check passes | one invocation, 17:43 to 21:11 UTC; SIGNOFF PASS at `fbg_fiber` (30 checks), `fbg_fiber_eco` (31), `fbg_top` (30) and `fbg_top_eco` (31); every own check passes but the top's strict antenna check | clean run of `8422810` (runs/trials_after_release.rst) | `8422810` |
 | Top setup, func slow; hold, fast; last clean run | >= 0 | +0.345 ns and +0.086 ns (sign-off, runs/fbg_top_signoff_final.rst); flat timing of both levels +0.345 ns and +0.077 ns, all 4 sessions met | clean run of `8422810` | `8422810` |
 | Top clock tree, own check, last clean run | skew <= 0.60 ns slow, 0.35 ns fast; pin slew <= 0.22 and 0.15 ns | skew 0.397 and 0.269 ns; pin slew 0.160 and 0.103 ns; partitions' pins within 0.035 to 0.131 ns of their alignment | `check-clock`, clean run of `8422810` | `8422810` |
@@ -238,9 +181,9 @@ minimum RC. All of them rest on the kit's SRAM Liberty views.
 | Partition sign-off with the changed collision check | SIGNOFF PASS | SIGNOFF PASS, 30 checks, on fiber-12's build and on the partition built in a clean checkout of `3e8079f` | `signoff run` in top-35's folder and in top-33's | `0437870` |
 | Correlation throughput | <= 544 cycles a grating | 512 (LANES = 4) | fbg_fiber bench, run workload | `be391b2` |
 | Sample latency | <= 6 cycles | 5 cycles to every partition | `make sample-latency` | `214e1d0` |
-| Benches | every run passes | fbg_fiber 12 of 12, fbg_top 12 of 12, both ECO benches 12 of 12 | `make bench`, ECO configurations | `1a1c27e` |
+| Benches | every run passes | fbg_fiber 12 of 12; fbg_top 12 of 12 runs, which hold 19 tests | `signoff run --only bench` | `35b1343` |
 | Coverage, lines and branches | 90% each | fbg_fiber 100% and 100%, fbg_top 99.1% and 97.1% | `make coverage` | `012e6cb` |
-| Mutants | 85% and 70% | fbg_fiber 29 of 30 and 19 of 20, fbg_top 27 of 30 and 16 of 20 | `make mutants` | `012e6cb` |
+| Mutants | 85% and 70% | fbg_fiber 29 of 30 and 19 of 20 (`012e6cb`); fbg_top 26 of 30 and the control set passes | `signoff run --only mutants` | `35b1343` |
 
 ## RTL freeze
 
@@ -252,6 +195,7 @@ reason from a report, a review or a failing test. Changes since the freeze:
 | Every spectrum point starts each sweep at 0: the correlation writes 0 to each word after its last read, and the partition clears its four SRAMs in 2,048 cycles after reset, with `ctl_ready` low until then | gate-level run mix of the top: gratings whose gates never open returned the spectrum memory's earlier content; the new fiber bench runs `unopened` and `reset` from random SRAM content fail on the frozen RTL | rtl/fiber/spectrum_mem.sv, corr_lanes.sv, fiber_ctrl.sv, fbg_fiber.sv | `be391b2` |
 | The spectrum memory's collision check, which is not synthesized, starts at the first reset | the top's gate-level runs start from random register states, and the check fired at 18 ns, before any reset | rtl/fiber/spectrum_mem.sv | `d04b0dd` |
 | The same check takes a reset as rst_n low on two edges in a row | the top's gate-level run with the random start values of seed 1 (trial top-31) fired it at 29 ns in every test: the top's reset relay, a register without reset, passed one low edge of the synchronizer's random state to the partitions and then two high ones before the reset reached them | rtl/fiber/spectrum_mem.sv | `0437870` |
+| The gate reader holds each channel's first word for the sweep and serves channels with room in turn; a table read waits at most one pulse period; words of a pulse with unopened gates are dropped at the trigger; a sweep whose prime ends with `CTRL.run` at 0 fires no trigger, and `ctl_start` follows the first trigger; a write is carried out while the previous response waits, with one response queued; BIST read-back of SRAMs 16 and 17 at T+5 | faults seen at the top's ports: dense legal gates starved a channel, gate 0 opened late after unopened gates, a table read waited for the sweep end, a read overtook a write accepted with it, SRAMs 16 and 17 read back at T+2, and a stop answered before a first trigger did not stop it; bench runs `dense`, `gate_order`, `gate_read`, `write_read`, `bist_latency` and `run_stop` fail on the earlier RTL and pass on this one (runs/fbg_top_port_faults.rst) | rtl/top/gate_reader.sv, gate_unit.sv, pulse_seq.sv, axil_port.sv, mbist_port.sv, fbg_top.sv | `6fe3bb6` |
 
 The edge-lag ECO is not an RTL change of the frozen design: it is kept as a
 patch in eco/ that `make eco-sources` applies to a copy.
@@ -277,39 +221,18 @@ and bit [1] reads 0 (doc/integration.rst, Edge-lag ECO).
 Each sign-off miss has a row in `signoff/pending` with its figure. Besides
 those:
 
-- Strict antenna at the top: the clean run of `8422810`, whose flow files
-  the final commit has, marks 4 gates (74 markers, worst ratio 298.7;
-  `signoff/pending` names each): two top buffers at the end of long Metal4
-  and Metal3 wires that reach their driver and diode only through a higher
-  layer (298.7; 200.04, which the router's check reads as 199.57 since it
-  leaves out the gate's own Metal1), a gate inside the gate table's SRAM
-  under its address pins (224.1), and `u_fiber0`'s input hold cell behind
-  `feed_sum[5]` (202.9). Sign-off's antenna check passes them; the kit's
-  deck, made strict, counts a diode or driver only where it joins the gate
-  below the layer that it judges. Five kinds of attempt: limits lowered at
-  global route and on the routes (top-20 to top-23, top-29 to top-35), a
-  last routed round at limits 25% and 40% lower (top-37, top-41: 18
-  markers, worst 214.8), a diode beside each gate of the partition's input
-  ports (`b773776`, 74 markers), diodes fixed at the pins before placement
-  with routed rounds 3% under the limits (`0a81eb2`: 10 markers at one
-  gate, worst 223.4, inside the gate table's SRAM, whose A_BIST_ADDR[2]
-  diode the router joined only through Metal4), and those diodes with a
-  buffer fixed at each SRAM address pin (`6387450`: no marker in trial
-  t49's GDS, whose stages equal the clean run of `6387450`'s, and in the
-  run of `261c5b3`: none at either level, before or after the ECO). The
-  last one clears the strict antenna check, but the top's clock check
-  missed in both of its runs, so its flow was taken back, as that of
-  `0a81eb2` had been. Next: `261c5b3`'s flow with the clock repair below
-  mended, in one clean run.
-- The own clock check judged pin slew at the slow (0.22 ns) and fast
-  (0.15 ns) corners only until `6387450`, and sign-off also judges the
-  typical (150 ps): in the clean run of `0a81eb2` the check passed at 0.188
-  ns slow while sign-off read 151.68 ps typical on the same 3 pins. The
-  check now also runs at the typical corner with sign-off's bar; it fails on
-  that run's routed top (0.152 ns) and passes on the clean run of
-  `8422810`'s (0.125 ns).
-- The clock tree's pin slew margin is thin: 0.160 ns against 0.22 in the
-  last clean run, and antenna rounds run after the clock repair and can
+- Strict antenna at the top: the GDS laid out from `6fe3bb6` marks one
+  gate inside the result buffer's SRAM (10 markers, worst ratio 224.0), and
+  the clean run of `8422810` on the earlier RTL marked 4 gates (74 markers,
+  worst 298.7). Sign-off's antenna check passes them. The attempts and the
+  next step are under the row in `signoff/pending`.
+- A check that the project writes failed on the repaired RTL before it was
+  mended: the four-state reset check could not compile the gate reader under
+  Icarus Verilog (a part-select under a loop index), which `dc03a7e` rewrote
+  with the same logic.
+- The clock tree's margins are thin: on the repaired top, pin slew 0.178 ns
+  against 0.22 and fast-corner skew 0.327 ns against 0.35 (0.160 ns of pin
+  slew in the clean run of `8422810`), and antenna rounds run after the clock repair and can
   load clock nets (trial top-41: one clock pin at 0.228 ns with a diode of
   a last round on its net; the clean run of `b773776`: 0.511 ns at a diode
   that the repair left behind, mended in `8422810`). The routed ECO's
@@ -340,13 +263,19 @@ those:
   strict antenna checks and scan shift beside them, the machine had 44.5
   GB of its 48 in use at the peak.
 - Mutant survivors: in fbg_fiber `acc_engine` lines 155 and 186; at the top
-  survivor 18 (the partition's BIST address bit 7, which no test can see
-  since BIST contents are cleared before functional use) and five that are
-  equivalent to the design (ctl_busy and feed_in ack without reset, the
-  pulse_seq latch gate, the gate unit's epoch at the sweep end, ctl_count
-  loaded every cycle, the correlation accumulator loaded during a pause);
-  each was made by hand and left every run unchanged, which supports the
-  argument but is not a proof.
+  (26 of 30 and the control set caught, on `35b1343`) the partition's BIST
+  address bit 7, which no test can see since BIST contents are cleared
+  before functional use, and survivors argued equivalent to the design:
+  ctl_busy and feed_in ack without reset, the pulse_seq latch gate's clock,
+  pulse_next_end without reset, the gate unit's epoch reset to another value
+  or not reset (epochs are only compared with the reader's, which follows
+  the unit's at the prime), ctl_count loaded every cycle (count_last holds
+  for the sweep and the partition reads it with ctl_start), and the
+  correlation accumulator loaded during a pause. None of these arguments is
+  a proof.
+- The bench case `limits_edge` compares late and truncated gates exactly,
+  which the specification leaves open, so it is stricter than the
+  specification.
 - The ECO's bench checks bit [1] at the partition only; the top cannot see it.
 - The sign-off command's frozen check refuses a start database equal to the
   final one, which is what an unchanged top is. The assembly's check now
