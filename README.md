@@ -61,6 +61,9 @@ was run and what it gave:
   result buffer's SRAM, worst 224.0; pending row), and the assembly's strict
   antenna check was not run.
 
+The picture above is the final database of the top laid out from `6fe3bb6`
+(runs/fbg_top_placed.png is still the clean run of `8422810`'s placement).
+
 Earlier runs, from release 1.0 to the clean run of `8422810` (the last
 clean run, SIGNOFF PASS at all four levels on the earlier RTL) and the
 attempts after it, are in runs/release_1_0.rst and
