@@ -140,5 +140,6 @@ drop of both levels added (VDD 4.628 mV, 0.386%; VSS 4.385 mV, 0.365%; after
 the ECO the same, from the same top run) and the unchanged top database after
 the ECO all pass. The strict antenna check passes on the partition and misses
 on the top: 10 markers at one gate inside the result buffer's SRAM, worst
-ratio 224.0 (pending row). After the ECO, scan shift passes; flat timing had not ended
-when this was written, and the assembly's strict antenna check was not run.
+ratio 224.0 (pending row). After the ECO, scan shift and flat timing (func slow setup +0.150 ns,
+fast hold +0.069 ns, all four sessions) pass, and the assembly's strict
+antenna check was not run.
