@@ -123,7 +123,8 @@ Run                            Result
                                figures were the earlier RTL's, and power read 30.095 mW, the
                                partitions counted as drawing nothing for the same reason)
 ``fbg_top``, by check          power 137.79 mW and IR drop pass once the partition's sign-off existed;
-                               LVS passes (12 of 12); DRC, levels and record had not ended when this was written
+                               DRC (3 of 3), LVS (12 of 12) and levels pass; record, run alone, gives
+                               no figure and so was not judged
 ``fbg_top_eco``, by check      lock, design, equivalence, frozen (6 of 6), electrical, slack, clocks,
                                levels and record pass; bench, coverage, mutants, gate-level simulation,
                                DRC, LVS, antenna, power, IR drop and the rest not run

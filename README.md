@@ -43,8 +43,10 @@ was run and what it gave:
   error there (KLayout killed for memory, with the partitions' sign-offs
   beside it), LVS and levels waited for the partition's own sign-off, and
   record held the earlier RTL's figures. Run again by check on the same
-  build: power (137.79 mW) and IR drop pass, and DRC, LVS, levels and
-  record had not ended when this was written (LVS passed, 12 of 12). The top is therefore not signed off by one
+  build, power (137.79 mW), IR drop, DRC (3 of 3), LVS (12 of 12)
+  and levels pass. Record gives no figure when run alone, so it was not
+  judged against the renewed figures, which are the whole run's and the
+  power run's. The top is therefore not signed off by one
   SIGNOFF PASS.
 - `fbg_top_eco`: equivalence, frozen, slack, clocks, electrical, levels and
   record pass, run by check; its bench, DRC, LVS, gate-level simulation and
@@ -100,7 +102,7 @@ minimum RC. All of them rest on the kit's SRAM Liberty views.
 
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
-| Top sign-off of the repaired RTL, run by check | SIGNOFF PASS | not one SIGNOFF PASS: the whole run passed 26 checks (DRC killed for memory, LVS and levels waiting for the partition, record of the earlier RTL); by check afterwards power 137.79 mW, IR drop and LVS (12 of 12) pass, DRC not ended when recorded | top laid out from `6fe3bb6` (runs/fbg_top_port_faults.rst) | `6fe3bb6`, `dc03a7e` |
+| Top sign-off of the repaired RTL, run by check | SIGNOFF PASS | not one SIGNOFF PASS: the whole run passed 26 checks (DRC killed for memory, LVS and levels waiting for the partition, record of the earlier RTL); by check afterwards power 137.79 mW, IR drop, DRC (3 of 3), LVS (12 of 12) and levels pass; record not judged alone | top laid out from `6fe3bb6` (runs/fbg_top_port_faults.rst) | `6fe3bb6`, `dc03a7e` |
 | Assembly with the ECO partition, repaired top | SIGNOFF PASS | not signed off: equivalence, frozen, slack, clocks, electrical, levels and record pass by check; bench, DRC, LVS, gate-level simulation and the rest not run | the same build | `dc03a7e` |
 | Top setup, func slow; hold, fast; repaired top | >= 0 | +0.250 ns and +0.069 ns (sign-off); flat timing of both levels in all 4 sessions met | the same build | `6fe3bb6` |
 | Top clock tree, own check, repaired top | skew <= 0.60, 0.60 and 0.35 ns; pin slew <= 0.22, 0.15 and 0.15 ns (slow, typical, fast) | skew 0.449, 0.395 and 0.327 ns; pin slew 0.178, 0.135 and 0.110 ns | `check-clock`, the same build | `6fe3bb6` |
