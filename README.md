@@ -57,8 +57,9 @@ was run and what it gave:
   top's skew 0.449, 0.395 and 0.327 ns and pin slew 0.178, 0.135 and 0.110
   ns at the slow, typical and fast corners), flat timing in all four
   sessions (+0.150 ns setup, +0.069 ns hold), the IR drop of both levels
-  added (0.386% and 0.365%), and after the ECO the unchanged top database,
-  layout geometry, BIST timing and the partition's clock tree, scan shift and flat timing after the ECO (+0.150 ns, +0.069 ns, all four sessions).
+  added (0.386% and 0.365%). After the ECO, the unchanged top database,
+  layout geometry, BIST timing, the partition's clock tree, scan shift and
+  flat timing (+0.150 ns, +0.069 ns, all four sessions) pass as well.
   The top's strict antenna check misses (10 markers at one gate inside the
   result buffer's SRAM, worst 224.0; pending row), and the assembly's strict
   antenna check was not run.
