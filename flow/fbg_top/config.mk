@@ -152,6 +152,12 @@ export ANTENNA_DIODE = sg13g2_antennanp
 export PARTITION_DIODES = 1
 # Every partition output is buffered beside its pin before global routing
 export PARTITION_OUTPUT_BUFFER = sg13g2_buf_8
+# A diode fixed beyond the keep-out of each SRAM address pin before placement
+# (place.tcl): the LEFs give these pins the most internal metal
+export MACRO_DIODE_PINS = A_ADDR* A_BIST_ADDR*
+# and a buffer there before the diode, which drives the pin alone (place.tcl)
+export MACRO_BUFFER_PINS = A_ADDR* A_BIST_ADDR*
+export MACRO_PIN_BUFFER = sg13g2_buf_2
 export ANTENNA_ITERATIONS = 5
 export ANTENNA_MARGIN = 10
 # The global routes are judged against ratios 20% under the limits, since the
@@ -160,8 +166,11 @@ export ANTENNA_MARGIN = 10
 # detailed routing. The routed wires are judged against the limits, and the
 # strict check of the GDS judges the result: top-23 with 20% there too took
 # 2 h 9 min to route (rounds of 397, 110 and 31 diodes), top-29 with 0 took
-# 65 min (317, 47 and 7).
-export ANTENNA_STRICT_MARGIN = 0
+# 65 min (317, 47 and 7). A margin of 3% covers the gate's own Metal1, which
+# the router's check leaves out of the cumulative ratio and the deck counts:
+# wire3437/A in the clean run of 8422810 read 199.57 in the router's check
+# and 200.04 in the deck (Metal1 0.47).
+export ANTENNA_STRICT_MARGIN = 3
 export ANTENNA_GRT_STRICT_MARGIN = 20
 # The diodes load the long nets between the partitions and the band past the
 # slew limit, so slew and capacitance are repaired again after them with a
@@ -242,6 +251,12 @@ export MACRO_SLEW_BUF = sg13g2_buf_4
 # them its routes gave 0.213 ns (trial top-45).
 export ECO_CLOCK_REPAIR = 1
 export CLOCK_REPEATER_SLEW_NS = 0.20
+# A register's clock pin over CLOCK_PIN_SLEW_NS whose driver has no larger
+# size gets its repeater from this bound: in the clean run of 0a81eb2 a leaf
+# of sg13g2_buf_16 reached five registers about 400 um away at 0.188 ns at the
+# slow corner, which sizing could not mend and 0.20 ns left alone, and they
+# read 151.68 ps at the typical corner against sign-off's 150
+export CLOCK_LEAF_REPEATER_SLEW_NS = 0.17
 export CLOCK_REPEATER_UM = 200
 export CLOCK_REPEATER_SEGMENT_UM = 500
 export CLOCK_REPEATER_BUF = sg13g2_buf_16

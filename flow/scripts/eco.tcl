@@ -158,7 +158,10 @@ proc size_electrical_drivers {} {
 # driver in one spine and its load in the other lies on a partition, and the
 # placer cannot legalize a buffer there (trial top-23: DPL-0036, and then
 # EST-0104 at the next buffer insertion)
-proc off_blockages { x y } {
+# With a target point (tx ty), the edge taken is the one nearest the target
+# instead of the one nearest the point: a clock repeater that a blockage
+# displaces then stands on its loads' side of it
+proc off_blockages { x y { tx "" } { ty "" } } {
   set block [ord::get_db_block]
   set step [expr { 2 * [$block getDbUnitsPerMicron] }]
   foreach blockage [$block getBlockages] {
@@ -171,6 +174,14 @@ proc off_blockages { x y } {
       [list [expr { $y - [$box yMin] }] $x [expr { [$box yMin] - $step }]] \
       [list [expr { [$box yMax] - $y }] $x [expr { [$box yMax] + $step }]]]
     set core [$block getCoreArea]
+    if { $tx ne "" } {
+      set ranked {}
+      foreach choice $choices {
+        lassign $choice distance new_x new_y
+        lappend ranked [list [expr { abs($new_x - $tx) + abs($new_y - $ty) }] $new_x $new_y]
+      }
+      set choices $ranked
+    }
     foreach choice [lsort -real -index 0 $choices] {
       lassign $choice distance new_x new_y
       if { $new_x > [$core xMin] && $new_x < [$core xMax] && $new_y > [$core yMin] && $new_y < [$core yMax] } {

@@ -58,16 +58,26 @@ proc eco_arrival { iterm } {
 # the largest buffer; the result buffer SRAM's A_CLK at 0.290 ns, 470 um
 # away). Nearer pins are left to the sizing of their drivers. Returns the
 # far loads of each net by the net's name.
+# A register's clock pin (a flop) whose driver has no larger size takes the
+# lower bound CLOCK_LEAF_REPEATER_SLEW_NS, since sizing cannot mend it; the
+# trunk's pins keep CLOCK_REPEATER_SLEW_NS.
 proc clock_repeater_plan { loads } {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set reach [expr { $::env(CLOCK_REPEATER_UM) * $dbu }]
   set plan {}
   foreach iterm $loads {
     set slew [get_property [eco_pin $iterm] slew_max]
-    if { ![string is double -strict $slew] || $slew <= $::env(CLOCK_REPEATER_SLEW_NS) } { continue }
+    if { ![string is double -strict $slew] } { continue }
     set net [$iterm getNet]
     set driver [$net getFirstOutput]
     if { $driver eq "NULL" } { continue }
+    set bound $::env(CLOCK_REPEATER_SLEW_NS)
+    if { [info exists ::env(CLOCK_LEAF_REPEATER_SLEW_NS)] &&
+         [regexp {^sg13g2_s?df} [[[$iterm getInst] getMaster] getName]] &&
+         [next_size [$driver getInst]] eq "" } {
+      set bound $::env(CLOCK_LEAF_REPEATER_SLEW_NS)
+    }
+    if { $slew <= $bound } { continue }
     lassign [iterm_center $driver] x0 y0
     lassign [iterm_center $iterm] x y
     if { abs($x - $x0) + abs($y - $y0) <= $reach } { continue }
@@ -162,7 +172,7 @@ proc clock_repeaters { plan } {
     set segments [expr { max(2, int(ceil($far / double($::env(CLOCK_REPEATER_SEGMENT_UM) * $dbu)))) }]
     for { set step 1 } { $step < $segments } { incr step } {
       lassign [route_point $x0 $y0 $load_x $load_y [expr { double($step) / $segments }]] x y
-      lassign [off_blockages $x $y] x y
+      lassign [off_blockages $x $y $load_x $load_y] x y
       set buffer ${::eco_prefix}clock_repeater_$count
       insert_buffer -buffer_cell $::env(CLOCK_REPEATER_BUF) -net [get_nets -of_objects [lindex $pins 0]] \
         -load_pins $pins -location [list [expr { $x / double($dbu) }] [expr { $y / double($dbu) }]] \
@@ -232,12 +242,41 @@ proc eco_arrival_any { iterm } {
   if { ![string is double -strict $value] } { return 0.0 }
   return $value
 }
-# A delay buffer of the placement's balancing or of an earlier ECO round
+# A delay buffer of the placement's balancing or of an earlier ECO round,
+# unless its removal would leave one of its loads further than
+# CLOCK_REPEATER_UM from the first driver above it that stays: the repeater
+# plan is made before the balancing, so nothing would mend that wire in the
+# round (trial t49: removing clk_tree_delay_383 to 386 put four registers
+# about 900 um from a repeater, 0.211 ns at the slow corner and 0.172 ns at
+# the typical after the last round)
+proc delay_driver { inst } {
+  set seen 0
+  while { $seen < 64 } {
+    set driver [[[clock_input_iterm $inst] getNet] getFirstOutput]
+    if { $driver eq "NULL" } { return "NULL" }
+    set inst [$driver getInst]
+    set name [$inst getName]
+    if { ![string match clk_tree_delay_* $name] && ![string match *clk_eco_delay_* $name] } { return $driver }
+    incr seen
+  }
+  return "NULL"
+}
 proc removable_delay { inst } {
   set name [$inst getName]
   if { ![string match clk_tree_delay_* $name] && ![string match *clk_eco_delay_* $name] } { return 0 }
   if { [[$inst getMaster] getName] ne $::env(CLOCK_BALANCE_BUF) } { return 0 }
-  return [expr { [clock_output_net $inst] ne "NULL" }]
+  set output [clock_output_net $inst]
+  if { $output eq "NULL" } { return 0 }
+  set driver [delay_driver $inst]
+  if { $driver eq "NULL" } { return 0 }
+  set reach [expr { $::env(CLOCK_REPEATER_UM) * [[ord::get_db_block] getDbUnitsPerMicron] }]
+  lassign [iterm_center $driver] x0 y0
+  foreach iterm [$output getITerms] {
+    if { [$iterm isOutputSignal] } { continue }
+    lassign [iterm_center $iterm] x y
+    if { abs($x - $x0) + abs($y - $y0) > $reach } { return 0 }
+  }
+  return 1
 }
 proc balance_plan { net target half skip } {
   set actions {}

@@ -93,23 +93,6 @@ if { [info exists ::env(ROUTE_OBSTRUCT_MASTERS)] } {
   }
 }
 
-# A place OFFSET beyond the edge of a block nearest one of its pins, less the
-# width of the cell to stand there (WIDTH um) on the west side
-proc outside_pin { iterm offset width } {
-  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-  set box [[$iterm getInst] getBBox]
-  lassign [$iterm getAvgXY] found x y
-  set edges [list [expr { $x - [$box xMin] }] [expr { [$box xMax] - $x }] \
-    [expr { $y - [$box yMin] }] [expr { [$box yMax] - $y }]]
-  switch [lsearch $edges [tcl::mathfunc::min {*}$edges]] {
-    0 { set x [expr { [$box xMin] - $offset - $width * $dbu }] }
-    1 { set x [expr { [$box xMax] + $offset }] }
-    2 { set y [expr { [$box yMin] - $offset - 4 * $dbu }] }
-    3 { set y [expr { [$box yMax] + $offset }] }
-  }
-  return [list $x $y]
-}
-
 # Buffer each partition output just outside its pin. The partition's view
 # gives its output drivers no slew or capacitance limit, so repair never
 # buffers the nets that they drive up the spines to the band, whose slew
@@ -151,16 +134,6 @@ if { [info exists ::env(PARTITION_OUTPUT_BUFFER)] } {
   global_connect
   legalize
   puts "$buffers partition outputs buffered at their pins"
-}
-
-# Place one antenna diode on a net at a point; the next legalize moves it
-# to a free site
-proc add_diode { net x y name } {
-  set block [ord::get_db_block]
-  set diode [odb::dbInst_create $block [[ord::get_db] findMaster $::env(ANTENNA_DIODE)] $name]
-  $diode setLocation $x $y
-  $diode setPlacementStatus PLACED
-  [$diode findITerm A] connect $net
 }
 
 # Put a diode beside each partition input and beside each gate that a
@@ -222,6 +195,8 @@ if { [info exists ::env(INPUT_DIODES)] && $::env(INPUT_DIODES) } {
   puts "$diodes diodes at the gates of input ports"
 }
 
+rejoin_pin_diodes
+
 # Route signals with the layer adjustments
 set_flow_routing_layers
 foreach {layer adjustment} $::env(ROUTING_LAYER_ADJUSTMENT) {
@@ -282,6 +257,7 @@ report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 repair_electrical $::env(SLEW_MARGIN) $::env(CAP_MARGIN)
 global_route -start_incremental
+rejoin_pin_diodes
 legalize
 route_globally -end_incremental -congestion_report_file $::build/grt_congestion_design.rpt
 
@@ -291,6 +267,7 @@ repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -sequence "unbuffe
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 global_connect
 global_route -start_incremental
+rejoin_pin_diodes
 legalize
 route_globally -end_incremental -congestion_report_file $::build/grt_congestion_timing.rpt
 
@@ -305,6 +282,7 @@ if { [info exists ::env(FINAL_SLEW_MARGIN)] } {
   repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
   global_connect
   global_route -start_incremental
+  rejoin_pin_diodes
   legalize
   route_globally -end_incremental -allow_congestion -congestion_report_file $::build/grt_congestion_final.rpt
 }

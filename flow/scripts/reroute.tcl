@@ -59,6 +59,7 @@ proc legalize_changed { snapshot } {
 # global route before its changes.
 proc reroute_changed { before report } {
   set block [ord::get_db_block]
+  rejoin_pin_diodes
   set changed 0
   dict for {name signature} [net_pins] {
     if { [dict exists $before $name] && [dict get $before $name] eq $signature } { continue }

@@ -6,7 +6,9 @@ estimate_parasitics -placement
 
 # Buffer the ports, then repair slew, capacitance and fanout
 buffer_ports
+rejoin_pin_diodes
 repair_design
+rejoin_pin_diodes
 global_connect
 
 # Repeaters at the crossing of the channels (crossing.tcl)

@@ -155,6 +155,62 @@ proc legalize {} {
   detailed_placement -max_displacement $::env(DETAIL_PLACE_MAX_DISPLACEMENT)
 }
 
+# A place OFFSET beyond the edge of a block nearest one of its pins, less the
+# width of the cell to stand there (WIDTH um) on the west side
+proc outside_pin { iterm offset width } {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set box [[$iterm getInst] getBBox]
+  lassign [$iterm getAvgXY] found x y
+  set edges [list [expr { $x - [$box xMin] }] [expr { [$box xMax] - $x }] \
+    [expr { $y - [$box yMin] }] [expr { [$box yMax] - $y }]]
+  switch [lsearch $edges [tcl::mathfunc::min {*}$edges]] {
+    0 { set x [expr { [$box xMin] - $offset - $width * $dbu }] }
+    1 { set x [expr { [$box xMax] + $offset }] }
+    2 { set y [expr { [$box yMin] - $offset - 4 * $dbu }] }
+    3 { set y [expr { [$box yMax] + $offset }] }
+  }
+  return [list $x $y]
+}
+
+# Place one antenna diode on a net at a point; the next legalize moves it
+# to a free site
+proc add_diode { net x y name } {
+  set block [ord::get_db_block]
+  set diode [odb::dbInst_create $block [[ord::get_db] findMaster $::env(ANTENNA_DIODE)] $name]
+  $diode setLocation $x $y
+  $diode setPlacementStatus PLACED
+  [$diode findITerm A] connect $net
+}
+
+# Move each diode that fix_pin_diodes (place.tcl) fixed at a pin back to that
+# pin's net, where buffering or repair has moved it since: buffer_ports takes
+# every load of an input to the buffered side, and a buffer in front of a
+# macro pin leaves the net's other loads behind (the clean run of 9f93109,
+# stopped at the partition's route: none of its 222 pin diodes was on its
+# port's net). Each diode names its pin in the property diode_pin. A caller
+# on a routed database runs this inside an incremental global route.
+proc rejoin_pin_diodes {} {
+  set block [ord::get_db_block]
+  set moved 0
+  foreach inst [$block getInsts] {
+    set property [odb::dbStringProperty_find $inst diode_pin]
+    if { $property eq "NULL" } { continue }
+    lassign [$property getValue] kind owner pin
+    if { $kind eq "port" } {
+      set net [[$block findBTerm $owner] getNet]
+    } else {
+      set net [[[$block findInst $owner] findITerm $pin] getNet]
+    }
+    set iterm [$inst findITerm A]
+    if { $net ne "NULL" && [$iterm getNet] ne $net } {
+      $iterm disconnect
+      $iterm connect $net
+      incr moved
+    }
+  }
+  puts "$moved pin diodes moved back to their pin's net"
+}
+
 # Ports of one name, a bus from bit 0 upwards, or a range 'name[first:last]'
 proc bus_bits { name } {
   if { [regexp {^(\w+)\[(\d+):(\d+)\]$} $name -> bus first last] } {
