@@ -312,7 +312,8 @@ whose start falls in that time waits for the clear and also sets
 trigger of a sweep and apply to the whole sweep, to its correlation and to its
 packet, whatever is written later. When nothing holds it, the first trigger of a
 sweep comes 53 cycles after the end of the previous sweep, and at the earliest
-25 cycles after the AW and W handshakes of a ``CTRL.run`` = 1 write.
+25 cycles after the AW and W handshakes of a ``CTRL.run`` = 1 write that finds
+``STATUS.running`` at 0.
 
 Stream. ``m_axis_`` follows AXI4-Stream: a word is transferred in a cycle with
 ``tvalid`` and ``tready`` both 1, and ``tvalid``, ``tdata`` and ``tlast`` hold
