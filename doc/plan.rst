@@ -47,24 +47,31 @@ the 256x48 gate table, whose word at address {channel, grating[7:2]} holds the
 one word a cycle, and a gate is at least two samples (one cycle) long, so four
 channels of dense gates can use four offsets a cycle between them.
 
-The first word of each channel (gratings 0 to 3) is read once, while the
-sequencer primes a sweep, into a register of the gate unit. Every pulse
-therefore starts on time, whatever the pulse before left unread, and the later
-words of a channel are needed at most once every four cycles: four gates take
-four cycles, and the short last word of a pulse is followed by the four gates
-of the first word. A legal layout has at most PERIOD gates a channel, so a
-pulse needs at most ceil(PERIOD / 4) - 1 later words a channel, which is at most
-PERIOD - 1 reads for all four channels and leaves at least one cycle a pulse.
+The first three words of each channel (gratings 0 to 11) are read once, while
+the sequencer primes a sweep, into start registers of the gate unit, and the
+later words of a pulse go through a queue of three words. A legal layout has at
+most PERIOD gates a channel, so a pulse needs at most ceil(PERIOD / 4) - 3
+later words a channel, which is at most PERIOD - 9 reads for all four channels
+and leaves at least nine cycles a pulse.
 
-Each channel keeps three later words queued or in flight. The reader serves
-the channels with room in turn, so a channel waits at most four cycles, or five
-when a register read is forced in, and the word arrives three cycles later.
-The third word behind a word that has just been used up is needed at least
-nine cycles later, so the queue never runs dry. A register read of the table
-takes a cycle that no channel needs, or the next cycle once it has waited one
-pulse period, which the spare cycle of each pulse pays back. At a trigger, the
-gate unit drops any word of the pulse before that unopened gates left behind,
-and the reader restarts that channel at word 1 of the new pulse.
+At a trigger, the gate unit drops any queued word of the pulse before, which
+gates that never opened leave behind, and the reader reads word 3 of the new
+pulse next for that channel. A read takes three cycles to reach the queue, and
+the reader serves one channel a cycle, so even four empty queues get word 3
+within eight cycles of the first sample, or nine when a register read is forced
+in. The twelve gates of the start words take at least twelve cycles, so every
+pulse starts on time whatever the pulse before left unopened. Words of a pulse
+that the gate unit has left are not counted as in flight.
+
+Within a pulse, the later words of a channel are needed at most once every four
+cycles, since four gates take four cycles. Each channel keeps three later words
+queued or in flight. The reader serves the channels with room in turn, so a
+channel waits at most four cycles, or five when a register read is forced in,
+and the word arrives three cycles later. The third word behind a word that has
+just been used up is needed at least nine cycles later, so the queue never runs
+dry. A register read of the table takes a cycle that no channel needs, or the
+next cycle once it has waited one pulse period, which the spare cycles of each
+pulse pay back.
 
 The gate unit sums the samples of the gate, shifts the sum right by the
 channel's scale S and saturates it to 13 bits signed. A 16-bit point then

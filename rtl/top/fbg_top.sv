@@ -130,7 +130,8 @@ module fbg_top (
     // Samples and gate words
     logic [3:0][1:0][12:0] sample;
     logic [3:0]            word_valid;
-    logic                  word_first;
+    logic                  word_start;
+    logic [1:0]            word_index;
     logic [3:0]            word_epoch;
     logic [47:0]           word_data;
     logic [3:0][1:0]       fifo_count;
@@ -290,7 +291,8 @@ module fbg_top (
         .fifo_count  (fifo_count),
         .expect_epoch(expect_epoch),
         .word_valid  (word_valid),
-        .word_first  (word_first),
+        .word_start  (word_start),
+        .word_index  (word_index),
         .word_epoch  (word_epoch),
         .word_data   (word_data),
         .table_req   (table_req),
@@ -327,7 +329,8 @@ module fbg_top (
                 .pulse_next_first(pulse_next_first),
                 .pulse_next_sweep(pulse_next_sweep),
                 .word_valid      (word_valid[f]),
-                .word_first      (word_first),
+                .word_start      (word_start),
+                .word_index      (word_index),
                 .word_epoch      (word_epoch),
                 .word_data       (word_data),
                 .fifo_count      (fifo_count[f]),

@@ -11,7 +11,8 @@ module gate_reader (
     input  logic [3:0][3:0]  expect_epoch,
 
     output logic [3:0]       word_valid,
-    output logic             word_first,
+    output logic             word_start,
+    output logic [1:0]       word_index,
     output logic [3:0]       word_epoch,
     output logic [47:0]      word_data,
 
@@ -33,7 +34,7 @@ module gate_reader (
 );
 
     logic [1:0]      turn;
-    logic [3:0]      first_due;
+    logic [3:0]      load_count;
     logic [3:0][5:0] fetch_word;
     logic [3:0][3:0] fetch_epoch;
     logic            table_busy;
@@ -50,60 +51,67 @@ module gate_reader (
     // Read pipeline: command cycle, then data cycle
     logic            issue_valid;
     logic [1:0]      issue_channel;
-    logic            issue_first;
+    logic            issue_start;
+    logic [1:0]      issue_index;
     logic [3:0]      issue_epoch;
     logic            issue_table;
     logic [1:0]      issue_field;
     logic            data_valid;
     logic [1:0]      data_channel;
-    logic            data_first;
+    logic            data_start;
+    logic [1:0]      data_index;
     logic [3:0]      data_epoch;
     logic            data_table;
     logic [1:0]      data_field;
 
-    // Count each channel's queued words in flight
+    // Count each channel's queued words in flight, leaving out words of a
+    // pulse that its gate unit has already left, which it will drop
+    logic [3:0] issue_behind;
+    logic [3:0] data_behind;
     logic [3:0] in_flight_issue;
     logic [3:0] in_flight_data;
     always_comb begin
         for (int c = 0; c < 4; c++) begin
-            in_flight_issue[c] = issue_valid && !issue_first && issue_channel == 2'(c);
-            in_flight_data[c]  = data_valid && !data_first && data_channel == 2'(c);
+            issue_behind[c]    = 4'(issue_epoch - expect_epoch[c]) >= 4'd8;
+            data_behind[c]     = 4'(data_epoch - expect_epoch[c]) >= 4'd8;
+            in_flight_issue[c] = issue_valid && !issue_start && !issue_behind[c] && issue_channel == 2'(c);
+            in_flight_data[c]  = data_valid && !data_start && !data_behind[c] && data_channel == 2'(c);
         end
     end
 
     // Find the channels with room for another queued word. A channel of
-    // four gratings or fewer lives on its first word alone.
+    // twelve gratings or fewer lives on its start words alone.
     logic [3:0] need;
     always_comb begin
         for (int c = 0; c < 4; c++)
-            need[c] = !prime && (count_last[c] >= 8'd4) &&
+            need[c] = !prime && (count_last[c] >= 8'd12) &&
                       ({1'b0, fifo_count[c]} + {2'b00, in_flight_issue[c]} + {2'b00, in_flight_data[c]} < 3'd3);
     end
 
-    // Pick a channel: first words after the prime, then the needy channels
-    // in turn. A register access takes a cycle that no channel needs, or any
-    // cycle once it has waited a pulse period, which a legal gate layout
-    // leaves to spare.
+    // Pick a channel: the start words after the prime, then the needy
+    // channels in turn. A register access takes a cycle that no channel
+    // needs, or any cycle once it has waited a pulse period, which a legal
+    // gate layout leaves to spare.
+    logic       load_due;
     logic       table_forced;
     logic       table_issue;
     logic       fetch;
-    logic       fetch_first;
+    logic       fetch_start;
     logic [1:0] fetch_channel;
+    assign load_due     = load_count != 4'd12;
     assign table_forced = table_wait >= period;
 
     always_comb begin
         fetch         = 1'b0;
-        fetch_first   = 1'b0;
+        fetch_start   = 1'b0;
         fetch_channel = '0;
         table_issue   = 1'b0;
         if (table_req && !table_busy && table_forced) begin
             table_issue = 1'b1;
-        end else if (!prime && first_due != 4'd0) begin
-            fetch       = 1'b1;
-            fetch_first = 1'b1;
-            for (int c = 3; c >= 0; c--)
-                if (first_due[c])
-                    fetch_channel = 2'(c);
+        end else if (!prime && load_due) begin
+            fetch         = 1'b1;
+            fetch_start   = 1'b1;
+            fetch_channel = load_count[1:0];
         end else if (need != 4'd0) begin
             fetch = 1'b1;
             for (int k = 3; k >= 0; k--)
@@ -118,8 +126,19 @@ module gate_reader (
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n)
             turn <= '0;
-        else if (fetch && !fetch_first)
+        else if (fetch && !fetch_start)
             turn <= fetch_channel + 2'd1;
+    end
+
+    // Count the start words read since the prime, word 0 of every channel
+    // first
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            load_count <= 4'd12;
+        else if (prime)
+            load_count <= '0;
+        else if (fetch && fetch_start)
+            load_count <= load_count + 4'd1;
     end
 
     // Count the cycles that a register access waits
@@ -132,42 +151,41 @@ module gate_reader (
             table_wait <= '0;
     end
 
-    // Step the fetch pointers over words 1 to last of each pulse. The epoch
+    // Step the fetch pointers over words 3 to last of each pulse. The epoch
     // counts pulses modulo 16. A channel whose gate unit has moved past the
-    // fetcher's pulse (gates left unopened) restarts at word 1 of the unit's
-    // pulse.
+    // fetcher's pulse (gates left unopened) reads word 3 of the unit's pulse
+    // next, in the same cycle.
+    logic [3:0][5:0] word_now;
+    logic [3:0][3:0] epoch_now;
+
     genvar ch;
     generate
         for (ch = 0; ch < 4; ch++) begin : g_fetch
             logic [5:0] last_word;
             logic [3:0] lead;
-            assign last_word = count_last[ch][7:2];
-            assign lead      = fetch_epoch[ch] - expect_epoch[ch];
+            assign last_word     = count_last[ch][7:2];
+            assign lead          = fetch_epoch[ch] - expect_epoch[ch];
+            assign word_now[ch]  = lead[3] ? 6'd3 : fetch_word[ch];
+            assign epoch_now[ch] = lead[3] ? expect_epoch[ch] : fetch_epoch[ch];
 
             always_ff @(posedge clk or negedge rst_n) begin
                 if (!rst_n) begin
-                    fetch_word[ch]  <= 6'd1;
+                    fetch_word[ch]  <= 6'd3;
                     fetch_epoch[ch] <= '0;
-                    first_due[ch]   <= 1'b0;
                 end else if (prime) begin
-                    fetch_word[ch]  <= 6'd1;
+                    fetch_word[ch]  <= 6'd3;
                     fetch_epoch[ch] <= '0;
-                    first_due[ch]   <= 1'b1;
-                end else begin
-                    if (fetch && fetch_first && fetch_channel == 2'(ch))
-                        first_due[ch] <= 1'b0;
-
-                    if (lead[3]) begin
-                        fetch_word[ch]  <= 6'd1;
-                        fetch_epoch[ch] <= expect_epoch[ch];
-                    end else if (fetch && !fetch_first && fetch_channel == 2'(ch)) begin
-                        if (fetch_word[ch] >= last_word) begin
-                            fetch_word[ch]  <= 6'd1;
-                            fetch_epoch[ch] <= fetch_epoch[ch] + 4'd1;
-                        end else begin
-                            fetch_word[ch] <= fetch_word[ch] + 6'd1;
-                        end
+                end else if (fetch && !fetch_start && fetch_channel == 2'(ch)) begin
+                    if (word_now[ch] >= last_word) begin
+                        fetch_word[ch]  <= 6'd3;
+                        fetch_epoch[ch] <= epoch_now[ch] + 4'd1;
+                    end else begin
+                        fetch_word[ch]  <= word_now[ch] + 6'd1;
+                        fetch_epoch[ch] <= epoch_now[ch];
                     end
+                end else begin
+                    fetch_word[ch]  <= word_now[ch];
+                    fetch_epoch[ch] <= epoch_now[ch];
                 end
             end
         end
@@ -191,7 +209,7 @@ module gate_reader (
                 mem_din  <= {4{table_wdata}};
                 mem_bm   <= 48'hfff << (12 * table_addr[1:0]);
             end else if (fetch) begin
-                mem_addr <= {fetch_channel, fetch_first ? 6'd0 : fetch_word[fetch_channel]};
+                mem_addr <= {fetch_channel, fetch_start ? {4'd0, load_count[3:2]} : word_now[fetch_channel]};
             end
         end
     end
@@ -201,13 +219,15 @@ module gate_reader (
         if (!rst_n) begin
             issue_valid   <= 1'b0;
             issue_channel <= '0;
-            issue_first   <= 1'b0;
+            issue_start   <= 1'b0;
+            issue_index   <= '0;
             issue_epoch   <= '0;
             issue_table   <= 1'b0;
             issue_field   <= '0;
             data_valid    <= 1'b0;
             data_channel  <= '0;
-            data_first    <= 1'b0;
+            data_start    <= 1'b0;
+            data_index    <= '0;
             data_epoch    <= '0;
             data_table    <= 1'b0;
             data_field    <= '0;
@@ -217,14 +237,16 @@ module gate_reader (
         end else begin
             issue_valid   <= fetch;
             issue_channel <= fetch_channel;
-            issue_first   <= fetch_first;
-            issue_epoch   <= fetch_epoch[fetch_channel];
+            issue_start   <= fetch_start;
+            issue_index   <= load_count[3:2];
+            issue_epoch   <= epoch_now[fetch_channel];
             issue_table   <= table_issue;
             issue_field   <= table_addr[1:0];
 
             data_valid   <= issue_valid && !prime;
             data_channel <= issue_channel;
-            data_first   <= issue_first;
+            data_start   <= issue_start;
+            data_index   <= issue_index;
             data_epoch   <= issue_epoch;
             data_table   <= issue_table;
             data_field   <= issue_field;
@@ -245,7 +267,8 @@ module gate_reader (
         for (int c = 0; c < 4; c++)
             word_valid[c] = data_valid && !prime && data_channel == 2'(c);
     end
-    assign word_first = data_first;
+    assign word_start = data_start;
+    assign word_index = data_index;
     assign word_epoch = data_epoch;
     assign word_data  = sram_dout;
 

@@ -18,7 +18,8 @@ module gate_unit (
     input  logic              pulse_next_sweep,
 
     input  logic              word_valid,
-    input  logic              word_first,
+    input  logic              word_start,
+    input  logic [1:0]        word_index,
     input  logic [3:0]        word_epoch,
     input  logic [47:0]       word_data,
     output logic [1:0]        fifo_count,
@@ -39,8 +40,8 @@ module gate_unit (
     output logic              fault_event
 );
 
-    // First word of the table and the prefetch queue of the later words
-    logic [47:0]      first_word;
+    // Start words of the table and the prefetch queue of the later words
+    logic [2:0][47:0] start_word;
     logic [2:0][47:0] queue_word;
     logic [2:0][3:0]  queue_epoch;
     logic [1:0]       queue_head;
@@ -70,27 +71,37 @@ module gate_unit (
     logic               sum_first;
     logic               sum_invalid;
 
-    // Take gratings 0 to 3 from the first word, which is loaded once a sweep,
-    // so that every pulse starts on time whatever the pulse before left in
-    // the queue, and the later ones from the head of the queue
-    logic        from_first;
+    // Take gratings 0 to 11 from the start words, which are loaded once a
+    // sweep, and the later ones from the head of the queue. The twelve gates
+    // of the start words last long enough for the reader to refill every
+    // queue that the pulse before left full of unused words.
+    logic        from_start;
     logic        head_valid;
     logic [47:0] head_word;
     logic [3:0]  head_epoch;
+    logic [47:0] start_pick;
     logic [47:0] offset_word;
     logic [11:0] start_offset;
-    assign from_first   = next_grating[7:2] == 6'd0;
+    assign from_start   = next_grating < 8'd12;
     assign head_valid   = fifo_count != 2'd0;
     assign head_word    = queue_word[queue_head];
     assign head_epoch   = queue_epoch[queue_head];
-    assign offset_word  = from_first ? first_word : head_word;
+    assign offset_word  = from_start ? start_pick : head_word;
     assign start_offset = offset_word[12*next_grating[1:0] +: 12];
+
+    always_comb begin
+        case (next_grating[3:2])
+            2'd0:    start_pick = start_word[0];
+            2'd1:    start_pick = start_word[1];
+            default: start_pick = start_word[2];
+        endcase
+    end
 
     // Decide whether the next gate can open in this cycle
     logic wants;
     logic offset_ready;
     assign wants        = active && !all_opened;
-    assign offset_ready = wants && (from_first || (head_valid && head_epoch == expect_epoch));
+    assign offset_ready = wants && (from_start || (head_valid && head_epoch == expect_epoch));
 
     // Sample positions of this cycle
     logic [12:0] position_even;
@@ -212,13 +223,13 @@ module gate_unit (
     end
 
     assign word_stale = (word_epoch - epoch_next) >= 4'd8;
-    assign push       = word_valid && !word_first && !word_stale;
+    assign push       = word_valid && !word_start && !word_stale;
 
     always_comb begin
         if (pulse_change)
             drop_count = stale_count;
         else
-            drop_count = 2'(opened && !from_first && (next_grating[1:0] == 2'd3 || last_grating));
+            drop_count = 2'(opened && !from_start && (next_grating[1:0] == 2'd3 || last_grating));
     end
 
     // Gate the word storage
@@ -235,11 +246,11 @@ module gate_unit (
     // Store fetched words
     always_ff @(posedge queue_clk or negedge rst_n) begin
         if (!rst_n) begin
-            first_word  <= '0;
+            start_word  <= '0;
             queue_word  <= '0;
             queue_epoch <= '0;
-        end else if (word_valid && word_first) begin
-            first_word <= word_data;
+        end else if (word_valid && word_start) begin
+            start_word[word_index] <= word_data;
         end else if (push) begin
             queue_word[queue_tail]  <= word_data;
             queue_epoch[queue_tail] <= word_epoch;

@@ -33,8 +33,7 @@ module pulse_seq (
     // more; the rest lets ctl_ready settle after the swap.
     localparam int GAP_CYCLES   = 32;
     // Cycles from the start decision to the first trigger, enough for the
-    // gate reader to load the first word and three queued words of every
-    // channel
+    // gate reader to load the three start words of every channel
     localparam int PRIME_CYCLES = 20;
     // Cycles that STATUS.running stays up after the sweep end
     localparam int TAIL_CYCLES  = 20;
