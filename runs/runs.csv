@@ -193,3 +193,11 @@ run-6fe3bb6,fbg_top,route,-0.386,-2.26,0.000,0 drt,30795,579768,13.9,"top RTL af
 run-6fe3bb6,fbg_top,eco,0.263,0.00,-0.022,0 drt,31236,585877,14.0,"clock: 23 added 19 removed, 8 repeaters; long-net repeaters on nets over 3 mm"
 run-6fe3bb6,fbg_top,eco_touchup,0.250,0.00,0.069,0 drt,31258,586113,14.0,"antenna rounds 16 8 2 1 0; own clock check 0.449/0.395/0.327 ns skew, 0.178/0.135/0.110 ns pin slew (pass)"
 run-6fe3bb6,fbg_top,final,0.250,0.00,0.069,,299460,586113,14.0,"sign-off and own checks run by check on this build (runs/fbg_top_port_faults.rst)"
+clean-f605ec9,fbg_fiber,final,1.328,0.00,0.064,,88307,645498,64.7,"make signoff in a clean clone of f605ec9; fbg_fiber SIGNOFF PASS 30, fbg_fiber_eco SIGNOFF PASS 31"
+clean-f605ec9,fbg_top,route,-0.106,-0.41,-0.098,0 drt,30452,576489,13.8,"8422810's flow files; dc03a7e's netlist"
+clean-f605ec9,fbg_top,eco,0.228,0.00,0.014,0 drt,30883,582682,14.0,"3 clock repeaters, 19 balancing buffers added, 6 delay cells removed"
+clean-f605ec9,fbg_top,final,0.305,0.00,0.076,,299400,583431,14.0,"fbg_top SIGNOFF FAIL 29 passed: clocks, 3 pins at the typical corner over 150 ps (153.49 ps); strict antenna 22 markers (runs/top_sign_off_7feb58b.rst)"
+t52,fbg_top,grt,0.071,0.00,0.051,0,30033,573287,13.7,"f605ec9's RTL with 7feb58b's top flow, 6 threads"
+t52,fbg_top,route,-0.040,-0.09,0.007,0 drt,30434,575470,13.8,
+t52,fbg_top,eco,0.313,0.00,-0.013,0 drt,30763,580666,13.9,"2 clock repeaters, 58 balancing buffers added, 15 delay cells removed, 181 hold buffers"
+t52,fbg_top,final,0.166,0.00,0.066,,299309,582497,14.0,"fbg_top SIGNOFF PASS 29, fbg_top_eco SIGNOFF PASS 30 (with --record); strict antenna no marker; own clock check pass (runs/top_sign_off_7feb58b.rst)"
