@@ -1965,6 +1965,16 @@ module fbg_top_tb;
         sweep_case("order_far", 2);
         sweep_case("order_tail", 2);
         sweep_case("order_many", 2);
+
+        // Run legal gates behind a pulse that left gates unopened
+        sweep_case("stale_all", 2);
+        sweep_case("stale_w3", 1);
+        sweep_case("stale_three", 1);
+        sweep_case("stale_two", 1);
+        sweep_case("stale_n20", 1);
+        sweep_case("stale_dense", 1);
+        sweep_case("stale_long", 1);
+        sweep_case("stale_overlap", 1);
     endtask
 
     // Read a register and check its data and the cycles from the AR handshake to RVALID

@@ -392,6 +392,52 @@ def case_order(starts, seed):
     return config(1, 64, channels)
 
 
+def case_stale(pulses, layouts, seed):
+    # The bench drives one level per gate and step, so random amplitudes and a
+    # random profile stand in for random samples. A layout of None is a short legal fiber.
+    rng = random.Random(seed)
+    channels = []
+    for c, layout in enumerate(layouts):
+        width, starts = layout if layout else (2, spaced(10 + c, 6, 4))
+        count = len(starts)
+        channels.append(channel(
+            count, width, 0, 2048, 1664, starts,
+            [rng.randint(0, 1536) for _ in range(count)], [rng.randint(0, 63) for _ in range(count)],
+            [rng.randint(0, 255) for _ in range(64)], [rng.randint(-300, 300) for _ in range(96)]))
+    return config(pulses, 64, channels)
+
+
+def stale(width, legal, count):
+    # Legal gates back to back from sample 0, the rest past 2 PERIOD of a 64-cycle pulse
+    return width, spaced(0, width, legal) + spaced(130, width, count - legal)
+
+
+def overlap(width, legal, count):
+    # Legal gates back to back, then one on time and the rest a sample apart
+    step = legal * width + 4
+    return width, spaced(0, width, legal) + spaced(step, 1, count - legal)
+
+
+def first_concerned(ch, period):
+    # Take the first gate that breaks the layout rule from the offsets alone
+    starts, width = ch["starts"], ch["width"]
+    for g in range(ch["count"]):
+        if (g and starts[g] < starts[g - 1] + width) or starts[g] + width > 2 * period:
+            return g
+    return ch["count"]
+
+
+def write_stale(name, cfg, note):
+    result = write_case(name, cfg, note, True)
+
+    # Check that gratings below the first one concerned stay exact and valid
+    for c, ch in enumerate(cfg["channels"]):
+        first = first_concerned(ch, cfg["period"])
+        assert result[c]["invalid"] == [g >= first for g in range(ch["count"])], (name, c)
+        assert not any(unspecified_gratings(ch, cfg["period"])[:first]), (name, c)
+    return result
+
+
 MIX_BIG = 256
 
 
@@ -437,6 +483,26 @@ def main():
     write_case("order_far", case_order([0, 2, 200], 1401), "a gate that never opens after two good ones", True)
     write_case("order_tail", case_order([1, 125, 127], 1402), "a gate still open at the next trigger", True)
     write_case("order_many", case_order([0, 2, 4, 200, 210, 220], 1403), "three gates that never open", True)
+
+    # Gates left unopened at the trigger, then the next pulse's legal gates
+    main_layout = stale(2, 8, 24)
+    write_stale("stale_all", case_stale(2, [main_layout] * 4, 1501),
+                "8 legal gates of 2 samples and 16 past 2 PERIOD on every fiber, P = 2")
+    write_stale("stale_w3", case_stale(1, [stale(3, 8, 24)] * 4, 1502),
+                "8 legal gates of 3 samples and 16 past 2 PERIOD on every fiber")
+    write_stale("stale_three", case_stale(1, [main_layout] * 3 + [None], 1503),
+                "8 legal gates and 16 past 2 PERIOD on fibers 0 to 2")
+    write_stale("stale_two", case_stale(1, [main_layout, None, main_layout, None], 1504),
+                "8 legal gates and 16 past 2 PERIOD on fibers 0 and 2")
+    write_stale("stale_n20", case_stale(1, [stale(2, 8, 20)] * 4, 1505),
+                "8 legal gates and 12 past 2 PERIOD on every fiber")
+    write_stale("stale_dense", case_stale(1, [stale(2, 24, 48)] * 4, 1506),
+                "24 back-to-back legal gates and 24 past 2 PERIOD on every fiber")
+    long_run = spaced(0, 2, 8) + spread(40, 124, 8)
+    write_stale("stale_long", case_stale(1, [(2, long_run + spaced(130, 2, 16))] * 4, 1507),
+                "16 legal gates to the end of the pulse and 16 past 2 PERIOD on every fiber")
+    write_stale("stale_overlap", case_stale(1, [overlap(2, 8, 72)] * 4, 1508),
+                "8 legal gates, then overlapping gates that run late and 10 that never open, on every fiber")
 
 
 if __name__ == "__main__":
