@@ -201,3 +201,11 @@ t52,fbg_top,grt,0.071,0.00,0.051,0,30033,573287,13.7,"f605ec9's RTL with 7feb58b
 t52,fbg_top,route,-0.040,-0.09,0.007,0 drt,30434,575470,13.8,
 t52,fbg_top,eco,0.313,0.00,-0.013,0 drt,30763,580666,13.9,"2 clock repeaters, 58 balancing buffers added, 15 delay cells removed, 181 hold buffers"
 t52,fbg_top,final,0.166,0.00,0.066,,299309,582497,14.0,"fbg_top SIGNOFF PASS 29, fbg_top_eco SIGNOFF PASS 30 (with --record); strict antenna no marker; own clock check pass (runs/top_sign_off_7feb58b.rst)"
+run-d76be38,fbg_fiber,final,1.328,0.00,0.064,,88307,645498,64.7,"make signoff of d76be38 in a clean worktree, restarted once in the same build; fbg_fiber SIGNOFF PASS 30, fbg_fiber_eco SIGNOFF PASS 31"
+run-d76be38,fbg_top,resize,-2.674,-5.07,-0.608,480 grt,26266,508121,12.2,"7feb58b's top flow, 8 threads; u_fiber3 cfg_rdata[12] to u_csr across the die three times"
+run-d76be38,fbg_top,cts,-3.002,-5.80,0.043,,29641,586986,14.1,
+run-d76be38,fbg_top,grt,0.072,0.00,0.032,0,32513,621153,14.9,"repair at global route mended the zigzag path"
+run-d76be38,fbg_top,route,-0.402,-4.41,-0.006,0 drt,32928,623412,14.9,
+run-d76be38,fbg_top,eco,0.241,0.00,0.053,0 drt,33453,630999,15.1,"9 clock repeaters, 34 long-net repeaters; antenna rounds 144 8 7 5"
+run-d76be38,fbg_top,final,0.257,0.00,0.089,,300232,631836,15.1,"fbg_top SIGNOFF PASS 30, fbg_top_eco SIGNOFF PASS 31; own clock check typ 0.153 ns miss; strict antenna 24 markers at one gate (runs/fbg_top_start_words.rst)"
+t53,fbg_top,final,0.257,0.00,0.089,,300232,631836,15.1,"worktree of d76be38 on the clean run of f605ec9's partition; every stage equal to run-d76be38; its sign-off checks by --only gave runs/signoff.csv"

@@ -10,7 +10,7 @@ matrix in four 2048x64 SRAMs and correlates each grating's 64-point spectrum
 with its fiber's template over 32 lags, with a peak search and a parabolic
 divider.
 
-<img src="runs/fbg_top_final.png" width="240" alt="fbg_top routed: four partitions in two columns, the band along the north edge">
+<img src="runs/fbg_top_final.png" width="240" alt="fbg_top routed from d76be38: four partitions in two columns, the band along the north edge">
 
 The specification is in doc/: `plan.rst` (architecture, floorplan, clocking,
 budgets), `interface.rst` (ports, registers and behaviour of both levels),
@@ -19,58 +19,53 @@ tests) and `integration.rst` (notes for chip integration).
 
 ## Status
 
-**Release 1.0 is commit `01ee022`.** The RTL of the top has changed since
-(RTL freeze, below): six faults seen at its ports were mended in `6fe3bb6`,
-with a bench run for each (runs/fbg_top_port_faults.rst), and `dc03a7e`
-rewrote one expression of the gate reader with the same logic. The partition
-and its edge-lag ECO are unchanged.
+**Release 1.0 is commit `01ee022`.** The top's RTL has changed since (RTL
+freeze, below). `6fe3bb6` mended six faults seen at its ports and `dc03a7e`
+rewrote one expression with the same logic (runs/fbg_top_port_faults.rst).
+`d76be38` holds each channel's first three gate-table words for the sweep,
+so that gates left unopened no longer delay the legal gates of the next
+pulse (runs/fbg_top_start_words.rst). The partition and its edge-lag ECO are
+unchanged.
 
-**The top laid out again.** A clone of `6fe3bb6` took the top from synthesis
-to GDS and views with `8422810`'s flow files (setup +0.250 ns, hold +0.069
-ns, 586,113 um2), on a partition built in the same clone from `bca8654`'s
-partition files, which are `6fe3bb6`'s. The sign-off and own-check steps of
-`make signoff` were then run one by one on that build, with the checkout
-fast-forwarded to the final commits, which change no flow input; `make
-signoff` did not run as one invocation from a clean checkout, since a top
-sign-off takes over an hour and the two would not have ended in time. What
-was run and what it gave:
+**The top laid out from `d76be38`** with the top flow of `7feb58b`, at 8
+threads. `make signoff` ran in a clean worktree of `d76be38` with build/
+linked to an empty folder. It was stopped by hand 25 minutes in, during the
+partition's routed ECO, and started again in the same build at 16:23 UTC, so
+the partition's later stages come from the second invocation, which ended
+at 20:40. Before the top's sign-off the checkout was moved to `9390aa1`,
+which adds the bench cases and the recorded figures and changes no flow
+input. What it gave:
 
 - `fbg_fiber` SIGNOFF PASS (30 checks) and `fbg_fiber_eco` SIGNOFF PASS
   (31 checks).
-- `fbg_top`: its whole sign-off run passed 26 checks (slack, clocks,
-  electrical, antenna, equivalence, crossings, bench, coverage, mutants,
-  gate-level simulation, routing, grid, IR drop and the rest). DRC ended in
-  error there (KLayout killed for memory, with the partitions' sign-offs
-  beside it), LVS and levels waited for the partition's own sign-off, and
-  record held the earlier RTL's figures. Run again by check on the same
-  build, power (137.79 mW), IR drop, DRC (3 of 3), LVS (12 of 12)
-  and levels pass. Record gives no figure when run alone, so it was not
-  judged against the renewed figures, which are the whole run's and the
-  power run's. The top is therefore not signed off by one
-  SIGNOFF PASS.
-- `fbg_top_eco`: equivalence, frozen, slack, clocks, electrical, levels and
-  record pass, run by check; its bench, DRC, LVS, gate-level simulation and
-  the other checks were not run on the repaired top, so the assembly is not
-  signed off.
-- Own checks pass: scan shift, four-state reset, sample latency, BIST timing
-  and layout geometry of both levels, the clock trees of both levels (the
-  top's skew 0.449, 0.395 and 0.327 ns and pin slew 0.178, 0.135 and 0.110
-  ns at the slow, typical and fast corners), flat timing in all four
-  sessions (+0.150 ns setup, +0.069 ns hold), the IR drop of both levels
-  added (0.386% and 0.365%). After the ECO, the unchanged top database,
-  layout geometry, BIST timing, the partition's clock tree, scan shift and
-  flat timing (+0.150 ns, +0.069 ns, all four sessions) pass as well.
-  The top's strict antenna check misses (10 markers at one gate inside the
-  result buffer's SRAM, worst 224.0; pending row), and the assembly's strict
-  antenna check was not run.
+- `fbg_top` SIGNOFF PASS, 30 checks, record included: setup +0.257 ns, hold
+  +0.089 ns, 631,836 um2 of cells, 138.25 mW, 20,924 synthesized cells.
+- `fbg_top_eco` SIGNOFF PASS, 31 checks, frozen and record included, with
+  the same timing figures (138.28 mW).
+- Own checks that pass: four-state reset, sample latency, scan shift through
+  every chain, layout geometry and BIST timing of both levels, before and
+  after the ECO; the partition's clock trees; the unchanged top database
+  after the ECO; flat timing of both levels in all four sessions (+0.257 ns
+  setup, +0.077 ns hold) and the IR drop of both levels added (0.409% VDD,
+  0.390% VSS), and both again after the ECO with the same figures.
+- Own checks that miss, each under a row in `signoff/pending`: the top's
+  clock tree at the typical corner (tree pin slew 0.153 ns at the east
+  trunk's buffer `clk_trunk_east_4`, against the plan's 0.150; sign-off's
+  clock check passes), and the strict antenna ratios of the top's GDS, before
+  and after the ECO (24 markers at the input of one spine buffer, worst
+  254.9 against 200; the partition's GDS has none).
 
-The picture above is the final database of the top laid out from `6fe3bb6`
-(runs/fbg_top_placed.png is still the clean run of `8422810`'s placement).
+The design is therefore not signed off in full: both top-level assemblies
+pass the sign-off command, and two own checks of the top miss. The picture
+above is the final database of this run.
 
-Earlier runs, from release 1.0 to the clean run of `8422810` (the last
-clean run, SIGNOFF PASS at all four levels on the earlier RTL) and the
-attempts after it, are in runs/release_1_0.rst and
-runs/trials_after_release.rst; the target table below names each run.
+Earlier runs, from release 1.0 to the clean run of `8422810` (SIGNOFF PASS
+at all four levels on the RTL before the port-fault repair) and the attempts
+after it, are in runs/release_1_0.rst and runs/trials_after_release.rst.
+The top laid out from `6fe3bb6`, the clean run of `f605ec9` (SIGNOFF FAIL on
+typical-corner clock slew) and trial t52 with `7feb58b`'s flow (SIGNOFF PASS
+at both assemblies on that RTL) are in runs/fbg_top_port_faults.rst and
+runs/top_sign_off_7feb58b.rst. The target table below names each run.
 
 Release 1.0's results:
 
@@ -103,6 +98,12 @@ minimum RC. All of them rest on the kit's SRAM Liberty views.
 
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
+| One `make signoff` of the top laid out from `d76be38` | SIGNOFF PASS at every level; every own check passes | `fbg_fiber` SIGNOFF PASS (30 checks), `fbg_fiber_eco` (31), `fbg_top` (30, record included), `fbg_top_eco` (31); own checks pass but the top's clock tree (typical) and the top's strict antenna, before and after the ECO | clean run of `d76be38`, restarted once in the same build (runs/fbg_top_start_words.rst) | `d76be38`, `9390aa1` |
+| Top setup, func slow; hold, fast; `d76be38` | >= 0 | +0.257 ns and +0.089 ns (sign-off); flat timing of both levels +0.257 ns and +0.077 ns, all 4 sessions met | clean run of `d76be38` | `d76be38` |
+| Top clock tree, own check, `d76be38` | skew <= 0.60, 0.60 and 0.35 ns; pin slew <= 0.22, 0.15 and 0.15 ns (slow, typical, fast) | skew 0.544, 0.408 and 0.298 ns; pin slew 0.197, 0.153 (miss, at `clk_trunk_east_4/A`) and 0.126 ns | `check-clock`, clean run of `d76be38` | `d76be38` |
+| Strict antenna ratio, top, `d76be38` | <= 200 | 24 markers at one gate, worst 254.9 (pending row), the same after the ECO; the partition's GDS: none | `make signoff`, clean run of `d76be38` | `d76be38` |
+| Static IR drop, both levels added, `d76be38` | <= 3% per rail | VDD 4.903 mV (0.409%), VSS 4.682 mV (0.390%) | `make signoff`, clean run of `d76be38` | `d76be38` |
+| Legal gates behind a pulse that left gates unopened | exact and valid | the eight `stale_*` cases pass (16 to 80 wrong words each on the RTL before) | bench run `r7,gate_order` | `d76be38`, `a46853d` |
 | Top sign-off of the repaired RTL, run by check | SIGNOFF PASS | not one SIGNOFF PASS: the whole run passed 26 checks (DRC killed for memory, LVS and levels waiting for the partition, record of the earlier RTL); by check afterwards power 137.79 mW, IR drop, DRC (3 of 3), LVS (12 of 12) and levels pass; record not judged alone | top laid out from `6fe3bb6` (runs/fbg_top_port_faults.rst) | `6fe3bb6`, `dc03a7e` |
 | Assembly with the ECO partition, repaired top | SIGNOFF PASS | not signed off: equivalence, frozen, slack, clocks, electrical, levels and record pass by check; bench, DRC, LVS, gate-level simulation and the rest not run | the same build | `dc03a7e` |
 | Top setup, func slow; hold, fast; repaired top | >= 0 | +0.250 ns and +0.069 ns (sign-off); flat timing of both levels in all 4 sessions met | the same build | `6fe3bb6` |
@@ -187,9 +188,9 @@ minimum RC. All of them rest on the kit's SRAM Liberty views.
 | Partition sign-off with the changed collision check | SIGNOFF PASS | SIGNOFF PASS, 30 checks, on fiber-12's build and on the partition built in a clean checkout of `3e8079f` | `signoff run` in top-35's folder and in top-33's | `0437870` |
 | Correlation throughput | <= 544 cycles a grating | 512 (LANES = 4) | fbg_fiber bench, run workload | `be391b2` |
 | Sample latency | <= 6 cycles | 5 cycles to every partition | `make sample-latency` | `214e1d0` |
-| Benches | every run passes | fbg_fiber 12 of 12; fbg_top 12 of 12 runs, which hold 19 tests | `signoff run --only bench` | `35b1343` |
-| Coverage, lines and branches | 90% each | fbg_fiber 100% and 100%, fbg_top 99.1% and 97.1% | `make coverage` | `012e6cb` |
-| Mutants | 85% and 70% | fbg_fiber 29 of 30 and 19 of 20 (`012e6cb`); fbg_top 26 of 30 and the control set passes | `signoff run --only mutants` | `35b1343` |
+| Benches | every run passes | fbg_fiber 12 of 12; fbg_top 12 of 12 runs, which hold 19 tests | `signoff run --only bench` | `a46853d` |
+| Coverage, lines and branches | 90% each | fbg_fiber 100% and 100% (`012e6cb`); fbg_top 99.3% and 97.7% | `make coverage`; the top's sign-off of `d76be38`'s layout | `012e6cb`, `d76be38` |
+| Mutants | 85% and 70% | fbg_fiber 29 of 30 and 19 of 20 (`012e6cb`); fbg_top 26 of 30 and the control set passes | `signoff run --only mutants`, and the top's sign-off of `d76be38`'s layout | `35b1343`, `d76be38` |
 
 ## RTL freeze
 
@@ -202,6 +203,7 @@ reason from a report, a review or a failing test. Changes since the freeze:
 | The spectrum memory's collision check, which is not synthesized, starts at the first reset | the top's gate-level runs start from random register states, and the check fired at 18 ns, before any reset | rtl/fiber/spectrum_mem.sv | `d04b0dd` |
 | The same check takes a reset as rst_n low on two edges in a row | the top's gate-level run with the random start values of seed 1 (trial top-31) fired it at 29 ns in every test: the top's reset relay, a register without reset, passed one low edge of the synchronizer's random state to the partitions and then two high ones before the reset reached them | rtl/fiber/spectrum_mem.sv | `0437870` |
 | The gate reader holds each channel's first word for the sweep and serves channels with room in turn; a table read waits at most one pulse period; words of a pulse with unopened gates are dropped at the trigger; a sweep whose prime ends with `CTRL.run` at 0 fires no trigger, and `ctl_start` follows the first trigger; a write is carried out while the previous response waits, with one response queued; BIST read-back of SRAMs 16 and 17 at T+5 | faults seen at the top's ports: dense legal gates starved a channel, gate 0 opened late after unopened gates, a table read waited for the sweep end, a read overtook a write accepted with it, SRAMs 16 and 17 read back at T+2, and a stop answered before a first trigger did not stop it; bench runs `dense`, `gate_order`, `gate_read`, `write_read`, `bist_latency` and `run_stop` fail on the earlier RTL and pass on this one (runs/fbg_top_port_faults.rst) | rtl/top/gate_reader.sv, gate_unit.sv, pulse_seq.sv, axil_port.sv, mbist_port.sv, fbg_top.sv | `6fe3bb6` |
+| The gate reader holds each channel's first three words (gratings 0 to 11) for the sweep instead of one, and a channel whose gate unit has left the fetcher's pulse reads word 3 of the new pulse in the same cycle | gates left unopened filled a channel's queue until the trigger, and legal gratings 4 and up of the next pulse opened late on up to four channels, wrong and invalid; the eight `stale_*` cases of bench run `gate_order` fail on the earlier RTL and pass on this one (runs/fbg_top_start_words.rst) | rtl/top/gate_reader.sv, gate_unit.sv, fbg_top.sv | `d76be38` |
 
 The edge-lag ECO is not an RTL change of the frozen design: it is kept as a
 patch in eco/ that `make eco-sources` applies to a copy.
@@ -227,33 +229,36 @@ and bit [1] reads 0 (doc/integration.rst, Edge-lag ECO).
 Each sign-off miss has a row in `signoff/pending` with its figure. Besides
 those:
 
-- Strict antenna at the top: the GDS laid out from `6fe3bb6` marks one
-  gate inside the result buffer's SRAM (10 markers, worst ratio 224.0), and
-  the clean run of `8422810` on the earlier RTL marked 4 gates (74 markers,
-  worst 298.7). Sign-off's antenna check passes them. The attempts and the
-  next step are under the row in `signoff/pending`.
+- Strict antenna at the top: the GDS laid out from `d76be38` marks one
+  gate, the input of the spine buffer `wire14095` on a net whose only
+  diode stands 940 um away beside its driver (24 markers, worst ratio
+  254.9). The same flow marked nothing on the RTL before `d76be38` (trial
+  t52), the top laid out from `6fe3bb6` marked one gate inside the result
+  buffer's SRAM (worst 224.0) and the clean run of `8422810` 4 gates (worst
+  298.7). Sign-off's antenna check passes them. The next step is under the
+  row in `signoff/pending`.
+- Own clock check at the typical corner: 0.153 ns at the input of the east
+  trunk's buffer `clk_trunk_east_4`, whose net also carries a delay cell of
+  the tree stage. In trial t52 the routed ECO had put a repeater in front of
+  that buffer, at the slow corner's bound of 0.20 ns; here the pin reads
+  0.197 ns there, so it was left alone. The next step is under the row in
+  `signoff/pending`.
 - A check that the project writes failed on the repaired RTL before it was
   mended: the four-state reset check could not compile the gate reader under
   Icarus Verilog (a part-select under a loop index), which `dc03a7e` rewrote
   with the same logic.
-- The clock tree's margins are thin: on the repaired top, pin slew 0.178 ns
-  against 0.22 and fast-corner skew 0.327 ns against 0.35 (0.160 ns of pin
-  slew in the clean run of `8422810`), and antenna rounds run after the clock repair and can
-  load clock nets (trial top-41: one clock pin at 0.228 ns with a diode of
-  a last round on its net; the clean run of `b773776`: 0.511 ns at a diode
-  that the repair left behind, mended in `8422810`). The routed ECO's
-  clock repair depends on where the placement leaves the leaves: with the
-  SRAM address buffers, the tree's registers moved, and the repair left
-  four or five registers 400 to 900 um from their last buffer. Two causes
-  were read off the databases: the balancing removed delay cells after the
-  repeater plan was made, so that their loads fell to a far repeater
-  (mended in `261c5b3`, trial t50), and a repeater whose halfway point lies
-  on the result buffer's SRAM keep-out is moved to the blockage's edge
-  nearest that point, beside its own driver, while its loads lie beyond the
-  blockage (`261c5b3`'s run: 0.254 ns slow, 0.213 ns typical). A
-  repeater so displaced belongs on its loads' side of the blockage; that
-  change (trial t51) was stopped before its first round ended, to leave
-  memory to the two sign-off runs, and is not in any commit.
+- The clock tree's margins are thin: on the top laid out from `d76be38`,
+  skew 0.544 ns against 0.60 at the slow corner and pin slew 0.197 ns
+  against 0.22, and antenna rounds run after the clock repair and can load
+  clock nets (trial top-41: one clock pin at 0.228 ns with a diode of a
+  last round on its net). The routed ECO's clock repair depends on where
+  the placement leaves the leaves; its history is in
+  runs/trials_after_release.rst and runs/top_sign_off_7feb58b.rst.
+- The top's timing-driven placement can leave long nets zigzagging between
+  the west and east spines: in the run of `d76be38` the path from
+  `u_fiber3/cfg_rdata[12]` crossed the die three times and read -3.002 ns
+  after the tree. The repair at global route mended it (+0.072 ns), but the
+  flow has no step that prevents it.
 - The flow does not repeat exactly every time: with the same inputs and 8
   threads the partition's tree-stage database differs between clean runs
   (detailed placement mirrored 19,115 or 19,116 cells); from global route
@@ -269,7 +274,7 @@ those:
   strict antenna checks and scan shift beside them, the machine had 44.5
   GB of its 48 in use at the peak.
 - Mutant survivors: in fbg_fiber `acc_engine` lines 155 and 186; at the top
-  (26 of 30 and the control set caught, on `35b1343`) the partition's BIST
+  (26 of 30 and the control set caught, on `35b1343` and in the top's sign-off of `d76be38`'s layout) the partition's BIST
   address bit 7, which no test can see since BIST contents are cleared
   before functional use, and survivors argued equivalent to the design:
   ctl_busy and feed_in ack without reset, the pulse_seq latch gate's clock,
