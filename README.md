@@ -57,7 +57,8 @@ input. What it gave:
 
 The design is therefore not signed off in full: both top-level assemblies
 pass the sign-off command, and two own checks of the top miss. The picture
-above is the final database of this run.
+above is the final database of this run (runs/fbg_top_placed.png is still
+the clean run of `8422810`'s placement).
 
 Earlier runs, from release 1.0 to the clean run of `8422810` (SIGNOFF PASS
 at all four levels on the RTL before the port-fault repair) and the attempts
