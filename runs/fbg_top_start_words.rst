@@ -133,9 +133,9 @@ flat timing and IR drop after the ECO        pass, the same figures
 
 The antenna marker is at the input of the buffer ``wire14095`` in the east
 spine at (3569, 1958) um. Its net runs from ``wire4802`` at (3581, 3020) um
-to ``u_fiber2``'s pin ``mbist_bm[47]``, and the router's only diode on it
-stands beside the driver, about 940 um away, so the deck does not count it
-for that gate. The clock miss is at the east trunk's buffer input. In trial
+to ``u_fiber2``'s pin ``mbist_bm[47]``. Its only diode,
+``partition_diode_876`` at (3583, 2899) um, stands about 940 um from that
+gate, so the deck does not count it there. The clock miss is at the east trunk's buffer input. In trial
 t52 the routed ECO had put a repeater in front of that buffer; here the pin
 reads 0.197 ns at the slow corner, under the repair's 0.20 ns, so it was left
 alone, and the net also carries a delay cell of the tree stage

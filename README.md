@@ -230,20 +230,6 @@ and bit [1] reads 0 (doc/integration.rst, Edge-lag ECO).
 Each sign-off miss has a row in `signoff/pending` with its figure. Besides
 those:
 
-- Strict antenna at the top: the GDS laid out from `d76be38` marks one
-  gate, the input of the spine buffer `wire14095` on a net whose only
-  diode stands 940 um away beside its driver (24 markers, worst ratio
-  254.9). The same flow marked nothing on the RTL before `d76be38` (trial
-  t52), the top laid out from `6fe3bb6` marked one gate inside the result
-  buffer's SRAM (worst 224.0) and the clean run of `8422810` 4 gates (worst
-  298.7). Sign-off's antenna check passes them. The next step is under the
-  row in `signoff/pending`.
-- Own clock check at the typical corner: 0.153 ns at the input of the east
-  trunk's buffer `clk_trunk_east_4`, whose net also carries a delay cell of
-  the tree stage. In trial t52 the routed ECO had put a repeater in front of
-  that buffer, at the slow corner's bound of 0.20 ns; here the pin reads
-  0.197 ns there, so it was left alone. The next step is under the row in
-  `signoff/pending`.
 - A check that the project writes failed on the repaired RTL before it was
   mended: the four-state reset check could not compile the gate reader under
   Icarus Verilog (a part-select under a loop index), which `dc03a7e` rewrote
