@@ -239,24 +239,25 @@ export MACRO_SLEW_BUF = sg13g2_buf_4
 # The routed ECO balances the clk register tree again on the extraction and
 # puts a repeater halfway to each clock pin over CLOCK_REPEATER_SLEW_NS that
 # lies over CLOCK_REPEATER_UM from its driver (eco_clock.tcl). The clock
-# check's bound is 0.22 ns at the slow corner and 0.15 ns at the fast one,
-# where slews read about 0.7 times the slow ones (top-38). Pins between this
-# and CLOCK_PIN_SLEW_NS are left to sizing: a repeater on the trunk at
-# clk_trunk_east_4/A (0.193 ns) would take the whole east spine out of the
-# round's balancing. Trial top-40 (this on top-38's routes): 0.408 ns of
-# skew at the slow corner and 0.213 ns at the fast, clock pin slew 0.191 ns
-# and 0.126 ns, where top-38 read 0.956, 0.551 and 0.469 ns. Repeaters stand
-# at most CLOCK_REPEATER_SEGMENT_UM apart: with one halfway along a 1,455 um
-# route the clean run of 57f1575 read 0.629 ns at the slow corner, and with
-# them its routes gave 0.213 ns (trial top-45).
+# check's bound is 0.22 ns at the slow corner, 0.15 ns at the typical and
+# the fast ones; typical slews read about 0.78 times the slow ones and fast
+# about 0.65. Pins between this and CLOCK_PIN_SLEW_NS whose driver has a
+# larger size are left to sizing. Trial top-40 (this on top-38's routes):
+# 0.408 ns of skew at the slow corner and 0.213 ns at the fast, clock pin
+# slew 0.191 ns and 0.126 ns, where top-38 read 0.956, 0.551 and 0.469 ns.
+# Repeaters stand at most CLOCK_REPEATER_SEGMENT_UM apart: with one halfway
+# along a 1,455 um route the clean run of 57f1575 read 0.629 ns at the slow
+# corner, and with them its routes gave 0.213 ns (trial top-45).
 export ECO_CLOCK_REPAIR = 1
 export CLOCK_REPEATER_SLEW_NS = 0.20
-# A register's clock pin over CLOCK_PIN_SLEW_NS whose driver has no larger
-# size gets its repeater from this bound: in the clean run of 0a81eb2 a leaf
-# of sg13g2_buf_16 reached five registers about 400 um away at 0.188 ns at the
-# slow corner, which sizing could not mend and 0.20 ns left alone, and they
-# read 151.68 ps at the typical corner against sign-off's 150
-export CLOCK_LEAF_REPEATER_SLEW_NS = 0.17
+# A clock pin whose driver has no larger size, a register's or a trunk
+# buffer's, gets its repeater from this bound, since sizing cannot mend it.
+# In the clean run of 0a81eb2 a leaf of sg13g2_buf_16 reached five registers
+# about 400 um away at 0.188 ns at the slow corner and 151.68 ps at the
+# typical against sign-off's 150; in the run of d76be38 the east trunk's
+# clk_trunk_east_4/A, driven by clk_trunk_east_3 (sg13g2_buf_16) about 800 um
+# away, read 0.197 ns at the slow corner and 0.153 ns at the typical
+export CLOCK_LARGEST_DRIVER_SLEW_NS = 0.17
 export CLOCK_REPEATER_UM = 200
 export CLOCK_REPEATER_SEGMENT_UM = 500
 export CLOCK_REPEATER_BUF = sg13g2_buf_16

@@ -532,6 +532,92 @@ check_placement -verbose
 
 # Route the nets whose pins changed or moved, and repair antennas
 set violations [reroute_changed $before $::build/${eco_stage}_drc.rpt]
+
+# The gate pins of the level that break the routed rounds' antenna limits
+# when the partitions' input pins are off their nets. A partition's abstract
+# gives each input pin the gate area that it reaches inside, and the
+# router's check counts that area with every wire that joins the pin on this
+# level's layers; inside the partition the pin reaches those gates through
+# its own wiring, which can climb above the layer being judged, and the
+# kit's deck then counts a wire that joins a gate of this level to the pin
+# against that gate alone. In the run of d76be38, wire14095/A reached
+# u_fiber2's mbist_bm[47] through 907 um of Metal4 and joined its driver and
+# diodes only on Metal5: the router's check read 127.3 against 200, the
+# strict deck 254.9, and with the partitions' inputs off their nets the
+# router's check read it over the limit, the only pin of the top to do so.
+# Returns the pins as a dictionary of instance and pin names.
+proc partition_blind_antenna_pins { report } {
+  set block [ord::get_db_block]
+  set taken {}
+  foreach inst [$block getInsts] {
+    if { [[$inst getMaster] getName] ne $::env(PARTITION_MASTER) } { continue }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if { ![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL" } { continue }
+      lappend taken $iterm $net
+    }
+  }
+  if { $taken eq {} } { error "eco: no partition input pin on a signal net" }
+  foreach {iterm net} $taken { $iterm disconnect }
+  set saved [scale_antenna_limits [antenna_limit_factor ANTENNA_STRICT_MARGIN]]
+  set nets [check_antennas -report_file $report]
+  restore_antenna_limits $saved
+  foreach {iterm net} $taken { $iterm connect $net }
+  set pins {}
+  set listed 0
+  if { ![file exists $report] } {
+    if { $nets == 0 } { return $pins }
+    error "eco: check_antennas gave $nets nets and wrote no $report"
+  }
+  set in [open $report]
+  foreach line [split [read $in] \n] {
+    if { [regexp {^Net:\s+\S+} $line] } { incr listed }
+    if { [regexp {^\s*Pin:\s+(\S+)/([^/\s]+)\s+\(\S+\)\s*$} $line -> inst pin] } {
+      dict set pins $inst/$pin [list $inst $pin]
+    }
+  }
+  close $in
+  if { $listed != $nets || ($nets > 0 && [dict size $pins] == 0) } {
+    error "eco: check_antennas gave $nets nets, $report lists $listed nets and [dict size $pins] pins"
+  }
+  puts "antenna with the partitions' inputs off their nets: [dict size $pins] gate pins on $nets nets"
+  return $pins
+}
+
+# With PARTITION_DIODES, a diode beside each such gate pin, and the nets
+# that this changes routed again (with the usual antenna rounds), until the
+# check finds none or three passes have run
+if { [info exists ::env(PARTITION_DIODES)] && $::env(PARTITION_DIODES) } {
+  set dbu [$block getDbUnitsPerMicron]
+  for { set pass 0 } { 1 } { incr pass } {
+    set blind [partition_blind_antenna_pins $::build/${eco_stage}_partition_antennas_$pass.rpt]
+    if { [dict size $blind] == 0 } { break }
+    if { $pass == 3 } {
+      puts "antenna: [dict size $blind] gate pins still break the limits with the partitions' inputs off their nets"
+      break
+    }
+    set pins_before [net_pins]
+    set places_before [placement_snapshot]
+    global_route -start_incremental
+    set added 0
+    dict for {name entry} $blind {
+      lassign $entry inst_name pin
+      set inst [$block findInst $inst_name]
+      if { $inst eq "NULL" } { error "eco: no instance $inst_name in the antenna report" }
+      lassign [$inst getLocation] x y
+      add_diode [[$inst findITerm $pin] getNet] $x $y ${::eco_prefix}gate_diode_${pass}_$added
+      puts [format "gate diode beside %s at (%.0f, %.0f)" $name [expr { $x / double($dbu) }] [expr { $y / double($dbu) }]]
+      incr added
+    }
+    global_connect
+    if { [info exists ::env(ECO_HOLD_UNCHANGED)] && $::env(ECO_HOLD_UNCHANGED) } {
+      legalize_changed $places_before
+    } else {
+      legalize
+    }
+    set violations [reroute_changed $pins_before $::build/${eco_stage}_drc.rpt]
+  }
+}
 check_antennas -report_file $::build/${eco_stage}_antennas.rpt
 puts "hold repair: $violations violations after routing $::rerouted_nets nets"
 

@@ -58,9 +58,9 @@ proc eco_arrival { iterm } {
 # the largest buffer; the result buffer SRAM's A_CLK at 0.290 ns, 470 um
 # away). Nearer pins are left to the sizing of their drivers. Returns the
 # far loads of each net by the net's name.
-# A register's clock pin (a flop) whose driver has no larger size takes the
-# lower bound CLOCK_LEAF_REPEATER_SLEW_NS, since sizing cannot mend it; the
-# trunk's pins keep CLOCK_REPEATER_SLEW_NS.
+# A clock pin whose driver has no larger size, a register's or a trunk
+# buffer's, takes the lower bound CLOCK_LARGEST_DRIVER_SLEW_NS, since sizing
+# cannot mend it; other pins keep CLOCK_REPEATER_SLEW_NS.
 proc clock_repeater_plan { loads } {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set reach [expr { $::env(CLOCK_REPEATER_UM) * $dbu }]
@@ -72,10 +72,8 @@ proc clock_repeater_plan { loads } {
     set driver [$net getFirstOutput]
     if { $driver eq "NULL" } { continue }
     set bound $::env(CLOCK_REPEATER_SLEW_NS)
-    if { [info exists ::env(CLOCK_LEAF_REPEATER_SLEW_NS)] &&
-         [regexp {^sg13g2_s?df} [[[$iterm getInst] getMaster] getName]] &&
-         [next_size [$driver getInst]] eq "" } {
-      set bound $::env(CLOCK_LEAF_REPEATER_SLEW_NS)
+    if { [info exists ::env(CLOCK_LARGEST_DRIVER_SLEW_NS)] && [next_size [$driver getInst]] eq "" } {
+      set bound $::env(CLOCK_LARGEST_DRIVER_SLEW_NS)
     }
     if { $slew <= $bound } { continue }
     lassign [iterm_center $driver] x0 y0
