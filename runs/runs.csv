@@ -209,3 +209,6 @@ run-d76be38,fbg_top,route,-0.402,-4.41,-0.006,0 drt,32928,623412,14.9,
 run-d76be38,fbg_top,eco,0.241,0.00,0.053,0 drt,33453,630999,15.1,"9 clock repeaters, 34 long-net repeaters; antenna rounds 144 8 7 5"
 run-d76be38,fbg_top,final,0.257,0.00,0.089,,300232,631836,15.1,"fbg_top SIGNOFF PASS 30, fbg_top_eco SIGNOFF PASS 31; own clock check typ 0.153 ns miss; strict antenna 24 markers at one gate (runs/fbg_top_start_words.rst)"
 t53,fbg_top,final,0.257,0.00,0.089,,300232,631836,15.1,"worktree of d76be38 on the clean run of f605ec9's partition; every stage equal to run-d76be38; its sign-off checks by --only gave runs/signoff.csv"
+t60,fbg_top,eco,0.261,0.00,0.005,0 drt,33423,630724,15.1,"d983809's routed ECO on the routes of run-d76be38: 10 clock repeaters (one on the east trunk), 34 long-net repeaters; antenna rounds 113 4 3 4 8; 7 gate diodes on 4 nets with the partitions' inputs off their nets, then rounds 2 0"
+t60,fbg_top,eco_touchup,0.258,0.00,0.088,0 drt,33479,631574,15.1,"29 balancing buffers added, 79 delay cells removed, 9 drivers relieved; antenna rounds 19 2 0; none without the partitions' inputs"
+t60,fbg_top,final,0.258,0.00,0.088,,300185,631574,15.1,"strict antenna no marker (both assemblies); own clock check slow skew 0.650 ns miss (runs/fbg_top_partition_inputs.rst)"

@@ -41,16 +41,16 @@ fbg_top,synth_cells,20924
 fbg_top,timed_endpoints,22276
 fbg_top,wire_length_um,7.10165e+06
 fbg_top_eco,bench_cycles,549102
-fbg_top_eco,cell_area_um2,631836
+fbg_top_eco,cell_area_um2,631574
 fbg_top_eco,core_area_um2,1.74795e+07
 fbg_top_eco,die_area_um2,1.75857e+07
 fbg_top_eco,excepted_endpoints,8
 fbg_top_eco,exceptions,9
-fbg_top_eco,hold_slack_ns,0.088695
+fbg_top_eco,hold_slack_ns,0.088409
 fbg_top_eco,max_delays_ns,5
 fbg_top_eco,period_ns,11.764
-fbg_top_eco,power_mw,138.25
-fbg_top_eco,setup_slack_ns,0.256636
+fbg_top_eco,power_mw,138.35
+fbg_top_eco,setup_slack_ns,0.25835
 fbg_top_eco,synth_cells,20924
 fbg_top_eco,timed_endpoints,22276
-fbg_top_eco,wire_length_um,7.10165e+06
+fbg_top_eco,wire_length_um,7.0901e+06

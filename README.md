@@ -10,7 +10,7 @@ matrix in four 2048x64 SRAMs and correlates each grating's 64-point spectrum
 with its fiber's template over 32 lags, with a peak search and a parabolic
 divider.
 
-<img src="runs/fbg_top_final.png" width="240" alt="fbg_top routed from d76be38: four partitions in two columns, the band along the north edge">
+<img src="runs/fbg_top_final.png" width="240" alt="fbg_top routed from d76be38 with the routed ECO of d983809: four partitions in two columns, the band along the north edge">
 
 The specification is in doc/: `plan.rst` (architecture, floorplan, clocking,
 budgets), `interface.rst` (ports, registers and behaviour of both levels),
@@ -27,38 +27,53 @@ so that gates left unopened no longer delay the legal gates of the next
 pulse (runs/fbg_top_start_words.rst). The partition and its edge-lag ECO are
 unchanged.
 
-**The top laid out from `d76be38`** with the top flow of `7feb58b`, at 8
-threads. `make signoff` ran in a clean worktree of `d76be38` with build/
-linked to an empty folder. It was stopped by hand 25 minutes in, during the
-partition's routed ECO, and started again in the same build at 16:23 UTC, so
-the partition's later stages come from the second invocation, which ended
-at 20:40. Before the top's sign-off the checkout was moved to `9390aa1`,
-which adds the bench cases and the recorded figures and changes no flow
-input. What it gave:
+**The top laid out from `d76be38`, with the routed ECO of `d983809`.** The
+top was laid out from synthesis with the top flow of `7feb58b`
+(runs/fbg_top_start_words.rst). `d983809` changed only the top's routed ECO:
+a diode beside each gate that breaks the antenna limits when the
+partitions' input pins are off their nets, and the lower clock repeater
+bound for every clock pin whose driver has no larger size. The top was
+redone from that stage on the routed database of the same build (trial t60,
+8 threads); the partition's routed ECO, run again with the new scripts,
+gave the same database byte for byte. `make signoff` then ran in that
+worktree at `d983809` from 00:51 UTC on 2026-12-30, with every level's
+stages up to date (runs/fbg_top_partition_inputs.rst). What it gave:
 
 - `fbg_fiber` SIGNOFF PASS (30 checks) and `fbg_fiber_eco` SIGNOFF PASS
   (31 checks).
-- `fbg_top` SIGNOFF PASS, 30 checks, record included: setup +0.257 ns, hold
-  +0.089 ns, 631,836 um2 of cells, 138.25 mW, 20,924 synthesized cells.
-- `fbg_top_eco` SIGNOFF PASS, 31 checks, frozen and record included, with
-  the same timing figures (138.28 mW).
+- `fbg_top_eco` SIGNOFF PASS, 31 checks, frozen and record included: setup
+  +0.258 ns, hold +0.088 ns, 631,574 um2 of cells, 138.35 mW, 20,924
+  synthesized cells.
+- `fbg_top`: its sign-off in that invocation was killed at 01:11 UTC by the
+  machine's out-of-memory guard during its DRC, which ran beside the
+  partitions' sign-off runs and the strict antenna checks; 25 of its checks
+  had passed, none had failed. It was started again alone at 02:37, after
+  the invocation ended, and its result is not in yet; the IR drop sum of
+  both levels before the ECO waits for it.
 - Own checks that pass: four-state reset, sample latency, scan shift through
   every chain, layout geometry and BIST timing of both levels, before and
-  after the ECO; the partition's clock trees; the unchanged top database
-  after the ECO; flat timing of both levels in all four sessions (+0.257 ns
-  setup, +0.077 ns hold) and the IR drop of both levels added (0.409% VDD,
-  0.390% VSS), and both again after the ECO with the same figures.
-- Own checks that miss, each under a row in `signoff/pending`: the top's
-  clock tree at the typical corner (tree pin slew 0.153 ns at the east
-  trunk's buffer `clk_trunk_east_4`, against the plan's 0.150; sign-off's
-  clock check passes), and the strict antenna ratios of the top's GDS, before
-  and after the ECO (24 markers at the input of one spine buffer, worst
-  254.9 against 200; the partition's GDS has none).
+  after the ECO; the strict antenna ratios of both levels' GDS, before and
+  after the ECO (no marker in 31 rules); the partition's clock trees; the
+  unchanged top database after the ECO; flat timing of both
+  levels in all four sessions, before and after the ECO (+0.258 ns setup,
+  +0.077 ns hold; before the ECO on the extraction that the killed top run
+  had written); the IR drop of both levels added after the ECO (0.409% VDD,
+  0.370% VSS).
+- Own check that misses, under a row in `signoff/pending`: the top's clock
+  tree at the slow corner, clk skew at the registers 0.650 ns against the
+  plan's 0.60 (typical 0.440 ns and fast 0.315 ns pass; tree pin slew 0.170,
+  0.124 and 0.099 ns pass, where the run of `d76be38` read 0.153 ns at the
+  typical corner). The 13 latest registers hang behind the repeater that
+  the ECO put on the east trunk. Sign-off's clock check passes.
 
-The design is therefore not signed off in full: both top-level assemblies
-pass the sign-off command, and two own checks of the top miss. The picture
-above is the final database of this run (runs/fbg_top_placed.png is still
-the clean run of `8422810`'s placement).
+The design is therefore not signed off in full: the partition, the partition after the ECO and the
+assembly with it pass the sign-off command, the top's own sign-off is
+running again, and one own
+check of the top misses. The top has no functional or metal-only ECO
+script: each RTL change was laid out again from synthesis, and the only
+ECO in the tree is the partition's edge-lag ECO. The picture above is the
+final database of this run (runs/fbg_top_placed.png is still the clean run
+of `8422810`'s placement).
 
 Earlier runs, from release 1.0 to the clean run of `8422810` (SIGNOFF PASS
 at all four levels on the RTL before the port-fault repair) and the attempts
@@ -66,7 +81,10 @@ after it, are in runs/release_1_0.rst and runs/trials_after_release.rst.
 The top laid out from `6fe3bb6`, the clean run of `f605ec9` (SIGNOFF FAIL on
 typical-corner clock slew) and trial t52 with `7feb58b`'s flow (SIGNOFF PASS
 at both assemblies on that RTL) are in runs/fbg_top_port_faults.rst and
-runs/top_sign_off_7feb58b.rst. The target table below names each run.
+runs/top_sign_off_7feb58b.rst. The layout of `d76be38` before the routed ECO
+of `d983809` (both assemblies SIGNOFF PASS; the own clock check at the
+typical corner and the strict antenna check missed) is in
+runs/fbg_top_start_words.rst. The target table below names each run.
 
 Release 1.0's results:
 
@@ -99,6 +117,11 @@ minimum RC. All of them rest on the kit's SRAM Liberty views.
 
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
+| `make signoff` of `d983809`: the top of `d76be38` redone from its routed ECO | SIGNOFF PASS at every level; every own check passes | `fbg_fiber` SIGNOFF PASS (30 checks), `fbg_fiber_eco` (31), `fbg_top_eco` (31, frozen and record included); `fbg_top`'s run killed by the out-of-memory guard after 25 passed checks and started again; own checks pass but the top's clock tree (slow-corner skew) | trial t60 and its `make signoff` (runs/fbg_top_partition_inputs.rst) | `d983809` |
+| Top setup, func slow; hold, fast; `d983809` | >= 0 | +0.258 ns and +0.088 ns (sign-off of the assembly); flat timing of both levels +0.258 ns and +0.077 ns, all 4 sessions met | `make signoff` of `d983809` | `d983809` |
+| Top clock tree, own check, `d983809` | skew <= 0.60, 0.60 and 0.35 ns; pin slew <= 0.22, 0.15 and 0.15 ns (slow, typical, fast) | skew 0.650 (miss), 0.440 and 0.315 ns; pin slew 0.170, 0.124 and 0.099 ns | `check-clock`, `make signoff` of `d983809` | `d983809` |
+| Strict antenna ratio, `d983809` | <= 200 | no marker in 31 rules in either level's GDS, before and after the ECO | `make signoff` of `d983809` | `d983809` |
+| Static IR drop, both levels added, after the ECO, `d983809` | <= 3% per rail | VDD 4.911 mV (0.409%), VSS 4.444 mV (0.370%) | `make signoff` of `d983809` | `d983809` |
 | One `make signoff` of the top laid out from `d76be38` | SIGNOFF PASS at every level; every own check passes | `fbg_fiber` SIGNOFF PASS (30 checks), `fbg_fiber_eco` (31), `fbg_top` (30, record included), `fbg_top_eco` (31); own checks pass but the top's clock tree (typical) and the top's strict antenna, before and after the ECO | clean run of `d76be38`, restarted once in the same build (runs/fbg_top_start_words.rst) | `d76be38`, `9390aa1` |
 | Top setup, func slow; hold, fast; `d76be38` | >= 0 | +0.257 ns and +0.089 ns (sign-off); flat timing of both levels +0.257 ns and +0.077 ns, all 4 sessions met | clean run of `d76be38` | `d76be38` |
 | Top clock tree, own check, `d76be38` | skew <= 0.60, 0.60 and 0.35 ns; pin slew <= 0.22, 0.15 and 0.15 ns (slow, typical, fast) | skew 0.544, 0.408 and 0.298 ns; pin slew 0.197, 0.153 (miss, at `clk_trunk_east_4/A`) and 0.126 ns | `check-clock`, clean run of `d76be38` | `d76be38` |
@@ -234,10 +257,12 @@ those:
   mended: the four-state reset check could not compile the gate reader under
   Icarus Verilog (a part-select under a loop index), which `dc03a7e` rewrote
   with the same logic.
-- The clock tree's margins are thin: on the top laid out from `d76be38`,
-  skew 0.544 ns against 0.60 at the slow corner and pin slew 0.197 ns
-  against 0.22, and antenna rounds run after the clock repair and can load
-  clock nets (trial top-41: one clock pin at 0.228 ns with a diode of a
+- The clock tree's margins are thin: on the top laid out from `d76be38`
+  with the routed ECO of `d983809`, skew 0.650 ns against 0.60 at the slow
+  corner (the pending row) and typical pin slew 0.124 ns against 0.150;
+  without that ECO's trunk repeater, skew 0.544 ns and typical pin slew
+  0.153 ns. Antenna rounds run after the clock repair and can load clock
+  nets (trial top-41: one clock pin at 0.228 ns with a diode of a
   last round on its net). The routed ECO's clock repair depends on where
   the placement leaves the leaves; its history is in
   runs/trials_after_release.rst and runs/top_sign_off_7feb58b.rst.
