@@ -27,19 +27,19 @@ fbg_fiber_eco,synth_cells,32253
 fbg_fiber_eco,timed_endpoints,20359
 fbg_fiber_eco,wire_length_um,2.28145e+06
 fbg_top,bench_cycles,549102
-fbg_top,cell_area_um2,631836
+fbg_top,cell_area_um2,631574
 fbg_top,core_area_um2,1.74795e+07
 fbg_top,die_area_um2,1.75857e+07
 fbg_top,excepted_endpoints,8
 fbg_top,exceptions,9
-fbg_top,hold_slack_ns,0.088695
+fbg_top,hold_slack_ns,0.088409
 fbg_top,max_delays_ns,5
 fbg_top,period_ns,11.764
-fbg_top,power_mw,138.25
-fbg_top,setup_slack_ns,0.256636
+fbg_top,power_mw,138.31
+fbg_top,setup_slack_ns,0.25835
 fbg_top,synth_cells,20924
 fbg_top,timed_endpoints,22276
-fbg_top,wire_length_um,7.10165e+06
+fbg_top,wire_length_um,7.0901e+06
 fbg_top_eco,bench_cycles,549102
 fbg_top_eco,cell_area_um2,631574
 fbg_top_eco,core_area_um2,1.74795e+07

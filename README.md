@@ -44,21 +44,21 @@ stages up to date (runs/fbg_top_partition_inputs.rst). What it gave:
 - `fbg_top_eco` SIGNOFF PASS, 31 checks, frozen and record included: setup
   +0.258 ns, hold +0.088 ns, 631,574 um2 of cells, 138.35 mW, 20,924
   synthesized cells.
-- `fbg_top`: its sign-off in that invocation was killed at 01:11 UTC by the
-  machine's out-of-memory guard during its DRC, which ran beside the
-  partitions' sign-off runs and the strict antenna checks; 25 of its checks
-  had passed, none had failed. It was started again alone at 02:37, after
-  the invocation ended, and its result is not in yet; the IR drop sum of
-  both levels before the ECO waits for it.
+- `fbg_top` SIGNOFF PASS, 30 checks, record included: setup +0.258 ns,
+  hold +0.088 ns, 138.31 mW. Its sign-off in the invocation was killed at
+  01:11 UTC by the machine's out-of-memory guard during its DRC, which ran
+  beside the partitions' sign-off runs and the strict antenna checks (25
+  checks had passed, none had failed); this result is from the run started
+  again alone at 02:37 after the invocation ended (03:38), followed by flat
+  timing, the IR drop sum and the hand-off views.
 - Own checks that pass: four-state reset, sample latency, scan shift through
   every chain, layout geometry and BIST timing of both levels, before and
   after the ECO; the strict antenna ratios of both levels' GDS, before and
   after the ECO (no marker in 31 rules); the partition's clock trees; the
   unchanged top database after the ECO; flat timing of both
   levels in all four sessions, before and after the ECO (+0.258 ns setup,
-  +0.077 ns hold; before the ECO on the extraction that the killed top run
-  had written); the IR drop of both levels added after the ECO (0.409% VDD,
-  0.370% VSS).
+  +0.077 ns hold); the IR drop of both levels added, before and after the
+  ECO (0.409% VDD, 0.370% VSS).
 - Own check that misses, under a row in `signoff/pending`: the top's clock
   tree at the slow corner, clk skew at the registers 0.650 ns against the
   plan's 0.60 (typical 0.440 ns and fast 0.315 ns pass; tree pin slew 0.170,
@@ -66,9 +66,7 @@ stages up to date (runs/fbg_top_partition_inputs.rst). What it gave:
   typical corner). The 13 latest registers hang behind the repeater that
   the ECO put on the east trunk. Sign-off's clock check passes.
 
-The design is therefore not signed off in full: the partition, the partition after the ECO and the
-assembly with it pass the sign-off command, the top's own sign-off is
-running again, and one own
+The design is therefore not signed off in full: all four levels pass the sign-off command, and one own
 check of the top misses. The top has no functional or metal-only ECO
 script: each RTL change was laid out again from synthesis, and the only
 ECO in the tree is the partition's edge-lag ECO. The picture above is the
@@ -117,11 +115,11 @@ minimum RC. All of them rest on the kit's SRAM Liberty views.
 
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
-| `make signoff` of `d983809`: the top of `d76be38` redone from its routed ECO | SIGNOFF PASS at every level; every own check passes | `fbg_fiber` SIGNOFF PASS (30 checks), `fbg_fiber_eco` (31), `fbg_top_eco` (31, frozen and record included); `fbg_top`'s run killed by the out-of-memory guard after 25 passed checks and started again; own checks pass but the top's clock tree (slow-corner skew) | trial t60 and its `make signoff` (runs/fbg_top_partition_inputs.rst) | `d983809` |
+| `make signoff` of `d983809`: the top of `d76be38` redone from its routed ECO | SIGNOFF PASS at every level; every own check passes | `fbg_fiber` SIGNOFF PASS (30 checks), `fbg_fiber_eco` (31), `fbg_top` (30, record included; its run in the invocation killed by the out-of-memory guard and run again alone), `fbg_top_eco` (31, frozen and record included); own checks pass but the top's clock tree (slow-corner skew) | trial t60 and its `make signoff` (runs/fbg_top_partition_inputs.rst) | `d983809` |
 | Top setup, func slow; hold, fast; `d983809` | >= 0 | +0.258 ns and +0.088 ns (sign-off of the assembly); flat timing of both levels +0.258 ns and +0.077 ns, all 4 sessions met | `make signoff` of `d983809` | `d983809` |
 | Top clock tree, own check, `d983809` | skew <= 0.60, 0.60 and 0.35 ns; pin slew <= 0.22, 0.15 and 0.15 ns (slow, typical, fast) | skew 0.650 (miss), 0.440 and 0.315 ns; pin slew 0.170, 0.124 and 0.099 ns | `check-clock`, `make signoff` of `d983809` | `d983809` |
 | Strict antenna ratio, `d983809` | <= 200 | no marker in 31 rules in either level's GDS, before and after the ECO | `make signoff` of `d983809` | `d983809` |
-| Static IR drop, both levels added, after the ECO, `d983809` | <= 3% per rail | VDD 4.911 mV (0.409%), VSS 4.444 mV (0.370%) | `make signoff` of `d983809` | `d983809` |
+| Static IR drop, both levels added, before and after the ECO, `d983809` | <= 3% per rail | VDD 4.911 mV (0.409%), VSS 4.444 mV (0.370%) | `make signoff` of `d983809` | `d983809` |
 | One `make signoff` of the top laid out from `d76be38` | SIGNOFF PASS at every level; every own check passes | `fbg_fiber` SIGNOFF PASS (30 checks), `fbg_fiber_eco` (31), `fbg_top` (30, record included), `fbg_top_eco` (31); own checks pass but the top's clock tree (typical) and the top's strict antenna, before and after the ECO | clean run of `d76be38`, restarted once in the same build (runs/fbg_top_start_words.rst) | `d76be38`, `9390aa1` |
 | Top setup, func slow; hold, fast; `d76be38` | >= 0 | +0.257 ns and +0.089 ns (sign-off); flat timing of both levels +0.257 ns and +0.077 ns, all 4 sessions met | clean run of `d76be38` | `d76be38` |
 | Top clock tree, own check, `d76be38` | skew <= 0.60, 0.60 and 0.35 ns; pin slew <= 0.22, 0.15 and 0.15 ns (slow, typical, fast) | skew 0.544, 0.408 and 0.298 ns; pin slew 0.197, 0.153 (miss, at `clk_trunk_east_4/A`) and 0.126 ns | `check-clock`, clean run of `d76be38` | `d76be38` |
