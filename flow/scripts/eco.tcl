@@ -38,10 +38,12 @@ set placed_before [placement_snapshot]
 
 # Legalize the ECO's cells. With ECO_HOLD_UNCHANGED the cells that it leaves
 # alone stay where they are, and only the nets of the changed cells are
-# routed again.
-proc eco_legalize {} {
+# routed again. The cells left alone are those unchanged since SNAPSHOT, by
+# default the round's start.
+proc eco_legalize { { snapshot "" } } {
+  if { $snapshot eq "" } { set snapshot $::placed_before }
   if { [info exists ::env(ECO_HOLD_UNCHANGED)] && $::env(ECO_HOLD_UNCHANGED) } {
-    legalize_changed $::placed_before
+    legalize_changed $snapshot
   } else {
     legalize
   }
@@ -610,11 +612,7 @@ if { [info exists ::env(PARTITION_DIODES)] && $::env(PARTITION_DIODES) } {
       incr added
     }
     global_connect
-    if { [info exists ::env(ECO_HOLD_UNCHANGED)] && $::env(ECO_HOLD_UNCHANGED) } {
-      legalize_changed $places_before
-    } else {
-      legalize
-    }
+    eco_legalize $places_before
     set violations [reroute_changed $pins_before $::build/${eco_stage}_drc.rpt]
   }
 }
