@@ -246,7 +246,11 @@ proc eco_arrival_any { iterm } {
 # plan is made before the balancing, so nothing would mend that wire in the
 # round (trial t49: removing clk_tree_delay_383 to 386 put four registers
 # about 900 um from a repeater, 0.211 ns at the slow corner and 0.172 ns at
-# the typical after the last round)
+# the typical after the last round). A delay cell that the plan keeps
+# (::kept_delay) stays, so the cells below the first of a chain that stands
+# far from its driver can go while that one carries the wire (the run of
+# d983809: clk_tap_east_2's chain of six stood 341 um from clk_trunk_east_9,
+# none was removable, and its 13 registers trailed the median by 0.54 ns)
 proc delay_driver { inst } {
   set seen 0
   while { $seen < 64 } {
@@ -255,6 +259,7 @@ proc delay_driver { inst } {
     set inst [$driver getInst]
     set name [$inst getName]
     if { ![string match clk_tree_delay_* $name] && ![string match *clk_eco_delay_* $name] } { return $driver }
+    if { [dict exists $::kept_delay $name] } { return $driver }
     incr seen
   }
   return "NULL"
@@ -336,6 +341,7 @@ proc balance_plan { net target half skip } {
         lappend actions {*}[balance_plan $below [expr { $target + $removed }] $half $skip]
       }
     } else {
+      dict set ::kept_delay [$inst getName] 1
       lappend actions {*}[balance_plan $output $target $half $skip]
     }
   }
@@ -367,6 +373,7 @@ proc clock_balance { skip } {
   set arrivals [lsort -real $arrivals]
   set target [lindex $arrivals [expr { [llength $arrivals] / 2 }]]
   set half [expr { $::env(CLOCK_BALANCE_STEP_NS) / 2.0 }]
+  set ::kept_delay {}
   # The delay of a balancing buffer, the median over those in the tree
   set delays {}
   foreach inst [$block getInsts] {
